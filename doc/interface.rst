@@ -1,0 +1,186 @@
+======================
+Borage-PPU interface
+======================
+
+This is what is seen at the ports and registers of ``borage_ppu``. A testbench written from it checks
+every number below. The reasons behind the design are in *Borage-PPU specification*.
+
+Ports
+=====
+
+.. table:: Top ports
+
+   ========================= ===== ========== ================================================================
+   port                      dir   clock      meaning
+   ========================= ===== ========== ================================================================
+   ``clk_core``              in               core clock, 115 MHz, east edge at mid-height
+   ``core_rst_n``            in    async      core reset, active low, asserted asynchronously
+   ``ctl_run``               in    clk_core   run level; low stops onset acceptance
+   ``ctl_veto``              in    clk_core   veto level; high stops onset acceptance
+   ``ctl_ts_reset``          in    clk_core   one-cycle pulse that marks the next samples of all lanes
+   ``adc_clk``               in               ADC sample clock, 50 MHz, forwarded with the samples
+   ``adc_rst_n``             in    async      ADC domain reset, active low
+   ``adc_data0[13:0]``       in    adc_clk    channel 0 sample, unsigned; ``adc_data1`` to ``adc_data3`` alike
+   ``ro_clk``                in               readout clock, 62.5 MHz, from the serializer
+   ``ro_rst_n``              in    async      readout reset, active low
+   ``evt_data[63:0]``        out   ro_clk     event word
+   ``evt_valid``             out   ro_clk     ``evt_data`` holds an event
+   ``evt_ready``             in    ro_clk     the serializer takes the event
+   ``pclk``                  in               APB clock, 25 MHz
+   ``presetn``               in    async      APB reset, active low
+   ``apb_sel`` ...           in    pclk       APB3 PSEL, PENABLE, PWRITE, PADDR[11:0], PWDATA[31:0]
+   ``apb_rdata[31:0]``       out   pclk       PRDATA
+   ``apb_ready``             out   pclk       PREADY
+   ``apb_slverr``            out   pclk       PSLVERR
+   ``test_clk``              in               scan clock, 25 MHz
+   ``test_mode``             in    static     selects ``test_clk`` at every clock root, holds resets off
+   ``scan_en``               in    test_clk   shift enable
+   ``scan_in[7:0]``          in    test_clk   chain inputs
+   ``scan_out[7:0]``         out   test_clk   chain outputs
+   ========================= ===== ========== ================================================================
+
+In normal operation ``test_mode`` and ``scan_en`` are 0.
+
+Sample input
+============
+
+A sample is taken on every rising edge of ``adc_clk`` while ``adc_rst_n`` and ``core_rst_n`` are high.
+Samples are unsigned 14-bit values. The design needs no valid signal, and samples are ignored while
+either reset is asserted. Each lane gets a new sample index for every sample. The first samples after a
+core reset load the baseline, so a source that starts with its quiet level starts cleanly.
+
+Event stream
+============
+
+An event is transferred on a rising ``ro_clk`` edge with ``evt_valid`` and ``evt_ready`` both high.
+``evt_data`` and ``evt_valid`` come from flops and hold while ``evt_valid`` is high and ``evt_ready`` is
+low. Events leave in order of their key (onset sample index, then phase), and for equal keys the lower
+lane first. The key itself is not in the word, so the stream's order shows through each lane's
+timestamps and, between lanes, through the common sample index.
+
+.. table:: Event word
+
+   ======== ============== =============================================================================
+   bits     field          meaning
+   ======== ============== =============================================================================
+   63:62    lane           0 to 3
+   61       unresolved     the largest residual magnitude over the window's samples before the next
+                           onset exceeded the lane's RESIDUAL_THRESHOLD
+   60       piled up       the next onset of this lane lies inside this event's 28-sample window
+   59       saturated      the amplitude was clipped to 16 bits
+   58       lost           onsets were lost in this lane since its previous event
+   57:42    amplitude      signed, in the units of the templates (a template peak of 2,048 is unit gain)
+   41:5     count          samples from the latest mark at or before the onset sample to the onset sample
+   4:0      phase          sub-sample position of the onset in 1/32 of a sample
+   ======== ============== =============================================================================
+
+APB registers
+=============
+
+The APB port follows APB3. Every access takes at least four ``pclk`` cycles after the access phase
+starts, because it is carried into clk_core by a request and acknowledge, and ``apb_ready`` stays low
+until the acknowledge returns. Address bits 1:0 are ignored. An unmapped address, or a write to a
+read-only register, ends with ``apb_slverr`` high, changes nothing and reads 0.
+
+.. table:: Registers
+
+   ============= ==================== ====== ============ ==========================================================
+   address       name                 access reset        meaning
+   ============= ==================== ====== ============ ==========================================================
+   0x000         ID                   RO     0x42505055   identification
+   0x004         STATUS               RO     --           [3:0] lane idle, [7:4] lane ADC side in reset, [8] readout
+                                                          in reset, [9] event buffer empty, [10] event buffer full
+   0x008         PERIOD               RW     0            snapshot period in clk_core cycles, 0 for none
+   0x00C         SNAP_COUNT           RO     0            snapshots taken
+   0x010         REAL_TIME            RO     0            snapshot of cycles with ``ctl_run`` high
+   0x014         DROPPED              RO     0            snapshot of events dropped at the buffer
+   0x018         MERGED_MARKS         RO     0            timestamp resets merged into one crossing (live count)
+   0x020         TPL_ADDR             RW     0            [7:0] word address, [9:8] lane, [10] broadcast (writes)
+   0x024         TPL_WDATA_LO         RW     0            template word bits 31:0
+   0x028         TPL_WDATA_HI         RW     0            [15:0] template word bits 47:32; a write stores the word
+   0x02C         TPL_READ             WO     --           a write reads the word at TPL_ADDR
+   0x030         TPL_RDATA_LO         RO     0            read word bits 31:0
+   0x034         TPL_RDATA_HI         RO     0            [15:0] read word bits 47:32
+   0x100 + 0x40L ONSET_THRESHOLD      RW     400          lane L detector threshold, [15:0]
+   +0x04         HOLDOFF              RW     4            lane L hold-off in samples, [5:0]
+   +0x08         RESIDUAL_THRESHOLD   RW     300          lane L residual threshold, [15:0]
+   +0x10         ONSETS               RO     0            lane L snapshot: onsets accepted, lost ones included
+   +0x14         EVENTS               RO     0            lane L snapshot: events produced
+   +0x18         LOST                 RO     0            lane L snapshot: onsets lost
+   +0x1C         UNRESOLVED           RO     0            lane L snapshot: events with the unresolved flag
+   +0x20         LIVE_TIME            RO     0            lane L snapshot: cycles with run high, veto low and the
+                                                          onset queue not full
+   ============= ==================== ====== ============ ==========================================================
+
+Counters and snapshots
+----------------------
+
+All counters are 32 bits wide and wrap. With PERIOD = P above 0, every P clk_core cycles each snapshot
+takes its counter plus that cycle's increment, the counter restarts at zero and SNAP_COUNT increments.
+So with ``ctl_run`` held high and P = 1000, every REAL_TIME snapshot reads exactly 1000. Writing PERIOD
+restarts the period and clears the counters. With P = 0 no snapshot is taken.
+
+Template load
+-------------
+
+TPL_ADDR selects the lane and word. A write to TPL_WDATA_HI stores {TPL_WDATA_HI[15:0], TPL_WDATA_LO} at
+that word and then increments the word address, so a whole template is loaded with two writes a word.
+With the broadcast bit set the word goes to all four lanes. A write to TPL_READ reads the word into
+TPL_RDATA_LO and TPL_RDATA_HI and then increments the word address. The access completes only when the
+SRAM access is done, so a following read of TPL_RDATA returns the new word.
+
+A template access is accepted only while the target lane is idle, which STATUS shows: ``ctl_run`` low
+and the lane's onset queue, fit engine and event FIFO empty. Otherwise it ends with ``apb_slverr`` high,
+changes nothing and leaves TPL_ADDR as it was. A broadcast needs all four lanes idle.
+
+Where requests meet
+===================
+
+.. table:: Outcomes of colliding requests
+
+   ================================================ ==================================================================
+   case                                             outcome
+   ================================================ ==================================================================
+   template load against a fit's reads              cannot meet, because loads are refused unless the lane is idle
+   new sample against a subtraction write           the subtraction has port B; the sample waits in the staging buffer
+                                                    and is written in a later free cycle
+   new sample into the row that port A reads        the write waits one cycle
+   equal keys in two lanes                          the lower lane's event leaves first
+   APB access while the core is in reset            completes at once with PSLVERR, changes nothing, reads 0
+   APB access in the first cycle after core reset   runs normally
+   core reset during an APB write                   the write either completed before the reset or did not happen;
+                                                    the master sees PSLVERR only when it did not happen
+   presetn during an access                         the access completes on the clk_core side with the address and
+                                                    data the master gave; no other register changes
+   APB access in the first cycle after presetn      runs normally
+   counter increment in the snapshot cycle          included in the snapshot; the new period starts from zero
+   timestamp reset while the last one is crossing   merged into it and counted in MERGED_MARKS
+   ``evt_ready`` low with the buffer full           the merge stops, the lanes' FIFOs and engines stop, onsets that
+                                                    find a full queue and queued onsets older than 960 samples are
+                                                    lost and counted; no event is lost once it is in the buffer
+   ``ro_rst_n`` with events in the buffer           the buffer is emptied and its events, and those merged while the
+                                                    readout is in reset, are counted in DROPPED
+   ``adc_rst_n`` with onsets pending                onsets whose window is incomplete are lost and counted; complete
+                                                    ones are still fitted and leave in order
+   ``ctl_run`` falls with onsets pending            every accepted onset is fitted and leaves in order; no new onset
+                                                    is accepted
+   ================================================ ==================================================================
+
+Resets
+======
+
+Each reset is asserted asynchronously and released synchronously inside the design. No port accepts a
+transfer while the logic behind it is in reset.
+
+.. table:: Behaviour at the ports during each reset alone
+
+   ============= ===================================================================================
+   reset         seen at the ports
+   ============= ===================================================================================
+   core_rst_n    samples ignored; a word already on ``evt_data`` stays until taken, then ``evt_valid``
+                 falls; APB completes at once with PSLVERR; all counters and registers reset
+   adc_rst_n     samples ignored; events already complete still leave; the four lanes' sample indexes
+                 continue together after the reset
+   ro_rst_n      ``evt_valid`` low; events in the buffer and merged meanwhile are dropped and counted
+   presetn       ``apb_ready`` and ``apb_slverr`` low; registers keep their values
+   ============= ===================================================================================

@@ -1,0 +1,394 @@
+=========================
+Borage-PPU specification
+=========================
+
+Borage-PPU is the pulse processor of a four-channel X-ray fluorescence readout chip. A silicon drift
+detector feeds four ADC channels at 50 MS/s and 14 bits. Each channel has its own lane, which removes
+the baseline, finds pulse onsets with a 5-bit sub-sample phase and resolves piled-up pulses one at a
+time. For each onset the lane fits the 28-tap template of that phase to a residual history held in
+SRAM, normalizes the amplitude and subtracts the fitted pulse from the history, so the next pulse is
+fitted to what is left. The top merges the four lanes' events in time order into a 512-entry buffer
+that is read out as a 64-bit valid/ready stream. It also keeps rate and live-time counters and hosts
+the APB3 port through which the templates are loaded.
+
+The design has two levels. The lane partition ``ppu_lane`` is hardened once and placed four times as
+``u_lane0`` (north) to ``u_lane3``. The top ``borage_ppu`` holds the lanes, its own logic and the two
+event SRAMs. Both levels run ``clk_core`` at 115 MHz in IHP SG13G2 and are signed off at the slow
+corner (1.08 V, 125 C) with 5% OCV, and for hold also at the fast corner (1.32 V, -40 C). The kit's
+fast SRAM views are characterized at -55 C, so every SRAM figure at the fast corner rests on that
+view and is marked as such.
+
+The behaviour at the ports and the register map are given in *Borage-PPU interface*. This document
+describes how the design produces it.
+
+Data flow
+=========
+
+Samples flow west to east through each lane, and events flow from the lanes' east edges into the
+top's east strip and down to the event buffer in the south band.
+
+.. table:: Lane units
+
+   ==================== =============== ==========================================================
+   unit                 clock           function
+   ==================== =============== ==========================================================
+   ``ppu_adc_capture``  adc_clk         port registers for the sample and the timestamp mark
+   ``ppu_sample_fifo``  adc_clk to core 8 x 15-bit asynchronous FIFO with Gray pointers
+   ``ppu_baseline``     clk_core        baseline tracking and subtraction, sample index
+   ``ppu_onset``        clk_core        difference filter, threshold, phase, hold-off, onset queue
+   ``ppu_history``      clk_core        residual ring in two SRAMs, staging of new samples
+   ``ppu_fit``          clk_core        scheduler, MAC columns, normalization, subtraction, check
+   ``ppu_template``     clk_core        template SRAM and its load port
+   ``ppu_event_out``    clk_core        8-entry event FIFO and the watermark
+   ==================== =============== ==========================================================
+
+.. table:: Top units
+
+   ====================== ================ ========================================================
+   unit                   clock            function
+   ====================== ================ ========================================================
+   ``ppu_reset``          all              reset synchronizers and their cross-domain copies
+   ``ppu_strobes``        clk_core         port registers for ``ctl_run``, ``ctl_veto``, ``ctl_ts_reset``
+   ``ppu_ts_mark``        core to adc_clk  timestamp reset to one mark pulse on all four lanes
+   ``ppu_lane_link``      clk_core         two-entry holding register and watermark copy per lane
+   ``ppu_merge``          clk_core         four-way time-order merge, one event a cycle
+   ``ppu_event_buffer``   core to ro_clk   512 x 64 FIFO in two 512 x 32 two-port SRAMs
+   ``ppu_stream_out``     ro_clk           two-entry output register stage
+   ``ppu_counters``       clk_core         rate and live-time counters with snapshots
+   ``ppu_apb``            pclk to core     APB3 slave, request and acknowledge, register file
+   ====================== ================ ========================================================
+
+Sample path
+===========
+
+Index and marks
+---------------
+
+Each sample that leaves the sample FIFO gets the lane's next index N, a free-running 38-bit count that
+only a core reset clears. Resets are synchronized once at the top, so all four lanes take their first
+sample on the same clk_core edge and their indexes agree. Event order, watermarks, the ring address and
+the age test all use this index with the phase below it, compared modulo 2^38. That holds while no
+event waits longer than 2^37 samples (45 minutes).
+
+Every sample also carries its count since the latest timestamp mark. A sample tagged with a mark has
+count 0, and every other sample has the previous count plus one (37 bits, wrapping). After a core reset
+the first sample counts as marked. An event's timestamp is the count of its onset sample with the phase
+below it, so a mark never reorders anything.
+
+During an ADC reset the lanes stop taking samples, and the synchronizers of the four lanes need not
+resolve on the same edge. The top therefore loads all four indexes with the largest of them before the
+ADC domain leaves reset, so simultaneous samples keep equal indexes afterwards.
+
+Baseline
+--------
+
+The baseline B is a 22-bit accumulator with 8 fractional bits. For each sample x the lane computes, in
+this order:
+
+#. b = (B + 128) >> 8, and the corrected sample y = x - b as a 16-bit signed value.
+#. The detector's threshold test on the new sample (hit, see below).
+#. The quiet flag of the sample, which is low when hit is set or a pulse-active counter is running.
+   A hit clears the quiet flags of all 16 samples in the delay line and starts the counter at 40
+   samples.
+#. The sample enters a 16-sample delay line. The sample that leaves it, 16 samples old, updates the
+   baseline only if its quiet flag is still set: B = B + ((x << 8) - B) >>> 6.
+
+The tracker thus learns only from samples that no pulse came near, and the delay covers the detector's
+latency with margin. The first sample after a core reset loads B directly. The detector and the
+pulse-active flag run at all times. Veto and a low ``ctl_run`` only keep onsets out of the queue, so the
+baseline never depends on them and is right as soon as a veto ends.
+
+Onset detector
+--------------
+
+The detector forms d[n] = y[n] - y[n-2] and sets hit[n] when d[n] reaches the lane's onset threshold T.
+An onset is raised on a rising hit with the hold-off counter at zero. The onset lies between samples
+n-1 and n, so its sample is o = n-1 and its phase is
+
+.. math::
+
+   p = \left\lfloor \frac{32\,(T - 1 - d[n-1])}{d[n] - d[n-1]} \right\rfloor ,\quad 0 \le p \le 31
+
+computed by a 5-step restoring division. Each onset reloads the hold-off counter, which then counts down
+once per sample. An onset is accepted into the queue only with ``ctl_run`` high and ``ctl_veto`` low on
+the sample that raised it; others are discarded without being counted. An ADC reset re-arms the
+detector: the hold-off restarts at 4 samples and the next sample cannot raise an onset.
+
+Onset queue
+-----------
+
+The queue holds 16 onsets in order with their key, phase and timestamp count. The window of an onset
+starts at W0 = o - 3 and holds samples W0 to W0 + 27. An onset that finds the queue full is lost.
+
+The ring keeps 1,024 samples, so a window is overwritten once the newest sample is 1,024 past W0. The
+queue therefore tests the age of its head in every cycle, also while the engine is blocked by
+back-pressure, and drops the head as lost once the newest index is more than 960 samples past W0. A
+queued onset can thus never be expanded against a wrapped index. An ADC reset drops every queued onset
+whose window is not complete, and counts them as lost.
+
+Residual history
+================
+
+Word layout
+-----------
+
+The two history SRAMs (RM_IHPSG13_2P_256x32_c2_bm_bist) form a ring of 1,024 samples of 16 bits.
+Sample index i lies at ring position i mod 1,024. Row r holds positions 4r to 4r+3 across both macros,
+so one read of both returns four consecutive samples.
+
+.. table:: History row layout
+
+   ========== ============== ==============
+   macro      bits 31:16     bits 15:0
+   ========== ============== ==============
+   history 0  sample 4r+1    sample 4r
+   history 1  sample 4r+3    sample 4r+2
+   ========== ============== ==============
+
+Port A only reads and port B only writes. Every write uses the bit mask, so it changes only the samples
+that it owns.
+
+Read-modify-write rules
+-----------------------
+
+Three rules keep the loop correct, and the history protocol model checks them cycle by cycle.
+
+* A fit never starts before the previous pulse's last history write has been issued, so it reads the
+  residual left by that pulse.
+* An onset is dispatched only when all 28 of its window samples are in the ring and the detector has
+  processed sample W0 + 28 and queued any onset it found. Every onset inside the window is then already
+  known to the residual check.
+* New samples wait in an 8-entry staging buffer and are written by port B in cycles that the
+  subtraction leaves free, never into the row that port A reads in the same cycle, because the macro
+  has no collision handling.
+
+A fit takes 26 cycles, of which port B is busy for 8. About 11 samples arrive in that time and 18 port
+B cycles are free, so the staging buffer never holds more than a few samples.
+
+Fit engine
+==========
+
+Template layout
+---------------
+
+The template SRAM (RM_IHPSG13_1P_256x48_c2_bm_bist) holds 32 phases of 8 words at address 8p + w.
+
+.. table:: Template word layout
+
+   ======= ============ ============ ============ ============
+   word    bits 47:36   bits 35:24   bits 23:12   bits 11:0
+   ======= ============ ============ ============ ============
+   0 to 6  tap 4w+3     tap 4w+2     tap 4w+1     tap 4w
+   7       unused       unused       see below    see below
+   ======= ============ ============ ============ ============
+
+Taps are 12-bit signed, with a unit pulse's peak near 2,047. Word 7 holds the normalization: the
+reciprocal R of the template's energy in bits 23:0 and the shift s in bits 28:24, chosen so that
+R / 2^s approximates 2,048 divided by the sum of the squared taps.
+
+Arithmetic
+----------
+
+With r[k] the residual samples of the window and t[k] the taps, the engine computes exactly:
+
+#. S = sum of r[k] t[k] over k = 0 to 27, a 32-bit signed sum that cannot overflow.
+#. P = S R. The amplitude is A = (P + 2^(s-1)) >>> s, or P for s = 0, saturated to 16-bit signed. The
+   saturated flag records a clip.
+#. The fitted pulse f[k] = (A t[k] + 1024) >>> 11.
+#. The new residual r'[k] = r[k] - f[k], saturated to 16 bits and written back.
+#. The residual check takes the largest magnitude of r'[k] over the window's samples before the next
+   queued onset (all 28 without one) and raises the unresolved flag when it exceeds the lane's residual
+   threshold.
+
+The piled-up flag marks an event whose window contains the next queued onset. Because the fit is the
+customer's full-window fit taken in time order, an earlier pulse's amplitude is biased by a later pulse
+that starts inside its window. *Borage-PPU reference model* gives that bias against spacing.
+
+Schedule
+--------
+
+With four MAC columns a pulse takes 26 cycles, counted from its dispatch.
+
+.. table:: Fit schedule with four columns
+
+   ============ =================================================================================
+   cycles       step
+   ============ =================================================================================
+   0            pop the onset, form the window's first row and the phase's template address
+   1 to 8       port A reads window rows 0 to 7
+   2 to 9       read data registered after the funnel mux, which aligns two rows to the window
+   3 to 9       template words 0 to 6 arrive, four samples and four taps a cycle
+   4 to 10      four 16 x 12 products registered a cycle
+   5 to 11      the four products added into the running sum in one cycle
+   12 to 14     normalization, rounding and saturation
+   12 to 19     port A reads rows 0 to 7 again, template words read again
+   15 to 21     amplitude times tap on the same four multipliers
+   16 to 22     residual minus product, saturated
+   17 to 24     port B writes rows 0 to 7, partial masks on the first and last rows
+   17 to 25     residual check
+   25           event pushed to ``ppu_event_out``
+   26           next dispatch
+   ============ =================================================================================
+
+That is 4.42 M pulses/s at 115 MHz, against 4.1 M required. The history returns four samples a read
+and port B writes four a row, so a fifth column could not be fed and is not built. ``MAC_COLUMNS`` = 3
+is accepted and takes about 32 cycles against its limit of 34, with a small operand buffer that
+regroups samples and taps.
+
+Events and order
+================
+
+The event word is 64 bits.
+
+.. table:: Event word
+
+   ======== ===============================================================
+   bits     field
+   ======== ===============================================================
+   63:62    lane
+   61       unresolved
+   60       piled up
+   59       amplitude saturated
+   58       onsets lost since the lane's previous event
+   57:42    amplitude, signed
+   41:5     sample count since the latest mark at or before the onset
+   4:0      phase
+   ======== ===============================================================
+
+Each lane exports a watermark, an order key below which it will never emit another event. It is the
+key of the oldest onset still in the lane (in the event FIFO, the engine or the queue), or with none
+pending the newest processed sample's key less one sample. A lane's watermark is unbounded only when
+the lane has nothing queued, in the engine or in its FIFO, and either ``ctl_run`` is low or its ADC
+domain is in reset.
+
+The merge writes the holding register with the smallest key, and ties go to the lower lane. A head with
+key T from lane i is written only when every lane j that holds no event has a watermark above T, or
+equal to T with j above i. A lane whose engine is blocked holds an event, so the merge cannot deadlock
+while samples arrive. When the buffer is full the merge stops, the lanes' FIFOs fill, the engines stop,
+and onsets that find a full queue are counted as lost. A stopped adc_clk with ``ctl_run`` high holds
+events younger than the last sample until samples resume. The merge protocol model checks these rules.
+
+.. include:: protocol_models.rst
+
+Clocks, modes and resets
+========================
+
+.. table:: Clocks
+
+   ========== ========== ============== =============================================================
+   clock      period     uncertainty    source and reach
+   ========== ========== ============== =============================================================
+   clk_core   8.696 ns   0.26 / 0.05    east pin at mid-height, all core logic of both levels
+   adc_clk    20 ns      0.60 / 0.05    west pin at mid-height, capture and FIFO write sides, marks
+   ro_clk     16 ns      0.48 / 0.05    east pin near the readout, buffer read side, stream out
+   pclk       40 ns      1.20 / 0.05    north pin, ``ppu_apb``
+   test_clk   40 ns      1.20 / 0.05    north pin, every flop in mode shift
+   ========== ========== ============== =============================================================
+
+Uncertainty is given as setup / hold in ns. Mode ``func`` has ``test_mode`` and ``scan_en`` at 0, and
+mode ``shift`` has both at 1. In shift, ``test_mode`` selects ``test_clk`` at every clock root through a
+clock mux wrapper at each level, and holds the synchronized resets inactive. The clocks are asynchronous
+to each other. The only crossings are the sample FIFOs, the timestamp mark, the event buffer pointers,
+the APB handshake and the resets, each with a synchronizer wrapper and a bounded delay.
+
+Each side of a crossing FIFO is reset by its own domain's reset or by a synchronized copy of the other
+side's, so both sides restart empty. The copy is stretched, synchronized on both edges and blocks reads
+while it is asserted. The pointer synchronizers have two more stages than the copy's, so reads stop
+before a cleared pointer can arrive and no stale word is read.
+
+.. table:: Effect of each reset alone
+
+   ============= ========================================================================================
+   reset         effect
+   ============= ========================================================================================
+   core_rst_n    All clk_core logic of both levels, registers included. The sample FIFOs and the event
+                 buffer restart empty, samples are ignored and no new word reaches ``evt_data``. A word
+                 already shown on ``evt_data`` stays until it is taken. APB accesses complete at once
+                 with PSLVERR. The sample index restarts at zero in all lanes.
+   adc_rst_n     ADC capture and the FIFOs' write sides. Onsets whose window is incomplete are dropped
+                 and counted as lost, the hold-off is re-armed, idle lanes' watermarks become unbounded
+                 and the buffer drains. The four indexes are equalized before the reset ends.
+   ro_rst_n      The buffer's read side and ``ppu_stream_out``, so ``evt_valid`` is low. Events in the
+                 buffer and those that the merge takes while the readout is in reset are counted as
+                 dropped.
+   presetn       The pclk side of ``ppu_apb``. An access in flight is abandoned after the clk_core side
+                 has completed it. Registers keep their values, and the held address and data of that
+                 access are not reset, so the completed access is the one the master issued.
+   ============= ========================================================================================
+
+Floorplan
+=========
+
+The outline is a rectangle twice as tall as wide. The lanes are stacked along the west edge, lane 0 at
+the north, with 60 um channels between them and all four in the same orientation. A 40 um west margin
+holds the ADC input buffers and the adc_clk trunk, and a 40 um north margin holds the routing to the
+north pins. An east strip of about 200 um carries the lanes' wires to the top logic, with
+``ppu_lane_link`` beside each lane, the counters along it and ``ppu_apb`` at its north end. A south band
+across the die holds the two event SRAMs side by side in MX, with their pins facing north into a logic
+band of at least 80 um for the merge, the buffer's two sides and ``ppu_stream_out``. The event pins sit
+on the east edge beside it. Nothing of the top lies against a lane's east edge, so the lane pins are
+free along its whole length.
+
+In each lane, history SRAM 0 and the template SRAM lie along the north edge in R0 with their pins
+facing south, and history SRAM 1 lies along the south edge in MX with its pins facing north. The fit
+datapath fills the band between them. ADC capture, the FIFO, the baseline and the onset logic sit at
+the west end, and the event FIFO and the interface to the top at the east end. Every macro has a 20 um
+halo.
+
+Sizes
+-----
+
+The lane's core is its cell area plus 263,400 um2 of macros (two 702.83 x 136.97 um history SRAMs and
+one 596.48 x 118.78 um template SRAM), divided by the starting utilization of 0.52. Its width must
+hold history SRAM 0, the template SRAM and their halos on the north edge, 1,299 um of macros and
+at least 1,400 um in all. The die is then
+
+.. math::
+
+   W = 40 + w_{lane} + 200 ,\qquad H = 40 + 4\,h_{lane} + 3 \cdot 60 + h_{south} = 2W
+
+with a south band of at least 330 um. The lane's cell area comes from the first synthesis (see
+`Size`_), and the flow writes the resulting outline into its floorplan report.
+
+Metal layers run Metal1 horizontal, Metal2 vertical, Metal3 horizontal, Metal4 vertical, Metal5
+horizontal, TopMetal1 vertical and TopMetal2 horizontal. The lane routes signals on Metal1 to Metal5,
+and its grid has Metal1 rails, Metal5 straps that cross the SRAMs' Metal4 supply pins, and TopMetal1
+straps that are its supply pins. The top routes signals up to TopMetal1, across the lanes between their
+straps. Its grid has Metal1 rails, Metal5 straps across the event SRAMs and TopMetal1 straps on the
+lanes' pitch, with straps of both layers in every margin, channel, strip and band. The chip's TopMetal2
+straps run horizontally over the block and feed every TopMetal1 strap where they cross.
+
+Clock trees and offsets
+=======================
+
+The clk_core trunk at the top is built by hand. A root buffer at mid-height of the east strip feeds
+two branches that reach the die's quarter and three-quarter heights. Each branch feeds two lanes'
+``clk_core`` pins and the top logic near them, and a fifth branch serves the south band. The top's own
+registers are delayed to match the lanes' internal insertion, so flat timing is balanced. The adc_clk
+trunk mirrors this in the west margin with a shallow tree.
+
+The SRAM clock pins of both levels are driven from an earlier tree level, about 0.9 ns before the
+nominal arrival, which is the mean arrival of the level's registers in that domain. This gives the read
+path time and covers the SRAMs' input hold. Further offsets are taken from the worst paths. Every
+offset stays within 1.2 ns of nominal, and each one over 0.2 ns is listed with its path in the offset
+listing.
+
+.. include:: budgets.rst
+
+Test
+====
+
+Scan is full, with eight chains at the top. Chain k enters ``scan_in[k]``, passes ``u_lane0`` to
+``u_lane3`` through their own ``scan_in[k]`` and ``scan_out[k]``, then the top's segment, and leaves at
+``scan_out[k]``. Inside each level the chains are ordered by clock domain, with a lock-up latch
+(sg13g2_dllrq_1) at every change of domain and at each lane's scan outputs. Within a domain each
+segment runs from late to early scheduled arrival, or has a lock-up latch ahead of any flop clocked
+more than 0.3 ns late. No chain ends on a synchronizer's first stage. Clock gates are ``ppu_clock_gate``
+on sg13g2_slgcp_1, with ``scan_en`` on SCE. The SRAMs' BIST inputs are tied inactive, and their delay
+pins are tied high.
+
+Size
+====
+
+The planned size is 18,000 cells a lane and 12,000 at the top, about 84,000 placed in all. The table
+is filled from the first synthesis of each level.
