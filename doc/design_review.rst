@@ -71,9 +71,9 @@ Second reading
    ==== ========= ============================================== ============================================== ==================================== =======
    #    severity  failing case                                   fix                                            covered by                           state
    ==== ========= ============================================== ============================================== ==================================== =======
-   S1   serious   With veto or run low the detector stopped, so  The detector and the pulse-active flag run at   bench run ``baseline`` (veto with    open
-                  the baseline tracked into pulses and           all times; veto and run only keep onsets out   pulses, amplitudes right at once
-                  amplitudes were wrong after the veto.          of the queue.                                  after it); model
+   S1   serious   With veto or run low the detector stopped, so  The detector and the pulse-active flag always  bench run ``baseline`` (veto with    open
+                  the baseline tracked into pulses and           run; veto and run only keep onsets out of the  pulses, amplitudes right at once
+                  amplitudes were wrong after the veto.          queue.                                         after it); model
    S2   serious   With the readout stalled, a queued onset       The head's age is tested every cycle, also     history protocol model; bench run    open
                   outlived its short index and was fitted at a   while the engine is blocked, and an aged head  ``stall``
                   false time.                                    is dropped and counted as lost.
