@@ -1,0 +1,160 @@
+// APB3 slave on pclk. An access is carried into clk_core by a four-phase
+// request and acknowledge, and apb_ready stays low until the acknowledge
+// returns. The request and the held command survive presetn, so an access in
+// flight is completed by the core side and then dropped, and no new request
+// is raised until the acknowledge has fallen. While the core is seen in reset
+// an access ends at once with an error.
+module ppu_apb (
+  input  logic              pclk,
+  input  logic              rst_n,
+  input  logic              core_hold_apb_n,
+
+  input  logic              apb_sel,
+  input  logic              apb_enable,
+  input  logic              apb_write,
+  input  logic [11:2]       apb_addr,
+  input  logic [31:0]       apb_wdata,
+  output logic [31:0]       apb_rdata,
+  output logic              apb_ready,
+  output logic              apb_slverr,
+
+  // clk_core
+  input  logic              clk_core,
+  input  logic              rst_core_n,
+  input  logic              core_hold_n,
+
+  input  logic [3:0]        lane_idle,
+  input  logic              adc_hold_n,
+  input  logic              ro_hold_n,
+  input  logic              buffer_empty,
+  input  logic              buffer_full,
+  input  logic [31:0]       merged_marks,
+
+  output logic              period_write,
+  output logic [31:0]       period_wdata,
+  input  logic [31:0]       period,
+  input  logic [31:0]       snap_count,
+  input  logic [21:0][31:0] snapshot,
+
+  output logic [3:0]        cfg_write,
+  output logic [1:0]        cfg_addr,
+  output logic [15:0]       cfg_wdata,
+
+  output logic [3:0]        tpl_write,
+  output logic [3:0]        tpl_read,
+  output logic [7:0]        tpl_addr,
+  output logic [47:0]       tpl_wdata,
+  input  logic [3:0][47:0]  tpl_rdata
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAITING,
+    BUSY
+  } state_t;
+
+  state_t      state;
+  logic        request;
+  logic        acknowledge;
+  logic        acknowledge_sync;
+  logic [11:2] hold_addr;
+  logic        hold_write;
+  logic [31:0] hold_wdata;
+  logic [31:0] core_rdata;
+  logic        core_slverr;
+  logic        setup;
+  logic        handshake_free;
+  logic        launch;
+
+  // The acknowledge synchronizer keeps running through presetn, so the pclk
+  // side never mistakes an acknowledge still in flight for a free handshake.
+  ppu_sync u_acknowledge_sync (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (acknowledge),
+    .q     (acknowledge_sync)
+  );
+
+  assign setup          = apb_sel && !apb_enable;
+  assign handshake_free = !request && !acknowledge_sync;
+  assign launch         = ((state == IDLE && setup) || state == WAITING) && handshake_free && core_hold_apb_n;
+
+  // Request and held command, not reset by presetn
+  always_ff @(posedge pclk) begin
+    if (!core_hold_apb_n) begin
+      request <= 1'b0;
+    end else if (request && acknowledge_sync) begin
+      request <= 1'b0;
+    end else if (launch) begin
+      request <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (launch) begin
+      hold_addr  <= apb_addr;
+      hold_write <= apb_write;
+      hold_wdata <= apb_wdata;
+    end
+  end
+
+  // Access sequence and response
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      state      <= IDLE;
+      apb_ready  <= 1'b0;
+      apb_slverr <= 1'b0;
+      apb_rdata  <= '0;
+    end else begin
+      apb_ready <= 1'b0;
+      if (state == BUSY && acknowledge_sync) begin
+        state      <= IDLE;
+        apb_ready  <= 1'b1;
+        apb_slverr <= core_slverr;
+        apb_rdata  <= core_rdata;
+      end else if ((state != IDLE || setup) && !core_hold_apb_n) begin
+        state      <= IDLE;
+        apb_ready  <= 1'b1;
+        apb_slverr <= 1'b1;
+        apb_rdata  <= '0;
+      end else if (launch) begin
+        state <= BUSY;
+      end else if (state == IDLE && setup) begin
+        state <= WAITING;
+      end
+    end
+  end
+
+  ppu_apb_core u_core (
+    .clk          (clk_core),
+    .rst_n        (rst_core_n),
+    .core_hold_n  (core_hold_n),
+    .request      (request),
+    .hold_addr    (hold_addr),
+    .hold_write   (hold_write),
+    .hold_wdata   (hold_wdata),
+    .acknowledge  (acknowledge),
+    .rdata        (core_rdata),
+    .slverr       (core_slverr),
+    .lane_idle    (lane_idle),
+    .adc_hold_n   (adc_hold_n),
+    .ro_hold_n    (ro_hold_n),
+    .buffer_empty (buffer_empty),
+    .buffer_full  (buffer_full),
+    .merged_marks (merged_marks),
+    .period_write (period_write),
+    .period_wdata (period_wdata),
+    .period       (period),
+    .snap_count   (snap_count),
+    .snapshot     (snapshot),
+    .cfg_write    (cfg_write),
+    .cfg_addr     (cfg_addr),
+    .cfg_wdata    (cfg_wdata),
+    .tpl_write    (tpl_write),
+    .tpl_read     (tpl_read),
+    .tpl_addr     (tpl_addr),
+    .tpl_wdata    (tpl_wdata),
+    .tpl_rdata    (tpl_rdata)
+  );
+
+endmodule

@@ -1,0 +1,360 @@
+// clk_core side of the APB port: the register file and the template load
+// port. An access starts on a rising edge of the synchronized request seen
+// after the stretched core reset, runs from copies of the held command, and
+// ends by raising the acknowledge with the read data and error already in
+// place. The acknowledge and its data are not reset, so an access that ended
+// just before a core reset is still answered.
+module ppu_apb_core (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              core_hold_n,
+
+  // Handshake with the pclk side
+  input  logic              request,
+  input  logic [11:2]       hold_addr,
+  input  logic              hold_write,
+  input  logic [31:0]       hold_wdata,
+  output logic              acknowledge,
+  output logic [31:0]       rdata,
+  output logic              slverr,
+
+  // Status
+  input  logic [3:0]        lane_idle,
+  input  logic              adc_hold_n,
+  input  logic              ro_hold_n,
+  input  logic              buffer_empty,
+  input  logic              buffer_full,
+  input  logic [31:0]       merged_marks,
+
+  // Counters
+  output logic              period_write,
+  output logic [31:0]       period_wdata,
+  input  logic [31:0]       period,
+  input  logic [31:0]       snap_count,
+  input  logic [21:0][31:0] snapshot,
+
+  // Lane configuration
+  output logic [3:0]        cfg_write,
+  output logic [1:0]        cfg_addr,
+  output logic [15:0]       cfg_wdata,
+
+  // Template load port
+  output logic [3:0]        tpl_write,
+  output logic [3:0]        tpl_read,
+  output logic [7:0]        tpl_addr,
+  output logic [47:0]       tpl_wdata,
+  input  logic [3:0][47:0]  tpl_rdata
+);
+
+  localparam logic [31:0] IDENTIFICATION = 32'h4250_5055;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    EXECUTE,
+    TEMPLATE_ISSUE,
+    TEMPLATE_WAIT
+  } state_t;
+
+  state_t      state;
+  logic        request_sync;
+  logic        request_seen;
+  logic        start;
+  logic        finish;
+
+  logic [11:2] command_addr;
+  logic        command_write;
+  logic [31:0] command_wdata;
+
+  logic [3:0]  idle_q;
+  logic [10:0] template_address;
+  logic [31:0] template_low;
+  logic [15:0] template_high;
+  logic [47:0] template_read_data;
+  logic        template_reading;
+  logic [1:0]  template_wait;
+
+  logic [3:0][15:0] onset_threshold;
+  logic [3:0][5:0]  holdoff;
+  logic [3:0][15:0] residual_threshold;
+
+  logic        global_region;
+  logic        lane_region;
+  logic [5:0]  word;
+  logic [1:0]  lane;
+  logic [3:0]  offset;
+  logic [1:0]  template_lane;
+  logic [3:0]  template_target;
+  logic        template_store;
+  logic        template_load;
+  logic        template_ready;
+  logic        mapped;
+  logic        writable;
+  logic        error;
+  logic [31:0] read_value;
+
+  // Request edge
+  // The synchronizer and the edge register leave reset high, so a request
+  // that was already up during the reset is never taken.
+  ppu_sync #(
+    .STAGES      (2),
+    .RESET_VALUE (1'b1)
+  ) u_request_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (request),
+    .q     (request_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_seen <= 1'b1;
+    end else begin
+      request_seen <= request_sync;
+    end
+  end
+
+  assign start = request_sync && !request_seen && core_hold_n && state == IDLE;
+
+  // Command copy
+  always_ff @(posedge clk) begin
+    if (start) begin
+      command_addr  <= hold_addr;
+      command_write <= hold_write;
+      command_wdata <= hold_wdata;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_q <= '0;
+    end else begin
+      idle_q <= lane_idle;
+    end
+  end
+
+  // Decode
+  assign global_region = command_addr[11:8] == 4'h0;
+  assign lane_region   = command_addr[11:8] == 4'h1;
+  assign word          = command_addr[7:2];
+  assign lane          = command_addr[7:6];
+  assign offset        = command_addr[5:2];
+
+  always_comb begin
+    mapped     = 1'b1;
+    writable   = 1'b0;
+    read_value = '0;
+    if (lane_region) begin
+      case (offset)
+        4'h0: begin
+          writable   = 1'b1;
+          read_value = 32'(onset_threshold[lane]);
+        end
+        4'h1: begin
+          writable   = 1'b1;
+          read_value = 32'(holdoff[lane]);
+        end
+        4'h2: begin
+          writable   = 1'b1;
+          read_value = 32'(residual_threshold[lane]);
+        end
+        4'h4: read_value = snapshot[5*lane];
+        4'h5: read_value = snapshot[5*lane + 1];
+        4'h6: read_value = snapshot[5*lane + 2];
+        4'h7: read_value = snapshot[5*lane + 3];
+        4'h8: read_value = snapshot[5*lane + 4];
+        default: mapped = 1'b0;
+      endcase
+    end else if (global_region) begin
+      case (word)
+        6'h00: read_value = IDENTIFICATION;
+        6'h01: read_value = {21'd0, buffer_full, buffer_empty, !ro_hold_n, {4{!adc_hold_n}}, idle_q};
+        6'h02: begin
+          writable   = 1'b1;
+          read_value = period;
+        end
+        6'h03: read_value = snap_count;
+        6'h04: read_value = snapshot[20];
+        6'h05: read_value = snapshot[21];
+        6'h06: read_value = merged_marks;
+        6'h08: begin
+          writable   = 1'b1;
+          read_value = 32'(template_address);
+        end
+        6'h09: begin
+          writable   = 1'b1;
+          read_value = template_low;
+        end
+        6'h0A: begin
+          writable   = 1'b1;
+          read_value = 32'(template_high);
+        end
+        6'h0B: writable = 1'b1;
+        6'h0C: read_value = template_read_data[31:0];
+        6'h0D: read_value = 32'(template_read_data[47:32]);
+        default: mapped = 1'b0;
+      endcase
+    end else begin
+      mapped = 1'b0;
+    end
+  end
+
+  // Template access
+  // A store needs every lane it reaches to be idle. A load reads the lane
+  // selected in TPL_ADDR even with the broadcast bit set.
+  assign template_lane  = template_address[9:8];
+  assign template_store = global_region && command_write && word == 6'h0A;
+  assign template_load  = global_region && command_write && word == 6'h0B;
+
+  always_comb begin
+    template_target = '0;
+    if (template_address[10]) begin
+      template_target = 4'b1111;
+    end else begin
+      template_target[template_lane] = 1'b1;
+    end
+  end
+
+  assign template_ready = template_store ? (template_target & ~idle_q) == 4'd0 : idle_q[template_lane];
+
+  assign error = !mapped || (command_write && !writable) || ((template_store || template_load) && !template_ready);
+
+  // Sequence
+  assign finish = (state == EXECUTE && (error || !(template_store || template_load)))
+               || (state == TEMPLATE_WAIT && template_wait == 2'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state            <= IDLE;
+      template_reading <= 1'b0;
+      template_wait    <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= EXECUTE;
+          end
+        end
+        EXECUTE: begin
+          template_reading <= template_load;
+          if (finish) begin
+            state <= IDLE;
+          end else begin
+            state <= TEMPLATE_ISSUE;
+          end
+        end
+        TEMPLATE_ISSUE: begin
+          state         <= TEMPLATE_WAIT;
+          template_wait <= 2'd2;
+        end
+        default: begin
+          template_wait <= template_wait - 1'b1;
+          if (finish) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Acknowledge and its data
+  // No reset here: an access that finished just before a core reset keeps
+  // its acknowledge until the request falls.
+  always_ff @(posedge clk) begin
+    if (acknowledge) begin
+      acknowledge <= request_sync;
+    end else begin
+      acknowledge <= finish;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == EXECUTE && finish) begin
+      rdata  <= (error || command_write) ? 32'd0 : read_value;
+      slverr <= error;
+    end else if (state == TEMPLATE_WAIT && finish) begin
+      rdata  <= '0;
+      slverr <= 1'b0;
+    end
+  end
+
+  // Registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      template_address   <= '0;
+      template_low       <= '0;
+      template_high      <= '0;
+      template_read_data <= '0;
+      for (int i = 0; i < 4; i++) begin
+        onset_threshold[i]    <= 16'd400;
+        holdoff[i]            <= 6'd4;
+        residual_threshold[i] <= 16'd300;
+      end
+    end else begin
+      if (state == EXECUTE && command_write && !error) begin
+        if (lane_region) begin
+          case (offset)
+            4'h0: onset_threshold[lane] <= command_wdata[15:0];
+            4'h1: holdoff[lane] <= command_wdata[5:0];
+            default: residual_threshold[lane] <= command_wdata[15:0];
+          endcase
+        end else begin
+          case (word)
+            6'h08: template_address <= command_wdata[10:0];
+            6'h09: template_low <= command_wdata;
+            6'h0A: template_high <= command_wdata[15:0];
+            default: ;
+          endcase
+        end
+      end
+
+      if (state == TEMPLATE_WAIT && finish) begin
+        template_address[7:0] <= template_address[7:0] + 1'b1;
+        if (template_reading) begin
+          template_read_data <= tpl_rdata[template_lane];
+        end
+      end
+    end
+  end
+
+  // Strobes to the lanes and the counters
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_write    <= '0;
+      tpl_write    <= '0;
+      tpl_read     <= '0;
+      period_write <= 1'b0;
+    end else begin
+      cfg_write    <= '0;
+      tpl_write    <= '0;
+      tpl_read     <= '0;
+      period_write <= 1'b0;
+      if (state == EXECUTE && command_write && !error) begin
+        if (lane_region) begin
+          cfg_write[lane] <= 1'b1;
+        end
+        if (global_region && word == 6'h02) begin
+          period_write <= 1'b1;
+        end
+      end
+      if (state == TEMPLATE_ISSUE) begin
+        if (template_reading) begin
+          tpl_read[template_lane] <= 1'b1;
+        end else begin
+          tpl_write <= template_target;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == EXECUTE) begin
+      cfg_addr     <= offset[1:0];
+      cfg_wdata    <= command_wdata[15:0];
+      period_wdata <= command_wdata;
+    end
+  end
+
+  assign tpl_addr  = template_address[7:0];
+  assign tpl_wdata = {template_high, template_low};
+
+endmodule
