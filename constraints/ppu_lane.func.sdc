@@ -1,0 +1,67 @@
+# ppu_lane, mode func
+
+# clk_core
+create_clock -name clk_core -period 8.696 [get_ports clk_core]
+set_clock_uncertainty -setup 0.26 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# adc_clk
+create_clock -name adc_clk -period 20.0 [get_ports adc_clk]
+set_clock_uncertainty -setup 0.60 [get_clocks adc_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks adc_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Test controls
+# Functional mode: the clock muxes pass clk_core and adc_clk, and every scan flop takes its D input.
+set_case_analysis 0 [get_ports test_mode]
+# Functional mode: scan enable low, so clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+# test_clk reaches only the clock muxes, which test_mode holds on the functional clocks.
+set_case_analysis 0 [get_ports test_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drivers and loads
+set clock_ports [get_ports {clk_core adc_clk test_clk}]
+set data_inputs [get_ports {adc_rst_n adc_data* adc_ts_mark rst_* ctl_* cfg_* tpl_write tpl_read tpl_addr* tpl_wdata* evt_ready scan_in*}]
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ADC pins, west edge
+# The bus is timed from adc_clk at the lane's own pin, like the top's bus at the die's pin.
+set adc_bus [get_ports adc_data*]
+set_input_delay -clock adc_clk -max 8.8 $adc_bus
+set_input_delay -clock adc_clk -min 0.7 $adc_bus
+
+set adc_mean [at_mean_arrival adc_clk]
+set adc_controls [get_ports {adc_ts_mark adc_rst_n}]
+set_input_delay {*}$adc_mean -max 10.0 $adc_controls
+set_input_delay {*}$adc_mean -min 0.0 $adc_controls
+
+# Core pins, east edge
+set core_mean [at_mean_arrival clk_core]
+set core_inputs [get_ports {rst_core_n rst_adc_n ctl_* cfg_* tpl_write tpl_read tpl_addr* tpl_wdata* evt_ready}]
+set_input_delay {*}$core_mean -max 5.22 $core_inputs
+set_input_delay {*}$core_mean -min 0.0 $core_inputs
+
+set core_outputs [get_ports {tpl_rdata* evt_valid evt_key* evt_data* wm_* stat_*}]
+set_output_delay {*}$core_mean -max 5.22 $core_outputs
+set_output_delay {*}$core_mean -min 0.0 $core_outputs
+
+# Scan pins, east edge
+# Each chain leaves through a lock-up latch that opens on the falling edge of clk_core, so scan_out
+# moves half a period late and the next lane's scan_in sees it late as well.
+set_input_delay {*}$core_mean -max 6.4 [get_ports scan_in*]
+set_input_delay {*}$core_mean -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core_mean -max 2.85 [get_ports scan_out*]
+set_output_delay {*}$core_mean -min 0.0 [get_ports scan_out*]

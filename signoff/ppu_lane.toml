@@ -1,0 +1,91 @@
+# Lane partition, hardened once and placed four times
+include = "signoff/ppu_lane.limits.toml"
+design = "designs/ppu_lane.json"
+
+[files]
+synth = "build/ppu_lane/synth.v"
+def = "build/ppu_lane/final.def"
+gds = "build/ppu_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ppu_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ppu_lane.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Port budgets at the lane's pins, derived from the top's floorplan in Timing budgets
+[[timing.port]]
+name = ["adc_data*"]
+modes = ["func"]
+input_ns = [0.7, 8.8]
+against = "pin"
+
+[[timing.port]]
+name = ["adc_ts_mark", "adc_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["rst_core_n", "rst_adc_n", "ctl_*", "cfg_*", "tpl_write", "tpl_read", "tpl_addr*", "tpl_wdata*", "evt_ready"]
+modes = ["func"]
+input_ns = [0.0, 5.22]
+
+[[timing.port]]
+name = ["tpl_rdata*", "evt_valid", "evt_key*", "evt_data*", "wm_*", "stat_*"]
+modes = ["func"]
+output_ns = [0.0, 5.22]
+
+# Chains leave through a lock-up latch that opens on the falling edge
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 6.4]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 2.85]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 22.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 18.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["clk_core", "adc_clk", "test_clk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain ones after the floorplan, and the chains are stitched by location after global placement"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "sg13g2_dllrq_1 lock-up latches at each change of clock domain in a chain and at every scan output"
