@@ -1,0 +1,29 @@
+# Tool command lines, included by the top-level Makefile
+
+SYNTH_THREADS ?= 8
+PNR_THREADS ?= 8
+
+SYNTH = gatesyn
+PNR = laypnr -exit -no_splash -threads $(PNR_THREADS)
+IMAGE = openroad -exit -no_splash -threads 4
+
+# $(call synthesize,LEVEL)
+define synthesize
+env LEVEL=$(1) LEVEL_DIR=build/$(1) SYNTH_THREADS=$(SYNTH_THREADS) MAC_COLUMNS=$(MAC_COLUMNS) \
+  RTL_FILES="$($(1)_RTL)" SDC=$($(1)_SDC) BLACK_BOXES="$($(1)_BLOCKS)" \
+  MACRO_LIBS="$(call macro_views,$(1),lib)" MACRO_LEFS="$(call macro_views,$(1),lef)" \
+  $(SYNTH) tools/synth.tcl > build/$(1)/1_synth.log 2>&1 || { tail -20 build/$(1)/1_synth.log; exit 1; }
+endef
+
+# $(call stage,LEVEL,SCRIPT,INPUT,NAME[,MORE_ENV])
+define stage
+env LEVEL=$(1) LEVEL_DIR=build/$(1) MACROS="$($(1)_MACROS)" BLOCKS="$($(1)_BLOCKS)" \
+  SDC=$($(1)_SDC) FLOW_HOME=$(FLOW_HOME) $(if $(3),STAGE_IN=$(3)) $(5) \
+  $(PNR) $(2) > build/$(1)/$(4).log 2>&1 || { tail -20 build/$(1)/$(4).log; exit 1; }
+endef
+
+# $(call image,LEVEL,DEF,PNG)
+define image
+env QT_QPA_PLATFORM=offscreen LEVEL=$(1) LEVEL_DIR=build/$(1) MACROS="$($(1)_MACROS)" BLOCKS="$($(1)_BLOCKS)" \
+  DEF=$(2) IMAGE=$(3) $(IMAGE) flow/image.tcl > build/$(1)/image.log 2>&1 || { tail -20 build/$(1)/image.log; exit 1; }
+endef
