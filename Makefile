@@ -1,0 +1,131 @@
+# Borage-PPU build
+#
+# Each level's stages write build/LEVEL/N_stage.odb and .def. A stage reruns
+# when the content of its scripts, settings, constraints or RTL changes, or
+# when the stage before it was rebuilt.
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT
+MAC_COLUMNS ?= 4
+
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+LANE = build/ppu_lane
+TOP = build/borage_ppu
+
+# Levels
+ppu_lane_RTL ?= $(filter-out rtl/borage_ppu.sv,$(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+ppu_lane_SDC ?= constraints/ppu_lane.func.sdc
+ppu_lane_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+ppu_lane_BLOCKS =
+ppu_lane_KIND = lane
+
+borage_ppu_RTL ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+borage_ppu_SDC ?= constraints/borage_ppu.func.sdc
+borage_ppu_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist
+borage_ppu_BLOCKS = ppu_lane
+borage_ppu_KIND = top
+
+# $(call macro_views,LEVEL,lib|lef): the SRAMs' slow views, then the blocks'
+macro_views = $(if $(filter lib,$(2)),$(foreach m,$($(1)_MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib) \
+  $(foreach b,$($(1)_BLOCKS),build/$(b)/6_abstract/$(b)_slow.lib),$(foreach m,$($(1)_MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef) \
+  $(foreach b,$($(1)_BLOCKS),build/$(b)/6_abstract/$(b).lef))
+
+include tools/tools.mk
+-include model/murphi/model.mk
+
+.PHONY: all lane lane-gpl lane-abstract top early clean-lane clean-top FORCE
+all: lane top
+
+lane: $(LANE)/5_3_place.odb $(LANE)/5_3_place.png lane-abstract
+lane-abstract: $(LANE)/6_abstract/ppu_lane.lef $(foreach c,slow typ fast,$(LANE)/6_abstract/ppu_lane_$(c).lib)
+top: $(TOP)/5_3_place.odb $(TOP)/5_3_place.png
+
+# CI: the lane through global placement, with its chains stitched
+lane-gpl: $(LANE)/5_2_scan_stitch.odb
+
+# Placed DEFs for the early sign-off run
+early: $(LANE)/5_3_place.def $(TOP)/5_3_place.def
+
+# Content sums
+# A sum file is rewritten only when the content of its inputs changes, so
+# that make sees a new date only then. $(call sums,,INPUTS,SECTIONS,SETTINGS)
+# also takes the named sections of a settings file, whose section headers
+# are its only comment lines.
+define sums
+	@mkdir -p $(@D)
+	@{ sha256sum $(2); echo "MAC_COLUMNS=$(MAC_COLUMNS)"; \
+	   $(if $(4),awk -v want='$(3)' '/^# /{on = index(want, substr($$0, 3)) > 0} on' $(4);) } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+# $(call level_rules,LEVEL)
+define level_rules
+$(1)_DIR = build/$(1)
+$(1)_COMMON = flow/open.tcl flow/outline.tcl $$($(1)_SDC)
+
+build/$(1)/sums/synth.sum: FORCE
+	$$(call sums,,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl)
+build/$(1)/sums/floorplan.sum: FORCE
+	$$(call sums,,$$($(1)_COMMON) flow/$$($(1)_KIND)_floorplan.tcl,Floorplan Pins,flow/$(1).tcl)
+build/$(1)/sums/scan.sum: FORCE
+	$$(call sums,,$$($(1)_COMMON) flow/scan_swap.tcl,Scan,flow/$(1).tcl)
+build/$(1)/sums/pdn.sum: FORCE
+	$$(call sums,,$$($(1)_COMMON) flow/$$($(1)_KIND)_pdn.tcl,Power grid,flow/$(1).tcl)
+build/$(1)/sums/global_place.sum: FORCE
+	$$(call sums,,$$($(1)_COMMON) flow/global_place.tcl,Placement Routing,flow/$(1).tcl)
+build/$(1)/sums/scan_stitch.sum: FORCE
+	$$(call sums,,$$($(1)_COMMON) flow/scan_stitch.tcl,Scan,flow/$(1).tcl)
+build/$(1)/sums/place.sum: FORCE
+	$$(call sums,,$$($(1)_COMMON) flow/place.tcl,Placement Routing,flow/$(1).tcl)
+
+build/$(1)/1_synth.v: build/$(1)/sums/synth.sum $$(call macro_views,$(1),lib) $$(call macro_views,$(1),lef)
+	$$(call synthesize,$(1))
+	@cat build/$(1)/synth_stats.txt
+
+build/$(1)/2_floorplan.odb: build/$(1)/1_synth.v build/$(1)/sums/floorplan.sum
+	$$(call stage,$(1),flow/$$($(1)_KIND)_floorplan.tcl,,2_floorplan)
+	@cat build/$(1)/floorplan_report.txt
+
+build/$(1)/3_scan.odb: build/$(1)/2_floorplan.odb build/$(1)/sums/scan.sum
+	$$(call stage,$(1),flow/scan_swap.tcl,$$<,3_scan)
+
+build/$(1)/4_pdn.odb: build/$(1)/3_scan.odb build/$(1)/sums/pdn.sum
+	$$(call stage,$(1),flow/$$($(1)_KIND)_pdn.tcl,$$<,4_pdn)
+
+build/$(1)/5_1_global_place.odb: build/$(1)/4_pdn.odb build/$(1)/sums/global_place.sum
+	$$(call stage,$(1),flow/global_place.tcl,$$<,5_1_global_place)
+
+build/$(1)/5_2_scan_stitch.odb: build/$(1)/5_1_global_place.odb build/$(1)/sums/scan_stitch.sum
+	$$(call stage,$(1),flow/scan_stitch.tcl,$$<,5_2_scan_stitch)
+
+build/$(1)/5_3_place.odb: build/$(1)/5_2_scan_stitch.odb build/$(1)/sums/place.sum
+	$$(call stage,$(1),flow/place.tcl,$$<,5_3_place)
+	@cat build/$(1)/place_report.txt
+
+build/$(1)/%.def: build/$(1)/%.odb ;
+
+build/$(1)/5_3_place.png: build/$(1)/5_3_place.odb flow/image.tcl
+	$$(call image,$(1),build/$(1)/5_3_place.def,$$@)
+
+clean-$$($(1)_KIND):
+	rm -rf build/$(1)/sums build/$(1)/[0-9]_* build/$(1)/*.log build/$(1)/*.txt build/$(1)/*.rpt build/$(1)/*.png build/$(1)/synth_stages
+endef
+
+$(eval $(call level_rules,ppu_lane))
+$(eval $(call level_rules,borage_ppu))
+
+# Lane views
+# Each corner is written in a session of its own, from constraints without
+# the slow library's driving cells.
+$(LANE)/6_abstract/ppu_lane.view.sdc: $(ppu_lane_SDC)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(LANE)/6_abstract/ppu_lane_%.lib: $(LANE)/5_3_place.odb $(LANE)/6_abstract/ppu_lane.view.sdc flow/abstract.tcl
+	$(call stage,ppu_lane,flow/abstract.tcl,$<,6_abstract_$*,CORNER=$* SDC=$(LANE)/6_abstract/ppu_lane.view.sdc)
+
+$(LANE)/6_abstract/ppu_lane.lef: $(LANE)/6_abstract/ppu_lane_slow.lib ;

@@ -1,0 +1,26 @@
+# Lane views for the top: the abstract, and a timing model of one corner
+# One corner is loaded a session, since with several the fast model takes
+# the slow corner's clock-to-output.
+
+source flow/open.tcl
+
+estimate_parasitics -placement
+file mkdir $level_dir/6_abstract
+write_timing_model -library_name ${level}_$corner $level_dir/6_abstract/${level}_$corner.lib
+if {$corner ne "slow"} {
+  exit
+}
+
+# Abstract
+# Metal1 to Metal5 are closed over the whole lane. TopMetal1 holds only the
+# supply straps, which stand in the abstract as pins, so its blanket
+# obstruction is taken out and the top can route between the straps.
+set lef $level_dir/6_abstract/$level.lef
+write_abstract_lef -bloat_occupied_layers $lef
+set input [open $lef]
+set text [read $input]
+close $input
+regsub {(OBS\n(?:.*\n)*?) *LAYER TopMetal1 ;\n *RECT [^\n]*\n} $text {\1} text
+set output [open $lef w]
+puts -nonewline $output $text
+close $output

@@ -1,0 +1,42 @@
+# Lane partition settings, by stage
+
+# Floorplan
+set utilization 0.52
+set core_margin {3.78 3.84}
+set north_edge_min_width 1400.0
+set row_min_width 74.0
+set history_sram RM_IHPSG13_2P_256x32_c2_bm_bist
+set template_sram RM_IHPSG13_1P_256x48_c2_bm_bist
+
+# Pins
+set west_pins {adc_*}
+set east_pins {clk_core rst_* ctl_* cfg_* tpl_* evt_* wm_* stat_* test_* scan_*}
+set pin_layers_horizontal {Metal3 Metal5}
+set pin_layers_vertical {Metal2 Metal4}
+
+# Routing
+set signal_layers Metal1-Metal5
+
+# Power grid
+set rail_width 0.44
+set topmetal1_strap {-width 3.0 -spacing 32.0 -pitch 70.0 -offset 20.0}
+set sram_cells {RM_IHPSG13_.*}
+set sram_grid_halo 5.0
+set sram_metal5_strap {-width 2.0 -spacing 8.0 -pitch 20.0 -offset 5.0}
+
+# Scan
+set scan_chains 8
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set lockup_cell sg13g2_dllrq_1
+set domain_order {adc_clk clk_core}
+set scan_after_block {}
+
+# Placement
+set place_density 0.60
+set setup_margin 0.0
+set repair_max_utilization 70

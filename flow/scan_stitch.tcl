@@ -1,0 +1,254 @@
+# Scan chains, stitched by location after the first global placement.
+# Flops are taken by clock domain in the order of the settings, each domain
+# in a snake over horizontal bands, and the sequence is cut into equal
+# chains. A lock-up latch on the launching clock sits at every change of
+# domain, and a synchronizer's first stage is always followed by its second.
+
+source flow/open.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Clock domains
+# A clock pin is traced back through buffers, inverters, clock gates and the
+# functional side of the clock muxes to the port that drives it.
+set follow_pin {
+  sg13g2_buf_* A sg13g2_inv_* A sg13g2_dlygate* A
+  sg13g2_slgcp_1 CLK sg13g2_lgcp_1 CLK sg13g2_mux2_* A0
+}
+proc clock_source {net} {
+  global follow_pin source_of
+  if {[info exists source_of($net)]} {
+    return $source_of($net)
+  }
+  set source [$net getName]
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set source [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    foreach {pattern pin} $follow_pin {
+      if {[string match $pattern [[$inst getMaster] getName]]} {
+        set upstream [[$inst findITerm $pin] getNet]
+        if {$upstream ne "NULL"} {
+          set source [clock_source $upstream]
+        }
+        break
+      }
+    }
+  }
+  set source_of($net) $source
+  return $source
+}
+
+proc pin_net {inst pin} {
+  return [[$inst findITerm $pin] getNet]
+}
+
+# Scan flops and their domains
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    lappend flops $inst
+    set domain($inst) [clock_source [pin_net $inst CLK]]
+  }
+}
+
+# Synchronizer first stages
+# Named stage[0] in the synchronizer wrappers, or fed straight from a flop of
+# another domain. Each is chained right before the flop that reads its Q.
+foreach inst $flops {
+  set d_net [pin_net $inst D]
+  set first_stage [regexp {\.stage\[0\]} [string map {\\ {}} [$inst getName]]]
+  if {$d_net ne "NULL"} {
+    foreach iterm [$d_net getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [info exists domain($driver)] && $domain($driver) ne $domain($inst)} {
+        set first_stage 1
+      }
+    }
+  }
+  if {!$first_stage} {
+    continue
+  }
+  set q_net [pin_net $inst Q]
+  if {$q_net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$q_net getITerms] {
+    set reader [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "D" && [info exists domain($reader)] && $domain($reader) eq $domain($inst)} {
+      set second_stage($inst) $reader
+      set first_stage_of($reader) $inst
+      break
+    }
+  }
+}
+
+# Order
+# Bands of a chain's height make each chain one compact stretch of rows.
+set domains [lsort -unique [lmap inst $flops {set domain($inst)}]]
+set ordered_domains [concat [lmap name $domain_order {expr {[lsearch $domains $name] >= 0 ? $name : [continue]}}] \
+  [lmap name $domains {expr {[lsearch $domain_order $name] < 0 ? $name : [continue]}}]]
+set die [$block getDieArea]
+set band [expr {max(1, ([$die yMax] - [$die yMin]) / (4 * $scan_chains))}]
+
+set sequence {}
+foreach name $ordered_domains {
+  set keyed {}
+  foreach inst $flops {
+    if {$domain($inst) ne $name} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set row [expr {int($y / $band)}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $inst]
+  }
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    set inst [lindex $entry 2]
+    if {[info exists taken($inst)] || [info exists first_stage_of($inst)]} {
+      continue
+    }
+    lappend sequence $inst
+    set taken($inst) 1
+    if {[info exists second_stage($inst)] && ![info exists taken($second_stage($inst))]} {
+      lappend sequence $second_stage($inst)
+      set taken($second_stage($inst)) 1
+    }
+  }
+}
+
+# Cut into chains, never right after a first stage
+set chains {}
+set start 0
+set total [llength $sequence]
+for {set k 0} {$k < $scan_chains} {incr k} {
+  set end [expr {$k == $scan_chains - 1 ? $total - 1 : int(round(($k + 1) * double($total) / $scan_chains)) - 1}]
+  while {$end < $total - 1 && [info exists second_stage([lindex $sequence $end])]} {
+    incr end
+  }
+  lappend chains [lrange $sequence $start $end]
+  set start [expr {$end + 1}]
+}
+
+# Chain heads
+# The lane's chains start at its scan_in pins. At the top they start behind
+# the last lane, whose scan_out pins drove the top's scan_out until now.
+proc scan_head {k} {
+  global block scan_after_block
+  if {$scan_after_block eq ""} {
+    return [[$block findBTerm "scan_in\[$k\]"] getNet]
+  }
+  set lanes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $scan_after_block} {
+      lappend lanes [list [$inst getName] $inst]
+    }
+  }
+  set last [lindex [lsort -dictionary -index 0 $lanes] end 1]
+  return [[$last findITerm "scan_out\[$k\]"] getNet]
+}
+
+# Stitching
+set tie_master [$db findMaster sg13g2_tiehi]
+set lockup_master [$db findMaster $lockup_cell]
+set latch_count 0
+
+proc new_net {name} {
+  global block
+  return [odb::dbNet_create $block $name]
+}
+
+proc place_beside {inst neighbour} {
+  set box [$neighbour getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+
+set report [open $level_dir/scan_chains.txt w]
+for {set k 0} {$k < $scan_chains} {incr k} {
+  set chain [lindex $chains $k]
+  set head [scan_head $k]
+
+  # The loads of the head move to the chain's tail
+  set old_iterms {}
+  set old_bterms {}
+  foreach iterm [$head getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend old_iterms $iterm
+    }
+  }
+  foreach bterm [$head getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend old_bterms $bterm
+    }
+  }
+  foreach iterm $old_iterms {
+    $iterm disconnect
+  }
+  foreach bterm $old_bterms {
+    $bterm disconnect
+  }
+
+  set previous_net $head
+  set previous_clock NULL
+  set previous_domain ""
+  set lines {}
+  set chain_domains {}
+  foreach inst $chain {
+    if {$previous_domain ne "" && $domain($inst) ne $previous_domain} {
+      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${k}_$latch_count"]
+      set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_${k}_$latch_count"]
+      set tie_net [new_net "scan_lockup_tie_${k}_$latch_count"]
+      set latch_net [new_net "scan_lockup_${k}_$latch_count"]
+      [$tie findITerm L_HI] connect $tie_net
+      [$latch findITerm RESET_B] connect $tie_net
+      [$latch findITerm D] connect $previous_net
+      [$latch findITerm GATE_N] connect $previous_clock
+      [$latch findITerm Q] connect $latch_net
+      place_beside $latch $inst
+      place_beside $tie $inst
+      lappend lines "  lockup   [$latch getName] on $previous_domain"
+      set previous_net $latch_net
+      incr latch_count
+    }
+    [$inst findITerm SCD] connect $previous_net
+    set q_net [pin_net $inst Q]
+    if {$q_net eq "NULL"} {
+      set q_net [new_net "[$inst getName]_scan_q"]
+      [$inst findITerm Q] connect $q_net
+    }
+    lappend lines "  [format %-8s $domain($inst)] [$inst getName]"
+    if {$domain($inst) ne $previous_domain} {
+      lappend chain_domains $domain($inst)
+    }
+    set previous_net $q_net
+    set previous_clock [pin_net $inst CLK]
+    set previous_domain $domain($inst)
+  }
+
+  foreach iterm $old_iterms {
+    $iterm connect $previous_net
+  }
+  foreach bterm $old_bterms {
+    $bterm connect $previous_net
+  }
+  set tail [concat [lmap iterm $old_iterms {[$iterm getInst] getName}] [lmap bterm $old_bterms {$bterm getName}]]
+  puts $report "chain $k: [llength $chain] flops, from [$head getName] to $tail, domains $chain_domains"
+  puts $report [join $lines \n]
+}
+close $report
+puts "scan: [llength $flops] flops in $scan_chains chains, $latch_count lock-up latches added"
+
+global_connect
+write_verilog $level_dir/5_2_scan_stitch.v
+save_stage 5_2_scan_stitch
