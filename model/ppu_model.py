@@ -32,6 +32,11 @@ FLAG_SATURATED = 1 << 59
 FLAG_LOST = 1 << 58
 
 
+def track_baseline(accumulator, x):
+    """One quiet-sample update of the 14.8 baseline accumulator."""
+    return accumulator + (((x << 8) - accumulator) >> 6)
+
+
 def sat16(value):
     return max(-32768, min(32767, value))
 
@@ -193,7 +198,7 @@ class Lane:
             delay_line.append([x, quiet])
             leaving_x, leaving_quiet = delay_line.popleft()
             if leaving_quiet:
-                accumulator += ((leaving_x << 8) - accumulator) >> 6
+                accumulator = track_baseline(accumulator, leaving_x)
             assert 0 <= accumulator <= 16383 << 8
 
             if hit and not hit_previous and holdoff == 0:

@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import templates
 from gen_cases import AMPLITUDE_HIGH, AMPLITUDE_LOW, LEAD, THRESHOLD, Train
 from ppu_model import (Event, Lane, LaneConfig, fit_amplitude, merge, pack_norm, run_case,
-                       subtract_fit, veto_from_toggles)
+                       subtract_fit, track_baseline, veto_from_toggles)
 
 WORDS = templates.build(THRESHOLD)
 CONFIG = LaneConfig(threshold=THRESHOLD)
@@ -85,6 +85,18 @@ class Detector(unittest.TestCase):
         self.assertEqual(set(y_values), {0})
         self.assertEqual(set(baseline), {LEAD})
         self.assertEqual(triggers, [])
+
+    def test_baseline_settling(self):
+        # A quiet level only pulls the accumulator down exactly, because the
+        # shift floors, so a step of one count above the lead comes first
+        for offset in (-768, -63, -40, -1, 0, 5, 200, 1280):
+            accumulator = (LEAD << 8) + offset
+            for _ in range(300):
+                accumulator = track_baseline(accumulator, LEAD + 1)
+            for _ in range(300):
+                accumulator = track_baseline(accumulator, LEAD)
+            self.assertEqual(accumulator, LEAD << 8)
+        self.assertEqual(track_baseline((LEAD << 8) - 63, LEAD), (LEAD << 8) - 63)
 
     def test_baseline_ignores_veto(self):
         train = Train(600, [LEAD + 20.0] * 600)
