@@ -2,12 +2,13 @@
 // request and acknowledge, and apb_ready stays low until the acknowledge
 // returns. The request and the held command survive presetn, so an access in
 // flight is completed by the core side and then dropped, and no new request
-// is raised until the acknowledge has fallen. While the core is seen in reset
-// an access ends at once with an error.
+// is raised until the acknowledge has fallen. An access that begins while the
+// core is in reset ends with an error as soon as the reset copy is current.
 module ppu_apb (
   input  logic              pclk,
   input  logic              rst_n,
   input  logic              core_hold_apb_n,
+  input  logic              core_reset_apb_n,
 
   input  logic              apb_sel,
   input  logic              apb_enable,
@@ -54,6 +55,7 @@ module ppu_apb (
   } state_t;
 
   state_t      state;
+  logic [1:0]  settle;
   logic        request;
   logic        acknowledge;
   logic        acknowledge_sync;
@@ -62,9 +64,10 @@ module ppu_apb (
   logic [31:0] hold_wdata;
   logic [31:0] core_rdata;
   logic        core_slverr;
-  logic        setup;
+  logic        begin_access;
   logic        handshake_free;
   logic        launch;
+  logic        refuse;
 
   // The acknowledge synchronizer keeps running through presetn, so the pclk
   // side never mistakes an acknowledge still in flight for a free handshake.
@@ -75,9 +78,15 @@ module ppu_apb (
     .q     (acknowledge_sync)
   );
 
-  assign setup          = apb_sel && !apb_enable;
+  // An access is also taken up in its access phase, for one whose setup
+  // fell while presetn was still being released.
+  assign begin_access   = state == IDLE && apb_sel && !(apb_enable && apb_ready);
   assign handshake_free = !request && !acknowledge_sync;
-  assign launch         = ((state == IDLE && setup) || state == WAITING) && handshake_free && core_hold_apb_n;
+  assign launch         = (begin_access || state == WAITING) && handshake_free && core_hold_apb_n;
+
+  // The reset copy shows the core's state three cycles late, so an access
+  // that began right after a core reset must not be refused before then.
+  assign refuse = state == WAITING && settle == 2'd3 && !core_reset_apb_n;
 
   // Request and held command, not reset by presetn
   always_ff @(posedge pclk) begin
@@ -102,6 +111,7 @@ module ppu_apb (
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       state      <= IDLE;
+      settle     <= '0;
       apb_ready  <= 1'b0;
       apb_slverr <= 1'b0;
       apb_rdata  <= '0;
@@ -112,15 +122,18 @@ module ppu_apb (
         apb_ready  <= 1'b1;
         apb_slverr <= core_slverr;
         apb_rdata  <= core_rdata;
-      end else if ((state != IDLE || setup) && !core_hold_apb_n) begin
+      end else if ((state == BUSY && !core_hold_apb_n) || refuse) begin
         state      <= IDLE;
         apb_ready  <= 1'b1;
         apb_slverr <= 1'b1;
         apb_rdata  <= '0;
       end else if (launch) begin
         state <= BUSY;
-      end else if (state == IDLE && setup) begin
-        state <= WAITING;
+      end else if (begin_access) begin
+        state  <= WAITING;
+        settle <= '0;
+      end else if (state == WAITING && settle != 2'd3) begin
+        settle <= settle + 1'b1;
       end
     end
   end

@@ -219,6 +219,9 @@ module ppu_apb_core (
   assign error = !mapped || (command_write && !writable) || ((template_store || template_load) && !template_ready);
 
   // Sequence
+  // A store ends on the edge that writes the lane's macro, so an access cut
+  // by a core reset either stored its word and is answered, or did neither.
+  // A load ends when the lane's registered read data has arrived.
   assign finish = (state == EXECUTE && (error || !(template_store || template_load)))
                || (state == TEMPLATE_WAIT && template_wait == 2'd0);
 
@@ -244,7 +247,7 @@ module ppu_apb_core (
         end
         TEMPLATE_ISSUE: begin
           state         <= TEMPLATE_WAIT;
-          template_wait <= 2'd2;
+          template_wait <= template_reading ? 2'd2 : 2'd0;
         end
         default: begin
           template_wait <= template_wait - 1'b1;

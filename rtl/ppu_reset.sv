@@ -34,11 +34,13 @@ module ppu_reset (
 
   // pclk
   output logic rst_apb_n,
-  output logic core_hold_apb_n
+  output logic core_hold_apb_n,
+  output logic core_reset_apb_n
 );
 
   logic adc_own_n;
   logic core_in_adc_n;
+  logic core_running;
 
   // Core domain
   ppu_reset_sync u_core_sync (
@@ -143,8 +145,8 @@ module ppu_reset (
   );
 
   // Three stages, one more than the acknowledge, so that an access the core
-  // finished just before its reset is still answered without an error. The
-  // copy must survive presetn for the same reason.
+  // finished just before its reset is still answered without an error. Both
+  // copies run through presetn, because the handshake does.
   ppu_sync #(
     .STAGES      (3),
     .RESET_VALUE (1'b0)
@@ -153,6 +155,25 @@ module ppu_reset (
     .rst_n (1'b1),
     .d     (core_hold_n),
     .q     (core_hold_apb_n)
+  );
+
+  // Unstretched copy, used only to refuse accesses that begin in a core reset
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_running <= 1'b0;
+    end else begin
+      core_running <= 1'b1;
+    end
+  end
+
+  ppu_sync #(
+    .STAGES      (2),
+    .RESET_VALUE (1'b0)
+  ) u_core_reset_to_apb (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (core_running),
+    .q     (core_reset_apb_n)
   );
 
 endmodule
