@@ -51,15 +51,14 @@ module ppu_fit #(
 
   localparam int COLUMNS = MAC_COLUMNS;
   localparam int GROUPS = (28 + COLUMNS - 1) / COLUMNS;
-  localparam int LAST_STEP = 2 * GROUPS + 11;
+  localparam int NORM_CYCLES = COLUMNS == 4 ? 1 : 2;
 
   // Schedule, in cycles after the dispatch
   localparam int STEP_ACCUMULATE = 5;
   localparam int STEP_NORM_READ = GROUPS + 2;
   localparam int STEP_NORMALIZE = GROUPS + 5;
-  localparam int STEP_TAPS_AGAIN = GROUPS + 4;
-  localparam int STEP_ROWS_AGAIN = GROUPS + 5;
-  localparam int STEP_AMPLITUDE = GROUPS + 8;
+  localparam int STEP_AMPLITUDE = STEP_NORMALIZE + NORM_CYCLES + 2;
+  localparam int LAST_STEP = STEP_AMPLITUDE + GROUPS + 3;
 
   logic        busy;
   logic [5:0]  step;
@@ -92,8 +91,13 @@ module ppu_fit #(
 
   logic [COLUMNS*16-1:0] samples;
   logic [COLUMNS*12-1:0] taps;
-  logic [COLUMNS*28-1:0] products;
+  logic [COLUMNS*30-1:0] products;
+  logic [COLUMNS*17-1:0] norm_factor;
+  logic [COLUMNS*13-1:0] norm_weight;
   logic                  use_amplitude;
+  logic                  use_norm;
+  logic                  norm_second;
+  logic                  accumulate_clear;
 
   logic signed [31:0] sum;
   logic signed [15:0] amplitude;
@@ -162,8 +166,8 @@ module ppu_fit #(
   assign feed_row = pop ? head_start[9:2] : window_row;
   assign feed_offset = pop ? head_start[1:0] : window_offset;
   assign feed_phase = pop ? head_key[4:0] : engine_key[4:0];
-  assign sample_start = pop || (busy && step == 6'(STEP_ROWS_AGAIN));
-  assign tap_start = pop || (busy && step == 6'(STEP_TAPS_AGAIN));
+  assign sample_start = pop || (busy && step == 6'(STEP_AMPLITUDE - 3));
+  assign tap_start = pop || (busy && step == 6'(STEP_AMPLITUDE - 4));
 
   ppu_fit_feed #(
     .COLUMNS       (COLUMNS),
@@ -224,10 +228,19 @@ module ppu_fit #(
   end
 
   // MAC columns
+  // The columns multiply window samples by taps in the first pass, the halves of the sum
+  // by the halves of the reciprocal for the normalization, and the amplitude by taps in
+  // the second pass.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      accumulate_clear <= 1'b0;
+      use_norm <= 1'b0;
+      norm_second <= 1'b0;
       use_amplitude <= 1'b0;
     end else begin
+      accumulate_clear <= busy && step == 6'(STEP_ACCUMULATE - 1);
+      use_norm <= busy && step >= 6'(STEP_NORMALIZE - 1) && step < 6'(STEP_NORMALIZE - 1 + NORM_CYCLES);
+      norm_second <= busy && step == 6'(STEP_NORMALIZE) && NORM_CYCLES == 2;
       use_amplitude <= busy && step >= 6'(STEP_AMPLITUDE - 1);
     end
   end
@@ -237,9 +250,12 @@ module ppu_fit #(
       .clk           (clk),
       .sample        (samples[i*16 +: 16]),
       .amplitude     (amplitude),
-      .use_amplitude (use_amplitude),
       .tap           (taps[i*12 +: 12]),
-      .product       (products[i*28 +: 28])
+      .norm_factor   (norm_factor[i*17 +: 17]),
+      .norm_weight   (norm_weight[i*13 +: 13]),
+      .use_amplitude (use_amplitude),
+      .use_norm      (use_norm),
+      .product       (products[i*30 +: 30])
     );
   end
 
@@ -249,20 +265,28 @@ module ppu_fit #(
     .clk      (clk),
     .scan_en  (scan_en),
     .enable   (busy && step >= 6'(STEP_ACCUMULATE) && step < 6'(STEP_ACCUMULATE + GROUPS)),
-    .clear    (step == 6'(STEP_ACCUMULATE)),
+    .clear    (accumulate_clear),
     .products (products),
     .sum      (sum)
   );
 
-  ppu_fit_normalize u_normalize (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .enable     (busy && step >= 6'(STEP_NORMALIZE) && step < 6'(STEP_NORMALIZE + 3)),
-    .sum        (sum),
-    .reciprocal (reciprocal),
-    .shift      (shift),
-    .amplitude  (amplitude),
-    .saturated  (saturated)
+  ppu_fit_normalize #(
+    .COLUMNS (COLUMNS)
+  ) u_normalize (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .sum         (sum),
+    .reciprocal  (reciprocal),
+    .shift       (shift),
+    .second      (norm_second),
+    .norm_factor (norm_factor),
+    .norm_weight (norm_weight),
+    .products    (products),
+    .add_first   (busy && step == 6'(STEP_NORMALIZE + 1)),
+    .add_second  (busy && step == 6'(STEP_NORMALIZE + 2) && NORM_CYCLES == 2),
+    .finish      (busy && step == 6'(STEP_AMPLITUDE - 1)),
+    .amplitude   (amplitude),
+    .saturated   (saturated)
   );
 
   // Subtraction, write-back and residual check

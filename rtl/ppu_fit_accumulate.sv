@@ -7,7 +7,7 @@ module ppu_fit_accumulate #(
   input  logic                     scan_en,
   input  logic                     enable,
   input  logic                     clear,
-  input  logic [COLUMNS*28-1:0]    products,
+  input  logic [COLUMNS*30-1:0]    products,
   output logic signed [31:0]       sum
 );
 
@@ -21,9 +21,9 @@ module ppu_fit_accumulate #(
   // Carry-save tree
   always_comb begin
     save_sum = clear ? 32'd0 : sum;
-    save_carry = {{4{products[27]}}, products[27:0]};
+    save_carry = {{2{products[29]}}, products[29:0]};
     for (int i = 1; i < COLUMNS; i++) begin
-      addend = {{4{products[i*28+27]}}, products[i*28 +: 28]};
+      addend = {{2{products[i*30+29]}}, products[i*30 +: 30]};
       next_sum = save_sum ^ save_carry ^ addend;
       next_carry = ((save_sum & save_carry) | (save_sum & addend) | (save_carry & addend)) << 1;
       save_sum = next_sum;

@@ -16,7 +16,7 @@ module ppu_fit_subtract #(
   input  logic [15:0]           residual_threshold,
 
   // Column products (amplitude times tap) and the window samples of the same group
-  input  logic [COLUMNS*28-1:0] products,
+  input  logic [COLUMNS*30-1:0] products,
   input  logic [COLUMNS*16-1:0] samples,
 
   // Port B request, from flops
@@ -50,12 +50,12 @@ module ppu_fit_subtract #(
 
   // Residual of this cycle's group
   for (genvar i = 0; i < COLUMNS; i++) begin : g_lane
-    logic signed [27:0] product;
+    logic signed [29:0] product;
     logic signed [16:0] scaled;
     logic signed [17:0] difference;
 
-    assign product = products[i*28 +: 28];
-    assign scaled = 17'((product + 28'sd1024) >>> 11);
+    assign product = products[i*30 +: 30];
+    assign scaled = 17'((product + 30'sd1024) >>> 11);
     assign difference = 18'(signed'(samples[i*16 +: 16])) - 18'(scaled);
 
     always_comb begin
