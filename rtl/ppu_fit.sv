@@ -1,9 +1,9 @@
-// Fit engine of one lane. It dispatches the onset at the head of the queue once the
-// window's 28 samples are in the history, reads the window and the phase's template and
-// sums their products on MAC_COLUMNS multipliers, then normalizes the sum to the amplitude.
-// A second pass reads both again, subtracts amplitude times template from the window,
-// writes the residual back through port B and checks it, and the event is pushed last.
-// With four columns a pulse takes 26 cycles from one dispatch to the next, with three 32.
+// Fit engine of one lane. It dispatches the queue head once the window's 28 samples are
+// in the history, reads the window and the phase's template, and sums their products on
+// MAC_COLUMNS multipliers, which then also normalize the sum to the amplitude. A second
+// pass reads both again, subtracts amplitude times template, writes the residual back
+// through port B and checks it, and the event is pushed last. A pulse takes 26 cycles
+// from dispatch to dispatch with four columns and 33 with three.
 module ppu_fit #(
   parameter int MAC_COLUMNS = 4
 ) (
@@ -112,9 +112,10 @@ module ppu_fit #(
   assign window_written = written_index - onset - 38'd25 < 38'h20_0000_0000;
   assign pop = !busy && head_valid && head_complete && space && window_written;
 
+  // The residual check stops before the next onset when it lies inside the window
   assign head_start = onset[9:0] - 10'd3;
-  assign next_distance = next_sample - onset + 38'd3;
-  assign head_piled = next_valid && next_distance <= 38'd27;
+  assign next_distance = next_sample - onset;
+  assign head_piled = next_valid && next_distance <= 38'd24;
 
   ppu_clock_gate u_capture_gate (
     .clk     (clk),
@@ -136,7 +137,7 @@ module ppu_fit #(
       count <= head_count;
       window_row <= head_start[9:2];
       window_offset <= head_start[1:0];
-      check_limit <= head_piled ? next_distance[4:0] : 5'd28;
+      check_limit <= head_piled ? next_distance[4:0] + 5'd3 : 5'd28;
       piled <= head_piled;
     end
   end
