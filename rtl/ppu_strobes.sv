@@ -1,8 +1,9 @@
 // Port registers for the control strobes, and the sample index equalization
 // that the lanes take during an ADC reset. Every lane reads the same
 // register, so run and veto reach all four lanes on the same edge. While the
-// ADC side is in reset, once the sample FIFOs' read sides are held, we load
-// the newest of the four lane indexes (compared modulo 2^38) into all lanes.
+// ADC side is in reset, once the sample FIFOs' read sides are held, we find
+// the newest of the four lane indexes (compared modulo 2^38) one lane a cycle
+// and load it into all lanes.
 module ppu_strobes (
   input  logic             clk,
   input  logic             rst_n,
@@ -21,18 +22,16 @@ module ppu_strobes (
   output logic [37:0]      index_value
 );
 
-  // Cycles from the ADC reset copy falling to the first compare stage
-  localparam logic [2:0] SETTLE = 3'd5;
+  // Cycles from the ADC reset copy falling to the first lane taken, which
+  // leaves the lanes' last popped samples time to reach stat_index
+  localparam logic [3:0] SETTLE = 4'd6;
 
   // Index a is newer than b when b - a, modulo 2^38, is at least half the range
   localparam logic [37:0] HALF_RANGE = 38'h20_0000_0000;
 
-  logic [2:0]  delay;
-  logic [37:0] newest_low;
-  logic [37:0] newest_high;
-  logic        lane0_newer;
-  logic        lane2_newer;
-  logic        low_newer;
+  logic [3:0]  delay;
+  logic [1:0]  lane;
+  logic        lane_newer;
 
   // Port registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -48,31 +47,23 @@ module ppu_strobes (
   end
 
   // Equalization sequence
+  // We keep the newest index seen, lane 0 first and then one lane a cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delay <= '0;
     end else if (adc_hold_n) begin
       delay <= '0;
-    end else if (delay != 3'd7) begin
+    end else if (delay != 4'd15) begin
       delay <= delay + 1'b1;
     end
   end
 
-  // Newest index, pairwise and then overall
-  assign lane0_newer = lane_index[1] - lane_index[0] >= HALF_RANGE;
-  assign lane2_newer = lane_index[3] - lane_index[2] >= HALF_RANGE;
-  assign low_newer   = newest_high - newest_low >= HALF_RANGE;
+  assign lane       = 2'(delay - SETTLE);
+  assign lane_newer = index_value - lane_index[lane] >= HALF_RANGE;
 
   always_ff @(posedge clk) begin
-    if (delay == SETTLE) begin
-      newest_low  <= lane0_newer ? lane_index[0] : lane_index[1];
-      newest_high <= lane2_newer ? lane_index[2] : lane_index[3];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (delay == SETTLE + 3'd1) begin
-      index_value <= low_newer ? newest_low : newest_high;
+    if (delay == SETTLE || (delay > SETTLE && delay <= SETTLE + 4'd3 && lane_newer)) begin
+      index_value <= lane_index[lane];
     end
   end
 
@@ -80,7 +71,7 @@ module ppu_strobes (
     if (!rst_n) begin
       index_load <= 1'b0;
     end else begin
-      index_load <= !adc_hold_n && (delay == SETTLE + 3'd1);
+      index_load <= !adc_hold_n && delay == SETTLE + 4'd3;
     end
   end
 
