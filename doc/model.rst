@@ -33,11 +33,14 @@ Splitting the passes is exact because the design fits strictly in queue order an
 only when all 28 samples of its window are in the ring and the detector has passed the window's end.
 The fitted amplitudes and flags then depend on the order of the fits alone, not on when they run.
 Only the queue-full and age drops depend on timing. For those the model assumes a fit every 26 core
-cycles, 2.3 core cycles a sample, a dispatch no earlier than the processing of sample o + 25 and an
-event FIFO that never fills. An onset that finds 16 entries waiting is lost, and one whose window is
+cycles, 2.3 core cycles a sample, a dispatch no earlier than 26 samples after the onset entered the
+queue (the detector passing the window's end, plus a sample of pipeline) and an event FIFO that never
+fills. An onset that finds 16 entries waiting is lost, and one whose window is
 older than 960 samples at its turn is dropped. The lost marker goes into the next event pushed after
 the loss. Cases meant for exact comparison must keep the queue from filling, and the case generator
-rejects an exact case whose queue in the model ever holds more than 10 entries.
+rejects an exact case whose queue in the model ever holds more than 10 entries. In the ``saturate``
+case, where a third of the onsets are lost, the lane's RTL kept 1707 of the 1754 onsets that the
+model keeps, with the same counter totals.
 
 The model starts from a lane settled on a constant lead-in value L, as after at least 16 lead-in
 samples following a core reset. The baseline accumulator is L shifted left by 8, the delay line holds

@@ -19,6 +19,7 @@ TEMPLATE_WORDS = 256
 CYCLES_PER_SAMPLE = 115.0 / 50.0
 FIT_CYCLES = 26
 PUSH_DELAY = 25
+DISPATCH_DELAY = 26
 
 # Configuration defaults
 DEFAULT_THRESHOLD = 400
@@ -236,7 +237,7 @@ class Lane:
                 continue
             count = onset if mark is None or onset < mark else onset - mark
             entry = Onset(onset, phase, count, now)
-            ready = (onset + 25) * CYCLES_PER_SAMPLE
+            ready = (onset + 1 + DISPATCH_DELAY) * CYCLES_PER_SAMPLE
             dispatch = max(ready, engine_free)
             aged_at = (onset - WINDOW_LEAD + RING_AGE_LIMIT + 1) * CYCLES_PER_SAMPLE
             if aged_at < dispatch:
