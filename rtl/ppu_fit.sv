@@ -329,7 +329,7 @@ module ppu_fit #(
   // The next fit reads the history only after this one's last write
   write_after_pass : assert property (
     @(posedge clk) disable iff (!rst_n)
-    pop |-> !history_write_enable
+    !(pop && history_write_enable)
   );
 
 endmodule

@@ -154,12 +154,12 @@ module ppu_history (
   // Hazards
   port_b_on_read_row : assert property (
     @(posedge clk) disable iff (!rst_n)
-    (read_enable && port_mask != 4'b0000) |-> port_row != read_row
+    !(read_enable && port_mask != 4'b0000 && port_row == read_row)
   );
 
   staging_overflow : assert property (
     @(posedge clk) disable iff (!rst_n)
-    sample_valid |-> stage_count != 4'(DEPTH)
+    !(sample_valid && stage_count == 4'(DEPTH))
   );
 
 endmodule
