@@ -39,7 +39,7 @@ fills. An onset that finds 16 entries waiting is lost, and one whose window is
 older than 960 samples at its turn is dropped. The lost marker goes into the next event pushed after
 the loss. Cases meant for exact comparison must keep the queue from filling, and the case generator
 rejects an exact case whose queue in the model ever holds more than 10 entries. In the ``saturate``
-case, where a third of the onsets are lost, the lane's RTL kept 1707 of the 1754 onsets that the
+case, where about a quarter of the onsets are lost, the lane's RTL kept 1707 of the 1754 onsets that the
 model keeps, with the same counter totals.
 
 The model starts from a lane settled on a constant lead-in value L, as after at least 16 lead-in
