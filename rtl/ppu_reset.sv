@@ -25,7 +25,7 @@ module ppu_reset (
 
   // adc_clk
   output logic rst_adc_side_n,
-  output logic adc_hold_n,
+  output logic core_reset_adc_n,
 
   // ro_clk
   output logic rst_ro_n,
@@ -39,7 +39,7 @@ module ppu_reset (
 );
 
   logic adc_own_n;
-  logic core_in_adc_n;
+  logic adc_hold_n;
   logic core_running;
 
   // Core domain
@@ -72,14 +72,15 @@ module ppu_reset (
     .clk       (adc_clk),
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (core_in_adc_n)
+    .rst_out_n (core_reset_adc_n)
   );
 
-  assign rst_adc_side_n = adc_own_n & core_in_adc_n;
+  assign rst_adc_side_n = adc_own_n & core_reset_adc_n;
 
-  // Eight adc_clk cycles keep the core copy low past the index equalization.
+  // Four adc_clk cycles keep the core copy low past the index equalization,
+  // and release it before the lanes' eight-entry sample FIFOs can fill.
   ppu_reset_stretch #(
-    .WIDTH (3)
+    .WIDTH (2)
   ) u_adc_stretch (
     .clk    (adc_clk),
     .rst_n  (rst_adc_side_n),

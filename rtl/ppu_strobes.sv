@@ -23,8 +23,9 @@ module ppu_strobes (
 );
 
   // Cycles from the ADC reset copy falling to the first lane taken, which
-  // leaves the lanes' last popped samples time to reach stat_index
-  localparam logic [3:0] SETTLE = 4'd6;
+  // leaves the lanes' last popped samples time to reach stat_index. The load
+  // comes four cycles later, while the copy is still low.
+  localparam logic [3:0] SETTLE = 4'd4;
 
   // Index a is newer than b when b - a, modulo 2^38, is at least half the range
   localparam logic [37:0] HALF_RANGE = 38'h20_0000_0000;
