@@ -41,7 +41,7 @@ source /opt/signoff/sdc.tcl
 # The bus is timed from adc_clk at the lane's own pin, like the top's bus at the die's pin.
 set adc_bus [get_ports adc_data*]
 set_input_delay -clock adc_clk -max 8.8 $adc_bus
-set_input_delay -clock adc_clk -min 0.7 $adc_bus
+set_input_delay -clock adc_clk -min 0.6 $adc_bus
 
 set adc_mean [at_mean_arrival adc_clk]
 set adc_controls [get_ports {adc_ts_mark adc_rst_n}]
@@ -59,9 +59,42 @@ set_output_delay {*}$core_mean -max 5.22 $core_outputs
 set_output_delay {*}$core_mean -min 0.0 $core_outputs
 
 # Scan pins, east edge
-# Each chain leaves through a lock-up latch that opens on the falling edge of clk_core, so scan_out
-# moves half a period late and the next lane's scan_in sees it late as well.
-set_input_delay {*}$core_mean -max 6.4 [get_ports scan_in*]
-set_input_delay {*}$core_mean -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core_mean -max 2.85 [get_ports scan_out*]
-set_output_delay {*}$core_mean -min 0.0 [get_ports scan_out*]
+# The chains shift only in mode shift, and no flop takes SCD while scan_en is low. We bound the pins
+# like asynchronous ones, because before stitching each scan_in runs straight through its lock-up latch
+# to scan_out, which no budget on clk_core could hold.
+set_input_delay {*}$core_mean 0.0 [get_ports scan_in*]
+set_output_delay {*}$core_mean 0.0 [get_ports scan_out*]
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay 8.0 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
+
+# Sample FIFO, adc_clk to clk_core
+# Each crossing is bounded to 8.0 ns, under one clk_core period, the faster side. The bits of a Gray
+# pointer then reach their synchronizer within one read cycle of each other, and a word has settled
+# before the pointer that admits it has passed the four read-side stages.
+set write_pointer [get_cells {u_sample_fifo.write_gray_q*}]
+set write_pointer_sync [get_pins {u_sample_fifo.u_write_pointer_sync.stage[0]*/D}]
+set_max_delay 8.0 -ignore_clock_latency -from $write_pointer -to $write_pointer_sync
+set_false_path -hold -from $write_pointer -to $write_pointer_sync
+
+set words [get_cells {u_sample_fifo.g_word*.word_q*}]
+set word_capture [get_pins {u_sample_fifo.read_word_q*/D}]
+set_max_delay 8.0 -ignore_clock_latency -from $words -to $word_capture
+set_false_path -hold -from $words -to $word_capture
+
+# Sample FIFO, clk_core to adc_clk
+set read_pointer [get_cells {u_sample_fifo.read_gray_q*}]
+set read_pointer_sync [get_pins {u_sample_fifo.u_read_pointer_sync.stage[0]*/D}]
+set_max_delay 8.0 -ignore_clock_latency -from $read_pointer -to $read_pointer_sync
+set_false_path -hold -from $read_pointer -to $read_pointer_sync
+
+# Scan hops between domains
+# The kit's scan flops check SCD whatever scan_en holds, so in func a chain's step out of the lock-up
+# latch at a change of domain is timed as a crossing. We bound it like the others. The latches are
+# added by the flow's scan stitching, so before that step there is nothing to bound.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches]} {
+    set_max_delay 8.0 -ignore_clock_latency -from $lockup_latches
+    set_false_path -hold -from $lockup_latches
+}

@@ -33,8 +33,6 @@ at the mean arrival and any clock to output adds margin.
    ``rst_core_n``, ``rst_adc_n``, ``ctl_*``,      in        0.0       5.22      clk_core mean
    ``cfg_*``, ``tpl_*`` inputs, ``evt_ready``
    ``tpl_rdata``, ``evt_*``, ``wm_*``, ``stat_*`` out       0.0       5.22      clk_core mean
-   ``scan_in``                                    in        0.0       6.4       clk_core mean
-   ``scan_out``                                   out       0.0       2.85      clk_core mean
    ============================================== ========= ========= ========= ==============
 
 ADC bus
@@ -70,21 +68,27 @@ Scan pins
 ---------
 
 Each lane chain leaves through a lock-up latch on the lane's clock root, which opens on the falling
-edge. The lane gets 1.5 ns from that edge to its ``scan_out`` pin, and the top 0.5 ns (0.8 mm) from
-there to the next lane's ``scan_in``.
+edge of test_clk in mode shift. The lane gets 1.5 ns from that edge to its ``scan_out`` pin, and the top
+0.5 ns (0.8 mm) from there to the next lane's ``scan_in``, with the setup uncertainty of 1.2 ns taken
+at each capture.
 
-.. table:: Scan pin budgets
+.. table:: Scan pin budgets in mode shift
 
-   ====== =========================== ================================ ================================
-   mode   latch opens                 ``scan_out`` max                 ``scan_in`` max
-   ====== =========================== ================================ ================================
-   func   4.35 ns (half of clk_core)  8.70 - (4.35 + 1.5) = 2.85 ns    4.35 + 1.5 + 0.5 = 6.4 ns
-   shift  20 ns (half of test_clk)    40 - (20 + 1.5) = 18.5 ns        20 + 1.5 + 0.5 = 22.0 ns
-   ====== =========================== ================================ ================================
+   ============ ========= ========= =============================
+   pins         min (ns)  max (ns)  derivation
+   ============ ========= ========= =============================
+   ``scan_out`` 0.0       17.3      40 - 1.2 - (20 + 1.5)
+   ``scan_in``  0.0       22.0      20 + 1.5 + 0.5
+   ============ ========= ========= =============================
 
 Lane 0 takes its ``scan_in`` from the die's pin, which may move right after the clock edge, so the
-minimum stays 0 in both modes. The other lanes see the latch's half period as hold margin. In mode
-shift every other pin of both levels has half the test_clk period, 20 ns, on each side.
+minimum stays 0. The other lanes see the latch's half period as hold margin. Every other pin of both
+levels has half the test_clk period, 20 ns, on each side in mode shift.
+
+In mode func the chains carry nothing, because no flop takes SCD while ``scan_en`` is low. Their pins
+and the steps out of lock-up latches between domains are bounded at 8.0 ns like asynchronous inputs,
+since before stitching each ``scan_in`` runs through its latch straight to ``scan_out``, and no split
+of a clk_core period could hold both that path and the stitched ones.
 
 Clock insertion and offsets
 ---------------------------

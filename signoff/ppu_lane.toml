@@ -25,7 +25,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[timing.port]]
 name = ["adc_data*"]
 modes = ["func"]
-input_ns = [0.7, 8.8]
+input_ns = [0.6, 8.8]
 against = "pin"
 
 [[timing.port]]
@@ -46,23 +46,13 @@ output_ns = [0.0, 5.22]
 # Chains leave through a lock-up latch that opens on the falling edge
 [[timing.port]]
 name = ["scan_in*"]
-modes = ["func"]
-input_ns = [0.0, 6.4]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 2.85]
-
-[[timing.port]]
-name = ["scan_in*"]
 modes = ["shift"]
 input_ns = [0.0, 22.0]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]
-output_ns = [0.0, 18.5]
+output_ns = [0.0, 17.3]
 
 [[timing.port]]
 name = ["*"]
