@@ -25,7 +25,10 @@ foreach lef $::env(MACRO_LEFS) {
 foreach module $::env(BLACK_BOXES) {
   read_rtl -blackbox $module
 }
-read_rtl -top $level -parameter MAC_COLUMNS=$::env(MAC_COLUMNS) {*}$::env(RTL_FILES)
+foreach parameter $::env(PARAMETERS) {
+  read_rtl -parameter $parameter
+}
+read_rtl -top $level {*}$::env(RTL_FILES)
 
 # Registers stay as written
 # Sign-off pairs the netlist's registers with the RTL's by name, so none may be
@@ -78,7 +81,7 @@ while {[gets $input line] >= 0} {
 close $input
 
 set stats [open $out/synth_stats.txt w]
-puts $stats "$level after synthesis (MAC_COLUMNS $::env(MAC_COLUMNS))"
+puts $stats "$level after synthesis $::env(PARAMETERS)"
 set cell_count 0
 set cell_area 0.0
 foreach kind {logic buffers flops latches} {

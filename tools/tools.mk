@@ -9,7 +9,7 @@ IMAGE = openroad -exit -no_splash -threads 4
 
 # $(call synthesize,LEVEL)
 define synthesize
-env LEVEL=$(1) LEVEL_DIR=build/$(1) SYNTH_THREADS=$(SYNTH_THREADS) MAC_COLUMNS=$(MAC_COLUMNS) \
+env LEVEL=$(1) LEVEL_DIR=build/$(1) SYNTH_THREADS=$(SYNTH_THREADS) PARAMETERS="$($(1)_PARAMETERS)" \
   RTL_FILES="$($(1)_RTL)" SDC=$($(1)_SDC) BLACK_BOXES="$($(1)_BLOCKS)" \
   MACRO_LIBS="$(call macro_views,$(1),lib)" MACRO_LEFS="$(call macro_views,$(1),lef)" \
   $(SYNTH) tools/synth.tcl > build/$(1)/1_synth.log 2>&1 || { tail -20 build/$(1)/1_synth.log; exit 1; }
