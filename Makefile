@@ -22,12 +22,14 @@ ppu_lane_SDC ?= constraints/ppu_lane.func.sdc
 ppu_lane_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 ppu_lane_BLOCKS =
 ppu_lane_KIND = lane
+ppu_lane_PARAMETERS = MAC_COLUMNS=$(MAC_COLUMNS)
 
 borage_ppu_RTL ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 borage_ppu_SDC ?= constraints/borage_ppu.func.sdc
 borage_ppu_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist
 borage_ppu_BLOCKS = ppu_lane
 borage_ppu_KIND = top
+borage_ppu_PARAMETERS =
 
 # $(call macro_views,LEVEL,lib|lef): the SRAMs' slow views, then the blocks'
 macro_views = $(if $(filter lib,$(2)),$(foreach m,$($(1)_MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib) \

@@ -76,11 +76,22 @@ if {$core_width < $width_floor} {
 # Snap to sites and rows
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+
+# Rounding the rows up can shorten the south band, which a wider lane gives back
+proc top_south_band {} {
+  global core_width core_height margin_x margin_y west_margin east_strip die_aspect north_margin lanes lane_channel
+  set top_width [expr {ceil(($west_margin + $core_width + 2 * $margin_x + $east_strip) / 0.48 - 1e-6) * 0.48}]
+  set top_height [expr {ceil($die_aspect * $top_width / 3.78 - 1e-6) * 3.78}]
+  return [expr {$top_height - $north_margin - $lanes * ($core_height + 2 * $margin_y) - ($lanes - 1) * $lane_channel}]
+}
+while {[top_south_band] < $south_band} {
+  set core_width [expr {$core_width + $site_width}]
+}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-set top_width [expr {$west_margin + $die_width + $east_strip}]
-set top_height [expr {$die_aspect * $top_width}]
-set top_south_band [expr {$top_height - $north_margin - $lanes * $die_height - ($lanes - 1) * $lane_channel}]
+set top_width [expr {ceil(($west_margin + $die_width + $east_strip) / 0.48 - 1e-6) * 0.48}]
+set top_height [expr {ceil($die_aspect * $top_width / 3.78 - 1e-6) * 3.78}]
+set top_south_band [top_south_band]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

@@ -146,7 +146,7 @@ for {set k 0} {$k < $scan_chains} {incr k} {
 proc scan_head {k} {
   global block scan_after_block
   if {$scan_after_block eq ""} {
-    return [[$block findBTerm "scan_in\[$k\]"] getNet]
+    return [list [[$block findBTerm "scan_in\[$k\]"] getNet] "scan_in\[$k\]"]
   }
   set lanes {}
   foreach inst [$block getInsts] {
@@ -155,7 +155,7 @@ proc scan_head {k} {
     }
   }
   set last [lindex [lsort -dictionary -index 0 $lanes] end 1]
-  return [[$last findITerm "scan_out\[$k\]"] getNet]
+  return [list [[$last findITerm "scan_out\[$k\]"] getNet] "[$last getName]/scan_out\[$k\]"]
 }
 
 # Stitching
@@ -177,7 +177,7 @@ proc place_beside {inst neighbour} {
 set report [open $level_dir/scan_chains.txt w]
 for {set k 0} {$k < $scan_chains} {incr k} {
   set chain [lindex $chains $k]
-  set head [scan_head $k]
+  lassign [scan_head $k] head head_name
 
   # The loads of the head move to the chain's tail
   set old_iterms {}
@@ -197,6 +197,9 @@ for {set k 0} {$k < $scan_chains} {incr k} {
   }
   foreach bterm $old_bterms {
     $bterm disconnect
+  }
+  if {$old_bterms ne ""} {
+    $head rename "scan_head_$k"
   }
 
   set previous_net $head
@@ -243,7 +246,7 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     $bterm connect $previous_net
   }
   set tail [concat [lmap iterm $old_iterms {[$iterm getInst] getName}] [lmap bterm $old_bterms {$bterm getName}]]
-  puts $report "chain $k: [llength $chain] flops, from [$head getName] to $tail, domains $chain_domains"
+  puts $report "chain $k: [llength $chain] flops, from $head_name to $tail, domains $chain_domains"
   puts $report [join $lines \n]
 }
 close $report

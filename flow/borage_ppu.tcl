@@ -1,0 +1,46 @@
+# Top settings, by stage
+
+# Floorplan
+set core_margin {3.78 3.84}
+set lane_block ppu_lane
+set event_sram RM_IHPSG13_2P_512x32_c2_bm_bist
+set row_min_width 10.0
+
+# Pins
+set north_pins {apb_* pclk presetn core_rst_n ctl_* test_* scan_*}
+set east_pins {evt_* ro_clk ro_rst_n}
+set clock_pin clk_core
+set adc_shared_pins {adc_clk adc_rst_n}
+set adc_bus_pattern adc_data%d*
+set pin_layers_horizontal {Metal3 Metal5}
+set pin_layers_vertical {Metal2 Metal4}
+
+# Routing
+set signal_layers Metal1-TopMetal1
+
+# Power grid
+set rail_width 0.44
+set topmetal1_width 3.0
+set topmetal1_pitch 70.0
+set west_margin_strap {-width 3.0 -spacing 4.0 -pitch 200.0 -offset 6.0 -number_of_straps 1}
+set metal5_strap {-width 2.0 -spacing 16.9 -pitch 37.8 -offset 1.89}
+set sram_cells {RM_IHPSG13_.*}
+set sram_grid_halo 5.0
+set sram_metal5_strap {-width 2.0 -spacing 8.0 -pitch 20.0 -offset 5.0}
+
+# Scan
+set scan_chains 8
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set lockup_cell sg13g2_dllrq_1
+set domain_order {clk_core adc_clk ro_clk pclk}
+set scan_after_block ppu_lane
+
+# Placement
+set place_density 0.60
+set setup_margin 0.0
+set repair_max_utilization 95

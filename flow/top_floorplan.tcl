@@ -1,0 +1,124 @@
+# Top floorplan: the lanes stacked along the west edge, the event SRAMs in a
+# south band facing a logic band, and the die twice as tall as wide.
+
+source flow/open.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+proc snap {value pitch} {
+  return [expr {round($value / $pitch) * $pitch}]
+}
+
+# Instances of a master, in order of their names
+proc instances_of {master} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
+}
+
+set lane_insts [instances_of $lane_block]
+set sram_insts [instances_of $event_sram]
+set lane_master [[lindex $lane_insts 0] getMaster]
+set lane_width [microns [$lane_master getWidth]]
+set lane_height [microns [$lane_master getHeight]]
+set sram_master [[lindex $sram_insts 0] getMaster]
+set sram_width [microns [$sram_master getWidth]]
+set sram_height [microns [$sram_master getHeight]]
+
+# Outline
+# The lanes set the width, and the die is twice as tall as wide.
+set die_width [expr {ceil(($west_margin + $lane_width + $east_strip) / 0.48 - 1e-6) * 0.48}]
+set die_height [expr {ceil($die_aspect * $die_width / 3.78 - 1e-6) * 3.78}]
+set south_band [expr {$die_height - $north_margin - $lanes * $lane_height - ($lanes - 1) * $lane_channel}]
+set south_band_need [expr {$macro_halo + $sram_height + $macro_halo + $logic_band_min + $macro_halo}]
+if {$south_band < max($south_band_min, $south_band_need)} {
+  error "south band of $south_band um is below [expr {max($south_band_min, $south_band_need)}] um"
+}
+lassign $core_margin margin_y margin_x
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+
+# Tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Lanes
+# Lane 0 at the north, all in R0, so that their pins face the east strip.
+# Origins on the routing grid keep the lanes' pins on the top's tracks.
+set lane_x [expr {ceil($west_margin / 0.48) * 0.48}]
+set lane_ys {}
+for {set k 0} {$k < $lanes} {incr k} {
+  set y [expr {$die_height - $north_margin - ($k + 1) * $lane_height - $k * $lane_channel}]
+  set y [expr {floor($y / 0.42) * 0.42}]
+  lappend lane_ys $y
+  place_macro -macro_name [[lindex $lane_insts $k] getName] -orientation R0 -location [list $lane_x $y] -exact
+}
+
+# Event SRAMs
+# Side by side in MX at the foot of the die, pins facing north into the
+# logic band below the last lane.
+set sram_y [snap [expr {$margin_y + $macro_halo}] 0.42]
+set sram_x [snap [expr {$lane_x + $macro_halo}] 0.48]
+foreach inst $sram_insts {
+  place_macro -macro_name [$inst getName] -orientation MX -location [list $sram_x $sram_y]
+  set sram_x [snap [expr {$sram_x + $sram_width + 2 * $macro_halo}] 0.48]
+}
+
+foreach inst [concat $lane_insts $sram_insts] {
+  $inst setPlacementStatus FIRM
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# Pins
+# Each lane's ADC bus enters beside that lane, and the shared ADC clock and
+# reset at mid-height. The event stream leaves east beside the logic band.
+set middle [expr {$die_height / 2}]
+set band_y0 [expr {$sram_y + $sram_height + $macro_halo}]
+set band_y1 [expr {[lindex $lane_ys end] - $macro_halo}]
+proc port_names {patterns} {
+  return [lsort -dictionary [lmap port [get_ports $patterns] {get_full_name $port}]]
+}
+for {set k 0} {$k < $lanes} {incr k} {
+  set y0 [lindex $lane_ys $k]
+  set_io_pin_constraint -pin_names [port_names [format $adc_bus_pattern $k]] -region left:$y0-[expr {$y0 + $lane_height}]
+}
+set_io_pin_constraint -pin_names [port_names $adc_shared_pins] -region left:[expr {$middle - 20}]-[expr {$middle + 20}]
+set_io_pin_constraint -pin_names [port_names $clock_pin] -region right:[expr {$middle - 10}]-[expr {$middle + 10}]
+set_io_pin_constraint -pin_names [port_names $east_pins] -region right:$band_y0-$band_y1
+set_io_pin_constraint -pin_names [port_names $north_pins] -region top:*
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
+
+# Derivation
+set report [open $level_dir/floorplan_report.txt w]
+puts $report "Top floorplan, derived from the placed lane"
+puts $report [format "lane                   %10.2f x %.2f um (%s)" $lane_width $lane_height [$lane_master getName]]
+puts $report [format "die width              %10.2f um = west margin %.0f + lane + east strip %.0f" $die_width $west_margin $east_strip]
+puts $report [format "die height             %10.2f um = %.0f x width" $die_height $die_aspect]
+puts $report [format "south band             %10.2f um = height - north margin %.0f - %d lanes - %d channels of %.0f" \
+  $south_band $north_margin $lanes [expr {$lanes - 1}] $lane_channel]
+puts $report [format "south band needed      %10.2f um = halo + event SRAM %.2f + halo + logic band %.0f + halo, at least %.0f" \
+  [expr {max($south_band_min, $south_band_need)}] $sram_height $logic_band_min $south_band_min]
+puts $report [format "logic band             %10.2f to %.2f um" $band_y0 $band_y1]
+foreach inst [concat $lane_insts $sram_insts] {
+  set box [$inst getBBox]
+  puts $report [format "%-24s %-32s %-3s at %8.2f %8.2f" [$inst getName] [[$inst getMaster] getName] [$inst getOrient] \
+    [microns [$box xMin]] [microns [$box yMin]]]
+}
+close $report
+
+save_stage 2_floorplan
