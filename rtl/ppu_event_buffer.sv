@@ -119,8 +119,17 @@ module ppu_event_buffer (
   end
 
   // Write port
-  assign in_ready = core_hold_n && (drop_state != FLOW || !buffer_full);
-  assign accept   = in_valid && in_ready;
+  // Ready comes from a register, counting this cycle's write, so the merge
+  // never waits on the occupancy subtraction.
+  assign accept = in_valid && in_ready;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= core_hold_n && (drop_state != FLOW || used + 10'(accept) < 10'd512);
+    end
+  end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
