@@ -7,6 +7,7 @@
 module ppu_baseline (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        fifo_valid,
   input  logic [14:0] fifo_word,
@@ -28,6 +29,8 @@ module ppu_baseline (
 
   logic [13:0] sample;
   logic        mark;
+  logic        stage_a_clk;
+  logic        delay_clk;
 
   logic [37:0] index_q;
   logic        first_q;
@@ -51,15 +54,26 @@ module ppu_baseline (
   assign sample = fifo_word[13:0];
   assign mark   = fifo_word[14];
 
+  ppu_clock_gate u_stage_a_gate (
+    .clk     (clk),
+    .enable  (fifo_valid),
+    .scan_en (scan_en),
+    .gclk    (stage_a_clk)
+  );
+
+  ppu_clock_gate u_delay_gate (
+    .clk     (clk),
+    .enable  (valid_q),
+    .scan_en (scan_en),
+    .gclk    (delay_clk)
+  );
+
   // Index and count since mark
-  // The count resets to all ones so that the first sample after reset
-  // counts as marked.
+  // The first sample after reset counts as marked.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      index_q        <= '0;
-      sample_index_q <= '0;
-      sample_count_q <= '1;
-      valid_q        <= 1'b0;
+      index_q <= '0;
+      valid_q <= 1'b0;
     end else begin
       valid_q <= fifo_valid;
       if (index_load) begin
@@ -67,11 +81,12 @@ module ppu_baseline (
       end else if (fifo_valid) begin
         index_q <= index_q + 38'd1;
       end
-      if (fifo_valid) begin
-        sample_index_q <= index_q;
-        sample_count_q <= mark ? '0 : sample_count_q + 37'd1;
-      end
     end
+  end
+
+  always_ff @(posedge stage_a_clk) begin
+    sample_index_q <= index_q;
+    sample_count_q <= mark || first_q ? '0 : sample_count_q + 37'd1;
   end
 
   // Stage A: corrected sample
@@ -87,12 +102,10 @@ module ppu_baseline (
                  + {6'h3f, ~baseline_q[21:6]}
                  + {21'd0, baseline_q[5:0] == 6'd0};
 
-  always_ff @(posedge clk) begin
-    if (fifo_valid) begin
-      sample_y_q <= corrected;
-      sample_q   <= sample;
-      tracked_q  <= tracked;
-    end
+  always_ff @(posedge stage_a_clk) begin
+    sample_y_q <= corrected;
+    sample_q   <= sample;
+    tracked_q  <= tracked;
   end
 
   // Stage B: quiet flags and tracker update
@@ -123,12 +136,10 @@ module ppu_baseline (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_q) begin
-      delay_sample[0] <= sample_q;
-      for (int i = 1; i < DELAY; i++) begin
-        delay_sample[i] <= delay_sample[i-1];
-      end
+  always_ff @(posedge delay_clk) begin
+    delay_sample[0] <= sample_q;
+    for (int i = 1; i < DELAY; i++) begin
+      delay_sample[i] <= delay_sample[i-1];
     end
   end
 

@@ -1,5 +1,6 @@
 // Event FIFO of 8 entries with the head in entry 0, and the lane's watermark.
-// The head drives the lane's event pins straight from its flops. The
+// The head drives the lane's event pins straight from its flops, and the
+// key's phase is taken from the event word, which holds the same bits. The
 // watermark is the key of the oldest onset still in the lane, which is the
 // FIFO head, else the one in the engine, else the queue head, because they
 // leave in that order. With none pending it is one sample below the newest
@@ -7,6 +8,7 @@
 module ppu_event_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        push,
   input  logic [42:0] push_key,
@@ -35,8 +37,8 @@ module ppu_event_out (
   localparam int DEPTH = 8;
   localparam int LOST_BIT = 58;
 
-  logic [42:0]      key_q  [DEPTH];
-  logic [61:0]      data_q [DEPTH];
+  logic [37:0]      onset_entry [DEPTH];
+  logic [61:0]      data_entry  [DEPTH];
   logic [DEPTH-1:0] valid_q;
   logic             lost_q;
   logic             space_q;
@@ -74,22 +76,39 @@ module ppu_event_out (
     end
   end
 
+  // Each entry is clocked only when it moves or loads
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic [42:0] key_source;
+    logic        entry_clk;
+    logic        entry_moves;
+    logic [37:0] onset_q;
+    logic [61:0] data_q;
+    logic [37:0] onset_source;
     logic [61:0] data_source;
 
     if (i < DEPTH - 1) begin : g_shift
-      assign key_source  = transfer ? key_q[i+1] : key_q[i];
-      assign data_source = transfer ? data_q[i+1] : data_q[i];
+      assign entry_moves  = transfer && valid_q[i+1];
+      assign onset_source = onset_entry[i+1];
+      assign data_source  = data_entry[i+1];
     end else begin : g_last
-      assign key_source  = key_q[i];
-      assign data_source = data_q[i];
+      assign entry_moves  = 1'b0;
+      assign onset_source = onset_q;
+      assign data_source  = data_q;
     end
 
-    always_ff @(posedge clk) begin
-      key_q[i]  <= write_entry[i] ? push_key : key_source;
-      data_q[i] <= write_entry[i] ? push_word : data_source;
+    ppu_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (entry_moves || write_entry[i]),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      onset_q <= write_entry[i] ? push_key[42:5] : onset_source;
+      data_q  <= write_entry[i] ? push_word : data_source;
     end
+
+    assign onset_entry[i] = onset_q;
+    assign data_entry[i]  = data_q;
   end
 
   // Room for one more event besides the one in the engine
@@ -108,7 +127,7 @@ module ppu_event_out (
       wm_unbounded_q <= 1'b1;
     end else begin
       if (valid_q[0]) begin
-        wm_key_q <= key_q[0];
+        wm_key_q <= evt_key;
       end else if (engine_valid) begin
         wm_key_q <= engine_key;
       end else if (head_valid) begin
@@ -122,8 +141,8 @@ module ppu_event_out (
 
   assign space        = space_q;
   assign evt_valid    = valid_q[0];
-  assign evt_key      = key_q[0];
-  assign evt_data     = data_q[0];
+  assign evt_key      = {onset_entry[0], data_entry[0][4:0]};
+  assign evt_data     = data_entry[0];
   assign wm_key       = wm_key_q;
   assign wm_unbounded = wm_unbounded_q;
   assign empty        = !valid_q[0];
@@ -142,6 +161,9 @@ module ppu_event_out (
   watermark_never_falls : assert property (
     @(posedge clk) !wm_unbounded_q && $past(!wm_unbounded_q) && !($past(holding, 2) && !$past(holding))
                    |-> !key_below(wm_key_q, $past(wm_key_q))
+  );
+  phase_in_both : assert property (
+    @(posedge clk) push |-> push_key[4:0] == push_data[4:0]
   );
   push_has_room : assert property (
     @(posedge clk) push |-> !valid_q[DEPTH-1] || transfer

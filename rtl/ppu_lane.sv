@@ -159,6 +159,7 @@ module ppu_lane #(
   );
 
   ppu_sample_fifo u_sample_fifo (
+    .scan_en          (scan_en),
     .write_clk        (adc_clock),
     .write_rst_n      (adc_rst_n),
     .write_valid      (capture_valid),
@@ -174,6 +175,7 @@ module ppu_lane #(
   ppu_baseline u_baseline (
     .clk          (core_clock),
     .rst_n        (rst_core_n),
+    .scan_en      (scan_en),
     .fifo_valid   (fifo_valid),
     .fifo_word    (fifo_word),
     .index_load   (ctl_index_load),
@@ -190,6 +192,7 @@ module ppu_lane #(
   ppu_onset u_onset (
     .clk             (core_clock),
     .rst_n           (rst_core_n),
+    .scan_en         (scan_en),
     .sample_coming   (fifo_valid),
     .sample_valid    (sample_valid),
     .sample_index    (sample_index),
@@ -290,6 +293,7 @@ module ppu_lane #(
   ppu_event_out u_event_out (
     .clk           (core_clock),
     .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
     .push          (push),
     .push_key      (push_key),
     .push_data     (push_data),

@@ -8,6 +8,7 @@
 module ppu_onset (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        sample_coming,
   input  logic        sample_valid,
@@ -53,11 +54,13 @@ module ppu_onset (
   logic signed [17:0] margin;
   logic signed [16:0] difference_q;
   logic signed [16:0] difference_last_q;
+  logic               sample_clk;
   logic               hit_last_q;
   logic [5:0]         holdoff_q;
   logic               trigger;
 
   logic               stage_c_q;
+  logic               stage_c_clk;
   logic               accept_q;
   logic [37:0]        det_index_q;
   logic [36:0]        count_last_q;
@@ -105,20 +108,35 @@ module ppu_onset (
   end
 
   // Detector state
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gates below also open during reset, so that a reset held from power-up
+  // reaches their flops in simulation as well.
+  ppu_clock_gate u_sample_gate (
+    .clk     (clk),
+    .enable  (sample_valid || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       y_last_q          <= '0;
       y_before_q        <= '0;
       difference_q      <= '0;
       difference_last_q <= '0;
-      hit_last_q        <= 1'b0;
-      holdoff_q         <= '0;
-    end else if (sample_valid) begin
+    end else begin
       y_last_q          <= y_now;
       y_before_q        <= y_last_q;
       difference_q      <= difference;
       difference_last_q <= difference_q;
-      hit_last_q        <= hit;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_last_q <= 1'b0;
+      holdoff_q  <= '0;
+    end else if (sample_valid) begin
+      hit_last_q <= hit;
       if (trigger) begin
         holdoff_q <= holdoff;
       end else if (holdoff_q != 6'd0) begin
@@ -135,17 +153,28 @@ module ppu_onset (
   // still holds that sample's index here.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_c_q    <= 1'b0;
-      accept_q     <= 1'b0;
-      det_index_q  <= '1;
-      count_last_q <= '1;
+      stage_c_q <= 1'b0;
+      accept_q  <= 1'b0;
     end else begin
       stage_c_q <= sample_valid;
       accept_q  <= sample_valid && trigger && ctl_run && !ctl_veto;
-      if (stage_c_q) begin
-        det_index_q  <= sample_index;
-        count_last_q <= sample_count;
-      end
+    end
+  end
+
+  ppu_clock_gate u_stage_c_gate (
+    .clk     (clk),
+    .enable  (stage_c_q || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (stage_c_clk)
+  );
+
+  always_ff @(posedge stage_c_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      det_index_q  <= '1;
+      count_last_q <= '1;
+    end else begin
+      det_index_q  <= sample_index;
+      count_last_q <= sample_count;
     end
   end
 
@@ -170,6 +199,7 @@ module ppu_onset (
   ppu_onset_divider u_divider (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .start       (push),
     .numerator   (numerator_clamped),
     .denominator (denominator),
@@ -181,6 +211,7 @@ module ppu_onset (
   ppu_onset_queue u_queue (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .sample_done   (stage_c_q),
     .push          (push),
     .push_onset    (det_index_q),

@@ -6,6 +6,7 @@
 module ppu_onset_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        sample_done,
   input  logic        push,
@@ -45,8 +46,8 @@ module ppu_onset_queue (
   // The head is dropped when (N - 1) - (o - 3) > 960, with N the next index
   localparam logic [37:0] AGE_LIMIT = 38'd958;
 
-  logic [37:0]      onset_q   [DEPTH];
-  logic [36:0]      count_q   [DEPTH];
+  logic [37:0]      onset_entry [DEPTH];
+  logic [36:0]      count_entry [DEPTH];
   logic [4:0]       phase_q   [DEPTH];
   logic [DEPTH-1:0] pending_q;
   logic [DEPTH-1:0] valid_q;
@@ -113,7 +114,7 @@ module ppu_onset_queue (
   end
 
   always_ff @(posedge clk) begin
-    age_q <= index - onset_q[0];
+    age_q <= index - onset_entry[0];
   end
 
   // Head completion
@@ -163,25 +164,42 @@ module ppu_onset_queue (
     end
   end
 
+  // Each entry's onset and count are clocked only when they move or load
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        entry_clk;
+    logic        entry_moves;
+    logic [37:0] onset_q;
+    logic [36:0] count_q;
     logic [37:0] onset_source;
     logic [36:0] count_source;
     logic [4:0]  phase_source;
 
     if (i < DEPTH - 1) begin : g_shift
-      assign onset_source = remove_head ? onset_q[i+1] : onset_q[i];
-      assign count_source = remove_head ? count_q[i+1] : count_q[i];
+      assign entry_moves  = remove_head && valid_q[i+1];
+      assign onset_source = onset_entry[i+1];
+      assign count_source = count_entry[i+1];
       assign phase_source = remove_head ? phase_q[i+1] : phase_q[i];
     end else begin : g_last
-      assign onset_source = onset_q[i];
-      assign count_source = count_q[i];
+      assign entry_moves  = 1'b0;
+      assign onset_source = onset_q;
+      assign count_source = count_q;
       assign phase_source = phase_q[i];
     end
 
-    always_ff @(posedge clk) begin
-      onset_q[i] <= write_entry[i] ? push_onset : onset_source;
-      count_q[i] <= write_entry[i] ? push_count : count_source;
+    ppu_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (entry_moves || write_entry[i]),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      onset_q <= write_entry[i] ? push_onset : onset_source;
+      count_q <= write_entry[i] ? push_count : count_source;
     end
+
+    assign onset_entry[i] = onset_q;
+    assign count_entry[i] = count_q;
 
     // The phase reads 0 until the divider delivers it, so a pending head
     // still gives a key that is not above its own.
@@ -197,11 +215,11 @@ module ppu_onset_queue (
   end
 
   assign head_valid    = valid_q[0];
-  assign head_key      = {onset_q[0], phase_q[0]};
-  assign head_count    = count_q[0];
+  assign head_key      = {onset_entry[0], phase_q[0]};
+  assign head_count    = count_entry[0];
   assign head_complete = complete_q;
   assign next_valid    = valid_q[1];
-  assign next_sample   = onset_q[1];
+  assign next_sample   = onset_entry[1];
   assign full          = valid_q[DEPTH-1];
   assign lost_age      = aged;
   assign lost_purge    = drop_tail;

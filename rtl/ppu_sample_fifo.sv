@@ -5,6 +5,8 @@
 // reset copy did at the top, so reads stop before a cleared pointer arrives
 // and no stale word is read.
 module ppu_sample_fifo (
+  input  logic        scan_en,
+
   input  logic        write_clk,
   input  logic        write_rst_n,
   input  logic        write_valid,
@@ -34,6 +36,7 @@ module ppu_sample_fifo (
   logic        empty;
   logic        pop;
   logic        read_valid_q;
+  logic        read_word_clk;
   logic [14:0] read_word_q;
 
   // Write side
@@ -61,10 +64,22 @@ module ppu_sample_fifo (
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (write_enable) begin
-      storage[write_bin_q[2:0]] <= write_word;
+  for (genvar word = 0; word < 8; word++) begin : g_word
+    logic        word_clk;
+    logic [14:0] word_q;
+
+    ppu_clock_gate u_gate (
+      .clk     (write_clk),
+      .enable  (write_enable && write_bin_q[2:0] == 3'(word)),
+      .scan_en (scan_en),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word_q <= write_word;
     end
+
+    assign storage[word] = word_q;
   end
 
   // Read side
@@ -99,10 +114,15 @@ module ppu_sample_fifo (
     end
   end
 
-  always_ff @(posedge read_clk) begin
-    if (pop) begin
-      read_word_q <= storage[read_bin_q[2:0]];
-    end
+  ppu_clock_gate u_read_gate (
+    .clk     (read_clk),
+    .enable  (pop),
+    .scan_en (scan_en),
+    .gclk    (read_word_clk)
+  );
+
+  always_ff @(posedge read_word_clk) begin
+    read_word_q <= storage[read_bin_q[2:0]];
   end
 
   assign read_valid = read_valid_q;
