@@ -131,3 +131,6 @@ $(LANE)/6_abstract/ppu_lane_%.lib: $(LANE)/5_3_place.odb $(LANE)/6_abstract/ppu_
 	$(call stage,ppu_lane,flow/abstract.tcl,$<,6_abstract_$*,CORNER=$* SDC=$(LANE)/6_abstract/ppu_lane.view.sdc)
 
 $(LANE)/6_abstract/ppu_lane.lef: $(LANE)/6_abstract/ppu_lane_slow.lib ;
+
+# Continuous integration: make ci, as .ci/run calls it
+include .ci/steps.mk

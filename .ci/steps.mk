@@ -1,0 +1,56 @@
+# Continuous integration, included by the Makefile
+# Every step runs even when another fails (make -k). A step that passes leaves build/ci/STEP.passed,
+# and .ci/run counts those marks against the list below.
+
+CI_STEPS = bench lane-flow lane-equiv lane-early top-early lane-floorplan floorplan-faults
+CI = build/ci
+
+.PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS))
+ci: $(addprefix ci-,$(CI_STEPS))
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+# Specification, design description and testbench on RTL
+ci-bench:
+	@mkdir -p $(CI)
+	signoff run signoff/borage_ppu.toml --only lock,design,bench
+	@touch $(CI)/bench.passed
+
+# Lane through global placement, with its chains stitched
+ci-lane-flow: $(LANE)/5_2_scan_stitch.odb
+	@mkdir -p $(CI)
+	@touch $(CI)/lane-flow.passed
+
+# Proof of the lane's synthesized netlist against its RTL
+ci-lane-equiv: lane-equiv
+	@mkdir -p $(CI)
+	@touch $(CI)/lane-equiv.passed
+
+# Constraints of both levels against their limits, on the placed lane and the top's netlist
+ci-lane-early: $(LANE)/5_2_scan_stitch.def
+	@mkdir -p $(CI)
+	signoff run signoff/ppu_lane.toml --early $<
+	@touch $(CI)/lane-early.passed
+
+ci-top-early: $(TOP)/1_synth.v
+	@mkdir -p $(CI)
+	signoff run signoff/borage_ppu.toml --early $<
+	@touch $(CI)/top-early.passed
+
+# Floorplan and scan targets on the placed lane
+ci-lane-floorplan: $(LANE)/5_2_scan_stitch.def $(LANE)/2_floorplan.def
+	@mkdir -p $(CI)
+	env LEVEL=ppu_lane DEF=$< START_DEF=$(LANE)/2_floorplan.def openroad -exit -no_splash scripts/check_floorplan.tcl
+	@touch $(CI)/lane-floorplan.passed
+
+# The same check must fail every fault planted in its bad input
+FAULTS = tests/cases/floorplan_bad
+ci-floorplan-faults:
+	@mkdir -p $(CI)
+	! env LEVEL=ppu_lane DEF=$(FAULTS)/lane.def START_DEF=$(FAULTS)/lane.def SETTINGS=$(FAULTS)/settings.tcl \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(CI)/floorplan_faults.log 2>&1
+	@missing=0; for item in $$(cat $(FAULTS)/expected.txt); do \
+	  grep -q "^FAIL  $$item " $(CI)/floorplan_faults.log || { echo "planted fault not found: $$item"; missing=1; }; \
+	done; test $$missing -eq 0
+	@touch $(CI)/floorplan-faults.passed
