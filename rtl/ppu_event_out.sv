@@ -1,10 +1,8 @@
-// Event FIFO of 8 entries with the head in entry 0, and the lane's watermark.
-// The head drives the lane's event pins straight from its flops, and the
-// key's phase is taken from the event word, which holds the same bits. The
-// watermark is the key of the oldest onset still in the lane, which is the
-// FIFO head, else the one in the engine, else the queue head, because they
-// leave in that order. With none pending it is one sample below the newest
-// sample that the detector has finished.
+// Event FIFO of 8 entries whose head, in entry 0, drives the lane's event pins
+// from flops, and the lane's watermark. The watermark is the key of the oldest
+// onset still in the lane. Onsets leave in order, so that is the FIFO head,
+// else the one in the engine, else the queue head. With none pending it is one
+// sample below the newest sample that the detector has finished.
 module ppu_event_out (
   input  logic        clk,
   input  logic        rst_n,
@@ -77,6 +75,7 @@ module ppu_event_out (
   end
 
   // Each entry is clocked only when it moves or loads
+  // The key's phase is not stored, because the event word holds the same bits.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic        entry_clk;
     logic        entry_moves;

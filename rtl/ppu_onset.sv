@@ -1,10 +1,9 @@
 // Onset detector, phase division and the onset queue.
-// The detector runs on every sample (stage B): it thresholds the difference
-// d[n] = y[n] - y[n-2] and raises an onset on a rising hit outside the
-// hold-off. Run and veto only decide whether the onset is queued, which
-// happens in stage C, where the divider also starts on the phase. An ADC
-// reset is applied once the samples in flight have been processed: it
-// re-arms the detector and drops the queued onsets whose window is cut.
+// The detector thresholds d[n] = y[n] - y[n-2] on every sample (stage B) and
+// raises an onset on a rising hit outside the hold-off. Run and veto only
+// decide whether stage C queues the onset and starts the divider on its
+// phase. An ADC reset acts once the samples in flight are done, re-arming the
+// detector and dropping the queued onsets whose window it cut.
 module ppu_onset (
   input  logic        clk,
   input  logic        rst_n,

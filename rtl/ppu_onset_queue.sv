@@ -48,7 +48,7 @@ module ppu_onset_queue (
 
   logic [37:0]      onset_entry [DEPTH];
   logic [36:0]      count_entry [DEPTH];
-  logic [4:0]       phase_q   [DEPTH];
+  logic [4:0]       phase_q     [DEPTH];
   logic [DEPTH-1:0] pending_q;
   logic [DEPTH-1:0] valid_q;
 
