@@ -27,3 +27,9 @@ define image
 env QT_QPA_PLATFORM=offscreen LEVEL=$(1) LEVEL_DIR=build/$(1) MACROS="$($(1)_MACROS)" BLOCKS="$($(1)_BLOCKS)" \
   DEF=$(2) IMAGE=$(3) $(IMAGE) flow/image.tcl > build/$(1)/image.log 2>&1 || { tail -20 build/$(1)/image.log; exit 1; }
 endef
+
+# $(call constraints_matched,LOG) fails where the constraints that a stage read
+# named an object that does not exist, or a port of the other direction
+define constraints_matched
+! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing|is left out)' $(1) || { echo "$(1): a constraint matches nothing"; exit 1; }
+endef
