@@ -80,9 +80,9 @@ build/$(1)/sums/pdn.sum: FORCE
 build/$(1)/sums/global_place.sum: FORCE
 	$$(call sums,,$$($(1)_COMMON) flow/global_place.tcl,Placement Routing,flow/$(1).tcl)
 build/$(1)/sums/scan_stitch.sum: FORCE
-	$$(call sums,,$$($(1)_COMMON) flow/scan_stitch.tcl,Scan,flow/$(1).tcl)
+	$$(call sums,,$$($(1)_COMMON) flow/scan_stitch.tcl flow/checks.tcl,Scan,flow/$(1).tcl)
 build/$(1)/sums/place.sum: FORCE
-	$$(call sums,,$$($(1)_COMMON) flow/place.tcl,Placement Routing,flow/$(1).tcl)
+	$$(call sums,,$$($(1)_COMMON) flow/place.tcl flow/checks.tcl,Placement Routing,flow/$(1).tcl)
 
 build/$(1)/1_synth.v: build/$(1)/sums/synth.sum $$(call macro_views,$(1),lib) $$(call macro_views,$(1),lef)
 	$$(call synthesize,$(1))
@@ -103,6 +103,7 @@ build/$(1)/5_1_global_place.odb: build/$(1)/4_pdn.odb build/$(1)/sums/global_pla
 
 build/$(1)/5_2_scan_stitch.odb: build/$(1)/5_1_global_place.odb build/$(1)/sums/scan_stitch.sum
 	$$(call stage,$(1),flow/scan_stitch.tcl,$$<,5_2_scan_stitch)
+	@$$(call constraints_matched,build/$(1)/5_2_scan_stitch.log)
 
 build/$(1)/5_3_place.odb: build/$(1)/5_2_scan_stitch.odb build/$(1)/sums/place.sum
 	$$(call stage,$(1),flow/place.tcl,$$<,5_3_place)

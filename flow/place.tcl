@@ -21,6 +21,7 @@ detailed_placement
 improve_placement
 check_placement -verbose
 estimate_parasitics -placement
+source flow/checks.tcl
 
 # Report
 # Slack by path group, which is the capturing clock, from the worst path to

@@ -253,5 +253,6 @@ close $report
 puts "scan: [llength $flops] flops in $scan_chains chains, $latch_count lock-up latches added"
 
 global_connect
+source flow/checks.tcl
 write_verilog $level_dir/5_2_scan_stitch.v
 save_stage 5_2_scan_stitch

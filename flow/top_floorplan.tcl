@@ -61,12 +61,13 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # Lane 0 at the north, all in R0, so that their pins face the east strip.
 # Origins on the routing grid keep the lanes' pins on the top's tracks.
 set lane_x [expr {ceil($west_margin / 0.48) * 0.48}]
+# Each lane is rounded up, so that no channel grows past its width.
 set lane_ys {}
+set y [expr {floor(($die_height - $north_margin - $lane_height) / 0.42) * 0.42}]
 for {set k 0} {$k < $lanes} {incr k} {
-  set y [expr {$die_height - $north_margin - ($k + 1) * $lane_height - $k * $lane_channel}]
-  set y [expr {floor($y / 0.42) * 0.42}]
   lappend lane_ys $y
   place_macro -macro_name [[lindex $lane_insts $k] getName] -orientation R0 -location [list $lane_x $y] -exact
+  set y [expr {ceil(($y - $lane_channel - $lane_height) / 0.42 - 1e-6) * 0.42}]
 }
 
 # Event SRAMs
