@@ -47,3 +47,11 @@ set_input_delay {*}$test_mean -min 0.0 $functional_inputs
 set functional_outputs [get_ports {evt_data* evt_valid apb_rdata* apb_ready apb_slverr}]
 set_output_delay {*}$test_mean -max 20.0 $functional_outputs
 set_output_delay {*}$test_mean -min 0.0 $functional_outputs
+
+# Resets
+# The raw resets stay asynchronous in shift, and test_mode holds every synchronizer's output high. We
+# bound each into its synchronizers at half the test_clk period, like the other pins.
+set_input_delay {*}$test_mean 0.0 [get_ports {core_rst_n adc_rst_n ro_rst_n presetn}]
+set reset_stages [get_pins {u_reset.u_*_sync.stage*/RESET_B}]
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports {core_rst_n adc_rst_n ro_rst_n presetn}] -to $reset_stages
+set_false_path -hold -from [get_ports {core_rst_n adc_rst_n ro_rst_n presetn}] -to $reset_stages

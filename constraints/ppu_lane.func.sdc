@@ -73,17 +73,21 @@ set_false_path -hold -to [get_ports scan_out*]
 # Each crossing is bounded to 8.0 ns, under one clk_core period, the faster side. The bits of a Gray
 # pointer then reach their synchronizer within one read cycle of each other, and a word has settled
 # before the pointer that admits it has passed the four read-side stages.
+
+# Gray write pointer into four stages
 set write_pointer [get_cells {u_sample_fifo.write_gray_q*}]
 set write_pointer_sync [get_pins {u_sample_fifo.u_write_pointer_sync.stage[0]*/D}]
 set_max_delay 8.0 -ignore_clock_latency -from $write_pointer -to $write_pointer_sync
 set_false_path -hold -from $write_pointer -to $write_pointer_sync
 
+# FIFO words, admitted by the write pointer
 set words [get_cells {u_sample_fifo.g_word*.word_q*}]
 set word_capture [get_pins {u_sample_fifo.read_word_q*/D}]
 set_max_delay 8.0 -ignore_clock_latency -from $words -to $word_capture
 set_false_path -hold -from $words -to $word_capture
 
 # Sample FIFO, clk_core to adc_clk
+# Gray read pointer into two stages
 set read_pointer [get_cells {u_sample_fifo.read_gray_q*}]
 set read_pointer_sync [get_pins {u_sample_fifo.u_read_pointer_sync.stage[0]*/D}]
 set_max_delay 8.0 -ignore_clock_latency -from $read_pointer -to $read_pointer_sync

@@ -3,9 +3,14 @@ include = "signoff/borage_ppu.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/borage_ppu/synth.v"
+synth = "build/borage_ppu/1_synth.v"
 def = "build/borage_ppu/final.def"
 gds = "build/borage_ppu/final.gds"
+
+# The flow builds on the PDK's own technology and cell views, whose via rules (viaTop1Array among
+# them) the stock platform's copy lacks, so its DEF reads only against these.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
 [[mode]]
 name = "func"
@@ -27,9 +32,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "ppu_lane"
-lef = "build/ppu_lane/ppu_lane.lef"
+lef = "build/ppu_lane/6_abstract/ppu_lane.lef"
 gds = "build/ppu_lane/final.gds"
-lib = { slow = "build/ppu_lane/ppu_lane_slow.lib", typical = "build/ppu_lane/ppu_lane_typ.lib", fast = "build/ppu_lane/ppu_lane_fast.lib" }
+lib = { slow = "build/ppu_lane/6_abstract/ppu_lane_slow.lib", typical = "build/ppu_lane/6_abstract/ppu_lane_typ.lib", fast = "build/ppu_lane/6_abstract/ppu_lane_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -3,9 +3,14 @@ include = "signoff/ppu_lane.limits.toml"
 design = "designs/ppu_lane.json"
 
 [files]
-synth = "build/ppu_lane/synth.v"
+synth = "build/ppu_lane/1_synth.v"
 def = "build/ppu_lane/final.def"
 gds = "build/ppu_lane/final.gds"
+
+# The flow builds on the PDK's own technology and cell views, whose via rules (viaTop1Array among
+# them) the stock platform's copy lacks, so its DEF reads only against these.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
 [[mode]]
 name = "func"
