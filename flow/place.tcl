@@ -10,7 +10,9 @@ global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 
 # Slew, load and fanout
-# scan_en is held by case analysis in this mode, so it is named for repair.
+# The kit's fanout limit holds for every net, and scan_en, which case
+# analysis holds in this mode, is buffered too.
+set_max_fanout $max_fanout [current_design]
 repair_design -case_ports
 detailed_placement
 estimate_parasitics -placement

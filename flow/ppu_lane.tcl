@@ -38,5 +38,6 @@ set scan_after_block {}
 
 # Placement
 set place_density 0.60
+set max_fanout 8
 set setup_margin 0.0
 set repair_max_utilization 70
