@@ -1,9 +1,10 @@
-# Lane views for the top: the abstract, and a timing model of one corner
-# One corner is loaded a session, since with several the fast model takes
-# the slow corner's clock-to-output.
+# Lane abstract and the timing model of one corner
 
 source flow/open.tcl
 
+# Timing model
+# Only one corner is loaded, since with several the fast model would take
+# the slow corner's clock-to-output.
 estimate_parasitics -placement
 file mkdir $level_dir/6_abstract
 write_timing_model -library_name ${level}_$corner $level_dir/6_abstract/${level}_$corner.lib

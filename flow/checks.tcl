@@ -1,5 +1,4 @@
-# Checks that stop the flow: unconstrained endpoints, misplaced macros and
-# supply pins off their nets. Sourced at the end of a placement stage.
+# Checks that stop a placement stage
 
 set faults {}
 set block [ord::get_db_block]

@@ -1,5 +1,4 @@
-# Lane floorplan: outline from the synthesized area, SRAMs on the north and
-# south edges, ADC pins west and the interface to the top east.
+# Lane floorplan, from the synthesized area and the top's die plan
 
 source flow/open.tcl
 

@@ -1,5 +1,4 @@
-# Lane power grid: Metal1 rails fed from TopMetal1 straps, which are the
-# lane's supply pins, and Metal5 straps that tie in the SRAMs' Metal4 pins
+# Lane power grid
 
 source flow/open.tcl
 
@@ -13,6 +12,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard-cell grid
+# Metal1 rails are fed by stacked vias from TopMetal1 straps, which are the
+# lane's supply pins.
 define_pdn_grid -name core -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 {*}$topmetal1_strap

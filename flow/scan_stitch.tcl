@@ -1,14 +1,9 @@
-# Scan chains, stitched by location after the first global placement.
-# Flops are taken by clock domain in the order of the settings, each domain
-# in a snake over horizontal bands, and the sequence is cut into equal
-# chains. A lock-up latch on the launching clock sits at every change of
-# domain, and a synchronizer's first stage is always followed by its second.
+# Scan chains, stitched by location after the first global placement
 
 source flow/open.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
 
 # Clock domains
 # A clock pin is traced back through buffers, inverters, clock gates and the
@@ -92,7 +87,9 @@ foreach inst $flops {
 }
 
 # Order
-# Bands of a chain's height make each chain one compact stretch of rows.
+# Flops are taken by domain in the order of the settings, each domain in a
+# snake over horizontal bands, and the sequence is then cut into equal
+# chains. The bands are narrow, so each chain covers a compact stretch.
 set domains [lsort -unique [lmap inst $flops {set domain($inst)}]]
 set ordered_domains [concat [lmap name $domain_order {expr {[lsearch $domains $name] >= 0 ? $name : [continue]}}] \
   [lmap name $domains {expr {[lsearch $domain_order $name] < 0 ? $name : [continue]}}]]
@@ -159,6 +156,8 @@ proc scan_head {k} {
 }
 
 # Stitching
+# A lock-up latch on the launching clock, with its reset tied off, goes in
+# at every change of domain.
 set tie_master [$db findMaster sg13g2_tiehi]
 set lockup_master [$db findMaster $lockup_cell]
 set latch_count 0

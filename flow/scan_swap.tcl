@@ -1,5 +1,4 @@
-# Scan flops: every flop becomes its scan twin, with scan_en on SCE
-# The scan data pins stay open until the chains are stitched after placement.
+# Scan flops in place of the plain ones, with scan_en on SCE
 
 source flow/open.tcl
 
@@ -36,6 +35,7 @@ foreach inst [$block getInsts] {
   foreach {pin net} $connections {
     [$inst findITerm $pin] connect $net
   }
+  # SCD stays open until the chains are stitched after placement.
   [$inst findITerm SCE] connect $scan_enable
   incr swapped
 }

@@ -1,5 +1,4 @@
-# Top floorplan: the lanes stacked along the west edge, the event SRAMs in a
-# south band facing a logic band, and the die twice as tall as wide.
+# Top floorplan around the placed lane's abstract
 
 source flow/open.tcl
 

@@ -1,6 +1,4 @@
-# Top power grid: Metal1 rails and TopMetal1 straps on the lanes' pitch,
-# which run over the lanes' own TopMetal1 supply pins, and Metal5 straps
-# over the event SRAMs and across the margins, channels and bands.
+# Top power grid
 
 source flow/open.tcl
 
@@ -44,6 +42,8 @@ set topmetal1_strap [list -width $topmetal1_width -pitch $topmetal1_pitch -offse
 puts [format "grid: TopMetal1 straps at offset %.3f um, pitch %.2f um, spacing %.3f um" $offset $topmetal1_pitch $spacing]
 
 # Standard-cell grid
+# Metal5 straps run between two rails, clear of the rails' vias up to
+# TopMetal1, and cross every margin, channel and band; the lanes stop them.
 define_pdn_grid -name core -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer Metal5 {*}$metal5_strap
