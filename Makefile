@@ -38,7 +38,6 @@ macro_views = $(if $(filter lib,$(2)),$(foreach m,$($(1)_MACROS),$(KIT)/sg13g2_s
 
 include tools/tools.mk
 -include model/murphi/model.mk
--include .ci/steps.mk
 
 .PHONY: all lane lane-gpl lane-abstract top early clean-lane clean-top FORCE
 all: lane top
