@@ -46,3 +46,59 @@ reason = "scan flops replace plain ones after the floorplan, and the chains are 
 what = "latch"
 names = ["*lockup*"]
 reason = "sg13g2_dllrq_1 lock-up latches at each change of clock domain in a chain"
+
+# Clock-domain crossings and asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "adc_rst_n", "ro_rst_n", "presetn"]
+modes = ["func"]
+reason = "outside resets, each into its own reset synchronizers in ppu_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "adc_rst_n", "ro_rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode holds every reset synchronizer's output inactive while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.u_adc_stretch.hold_n", "u_reset.u_ro_stretch.hold_n", "u_reset.u_core_stretch.hold_n", "u_reset.core_running"]
+reason = "stretched and unstretched reset copies for the other side of each crossing FIFO and the APB"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ts_mark.request", "u_ts_mark.acknowledge"]
+reason = "timestamp mark toggles between clk_core and adc_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_event_buffer.write_gray", "u_event_buffer.read_gray"]
+reason = "Gray pointers of the event buffer, four stages each way between clk_core and ro_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.u_core.acknowledge"]
+reason = "four-phase APB request and acknowledge between pclk and clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_addr", "u_apb.hold_write", "u_apb.hold_wdata"]
+reason = "held APB command, copied into clk_core on the synchronized request edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_core.rdata", "u_apb.u_core.slverr"]
+reason = "APB response, taken into pclk when the synchronized acknowledge arrives"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in*", "u_lane*.scan_out*"]
+modes = ["func"]
+reason = "scan data into the lanes and between them, which no flop takes while scan_en is low"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reset.u_core_to_apb.stage[1]"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the last flop of the top's pclk chain segment, whose scan output no flop takes in func"

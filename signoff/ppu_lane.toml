@@ -84,3 +84,14 @@ reason = "scan flops replace plain ones after the floorplan, and the chains are 
 what = "latch"
 names = ["*lockup*"]
 reason = "sg13g2_dllrq_1 lock-up latches at each change of clock domain in a chain and at every scan output"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_fifo.write_gray_q", "u_sample_fifo.read_gray_q"]
+reason = "Gray pointers of the sample FIFO, into four clk_core stages and two adc_clk stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sample_fifo.g_word*"]
+reason = "sample FIFO words, read on clk_core only below the synchronized write pointer"
