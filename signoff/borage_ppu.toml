@@ -47,6 +47,11 @@ what = "latch"
 names = ["*lockup*"]
 reason = "sg13g2_dllrq_1 lock-up latches at each change of clock domain in a chain"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "registers are word addressed, so the byte address bits are ignored"
+
 # Clock-domain crossings and asynchronous resets
 [[crossing]]
 scheme = "reset"
