@@ -70,6 +70,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+
 set report [open $level_dir/place_report.txt w]
 puts $report "$level after placement, slow corner with 5% OCV, ideal clocks, estimated wires"
 puts $report [format "%-12s %10s %12s %10s" clock "WNS (ns)" "TNS (ns)" endpoints]
@@ -85,7 +91,8 @@ puts $report [format "%-24s %10d" "standard cells" $cells]
 puts $report [format "%-24s %10.0f um2" "standard-cell area" $cell_area]
 puts $report [format "%-24s %10.0f um2" "macro area" $macro_area]
 puts $report [format "%-24s %10.0f um2" "core area" $core_area]
-puts $report [format "%-24s %10.3f" "utilization" [expr {($cell_area + $macro_area) / $core_area}]]
+puts $report [format "%-24s %10.3f (cells and macros over the core)" "utilization" [expr {($cell_area + $macro_area) / $core_area}]]
+puts $report [format "%-24s %10.3f (cells over the rows)" "row utilization" [expr {$cell_area / $row_area}]]
 close $report
 
 save_stage 5_3_place
