@@ -1,5 +1,5 @@
 # Top level with the four hardened lanes
-include = "signoff/borage_ppu.limits.toml"
+include = ["signoff/borage_ppu.limits.toml", "signoff/borage_ppu.sources.toml"]
 design = "design.json"
 
 [files]

@@ -1,5 +1,5 @@
 # Lane partition, hardened once and placed four times
-include = "signoff/ppu_lane.limits.toml"
+include = ["signoff/ppu_lane.limits.toml", "signoff/ppu_lane.sources.toml"]
 design = "designs/ppu_lane.json"
 
 [files]
