@@ -147,7 +147,7 @@ IR drop
 The drop of 3% per rail is shared as 1.5% in the lane and 1.5% at the top, because a lane's drop adds
 to the top's at the lane's pins. At the typical corner of 1.2 V, where the drop is analyzed, each share
 is 18 mV. Both levels are fed where their TopMetal1 straps cross the chip's TopMetal2 straps. We take
-those as a VDD and VSS pair every 200 um, VDD centred 50 um and VSS 150 um above each multiple of
+those as a VDD and VSS pair every 200 um, VDD centered 50 um and VSS 150 um above each multiple of
 200 um from the level's origin. The lane is thus analyzed with its own origin on the pitch, which
 matches none of its four places exactly but gives the same three or four feeds along each strap.
 scripts/power_sources.py writes the feed points from the placed DEF into signoff/LEVEL.sources.toml.

@@ -8,7 +8,7 @@ import re
 import sys
 
 # The chip's straps, as the integration notes assume them: a VDD and VSS pair every 200 um, VDD
-# centred 50 um and VSS 150 um above each multiple of 200 um, counted from the level's origin.
+# centered 50 um and VSS 150 um above each multiple of 200 um, counted from the level's origin.
 PITCH = 200.0
 OFFSET = {"POWER": 50.0, "GROUND": 150.0}
 
