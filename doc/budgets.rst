@@ -2,8 +2,9 @@ Timing budgets
 ==============
 
 The lane is signed off alone, so every pin of ``ppu_lane`` carries a budget that stands for the top's
-side of the path. We derive those budgets here from the top's floorplan, together with the clock
-insertion, the scheduled offsets, the hold buffers and the IR-drop share of each level. All figures are
+side of the path. We derive those budgets here from the top's floorplan as the first synthesis sets
+it (lanes of 1,599 x 775 um in a die of 1,839 x 3,682 um), together with the clock insertion, the
+scheduled offsets, the hold buffers and the IR-drop share of each level. All figures are
 at the slow corner (1.08 V, 125 C) with 5% OCV unless a row says otherwise. Wire delays are estimates
 for a Metal2 to Metal5 wire with sg13g2_buf_4 repeaters every 500 um, at the flow's wire resistance and
 capacitance, which gives about 0.65 ns per mm at the slow corner and 0.35 ns per mm at the fast one.
@@ -17,10 +18,10 @@ remaining 3.48 ns, from which the lane also pays the setup uncertainty of 0.26 n
 from the mean clock arrival at their registers, which the top's trunk makes equal at both levels.
 
 The top's longest pin path runs from ``ppu_apb`` at the north end of the east strip to the pins of lane
-3, about 3.2 mm. With 0.4 ns of clock to output that is about 2.5 ns, or 2.6 ns derated, which leaves
-the top half of its share for the difference between trunk branches. The lane's longest is from its
-east edge to the onset logic at the west end, 1.5 mm or about 1.0 ns, which leaves 1.9 ns of logic
-after a flop's setup time of 0.35 ns. Minimum delays are 0, because both sides launch from registers
+3, about 3.5 mm. With 0.4 ns of clock to output that is about 2.7 ns, or 2.8 ns derated, which leaves
+the top nearly half of its share for the difference between trunk branches. The lane's longest is
+from its east edge to the onset logic at the west end, 1.6 mm or about 1.0 ns, which leaves 1.8 ns of
+logic after a flop's setup time of 0.35 ns. Minimum delays are 0, because both sides launch from registers
 at the mean arrival and any clock to output adds margin.
 
 .. table:: Lane pin budgets in mode func
@@ -41,8 +42,9 @@ ADC bus
 The sample bus is forwarded with adc_clk and timed from the clock at the die's pin (1.5 ns minimum,
 9.0 ns maximum). Between the die and the lane the top adds an input buffer and at most 100 um of wire
 in the west margin, 0.1 to 0.3 ns. The adc_clk trunk runs from the die's pin at mid-height to each
-lane's ``adc_clk`` pin, the farthest (lane 0) 1.33 mm away, and is balanced to arrive at every lane pin
-0.7 to 0.9 ns after the die's pin. Counted from adc_clk at the lane's pin, the bus then arrives
+lane's ``adc_clk`` pin, the farthest (lane 0) 1.41 mm away. It runs on TopMetal1, where that distance
+costs little beyond its buffers, and is balanced to arrive at every lane pin 0.7 to 0.9 ns after the
+die's pin. Counted from adc_clk at the lane's pin, the bus then arrives
 
 .. math::
 
@@ -108,8 +110,8 @@ domain is the mean arrival of the level's registers in it.
    limit                                             5.0 ns        3.0 ns
    ================================================= ============= =============
 
-The trunk must cross 1.3 mm from the root at mid-height to the farthest lane pin, about 0.9 ns of wire,
-and the lane's tree needs five levels at a fanout of 8 across 1.42 mm, so we give the lane 2.0 ns. The
+The trunk must cross 1.4 mm from the root at mid-height to the farthest lane pin, about 0.9 ns of wire,
+and the lane's tree needs five levels at a fanout of 8 across 1.59 mm, so we give the lane 2.0 ns. The
 top's own registers are delayed to the same 3.5 ns, so that flat timing is balanced.
 
 The SRAM clock pins are driven about 0.9 ns before the nominal arrival at both levels, or 2.6 ns after
@@ -122,9 +124,10 @@ each over 0.2 ns is listed with its path.
 Hold buffers
 ------------
 
-Hold buffers must stay under 10% of the standard-cell area at each level. A lane holds about 310,000
-um2 of cells (1,510 x 730 um at 52%, less 263,400 um2 of SRAMs), so its share is about 31,000 um2, or
-1,900 sg13g2_dlygate4sd3_1. The top has about 12,000 cells and a share of about 20,000 um2.
+Hold buffers must stay under 10% of the standard-cell area at each level. The first synthesis gives
+a lane 366,000 um2 of cells, 4,342 of them flops, so its share is about 36,600 um2, or 2,240
+sg13g2_dlygate4sd3_1. The top holds about 390,000 um2 of cells after placement and a share of about
+39,000 um2.
 
 .. table:: Expected hold buffers per lane
 
@@ -132,10 +135,10 @@ um2 of cells (1,510 x 730 um at 52%, less 263,400 um2 of SRAMs), so its share is
    cause                                               cells    area um2   share
    =================================================== ======== ========== ===========
    ADC capture, 15 bits                                15       220        0.1%
-   SRAM inputs at the fast corner, 223 pins            223      3,600      1.2%
-   scan hops into a later flop, 5% of about 4,500      225      3,700      1.2%
-   short paths into late-offset flops, 500 endpoints   1,000    16,300     5.3%
-   total                                               1,463    23,800     7.7%
+   SRAM inputs at the fast corner, 223 pins            223      3,600      1.0%
+   scan hops into a later flop, 5% of 4,342            217      3,500      1.0%
+   short paths into late-offset flops, 500 endpoints   1,000    16,300     4.5%
+   total                                               1,455    23,600     6.5%
    =================================================== ======== ========== ===========
 
 The last row is the least certain. If it grows, we take late offsets on fewer flops before we add
