@@ -6,6 +6,7 @@ PNR_THREADS ?= 8
 SYNTH = gatesyn
 PNR = laypnr -exit -no_splash -threads $(PNR_THREADS)
 IMAGE = openroad -exit -no_splash -threads 4
+EQUIV = eqcheck
 
 # $(call synthesize,LEVEL)
 define synthesize
@@ -33,3 +34,40 @@ endef
 define constraints_matched
 ! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing|is left out)' $(1) || { echo "$(1): a constraint matches nothing"; exit 1; }
 endef
+
+# $(call equivalence,LEVEL,NETLIST) proves a placed netlist equal to the RTL
+# The checker refuses paths through a link and inputs in its own folder, so it
+# runs in the real build folder with its inputs one folder below. Scan
+# outputs come off both designs, since the chains are the flow's, and
+# scan_en is held low.
+EQUIV_CELLS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+equiv_dir = $(realpath build)/$(1)/equiv
+define equivalence
+rm -rf $(call equiv_dir,$(1)) && mkdir -p $(call equiv_dir,$(1))/in
+$(SYNTH) ref --top $(1) $(foreach lib,$(EQUIV_CELLS) $(call macro_views,$(1),lib),--lib $(lib)) \
+  $(foreach parameter,$($(1)_PARAMETERS),-G $(parameter)) --remove-port scan_out \
+  --findings $(call equiv_dir,$(1))/in/ref.findings -o $(call equiv_dir,$(1))/in/ref.v $($(1)_RTL) \
+  > $(call equiv_dir,$(1))/ref.log 2>&1 || { tail -5 $(call equiv_dir,$(1))/ref.log; exit 1; }
+sed -e '/^    scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;$$/ wire [7:0] scan_out;/' $(2) > $(call equiv_dir,$(1))/in/net.v
+! grep -q 'output \[7:0\] scan_out' $(call equiv_dir,$(1))/in/net.v
+cp -r build/$(1)/synth_stages $(call equiv_dir,$(1))/in/st
+{ echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: '$(1)'"; \
+  echo "verilog_design2_top: '$(1)'"; \
+  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_CELLS) $(call macro_views,$(1),lib),'$(abspath $(lib))'))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: dont_care"; \
+  echo "coarse_cells: true"; \
+  echo "clock: [$(subst $(eval) ,$(comma) ,$(foreach clock,$($(1)_CLOCKS),'$(clock)'))]"; \
+  echo "control_rule: off"; \
+  echo "constants: {scan_en: 0}"; \
+  echo "hints: ['in/st']"; \
+  echo "threads: $(SYNTH_THREADS)"; \
+  echo "budget_wall_s: 1800"; \
+  echo "report_json: 'report.json'"; } > $(call equiv_dir,$(1))/job.yaml
+cd $(call equiv_dir,$(1)) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }
+@tail -1 $(call equiv_dir,$(1))/eqcheck.log
+endef
+comma := ,
