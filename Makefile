@@ -23,6 +23,7 @@ ppu_lane_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bis
 ppu_lane_BLOCKS =
 ppu_lane_KIND = lane
 ppu_lane_PARAMETERS = MAC_COLUMNS=$(MAC_COLUMNS)
+ppu_lane_CLOCKS = clk_core adc_clk test_clk
 
 borage_ppu_RTL ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 borage_ppu_SDC ?= constraints/borage_ppu.func.sdc
@@ -30,6 +31,7 @@ borage_ppu_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist
 borage_ppu_BLOCKS = ppu_lane
 borage_ppu_KIND = top
 borage_ppu_PARAMETERS =
+borage_ppu_CLOCKS = clk_core adc_clk ro_clk pclk test_clk
 
 # $(call macro_views,LEVEL,lib|lef): the SRAMs' slow views, then the blocks'
 macro_views = $(if $(filter lib,$(2)),$(foreach m,$($(1)_MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib) \
@@ -39,7 +41,7 @@ macro_views = $(if $(filter lib,$(2)),$(foreach m,$($(1)_MACROS),$(KIT)/sg13g2_s
 include tools/tools.mk
 -include model/murphi/model.mk
 
-.PHONY: all lane lane-gpl lane-abstract top early clean-lane clean-top FORCE
+.PHONY: all lane lane-gpl lane-abstract lane-equiv top top-equiv early clean-lane clean-top FORCE
 all: lane top
 
 lane: $(LANE)/5_3_place.odb $(LANE)/5_3_place.png lane-abstract
@@ -48,6 +50,12 @@ top: $(TOP)/5_3_place.odb $(TOP)/5_3_place.png
 
 # CI: the lane through global placement, with its chains stitched
 lane-gpl: $(LANE)/5_2_scan_stitch.odb
+
+# Equivalence of the stitched netlist with the RTL
+lane-equiv: $(LANE)/5_2_scan_stitch.odb
+	$(call equivalence,ppu_lane,$(LANE)/5_2_scan_stitch.v)
+top-equiv: $(TOP)/5_2_scan_stitch.odb
+	$(call equivalence,borage_ppu,$(TOP)/5_2_scan_stitch.v)
 
 # Placed DEFs for the early sign-off run
 early: $(LANE)/5_3_place.def $(TOP)/5_3_place.def
