@@ -42,14 +42,22 @@ endef
 # scan_en is held low.
 EQUIV_CELLS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 equiv_dir = $(realpath build)/$(1)/equiv
+
+# An awk program that turns an output of the netlist's top module into a wire
+drop_port = NR == 1 { header = 1 } \
+  header && $$1 == port "," { next } \
+  header && $$1 == port ");" { sub(/,$$/, ");", previous); print previous; held = 0; header = 0; next } \
+  header { if (held) print previous; previous = $$0; held = 1; if ($$0 ~ /\);$$/) { print previous; held = 0; header = 0 } next } \
+  $$1 == "output" && $$NF == port ";" { sub(/output/, "wire") } \
+  { print }
+
 define equivalence
 rm -rf $(call equiv_dir,$(1)) && mkdir -p $(call equiv_dir,$(1))/in
 $(SYNTH) ref --top $(1) $(foreach lib,$(EQUIV_CELLS) $(call macro_views,$(1),lib),--lib $(lib)) \
   $(foreach parameter,$($(1)_PARAMETERS),-G $(parameter)) --remove-port scan_out \
   --findings $(call equiv_dir,$(1))/in/ref.findings -o $(call equiv_dir,$(1))/in/ref.v $($(1)_RTL) \
   > $(call equiv_dir,$(1))/ref.log 2>&1 || { tail -5 $(call equiv_dir,$(1))/ref.log; exit 1; }
-sed -e '/^    scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;$$/ wire [7:0] scan_out;/' $(2) > $(call equiv_dir,$(1))/in/net.v
-! grep -q 'output \[7:0\] scan_out' $(call equiv_dir,$(1))/in/net.v
+awk -v port=scan_out '$(drop_port)' $(2) > $(call equiv_dir,$(1))/in/net.v
 cp -r build/$(1)/synth_stages $(call equiv_dir,$(1))/in/st
 { echo "input_paths:"; \
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
