@@ -1,0 +1,178 @@
+========================
+Checks outside sign-off
+========================
+
+The sign-off command times each level alone, and its latency and skew figures count only the level's
+own registers. Several targets of the specification therefore need a view that it does not take: the
+lanes linked into the top, the SRAM clock pins, the hold buffers, the starting floorplan and the chip's
+real feed points. We measure these with short scripts in ``scripts/checks``. Each runs under the
+router's Tcl shell, prints its results as ``FIGURE name value`` lines and exits with 1 when a limit is
+missed. A check that cannot run fails too, for example on a missing file, an unread report, an
+unannotated net or a clock without a tree.
+
+``make checks`` runs them all on the latest layout of each level, and ``make check-faults`` runs each
+one on a bad input and requires it to fail with the expected message. Logs and the files that the
+checks write go to ``build/checks``.
+
+.. table:: Checks and their limits
+
+   ==================== ================== ================================ ====================================
+   check                script             limit                            figures
+   ==================== ================== ================================ ====================================
+   flat timing          flat_timing.tcl    setup and hold slack at least 0  ``flat_setup_wns_MODE_CORNER_ns``,
+                                                                            ``_tns_``, ``flat_hold_wns_...``
+   clk_core insertion   insertion.tcl      5.0 ns                           ``clk_core_insertion_max_ns``
+   port clocks          port_clocks.tcl    adc_clk 3.0 ns, spread 0.5 ns    ``adc_clk_insertion_max_ns``,
+                                                                            ``adc_``, ``event_``, ``apb_port_skew_ns``
+   scheduled offsets    offsets.tcl        1.2 ns                           ``LEVEL_offset_max_ns``,
+                                                                            ``LEVEL_offsets_listed``
+   hold buffers         hold_buffers.tcl   under 10%                        ``LEVEL_hold_buffer_area_pct``
+   outline              outline.tcl        52%, aspect 2, channels 60 um    ``ppu_lane_start_utilization_pct``,
+                                                                            ``borage_ppu_die_aspect``,
+                                                                            ``borage_ppu_lane_channel_max_um``
+   IR drop              ir_drop.tcl        1.5% a rail and level            ``LEVEL_ir_drop_VDD_pct``, ``_VSS_``
+   ==================== ================== ================================ ====================================
+
+Clock arrival
+=============
+
+Insertion, spread and offsets all use the arrival of the clock's rising edge at a register or macro
+clock pin. It is counted from the clock's port, propagated through the built tree, at the slow corner
+with the 5% derates of the committed constraints. Insertion takes the late arrival, a spread takes the
+latest late arrival less the earliest early one, and an offset takes the midpoint of the two.
+
+Before the tree is built, one clock net drives hundreds of pins and a propagated arrival means
+nothing. A built tree keeps to the kit's fanout limit of 8, so a check fails with "no clock tree yet"
+when any clock net that it looks at drives more than 16 pins.
+
+Flat timing
+===========
+
+The top's netlist is linked with the lane's netlist under ``u_lane0`` to ``u_lane3``, and each level's
+SPEF is read, the lane's once for each instance with ``read_spef -path``. By default these are the
+final netlists and the extraction of each level's sign-off run (``build/signoff/LEVEL/layout/final.v``
+and ``parasitics/CORNER*.spef``). The check fails when any driver lacks parasitics. Clocks are
+propagated, and the top's constraints of the mode are read as committed. The lane's constraints are
+then read again inside each lane instance for their exceptions alone, since clocks, derates and
+drivers come from the top. An exception that names only the lane's own ports has nothing to point at
+in the flat netlist, and it is dropped rather than read as a blanket one.
+
+Each session takes one mode and one corner, and ``make check-flat-timing`` runs modes func and shift
+at the slow and fast corners. Setup and hold must both be met in all four. The worst paths of each run
+go to ``build/checks/flat_timing/MODE_CORNER.rpt``.
+
+The bad input in ``tests/cases/checks_flat_timing`` has four small lanes on a 0.6 ns clock. Its path
+from the top into each lane misses setup by 0.062 ns, while the lane's own false path around a delay
+cell holds in the flat netlist and its exception on a port is dropped. Note that the top's constraints
+place their port budgets at the mean arrival of all registers in the flat session, where sign-off
+takes the top's registers alone. The fast corner uses the kit's SRAM view at -55 C.
+
+Clock insertion
+===============
+
+The check takes every flop, latch and macro clock pin on clk_core across both levels, the SRAMs'
+early pins included, and reports the latest arrival with the ten latest pins. The limit of 5.0 ns
+is the specification's, in *Timing budgets*, section Clock insertion and offsets. With ``SCOPE=level``
+the same script measures one level from its own clock pin (``make check-lane-clocks`` for the lane),
+which helps before the top has its trunk but says nothing about the limit.
+
+On the placed lane, which has no tree yet, the check fails with "clk_core has no clock tree yet". The
+bad layout in ``tests/cases/checks_clocks`` has eight delay cells ahead of its flops and fails at 6.6 ns.
+Clock gates' own clock pins are not counted.
+
+Port clocks
+===========
+
+Port registers are found by tracing from the ports. The ADC's are the first registers on adc_clk that
+``adc_data0`` to ``adc_data3`` and each lane's ``adc_ts_mark`` pin reach, and exactly 60 must be found
+(14 data bits and the mark in each lane). Their latest arrival is held to 3.0 ns and their spread to
+0.5 ns, as *Timing budgets*, section ADC bus, gives. The event stream's port registers are those that
+drive ``evt_data`` and ``evt_valid`` and those that capture ``evt_ready`` on ro_clk. The APB's are the
+first and last registers on pclk at its ports. Both are held to a spread of 0.5 ns, the skew target of
+*Borage-PPU requirements* for every asynchronous interface.
+
+Sign-off holds each level's registers on port paths near their mean arrival, which is a different
+measure and never sees the four lanes together. In the bad layout the mark register's clock passes two delay
+cells, so the ADC registers spread over 1.28 ns. The control strobes and the lanes' pins on clk_core
+are timed from the mean arrival and are not asynchronous, so they are left out, as are the scan ports.
+
+Scheduled offsets
+=================
+
+The check runs on each level alone in mode func, on the latest layout and with the sign-off run's SPEF
+once the level is routed. For every clock the nominal arrival is the mean of the level's flops and
+latches. Every register and macro clock pin then has an offset from it, which must stay within 1.2 ns
+(*Borage-PPU specification*, section Clock trees and offsets). Macro pins are not part of the mean, and
+at the top the lanes' clock pins are left out, because a lane's own tree lies behind them.
+
+The offset listing of the hand-off is written to ``build/LEVEL/offsets.txt``. It gives each clock's
+nominal arrival and lists every pin more than 0.2 ns from it, with the worst setup path that starts or
+ends at that register. The late flop of the bad layout sits 1.69 ns after the nominal arrival and fails.
+Offsets at the fast corner are not checked.
+
+Hold buffers
+============
+
+The router's timing repair names each buffer that it adds for hold ``holdN``. On the placed lane it
+added two of them (``hold3697`` and ``hold3698``) during setup repair. Any delay cell that the flow
+places for hold by other means must be named in ``build/LEVEL/hold_cells.txt``, one a line, and a
+listed cell that is missing from the layout fails the check. Their area is divided by the standard-cell
+area of the level, which is every instance other than blocks, fill, decap and antenna cells, and must
+stay under 10% (*Timing budgets*, section Hold buffers). The top counts its own cells only.
+
+``tests/cases/checks_hold_buffers`` holds three flops, three repair buffers and one listed delay cell,
+and fails at 29.8%. Cells that the repair resized for hold instead of adding are not counted.
+
+Outline
+=======
+
+The lane's starting utilization is the area of its cells and macros over its core in the floorplan's
+database (``build/ppu_lane/2_floorplan.odb``), before scan, the tree and repairs add cells. It must be
+52% within one point (*Borage-PPU specification*, section Sizes). At the top the die must be twice as
+tall as wide within 1%, and ``u_lane0`` to ``u_lane3`` must start at the west margin's edge, 40 um in,
+in one orientation and in order from the north, with channels of more than 0 and at most 60 um between
+them.
+
+In ``tests/cases/checks_outline`` a lane at 5.4% fails, and a top of 300 x 400 um with an 80 um channel
+and a mirrored lane fails three times. The floorplan check in continuous integration holds the rest of
+the floorplan (pin sides, keep-outs, macro orientation), so it is not repeated here.
+
+IR drop
+=======
+
+Each rail of each level is analyzed at the typical corner, 1.2 V, where 1.5% is 18 mV (*Timing
+budgets*, section IR drop). The voltage sources sit where the level's own TopMetal1 straps cross the
+chip's TopMetal2 straps, taken as a VDD and VSS pair every 200 um as that section states. Where the
+block lies under them is not known yet, so each rail is solved for eight positions of the chip's
+straps, 25 um apart, and the worst counts. A source is as wide as the strap it sits on. The drop is the
+supply less the lowest voltage at a VDD pin, or the highest voltage at a VSS pin.
+
+Power comes from the workload where the sign-off run has left it (``build/signoff/LEVEL/power/instances.tsv``).
+Otherwise it is estimated by the timer with every input switching 0.2 times a clk_core cycle, and the
+check says which one it used. At the top each lane is added with the power of the lane's own run, so
+the lane must be checked first. Without a tree the estimate puts the whole clock load on the clock's
+root cell, so the check also needs a tree.
+
+The bad input gives history SRAM 0 of the lane a power of 2 W. On the placed lane with a stock tree
+built by ``tests/cases/checks_ir_drop/tree.tcl`` it drops 10.9% of VDD. The resistance of the chip's
+straps and bumps, the SRAMs' own grids and current density are left out.
+
+Bad inputs
+==========
+
+.. table:: Bad inputs and the failures they must give
+
+   ============================== =============== ==================================================
+   input in tests/cases           check           failure
+   ============================== =============== ==================================================
+   checks_flat_timing             flat timing     setup slack -0.062 ns into each lane
+   checks_clocks                  insertion       clk_core insertion 6.6 ns
+   checks_clocks                  port clocks     ADC registers spread over 1.28 ns
+   checks_clocks                  offsets         late flop 1.69 ns from the nominal arrival
+   checks_hold_buffers            hold buffers    29.8% of the standard-cell area
+   checks_outline                 outline         lane at 5.4%, an 80 um channel
+   (placed lane, no tree)         insertion       clk_core has no clock tree yet
+   checks_ir_drop                 IR drop         VDD drops 10.9%
+   ============================== =============== ==================================================
+
+The SPEF files of ``checks_flat_timing`` are written by ``spef.py`` beside them.
