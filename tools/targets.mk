@@ -1,0 +1,102 @@
+# The project's own checks, run under the router's shell. Included by the
+# Makefile, or run alone with make -f tools/targets.mk.
+
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+CHECK_SHELL ?= laypnr -exit -no_splash -threads 4
+CHECKS = build/checks
+CASES = tests/cases
+
+# $(call check_layout,LEVEL): the routed layout, else the latest stage
+check_layout = $(firstword $(wildcard build/$(1)/final.odb build/$(1)/final.def) $(lastword $(sort $(wildcard build/$(1)/[0-9]_*.odb))))
+
+# $(call check_spef,LEVEL): signoff's slow-corner extraction, for a routed layout only
+check_spef = $(if $(filter build/$(1)/final.%,$(call check_layout,$(1))),$(firstword $(wildcard build/signoff/$(1)/parasitics/slow*.spef)))
+
+# $(call run_check,LOG,SCRIPT,SETTINGS): prints the figures and failures, and
+# fails where the check fails or cannot run
+define run_check
+@mkdir -p $(CHECKS)
+@env PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) $(3) $(CHECK_SHELL) $(2) > $(CHECKS)/$(1).log 2>&1; \
+  status=$$?; \
+  grep -E '^(FIGURE|FAIL) ' $(CHECKS)/$(1).log; \
+  if [ $$status -ne 0 ]; then echo "$(1): FAIL, see $(CHECKS)/$(1).log"; exit 1; fi; \
+  echo "$(1): PASS"
+endef
+
+# $(call expect_failure,LOG,SCRIPT,SETTINGS,MESSAGE): the check must fail on
+# a bad input, with this message
+define expect_failure
+@mkdir -p $(CHECKS)/faults
+@! env PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) $(3) $(CHECK_SHELL) $(2) > $(CHECKS)/faults/$(1).log 2>&1 \
+  || { echo "$(1): the bad input passed"; exit 1; }
+@grep -q '^FAIL $(4)' $(CHECKS)/faults/$(1).log \
+  || { echo "$(1): failed without 'FAIL $(4)', see $(CHECKS)/faults/$(1).log"; exit 1; }
+@echo "$(1): failed as it must"
+endef
+
+CHECK_LEVELS = ppu_lane borage_ppu
+FLAT_RUNS = func-slow func-fast shift-slow shift-fast
+
+.PHONY: checks check-flat-timing check-insertion check-port-clocks check-offsets check-hold-buffers \
+  check-outline check-ir-drop check-lane-clocks check-faults
+
+checks: check-flat-timing check-insertion check-port-clocks check-offsets check-hold-buffers check-outline check-ir-drop
+
+# Both levels flat
+check-flat-timing: $(addprefix check-flat-timing-,$(FLAT_RUNS))
+check-flat-timing-%:
+	$(call run_check,flat_timing_$*,scripts/checks/flat_timing.tcl,MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)))
+
+check-insertion:
+	$(call run_check,insertion,scripts/checks/insertion.tcl,SCOPE=flat)
+
+check-port-clocks:
+	$(call run_check,port_clocks,scripts/checks/port_clocks.tcl,SCOPE=flat)
+
+# Each level alone
+check-offsets: $(addprefix check-offsets-,$(CHECK_LEVELS))
+check-offsets-%:
+	$(call run_check,offsets_$*,scripts/checks/offsets.tcl,LEVEL=$* LAYOUT=$(call check_layout,$*) SPEF=$(call check_spef,$*))
+
+check-hold-buffers: $(addprefix check-hold-buffers-,$(CHECK_LEVELS))
+check-hold-buffers-%:
+	$(call run_check,hold_buffers_$*,scripts/checks/hold_buffers.tcl,LEVEL=$* LAYOUT=$(call check_layout,$*))
+
+# The lane's run leaves its power for the top's, so it goes first.
+check-ir-drop: $(addprefix check-ir-drop-,$(CHECK_LEVELS))
+check-ir-drop-%:
+	$(call run_check,ir_drop_$*,scripts/checks/ir_drop.tcl,LEVEL=$* LAYOUT=$(call check_layout,$*))
+
+check-outline: check-outline-ppu_lane check-outline-borage_ppu
+check-outline-ppu_lane:
+	$(call run_check,outline_ppu_lane,scripts/checks/outline.tcl,LEVEL=ppu_lane LAYOUT=build/ppu_lane/2_floorplan.odb)
+check-outline-borage_ppu:
+	$(call run_check,outline_borage_ppu,scripts/checks/outline.tcl,LEVEL=borage_ppu LAYOUT=$(call check_layout,borage_ppu))
+
+# The lane's clocks alone, before the top has its trunk
+check-lane-clocks:
+	$(call run_check,insertion_ppu_lane,scripts/checks/insertion.tcl,SCOPE=level LEVEL=ppu_lane LAYOUT=$(call check_layout,ppu_lane))
+	$(call run_check,port_clocks_ppu_lane,scripts/checks/port_clocks.tcl,SCOPE=level LEVEL=ppu_lane LAYOUT=$(call check_layout,ppu_lane))
+
+# Bad inputs
+FLAT_CASE = $(CASES)/checks_flat_timing
+CLOCK_CASE = SCOPE=level LEVEL=ppu_lane LAYOUT=$(CASES)/checks_clocks/lane.def SDC=$(CASES)/checks_clocks/clocks.sdc
+
+check-faults:
+	$(call expect_failure,flat_timing,scripts/checks/flat_timing.tcl,TOP_NETLIST=$(FLAT_CASE)/top.v LANE_NETLIST=$(FLAT_CASE)/lane.v \
+	  TOP_SPEF=$(FLAT_CASE)/top.spef LANE_SPEF=$(FLAT_CASE)/lane.spef TOP_SDC=$(FLAT_CASE)/top.sdc LANE_SDC=$(FLAT_CASE)/lane.sdc \
+	  REPORTS=$(CHECKS)/faults/flat_timing,setup slack)
+	$(call expect_failure,insertion,scripts/checks/insertion.tcl,$(CLOCK_CASE),clk_core insertion)
+	$(call expect_failure,port_clocks,scripts/checks/port_clocks.tcl,$(CLOCK_CASE),adc port registers spread)
+	$(call expect_failure,offsets,scripts/checks/offsets.tcl,$(CLOCK_CASE) LISTING=$(CHECKS)/faults/offsets.txt,clk_core at late/CLK)
+	$(call expect_failure,hold_buffers,scripts/checks/hold_buffers.tcl,LEVEL=ppu_lane LAYOUT=$(CASES)/checks_hold_buffers/lane.def \
+	  HOLD_LIST=$(CASES)/checks_hold_buffers/hold_cells.txt,hold buffers take)
+	$(call expect_failure,outline_lane,scripts/checks/outline.tcl,LEVEL=ppu_lane LAYOUT=$(CASES)/checks_outline/lane.def,the lane starts at)
+	$(call expect_failure,outline_top,scripts/checks/outline.tcl,LEVEL=borage_ppu LAYOUT=$(CASES)/checks_outline/top.def \
+	  LANE_LEF=$(CASES)/checks_outline/ppu_lane.lef,the channel between u_lane1 and u_lane2)
+	$(call expect_failure,insertion_no_tree,scripts/checks/insertion.tcl,SCOPE=level LEVEL=ppu_lane LAYOUT=build/ppu_lane/5_3_place.odb,clk_core has no clock tree)
+	@env PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) OUTPUT=$(CHECKS)/faults/lane_tree.odb \
+	  $(CHECK_SHELL) $(CASES)/checks_ir_drop/tree.tcl > $(CHECKS)/faults/lane_tree.log 2>&1
+	$(call expect_failure,ir_drop,scripts/checks/ir_drop.tcl,LEVEL=ppu_lane LAYOUT=$(CHECKS)/faults/lane_tree.odb \
+	  POWER_TABLE=$(CASES)/checks_ir_drop/instances.tsv RESULTS=$(CHECKS)/faults/ir_drop,VDD drops)
