@@ -150,8 +150,9 @@ proc load_flat {corner mode} {
 
 # The flat check takes signoff's extraction of each level by default.
 proc spef_of {level corner} {
-  set found [glob -nocomplain build/signoff/$level/parasitics/$corner*.spef]
-  return [expr {[llength $found] == 1 ? [lindex $found 0] : ""}]
+  set pattern build/signoff/$level/parasitics/$corner*.spef
+  set found [glob -nocomplain $pattern]
+  return [expr {[llength $found] == 1 ? [lindex $found 0] : $pattern}]
 }
 
 # Lane exceptions in the flat netlist
