@@ -39,7 +39,7 @@ CHECK_LEVELS = ppu_lane borage_ppu
 FLAT_RUNS = func-slow func-fast shift-slow shift-fast
 
 .PHONY: checks check-flat-timing check-insertion check-port-clocks check-offsets check-hold-buffers \
-  check-outline check-ir-drop check-lane-clocks check-faults
+  check-outline check-ir-drop check-lane-clocks check-lane-insertion check-lane-port-clocks check-faults
 
 checks: check-flat-timing check-insertion check-port-clocks check-offsets check-hold-buffers check-outline check-ir-drop
 
@@ -75,8 +75,10 @@ check-outline-borage_ppu:
 	$(call run_check,outline_borage_ppu,scripts/checks/outline.tcl,LEVEL=borage_ppu LAYOUT=$(call check_layout,borage_ppu))
 
 # The lane's clocks alone, before the top has its trunk
-check-lane-clocks:
+check-lane-clocks: check-lane-insertion check-lane-port-clocks
+check-lane-insertion:
 	$(call run_check,insertion_ppu_lane,scripts/checks/insertion.tcl,SCOPE=level LEVEL=ppu_lane LAYOUT=$(call check_layout,ppu_lane))
+check-lane-port-clocks:
 	$(call run_check,port_clocks_ppu_lane,scripts/checks/port_clocks.tcl,SCOPE=level LEVEL=ppu_lane LAYOUT=$(call check_layout,ppu_lane))
 
 # Bad inputs
