@@ -85,7 +85,8 @@ check-lane-port-clocks:
 FLAT_CASE = $(CASES)/checks_flat_timing
 CLOCK_CASE = SCOPE=level LEVEL=ppu_lane LAYOUT=$(CASES)/checks_clocks/lane.def SDC=$(CASES)/checks_clocks/clocks.sdc
 
-check-faults:
+# Two of them need the placed lane, which the Makefile builds.
+check-faults: build/ppu_lane/5_3_place.odb
 	$(call expect_failure,flat_timing,scripts/checks/flat_timing.tcl,TOP_NETLIST=$(FLAT_CASE)/top.v LANE_NETLIST=$(FLAT_CASE)/lane.v \
 	  TOP_SPEF=$(FLAT_CASE)/top.spef LANE_SPEF=$(FLAT_CASE)/lane.spef TOP_SDC=$(FLAT_CASE)/top.sdc LANE_SDC=$(FLAT_CASE)/lane.sdc \
 	  REPORTS=$(CHECKS)/faults/flat_timing,setup slack)
