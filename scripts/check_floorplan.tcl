@@ -491,7 +491,10 @@ if {$level eq "ppu_lane"} {
   }
 
   set event [macros_of RM_IHPSG13_2P_512x32_c2_bm_bist]
-  set south_top [expr {[llength $lanes] ? [microns [[lindex $lanes end] getBBox] yMin]] : $die_y1}]
+  set south_top $die_y1
+  if {[llength $lanes]} {
+    set south_top [microns [[[lindex $lanes end] getBBox] yMin]]
+  }
   set ok [expr {[llength $event] == 2}]
   set detail "[llength $event] event SRAMs"
   foreach inst $event {
@@ -500,7 +503,9 @@ if {$level eq "ppu_lane"} {
     append detail ", [$inst getName] [$inst getOrient] top at [format %.2f [microns [$box yMax]]] um"
   }
   if {[llength $event] == 2} {
-    set ok [expr {$ok && [[lindex $event 0] getBBox] yMin] == [[[lindex $event 1] getBBox] yMin]}]
+    set first_y [[[lindex $event 0] getBBox] yMin]
+    set second_y [[[lindex $event 1] getBBox] yMin]
+    set ok [expr {$ok && $first_y == $second_y}]
   }
   check macro/event_srams $ok "$detail, south band below [format %.2f $south_top] um"
 
