@@ -2,7 +2,7 @@
 # Every step runs even when another fails (make -k). A step that passes leaves build/ci/STEP.passed,
 # and .ci/run counts those marks against the list below.
 
-CI_STEPS = bench lane-flow lane-equiv lane-early top-early lane-floorplan floorplan-faults
+CI_STEPS = bench lane-flow lane-equiv lane-early top-early lane-floorplan top-floorplan floorplan-faults
 CI = build/ci
 
 .PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS))
@@ -27,8 +27,8 @@ ci-lane-equiv: lane-equiv
 	@mkdir -p $(CI)
 	@touch $(CI)/lane-equiv.passed
 
-# Constraints of both levels against their limits, on the placed lane and the top's netlist
-ci-lane-early: $(LANE)/5_2_scan_stitch.def
+# Constraints of both levels against their limits, on the legalized lane and the top's netlist
+ci-lane-early: $(LANE)/5_3_place.def
 	@mkdir -p $(CI)
 	signoff run signoff/ppu_lane.toml --early $<
 	@touch $(CI)/lane-early.passed
@@ -38,11 +38,17 @@ ci-top-early: $(TOP)/1_synth.v
 	signoff run signoff/borage_ppu.toml --early $<
 	@touch $(CI)/top-early.passed
 
-# Floorplan and scan targets on the placed lane
-ci-lane-floorplan: $(LANE)/5_2_scan_stitch.def $(LANE)/2_floorplan.def
+# Floorplan and scan targets on the lane, once legalized, since global placement may still
+# leave cells in the SRAMs' halos
+ci-lane-floorplan: $(LANE)/5_3_place.def $(LANE)/2_floorplan.def
 	@mkdir -p $(CI)
 	env LEVEL=ppu_lane DEF=$< START_DEF=$(LANE)/2_floorplan.def openroad -exit -no_splash scripts/check_floorplan.tcl
 	@touch $(CI)/lane-floorplan.passed
+
+ci-top-floorplan: $(TOP)/5_3_place.def
+	@mkdir -p $(CI)
+	env LEVEL=borage_ppu DEF=$< openroad -exit -no_splash scripts/check_floorplan.tcl
+	@touch $(CI)/top-floorplan.passed
 
 # The same check must fail every fault planted in its bad input
 FAULTS = tests/cases/floorplan_bad
