@@ -39,6 +39,7 @@ macro_views = $(if $(filter lib,$(2)),$(foreach m,$($(1)_MACROS),$(KIT)/sg13g2_s
   $(foreach b,$($(1)_BLOCKS),build/$(b)/6_abstract/$(b).lef))
 
 include tools/tools.mk
+include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 -include model/murphi/model.mk
 
 .PHONY: all lane lane-gpl lane-abstract lane-equiv top top-equiv early clean-lane clean-top FORCE
