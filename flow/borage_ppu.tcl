@@ -5,6 +5,10 @@ set core_margin {3.78 3.84}
 set lane_block ppu_lane
 set event_sram RM_IHPSG13_2P_512x32_c2_bm_bist
 set row_min_width 10.0
+set logic_band_units {u_merge u_event_buffer u_stream_out}
+set strip_north_units {u_apb}
+set strip_north_height 300.0
+set lane_link_units {u_link0 u_link1 u_link2 u_link3}
 
 # Pins
 set north_pins {apb_* pclk presetn core_rst_n ctl_* test_* scan_*}

@@ -103,6 +103,42 @@ set_io_pin_constraint -pin_names [port_names $east_pins] -region right:$band_y0-
 set_io_pin_constraint -pin_names [port_names $north_pins] -region top:*
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
 
+# Unit regions
+# The merge, the event buffer's logic and the output stage stay in the south
+# band, the APB at the north end of the east strip, and each lane link in the
+# strip beside its lane. Other cells may share these areas.
+set strip_x0 [expr {$lane_x + $lane_width + $macro_halo}]
+set strip_x1 [expr {$die_width - $margin_x}]
+set core_y1 [expr {$die_height - $margin_y}]
+proc unit_region {name units x0 y0 x1 y1} {
+  global block dbu
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  $region setRegionType INCLUSIVE
+  set count 0
+  foreach inst [$block getInsts] {
+    set path [string map {\\ {}} [$inst getName]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach unit $units {
+      if {[string match $unit.* $path]} {
+        $region addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  puts [format "region %-14s %6d cells in %.0f %.0f %.0f %.0f" $name $count $x0 $y0 $x1 $y1]
+}
+unit_region logic_band $logic_band_units $margin_x $band_y0 $strip_x1 $band_y1
+unit_region strip_north $strip_north_units $strip_x0 [expr {$core_y1 - $strip_north_height}] $strip_x1 $core_y1
+for {set k 0} {$k < $lanes} {incr k} {
+  set y0 [lindex $lane_ys $k]
+  unit_region link$k [lindex $lane_link_units $k] $strip_x0 $y0 $strip_x1 [expr {$y0 + $lane_height}]
+}
+
 # Derivation
 set report [open $level_dir/floorplan_report.txt w]
 puts $report "Top floorplan, derived from the placed lane"
