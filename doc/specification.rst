@@ -148,6 +148,11 @@ so one read of both returns four consecutive samples.
 Port A only reads and port B only writes. Every write uses the bit mask, so it changes only the samples
 that it owns.
 
+The ring is not cleared at reset, so after a core reset it holds defined samples only from index 0 on.
+An onset in the first three samples after a core reset would be fitted against whatever the SRAMs held
+(the reference model reads zeros there). A source that starts at its quiet level, as *Borage-PPU
+interface* asks, never raises such an onset.
+
 Read-modify-write rules
 -----------------------
 
@@ -390,5 +395,30 @@ pins are tied high.
 Size
 ====
 
-The planned size is 18,000 cells a lane and 12,000 at the top, about 84,000 placed in all. The table
-is filled from the first synthesis of each level.
+The plan estimated 18,000 cells a lane and 12,000 at the top, about 84,000 placed in all. The first
+synthesis of each level, at the slow corner with the technology LEF for wire estimates, gave the
+figures below.
+
+.. table:: First synthesis (``MAC_COLUMNS`` = 4)
+
+   ============================ ============ ============ ===================
+   figure                       ``ppu_lane`` top alone    whole design
+   ============================ ============ ============ ===================
+   cells                        21,115       15,509       99,969
+   logic cells without buffers  20,461       14,304       96,148
+   flip-flops                   4,342        3,605        20,973
+   standard-cell area (um2)     366,021      283,165      1,747,249
+   macro area (um2)             263,383      301,300      1,354,832
+   ============================ ============ ============ ===================
+
+The top's figures were taken with a stand-in for the merge, which is a few hundred cells. With three
+MAC columns the fit engine is 941 cells smaller and the lane about 20,170 cells, which is nearer the
+estimate. It takes 33 cycles a pulse, however, or 3.48 M pulses/s, which misses the required
+4.1 M pulses/s (the ``pulse_rate_kps`` goal of 4,100). We therefore keep four columns.
+
+Neither level is padded or cut. The lane is over its estimate mainly in registers. The 16-entry onset
+queue keeps each onset's full key and timestamp count (about 1,300 flops), the 8-entry event FIFO holds
+105 bits an entry, and the fit pipeline registers its operands at every stage to meet the period. The
+top holds the four two-entry lane links, 22 counters with their snapshots and the register file. The
+planned size is corrected to 21,100 cells a lane and 15,500 at the top, or about 100,000 synthesized
+cells in all. Scan, the clock trees and repair add roughly 15% once placed.
