@@ -79,12 +79,12 @@ def hex_lines(values, digits):
     return "".join(f"{value:0{digits}x}\n" for value in values)
 
 
-def write_case(root, name, samples, words, config, mark=None, veto=(), offered=None,
+def write_case(root, name, samples, words, config, mark=None, veto=(), run=(), offered=None,
                exact=True, title=""):
     used = [lane for lane in range(LANES) if samples.get(lane) is not None]
     length = max(len(samples[lane]) for lane in used)
     trains = {lane: samples[lane] for lane in used}
-    events, results = run_case(trains, words, config, LEAD, mark, list(veto) or None)
+    events, results = run_case(trains, words, config, LEAD, mark, list(veto), list(run))
 
     worst_queue = max(result.max_queue for result in results.values())
     if exact and worst_queue > EXACT_QUEUE_LIMIT:
@@ -107,6 +107,7 @@ def write_case(root, name, samples, words, config, mark=None, veto=(), offered=N
         "events.hex": hex_lines([event.word() for event in events], 16),
         "keys.hex": hex_lines([event.onset for event in events], 10),
         "veto.hex": hex_lines(list(veto) + [NO_MARK], 8),
+        "run.hex": hex_lines(list(run) + [NO_MARK], 8),
         "info.hex": hex_lines([int(exact)] + [offered.get(lane, 0) for lane in range(LANES)], 8),
     }
     for lane in range(LANES):
@@ -328,6 +329,35 @@ def case_baseline_rates(root, words, config):
                title="baseline drift at low and high rate, veto")
 
 
+def case_run_stop(root, words, config):
+    # Run falls twice while every lane has onsets queued or in the engine,
+    # and pulses go on arriving while it is low
+    rng = random.Random(1010)
+    length = 4000
+    run = [1200, 1500, 2600, 2700]
+    falls = run[0::2]
+
+    def clear_of_edges(start):
+        return all(not edge - 6 <= start <= edge + EDGE_GUARD for edge in run)
+
+    samples, offered = {}, {}
+    for lane in range(LANES):
+        train = Train(length)
+        for start in poisson_starts(rng, 2.5, FIRST_PULSE, length - TAIL - WINDOW, clear_of_edges):
+            train.add(start, spectrum_amplitude(rng))
+        for fall in falls:
+            train.add(fall - 10 - 4 * lane + rng.random(), spectrum_amplitude(rng))
+        samples[lane] = train.digitize(rng)
+        offered[lane] = len(train.starts)
+    _, results = write_case(root, "run_stop", samples, words, config, run=run, offered=offered,
+                            title="run stops with onsets pending in every lane")
+
+    for lane, result in results.items():
+        for fall in falls:
+            if not any(fall - 30 < entry.onset < fall and entry.dispatched for entry in result.onsets):
+                raise SystemExit(f"run_stop: lane {lane} has nothing pending when run falls at {fall}")
+
+
 def case_amplitude_clip(root, words, config):
     # Templates at a quarter of full scale, so large pulses clip the amplitude
     rng = random.Random(909)
@@ -341,7 +371,7 @@ def case_amplitude_clip(root, words, config):
 
 
 CASES = (case_single_phases, case_random_four, case_pileup_pairs, case_saturate, case_rate_four,
-         case_ties, case_mark_load, case_baseline_rates, case_amplitude_clip)
+         case_ties, case_mark_load, case_baseline_rates, case_amplitude_clip, case_run_stop)
 
 
 def main():

@@ -163,7 +163,7 @@ class Lane:
         self.config = config or LaneConfig()
         self.lead = lead
 
-    def detect(self, samples, veto=None):
+    def detect(self, samples, blocked=None):
         # Lead-in state: baseline settled on the lead value, no pulse active
         config = self.config
         accumulator = self.lead << 8
@@ -173,7 +173,7 @@ class Lane:
         y_history = [0, 0]
         d_previous = 0
         hit_previous = False
-        vetoed = veto or (lambda n: False)
+        blocked = blocked or (lambda n: False)
 
         y_values = []
         baseline = []
@@ -205,7 +205,7 @@ class Lane:
             if hit and not hit_previous and holdoff == 0:
                 phase = (32 * (config.threshold - 1 - d_previous)) // (d - d_previous)
                 assert 0 <= phase < PHASES
-                triggers.append((n - 1, phase, not vetoed(n)))
+                triggers.append((n - 1, phase, not blocked(n)))
                 holdoff = config.holdoff
             elif holdoff > 0:
                 holdoff -= 1
@@ -283,8 +283,8 @@ class Lane:
             counters.unresolved += int(unresolved)
         return events
 
-    def run(self, samples, mark=None, veto=None):
-        y_values, triggers, baseline = self.detect(samples, veto)
+    def run(self, samples, mark=None, blocked=None):
+        y_values, triggers, baseline = self.detect(samples, blocked)
         queue, losses, counters, max_queue = self.schedule(triggers, mark)
         events = self.fit(y_values, queue, losses, counters)
         return LaneResult(events, counters, queue, max_queue, baseline)
@@ -296,7 +296,7 @@ def merge(results):
 
 
 def veto_from_toggles(toggles):
-    """Veto level at sample n from a sorted list of toggle indices (first raises it)."""
+    """Level at sample n from a sorted list of toggle indexes, low before the first."""
     def vetoed(n):
         level = False
         for toggle in toggles:
@@ -307,11 +307,20 @@ def veto_from_toggles(toggles):
     return vetoed
 
 
-def run_case(trains, templates, config=None, lead=0, mark=None, veto_toggles=None):
-    """Run every lane present in trains (lane -> samples); returns events and per-lane results."""
-    veto = veto_from_toggles(veto_toggles) if veto_toggles else None
+def run_case(trains, templates, config=None, lead=0, mark=None, veto_toggles=None,
+             run_toggles=None):
+    """Run every lane present in trains (lane -> samples); returns events and per-lane results.
+
+    Onsets are accepted with run high and veto low. Run starts high, and each of
+    run_toggles flips it, as each of veto_toggles flips veto.
+    """
+    vetoed = veto_from_toggles(veto_toggles or [])
+    stopped = veto_from_toggles(run_toggles or [])
+    blocked = None
+    if veto_toggles or run_toggles:
+        blocked = lambda n: vetoed(n) or stopped(n)
     results = {}
     for number, samples in sorted(trains.items()):
         lane = Lane(number, templates, config, lead)
-        results[number] = lane.run(samples, mark, veto)
+        results[number] = lane.run(samples, mark, blocked)
     return merge(results.values()), results

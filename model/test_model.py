@@ -105,7 +105,7 @@ class Detector(unittest.TestCase):
         samples = train.digitize(None, noise=0.0)
         lane = Lane(0, WORDS, CONFIG, LEAD)
         free = lane.run(samples)
-        vetoed = lane.run(samples, veto=veto_from_toggles([150, 400]))
+        vetoed = lane.run(samples, blocked=veto_from_toggles([150, 400]))
         self.assertEqual(free.baseline, vetoed.baseline)
         self.assertEqual(free.counters.onsets, 4)
         self.assertEqual(vetoed.counters.onsets, 2)
@@ -156,6 +156,16 @@ class Merge(unittest.TestCase):
         event = Event(3, 1234, 17, -2, 0x1ABCDEF012, unresolved=True, piled_up=False,
                       saturated=True, lost=True)
         self.assertEqual(event.word(), 0xEFFFFB579BDE0251)
+
+    def test_run_low_discards_onsets(self):
+        train = Train(600)
+        for start in (60.3, 200.7, 340.1, 480.5):
+            train.add(start, 2000)
+        samples = train.digitize(None, noise=0.0)
+        free, _ = run_case({2: samples}, WORDS, CONFIG, LEAD)
+        events, results = run_case({2: samples}, WORDS, CONFIG, LEAD, run_toggles=[150, 300])
+        self.assertEqual([e.word() for e in events], [free[0].word(), free[2].word(), free[3].word()])
+        self.assertEqual(results[2].counters.onsets, 3)
 
     def test_mark_counts(self):
         train = Train(400)
