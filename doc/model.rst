@@ -50,8 +50,9 @@ and so is the history before index 0. Sample indexes count from the first sample
 The merge sorts all lanes' events by key (onset index, then phase) and puts the lower lane first on
 equal keys. An event's timestamp count is its onset index, or the onset index less the mark index
 for an onset at or after a mark. The counters ONSETS, EVENTS, LOST and UNRESOLVED are produced per
-lane. The model does not cover ADC resets, a run stop, back-pressure from the readout, the DROPPED,
-LIVE_TIME and REAL_TIME counters, or snapshots. The testbench checks those from the interface
+lane. Run and veto are given as the samples at which they change, and an onset is accepted only on a
+sample with run high and veto low. The model does not cover ADC resets, back-pressure from the
+readout, the DROPPED, LIVE_TIME and REAL_TIME counters, or snapshots. The testbench checks those from the interface
 document alone.
 
 Pulse shape and templates
@@ -158,7 +159,8 @@ Self-check
 ``python3 model/test_model.py`` runs the model's own checks with the standard unittest runner. They
 work the fit arithmetic through by hand (rounding half up, the floor of negative values, saturation
 and a zero shift), the phase of a hand-made detector input, the event word, the merge order on ties,
-the timestamp count after a mark, the baseline's independence of veto, the lead-in settling of the
+the timestamp count after a mark, onsets discarded while run is low, the baseline's independence of
+veto, the lead-in settling of the
 accumulator and the loss of onsets behind a full queue. They also check that isolated pulses from
 1200 to 3500 counts at 32 start positions come back within 1% without flags. Two checks are fed a
 bad input and must fail: a hand-worked fit with a wrong expected amplitude, and the isolated-pulse
