@@ -160,8 +160,7 @@ Self-check
 work the fit arithmetic through by hand (rounding half up, the floor of negative values, saturation
 and a zero shift), the phase of a hand-made detector input, the event word, the merge order on ties,
 the timestamp count after a mark, onsets discarded while run is low, the baseline's independence of
-veto, the lead-in settling of the
-accumulator and the loss of onsets behind a full queue. They also check that isolated pulses from
+veto, the lead-in settling of the accumulator and the loss of onsets behind a full queue. They also check that isolated pulses from
 1200 to 3500 counts at 32 start positions come back within 1% without flags. Two checks are fed a
 bad input and must fail: a hand-worked fit with a wrong expected amplitude, and the isolated-pulse
 check with every reciprocal 3% high.
