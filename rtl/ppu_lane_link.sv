@@ -2,8 +2,7 @@
 // through a registered ready, so no path runs from the top back into a lane in
 // one cycle, and holds up to two of them with the lane number added. Ready is
 // set for the next cycle only when one more event would still fit, which two
-// entries allow at one event a cycle. Both keys are shown, so the merge can
-// form its next candidate in the cycle it pops.
+// entries allow at one event a cycle.
 module ppu_lane_link #(
   parameter logic [1:0] LANE = 2'd0
 ) (
@@ -23,12 +22,12 @@ module ppu_lane_link #(
   output logic [42:0] head_key,
   output logic [63:0] head_data,
   input  logic        head_pop,
-  output logic        second_valid,
-  output logic [42:0] second_key,
   output logic [42:0] wm_key,
   output logic        wm_unbounded
 );
 
+  logic        second_valid;
+  logic [42:0] second_key;
   logic [61:0] second_data;
   logic [61:0] head_event;
   logic        take;
