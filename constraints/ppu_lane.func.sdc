@@ -15,9 +15,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test controls
-# Functional mode: the clock muxes pass clk_core and adc_clk, and every scan flop takes its D input.
+# Functional mode: the clock muxes pass clk_core and adc_clk.
 set_case_analysis 0 [get_ports test_mode]
-# Functional mode: scan enable low, so clock gates follow their enables.
+# Functional mode: scan enable low, so every scan flop takes D and clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
 # test_clk reaches only the clock muxes, which test_mode holds on the functional clocks.
 set_case_analysis 0 [get_ports test_clk]
