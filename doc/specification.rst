@@ -404,21 +404,20 @@ figures below.
    ============================ ============ ============ ===================
    figure                       ``ppu_lane`` top alone    whole design
    ============================ ============ ============ ===================
-   cells                        21,115       15,509       99,969
-   logic cells without buffers  20,461       14,304       96,148
-   flip-flops                   4,342        3,605        20,973
-   standard-cell area (um2)     366,021      283,165      1,747,249
+   cells                        21,115       17,978       102,438
+   logic cells without buffers  20,461       16,750       98,594
+   flip-flops                   4,342        3,601        20,969
+   standard-cell area (um2)     366,021      303,060      1,767,144
    macro area (um2)             263,383      301,300      1,354,832
    ============================ ============ ============ ===================
 
-The top's figures were taken with a stand-in for the merge, which is a few hundred cells. With three
-MAC columns the fit engine is 941 cells smaller and the lane about 20,170 cells, which is nearer the
+With three MAC columns the fit engine is 941 cells smaller and the lane about 20,170 cells, which is nearer the
 estimate. It takes 33 cycles a pulse, however, or 3.48 M pulses/s, which misses the required
 4.1 M pulses/s (the ``pulse_rate_kps`` goal of 4,100). We therefore keep four columns.
 
 Neither level is padded or cut. The lane is over its estimate mainly in registers. The 16-entry onset
 queue keeps each onset's full key and timestamp count (about 1,300 flops), the 8-entry event FIFO holds
 105 bits an entry, and the fit pipeline registers its operands at every stage to meet the period. The
-top holds the four two-entry lane links, 22 counters with their snapshots and the register file. The
-planned size is corrected to 21,100 cells a lane and 15,500 at the top, or about 100,000 synthesized
-cells in all. Scan, the clock trees and repair add roughly 15% once placed.
+top holds the four two-entry lane links, 22 counters with their snapshots and the register file. The merge's
+twelve 43-bit modulo compares add about 2,400 cells. The planned size is corrected to 21,100 cells a
+lane and 18,000 at the top, or about 102,000 synthesized cells in all. Scan, the clock trees and repair add roughly 15% once placed.
