@@ -418,6 +418,5 @@ estimate. It takes 33 cycles a pulse, however, or 3.48 M pulses/s, which misses 
 Neither level is padded or cut. The lane is over its estimate mainly in registers. The 16-entry onset
 queue keeps each onset's full key and timestamp count (about 1,300 flops), the 8-entry event FIFO holds
 105 bits an entry, and the fit pipeline registers its operands at every stage to meet the period. The
-top holds the four two-entry lane links, 22 counters with their snapshots and the register file. The merge's
-twelve 43-bit modulo compares add about 2,400 cells. The planned size is corrected to 21,100 cells a
+top holds the four two-entry lane links, 22 counters with their snapshots and the register file. The planned size is corrected to 21,100 cells a
 lane and 18,000 at the top, or about 102,000 synthesized cells in all. Scan, the clock trees and repair add roughly 15% once placed.
