@@ -209,6 +209,24 @@ The piled-up flag marks an event whose window contains the next queued onset. Be
 customer's full-window fit taken in time order, an earlier pulse's amplitude is biased by a later pulse
 that starts inside its window. *Borage-PPU reference model* gives that bias against spacing.
 
+Limits of the method
+--------------------
+
+The reference model shows three effects that users of the events should expect. They follow from the
+customer's fit and from the detector, not from the implementation.
+
+* The second pulse of a close pair inherits the first pulse's fit error, so it is often flagged
+  unresolved up to a spacing of about 20 samples. In the model's cases 46% of events carry the flag at
+  1 M pulses/s and 77% at 2.5 M pulses/s, with the residual threshold at 300.
+* Larger pulses cross the onset threshold earlier, so the detected phase walks with amplitude. With
+  templates placed where the detector reports each phase, isolated pulses over a 3:1 amplitude range
+  fit within 211 counts of residual at an onset threshold of 100. At the reset value of 400 the ends
+  of that range leave about 320 counts and are flagged. The threshold is therefore set for the source
+  in use.
+* Pulses closer than the hold-off and the detector's rise merge into one onset. At 4.1 M pulses/s with
+  Poisson arrivals about 36% of pulses lie within about 6 samples of another, so the onset rate stays
+  below the engine's rate and the queue does not fill.
+
 Schedule
 --------
 
