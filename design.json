@@ -99,9 +99,16 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/single_phases",
+      "tests/cases/random_four",
+      "tests/cases/pileup_pairs",
+      "tests/cases/rate_four",
+      "tests/cases/ties",
+      "tests/cases/mark_load",
+      "tests/cases/baseline_rates",
+      "tests/cases/amplitude_clip"
     ],
-    "seconds": 40,
+    "seconds": 22,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

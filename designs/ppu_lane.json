@@ -79,9 +79,9 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/single_phases"
     ],
-    "seconds": 10,
+    "seconds": 3,
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
     "plusargs": [
