@@ -210,8 +210,10 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     if {$previous_domain ne "" && $domain($inst) ne $previous_domain} {
       set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${k}_$latch_count"]
       set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_${k}_$latch_count"]
-      set tie_net [new_net "scan_lockup_tie_${k}_$latch_count"]
-      set latch_net [new_net "scan_lockup_${k}_$latch_count"]
+      # Nets take a suffix, since the netlist reader of sign-off refuses a
+      # net that shares its instance's name.
+      set tie_net [new_net "scan_lockup_tie_${k}_${latch_count}_hi"]
+      set latch_net [new_net "scan_lockup_${k}_${latch_count}_q"]
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm D] connect $previous_net
