@@ -32,6 +32,7 @@ borage_ppu_BLOCKS = ppu_lane
 borage_ppu_KIND = top
 borage_ppu_PARAMETERS =
 borage_ppu_CLOCKS = clk_core adc_clk ro_clk pclk test_clk
+borage_ppu_TRUNK = flow/top_trunk.tcl
 
 # $(call macro_views,LEVEL,lib|lef): the SRAMs' slow views, then the blocks'
 macro_views = $(if $(filter lib,$(2)),$(foreach m,$($(1)_MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib) \
@@ -42,12 +43,16 @@ include tools/tools.mk
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 -include model/murphi/model.mk
 
-.PHONY: all lane lane-gpl lane-abstract lane-equiv top top-equiv early clean-lane clean-top FORCE
+.PHONY: all lane lane-gpl lane-abstract lane-equiv lane-final top top-equiv top-final early clean-lane clean-top FORCE
 all: lane top
 
 lane: $(LANE)/5_3_place.odb $(LANE)/5_3_place.png lane-abstract
 lane-abstract: $(LANE)/6_abstract/ppu_lane.lef $(foreach c,slow typ fast,$(LANE)/6_abstract/ppu_lane_$(c).lib)
 top: $(TOP)/5_3_place.odb $(TOP)/5_3_place.png
+
+# Routed levels with their GDS
+lane-final: $(addprefix $(LANE)/final.,odb def v gds) lane-abstract
+top-final: $(addprefix $(TOP)/final.,odb def v gds)
 
 # CI: the lane through global placement, with its chains stitched
 lane-gpl: $(LANE)/5_2_scan_stitch.odb
@@ -77,6 +82,7 @@ endef
 define level_rules
 $(1)_DIR = build/$(1)
 $(1)_COMMON = flow/open.tcl flow/outline.tcl $$($(1)_SDC)
+$(1)_MODE_SDCS = constraints/$(1).func.sdc constraints/$(1).shift.sdc
 
 build/$(1)/sums/synth.sum: FORCE
 	$$(call sums,,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl)
@@ -118,26 +124,70 @@ build/$(1)/5_3_place.odb: build/$(1)/5_2_scan_stitch.odb build/$(1)/sums/place.s
 	$$(call stage,$(1),flow/place.tcl,$$<,5_3_place)
 	@cat build/$(1)/place_report.txt
 
+build/$(1)/sums/clock_tree.sum: FORCE
+	$$(call sums,,$$($(1)_COMMON) $$($(1)_MODE_SDCS) flow/clock_tree.tcl flow/report.tcl $$($(1)_TRUNK),Clock tree,flow/$(1).tcl)
+build/$(1)/sums/global_route.sum: FORCE
+	$$(call sums,,$$($(1)_COMMON) $$($(1)_MODE_SDCS) flow/global_route.tcl flow/report.tcl,Clock tree Routing Global route,flow/$(1).tcl)
+build/$(1)/sums/route.sum: FORCE
+	$$(call sums,,$$($(1)_COMMON) flow/detail_route.tcl,Routing,flow/$(1).tcl)
+build/$(1)/sums/finish.sum: FORCE
+	$$(call sums,,$$($(1)_COMMON) $$($(1)_MODE_SDCS) flow/finish.tcl flow/report.tcl,Finish,flow/$(1).tcl)
+
+# Clock tree and repair at both corners
+build/$(1)/6_cts.odb: build/$(1)/5_3_place.odb build/$(1)/sums/clock_tree.sum
+	$$(call stage,$(1),flow/clock_tree.tcl,$$<,6_cts,MODES=func)
+	@cat build/$(1)/6_cts_report.txt
+
+build/$(1)/7_1_global_route.odb: build/$(1)/6_cts.odb build/$(1)/sums/global_route.sum
+	$$(call stage,$(1),flow/global_route.tcl,$$<,7_1_global_route,MODES="func shift")
+	@cat build/$(1)/7_1_global_route_report.txt
+
+build/$(1)/7_2_route.odb: build/$(1)/7_1_global_route.odb build/$(1)/sums/route.sum
+	$$(call stage,$(1),flow/detail_route.tcl,$$<,7_2_route)
+
+build/$(1)/final.odb: build/$(1)/7_2_route.odb build/$(1)/sums/finish.sum
+	$$(call stage,$(1),flow/finish.tcl,$$<,8_final,MODES="func shift")
+	@cat build/$(1)/8_final_report.txt
+
+build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef: build/$(1)/final.odb ;
+
+build/$(1)/final.gds: build/$(1)/final.def flow/gds.py $$(call macro_views,$(1),lef) $$(foreach b,$$($(1)_BLOCKS),build/$$(b)/final.gds)
+	$$(call stream,$(1))
+
 build/$(1)/%.def: build/$(1)/%.odb ;
 
 build/$(1)/5_3_place.png: build/$(1)/5_3_place.odb flow/image.tcl
 	$$(call image,$(1),build/$(1)/5_3_place.def,$$@)
 
 clean-$$($(1)_KIND):
-	rm -rf build/$(1)/sums build/$(1)/[0-9]_* build/$(1)/*.log build/$(1)/*.txt build/$(1)/*.rpt build/$(1)/*.png build/$(1)/synth_stages
+	rm -rf build/$(1)/sums build/$(1)/[0-9]_* build/$(1)/final.* build/$(1)/*.log build/$(1)/*.txt build/$(1)/*.rpt build/$(1)/*.png \
+	  build/$(1)/synth_stages
 endef
 
 $(eval $(call level_rules,ppu_lane))
 $(eval $(call level_rules,borage_ppu))
 
+# GDS
+# The routed DEF is streamed with every cell's layout merged in: the kit's
+# cells and SRAMs, and at the top the lane's own GDS.
+KLAYOUT = klayout -b
+LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+define stream
+$(KLAYOUT) -r flow/gds.py -rd design=build/$(1)/final.def -rd layer_map=$(LAYER_MAP) -rd output=$@ \
+  -rd lefs="$(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(call macro_views,$(1),lef)" \
+  -rd layouts="$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$($(1)_MACROS),$(KIT)/sg13g2_sram/gds/$(m).gds) \
+    $(foreach b,$($(1)_BLOCKS),build/$(b)/final.gds)" > build/$(1)/final_gds.log 2>&1 || { tail -5 build/$(1)/final_gds.log; exit 1; }
+@tail -1 build/$(1)/final_gds.log
+endef
+
 # Lane views
-# Each corner is written in a session of its own, from constraints without
-# the slow library's driving cells.
+# Each corner is written in a session of its own from the routed lane, with
+# constraints that leave out the slow library's driving cells.
 $(LANE)/6_abstract/ppu_lane.view.sdc: $(ppu_lane_SDC)
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(LANE)/6_abstract/ppu_lane_%.lib: $(LANE)/5_3_place.odb $(LANE)/6_abstract/ppu_lane.view.sdc flow/abstract.tcl
+$(LANE)/6_abstract/ppu_lane_%.lib: $(LANE)/final.odb $(LANE)/6_abstract/ppu_lane.view.sdc flow/abstract.tcl
 	$(call stage,ppu_lane,flow/abstract.tcl,$<,6_abstract_$*,CORNER=$* SDC=$(LANE)/6_abstract/ppu_lane.view.sdc)
 
 $(LANE)/6_abstract/ppu_lane.lef: $(LANE)/6_abstract/ppu_lane_slow.lib ;

@@ -1,11 +1,12 @@
-# Lane abstract and the timing model of one corner
+# Lane abstract and the timing model of one corner, from the routed lane
 
+set ::clock_tree_built 1
 source flow/open.tcl
 
 # Timing model
 # Only one corner is loaded, since with several the fast model would take
 # the slow corner's clock-to-output.
-estimate_parasitics -placement
+read_spef $level_dir/final.spef
 file mkdir $level_dir/6_abstract
 write_timing_model -library_name ${level}_$corner $level_dir/6_abstract/${level}_$corner.lib
 if {$corner ne "slow"} {

@@ -6,8 +6,6 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # Corner of the timing views; the SRAMs' fast view is the kit's -55 C one
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 
 source flow/outline.tcl
 source flow/$level.tcl
@@ -27,12 +25,23 @@ if {[info exists ::env(STAGE_IN)]} {
 }
 
 # Timing views
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
-foreach macro $::env(MACROS) {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib
-}
-foreach block $::env(BLOCKS) {
-  read_liberty build/$block/6_abstract/${block}_$corner.lib
+# Stages that repair timing load the modes of MODES at the slow and fast
+# corners together, as scenes named MODE_CORNER. Others take one corner.
+set modes [expr {[info exists ::env(MODES)] ? $::env(MODES) : ""}]
+set corners [expr {$modes ne "" ? {slow fast} : $corner}]
+foreach view_corner $corners {
+  set cell_view [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $view_corner]
+  set sram_view [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $view_corner]
+  set views($view_corner) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib]
+  foreach macro $::env(MACROS) {
+    lappend views($view_corner) $kit/sg13g2_sram/lib/${macro}_$sram_view.lib
+  }
+  foreach block $::env(BLOCKS) {
+    lappend views($view_corner) build/$block/6_abstract/${block}_$view_corner.lib
+  }
+  foreach file $views($view_corner) {
+    read_liberty $file
+  }
 }
 
 if {![info exists ::env(STAGE_IN)]} {
@@ -40,8 +49,33 @@ if {![info exists ::env(STAGE_IN)]} {
   link_design $level
 }
 
-# Constraints and wire parasitics
-read_sdc $::env(SDC)
+# Constraints
+# Each mode's constraints are read again once the tree is built, so that
+# the port budgets follow it. Commands work in the first mode.
+set scenes {}
+proc read_constraints {} {
+  global modes corners views level scenes
+  if {$modes eq ""} {
+    read_sdc $::env(SDC)
+    return
+  }
+  # A mode gets its scenes before its constraints, since the port budgets
+  # look for the clock's arrival in them.
+  foreach mode $modes {
+    set_mode $mode
+    foreach view_corner $corners {
+      if {"${mode}_$view_corner" ni $scenes} {
+        define_scene ${mode}_$view_corner -mode $mode -liberty $views($view_corner)
+        lappend scenes ${mode}_$view_corner
+      }
+    }
+    read_sdc -mode $mode constraints/$level.$mode.sdc
+  }
+  set_mode [lindex $modes 0]
+}
+read_constraints
+
+# Wire parasitics
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 proc save_stage {name} {

@@ -9,6 +9,12 @@ set_routing_layers -signal $signal_layers
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 
+# Port buffers
+# Every switching port gets a buffer of its own. Clock ports get theirs with
+# the tree.
+buffer_ports
+detailed_placement
+
 # Slew, load and fanout
 # The kit's fanout limit holds for every net, and scan_en, which case
 # analysis holds in this mode, is buffered too.

@@ -41,3 +41,25 @@ set place_density 0.60
 set max_fanout 8
 set setup_margin 0.0
 set repair_max_utilization 70
+
+# Clock tree
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 80
+set cts_max_skew 0.15
+set clock_port_names {clk_core adc_clk test_clk}
+set port_clock_buffer sg13g2_buf_8
+set sram_clock_pins {A_CLK B_CLK}
+set sram_clock_lead 0.9
+set sram_clock_buffer sg13g2_buf_8
+set hold_margin 0.1
+set repair_modes {func shift}
+
+# Global route
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# Finish
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

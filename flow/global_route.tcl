@@ -1,0 +1,29 @@
+# Global route, antenna repair and timing on the routes
+
+set ::clock_tree_built 1
+source flow/open.tcl
+source flow/report.tcl
+
+set_routing_layers -signal $signal_layers
+foreach {layer share} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+global_route -congestion_report_file $level_dir/7_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# Antennas
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+check_antennas -report_file $level_dir/7_1_antennas.rpt
+estimate_parasitics -global_routing
+
+# Timing on the routes
+# Cells that the repair adds or moves are routed again at the end.
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+detailed_placement
+global_route -end_incremental -congestion_report_file $level_dir/7_1_congestion.rpt
+estimate_parasitics -global_routing
+
+stage_report 7_1_global_route
+save_stage 7_1_global_route
