@@ -19,7 +19,7 @@ endef
 # $(call stage,LEVEL,SCRIPT,INPUT,NAME[,MORE_ENV])
 define stage
 env LEVEL=$(1) LEVEL_DIR=build/$(1) MACROS="$($(1)_MACROS)" BLOCKS="$($(1)_BLOCKS)" \
-  SDC=$($(1)_SDC) FLOW_HOME=$(FLOW_HOME) $(if $(3),STAGE_IN=$(3)) $(5) \
+  SDC=$($(1)_SDC) FLOW_HOME=$(FLOW_HOME) PNR_OPTIONS=tools/pnr_options.tcl $(if $(3),STAGE_IN=$(3)) $(5) \
   $(PNR) $(2) > build/$(1)/$(4).log 2>&1 || { tail -20 build/$(1)/$(4).log; exit 1; }
 endef
 
