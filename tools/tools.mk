@@ -23,10 +23,10 @@ env LEVEL=$(1) LEVEL_DIR=build/$(1) MACROS="$($(1)_MACROS)" BLOCKS="$($(1)_BLOCK
   $(PNR) $(2) > build/$(1)/$(4).log 2>&1 || { tail -20 build/$(1)/$(4).log; exit 1; }
 endef
 
-# $(call image,LEVEL,DEF,PNG)
+# $(call image,LEVEL,DEF,PNG[,MORE_ENV])
 define image
 env QT_QPA_PLATFORM=offscreen LEVEL=$(1) LEVEL_DIR=build/$(1) MACROS="$($(1)_MACROS)" BLOCKS="$($(1)_BLOCKS)" \
-  DEF=$(2) IMAGE=$(3) $(IMAGE) flow/image.tcl > build/$(1)/image.log 2>&1 || { tail -20 build/$(1)/image.log; exit 1; }
+  DEF=$(2) IMAGE=$(3) $(4) $(IMAGE) flow/image.tcl > build/$(1)/image.log 2>&1 || { tail -20 build/$(1)/image.log; exit 1; }
 endef
 
 # $(call constraints_matched,LOG) fails where the constraints that a stage read
