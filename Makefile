@@ -50,6 +50,11 @@ lane: $(LANE)/5_3_place.odb $(LANE)/5_3_place.png lane-abstract
 lane-abstract: $(LANE)/6_abstract/ppu_lane.lef $(foreach c,slow typ fast,$(LANE)/6_abstract/ppu_lane_$(c).lib)
 top: $(TOP)/5_3_place.odb $(TOP)/5_3_place.png
 
+# Picture of the placed top for the documents, small enough to commit
+doc/images/borage_ppu_placed.png: $(TOP)/5_3_place.odb flow/image.tcl
+	@mkdir -p $(@D)
+	$(call image,borage_ppu,$(TOP)/5_3_place.def,$@,IMAGE_WIDTH=420)
+
 # Routed levels with their GDS
 lane-final: $(addprefix $(LANE)/final.,odb def v gds) lane-abstract
 top-final: $(addprefix $(TOP)/final.,odb def v gds)
@@ -125,7 +130,7 @@ build/$(1)/5_3_place.odb: build/$(1)/5_2_scan_stitch.odb build/$(1)/sums/place.s
 	@cat build/$(1)/place_report.txt
 
 build/$(1)/sums/clock_tree.sum: FORCE
-	$$(call sums,,$$($(1)_COMMON) $$($(1)_MODE_SDCS) flow/clock_tree.tcl flow/report.tcl $$($(1)_TRUNK),Clock tree,flow/$(1).tcl)
+	$$(call sums,,$$($(1)_COMMON) $$($(1)_MODE_SDCS) flow/clock_tree.tcl flow/report.tcl tools/pnr_options.tcl $$($(1)_TRUNK),Clock tree,flow/$(1).tcl)
 build/$(1)/sums/global_route.sum: FORCE
 	$$(call sums,,$$($(1)_COMMON) $$($(1)_MODE_SDCS) flow/global_route.tcl flow/report.tcl,Clock tree Routing Global route,flow/$(1).tcl)
 build/$(1)/sums/route.sum: FORCE
@@ -191,6 +196,20 @@ $(LANE)/6_abstract/ppu_lane_%.lib: $(LANE)/final.odb $(LANE)/6_abstract/ppu_lane
 	$(call stage,ppu_lane,flow/abstract.tcl,$<,6_abstract_$*,CORNER=$* SDC=$(LANE)/6_abstract/ppu_lane.view.sdc)
 
 $(LANE)/6_abstract/ppu_lane.lef: $(LANE)/6_abstract/ppu_lane_slow.lib ;
+
+# Sign-off
+# Every level is rebuilt from its RTL to GDS, then each is judged, the lane
+# first, and the project's own checks run on the results. Every step runs
+# even when an earlier one fails, and the target fails if any did.
+.PHONY: signoff
+signoff:
+	$(MAKE) clean-lane clean-top
+	@rm -f build/signoff.failed
+	$(MAKE) lane-final top-final || echo build >> build/signoff.failed
+	signoff run signoff/ppu_lane.toml || echo ppu_lane >> build/signoff.failed
+	signoff run signoff/borage_ppu.toml || echo borage_ppu >> build/signoff.failed
+	$(MAKE) -k checks scan-check xprop-check || echo checks >> build/signoff.failed
+	@! test -e build/signoff.failed || { echo "sign-off failed: $$(tr '\n' ' ' < build/signoff.failed)"; exit 1; }
 
 # Continuous integration: make ci, as .ci/run calls it
 include .ci/steps.mk

@@ -18,6 +18,7 @@ set adc_shared_pins {adc_clk adc_rst_n}
 set adc_bus_pattern adc_data%d*
 set pin_layers_horizontal {Metal3 Metal5}
 set pin_layers_vertical {Metal2 Metal4}
+set north_pins_span 600.0
 
 # Routing
 set signal_layers Metal1-TopMetal1
@@ -45,7 +46,8 @@ set domain_order {clk_core adc_clk ro_clk pclk}
 set scan_after_block ppu_lane
 
 # Placement
-set place_density 0.60
+set place_density 0.40
+set place_options {-routability_driven}
 set max_fanout 8
 set setup_margin 0.0
 set repair_max_utilization 95
@@ -55,7 +57,6 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 80
-set cts_max_skew 0.15
 set clock_port_names {clk_core adc_clk ro_clk pclk test_clk}
 set port_clock_buffer sg13g2_buf_8
 set sram_clock_pins {A_CLK B_CLK}
@@ -72,7 +73,7 @@ set adc_lane_arrival {0.7 0.9}
 set feed_reach 700.0
 
 # Global route
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set layer_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 

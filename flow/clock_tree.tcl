@@ -31,7 +31,7 @@ if {[info exists clock_trunk]} {
   source $clock_trunk
 } else {
   clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter -max_skew $cts_max_skew -root_buf $cts_root_buffer -no_inverters -no_gate_clones
+    -sink_clustering_max_diameter $cts_cluster_diameter -root_buf $cts_root_buffer {*}$cts_options
 }
 
 # Clock port buffers

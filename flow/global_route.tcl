@@ -8,7 +8,7 @@ set_routing_layers -signal $signal_layers
 foreach {layer share} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
-global_route -congestion_report_file $level_dir/7_1_congestion.rpt -verbose
+global_route -congestion_iterations 100 -congestion_report_file $level_dir/7_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 # Antennas
@@ -16,9 +16,10 @@ repair_antennas $antenna_cell -ratio_margin $antenna_margin
 check_antennas -report_file $level_dir/7_1_antennas.rpt
 estimate_parasitics -global_routing
 
-# Timing on the routes
-# Cells that the repair adds or moves are routed again at the end.
+# Slew, load and timing on the routes
+# Cells that the repairs add or move are routed again at the end.
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 detailed_placement

@@ -10,4 +10,5 @@ foreach block $::env(BLOCKS) {
   read_lef build/$block/6_abstract/$block.lef
 }
 read_def $::env(DEF)
-save_image -width 1200 $::env(IMAGE)
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1200}]
+save_image -width $width $::env(IMAGE)

@@ -10,6 +10,12 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 source flow/outline.tcl
 source flow/$level.tcl
 
+# Options that belong to the router alone come from the make include's file.
+set cts_options {}
+if {[info exists ::env(PNR_OPTIONS)]} {
+  source $::env(PNR_OPTIONS)
+}
+
 # Physical views, or the database that holds them
 if {[info exists ::env(STAGE_IN)]} {
   read_db $::env(STAGE_IN)

@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers
 
 # Timing-driven placement from the first one
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven {*}$place_options -density $place_density
 estimate_parasitics -placement
 
 # Port buffers

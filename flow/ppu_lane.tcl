@@ -38,6 +38,7 @@ set scan_after_block {}
 
 # Placement
 set place_density 0.60
+set place_options {}
 set max_fanout 8
 set setup_margin 0.0
 set repair_max_utilization 70
@@ -47,7 +48,6 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 80
-set cts_max_skew 0.15
 set clock_port_names {clk_core adc_clk test_clk}
 set port_clock_buffer sg13g2_buf_8
 set sram_clock_pins {A_CLK B_CLK}

@@ -87,6 +87,8 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row
 # Pins
 # Each lane's ADC bus enters beside that lane, and the shared ADC clock and
 # reset at mid-height. The event stream leaves east beside the logic band.
+# The north pins keep to the east end, above the APB, since every one of
+# them runs there and the north margin has room for few wires along it.
 set middle [expr {$die_height / 2}]
 set band_y0 [expr {$sram_y + $sram_height + $macro_halo}]
 set band_y1 [expr {[lindex $lane_ys end] - $macro_halo}]
@@ -100,7 +102,8 @@ for {set k 0} {$k < $lanes} {incr k} {
 set_io_pin_constraint -pin_names [port_names $adc_shared_pins] -region left:[expr {$middle - 20}]-[expr {$middle + 20}]
 set_io_pin_constraint -pin_names [port_names $clock_pin] -region right:[expr {$middle - 10}]-[expr {$middle + 10}]
 set_io_pin_constraint -pin_names [port_names $east_pins] -region right:$band_y0-$band_y1
-set_io_pin_constraint -pin_names [port_names $north_pins] -region top:*
+set north_x0 [expr {$die_width - $north_pins_span}]
+set_io_pin_constraint -pin_names [port_names $north_pins] -region top:$north_x0-$die_width
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
 
 # Unit regions

@@ -314,7 +314,7 @@ foreach port {ro_clk pclk} {
   lappend tree_nets [[lindex [port_root $port] 1] getName]
 }
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter -max_skew $cts_max_skew -root_buf $cts_root_buffer -no_inverters -no_gate_clones
+  -sink_clustering_max_diameter $cts_cluster_diameter -root_buf $cts_root_buffer {*}$cts_options
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
