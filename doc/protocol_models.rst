@@ -3,20 +3,20 @@ Protocol models
 
 Two Murphi models check the two protocols on which the design's order and data depend: the top's
 time-order merge, and the lane's read-modify-write loop on the history. ``make model`` translates each
-with rumur, compiles the checker with ``cc -O2 -mcx16``, runs it on two threads and fails on any error,
+with rumur, compiles the checker with ``cc -O2 -mcx16``, runs it on three threads and fails on any error,
 on any cover that is never reached and on a run longer than five minutes. It then puts back, one at a
 time, each rule that the models rejected and requires the checker to refute it with the expected error,
 so every check is seen to fail. The models are in ``model/murphi`` and their output in ``build/murphi``.
 They run outside CI.
 
-.. table:: Results (two threads)
+.. table:: Results (three threads)
 
    ========= ============ ============================== =====================================
    model     states       run time                       rejected rules refuted
    ========= ============ ============================== =====================================
-   merge     1,274,178    about 200 s, of which 125 s    4, each within 7 s
+   merge     1,529,786    about 200 s, of which 120 s    4, each within 10 s
                           proving that everything drains
-   history   1,474,996    about 35 s                     6, each within 10 s
+   history   1,474,996    about 30 s                     6, each within 15 s
    ========= ============ ============================== =====================================
 
 Both models check deadlock as a liveness property: from every reachable state, a state in which
@@ -34,8 +34,10 @@ write. A trigger puts the onset on the sample before it, as the detector does, a
 one clock later. Each lane has a one-entry onset queue, a hold-off of one sample and a window that is
 complete one sample after the onset. The fit and the event FIFO are one place, which takes the queue
 head once its window is complete and the place is empty. The top has the two-entry holding register
-with a registered ready, and the merge writes through a registered compare stage that holds, for each
-lane, the head that the lane will show in the next clock (the second entry if the head leaves now).
+with a registered ready, and the merge writes through a registered compare stage that holds each lane's
+head, or its watermark where it holds none. A lane whose head has just left is taken by its watermark
+in the next clock if its holding register is then empty, and otherwise nothing is written in that
+clock, because its next head has not been compared yet.
 Watermarks follow the rule of the specification, including the unbounded case with ``ctl_run`` low or
 the ADC in reset, which may toggle at any time. While the ADC is in reset no sample arrives and
 incomplete onsets are dropped.
@@ -55,9 +57,10 @@ Decisions made for the model:
   added to every index changes nothing, each sample moves every stored index back by one, so the newest
   sample always has index 0 and every state's keys lie on both sides of the wrap. A sample is held back
   while any key would fall more than six samples behind, which keeps the modulo compare valid.
-- The merge sees a watermark three clocks late (lane flop, link copy, compare stage). A late bounded
-  watermark is never above the present one, so it can only hold a write back, which the buffer's random
-  ready already does. The model uses the present watermark, takes a lane that was unbounded in any of
+- The merge sees a watermark three clocks late (lane flop, link copy, compare stage). A bounded
+  watermark only rises, except that dropping an incomplete onset can lower it by a phase, still below
+  every key that the lane can emit. A late one can therefore only hold a write back, which the buffer's
+  random ready already does. The model uses the present watermark, takes a lane that was unbounded in any of
   the last three clocks as unbounded, and lets a head that arrived in this clock block the other lanes
   with its own key until the compare stage has seen it.
 - The count since the mark is carried only in the variant that orders by it, because the merge never
@@ -77,18 +80,18 @@ the fit's real duration of at least 26 cycles, which it replaces by one clock or
    order by the count since the mark      Lane 0 queues an onset with count 1, the  Order, watermarks and ages use the
                                           next sample carries a mark, and lane 1's  free-running index. The count only
                                           onset on the sample after, with count 0,  travels in the event.
-                                          is written first (14 steps). The count's
-                                          own wrap does the same.
+                                          is written first. The model's one-bit
+                                          count does the same by wrapping.
    unbounded on run low or ADC reset      Both lanes trigger on one sample with     Unbounded only with nothing queued,
    alone                                  equal keys and run falls. Lane 1's event  in the fit or in the event FIFO.
                                           is written while lane 0's onset still
-                                          waits in its queue (8 steps).
+                                          waits in its queue.
    a head waits only for a watermark      As above with run high. Lane 0's          A head waits for a lower lane whose
    below its key                          watermark equals lane 1's key, and lane   watermark equals its key.
-                                          1 is written first (7 steps).
-   compare stage keeps the head that has  Lane 1's only event is written, and the   The compare stage takes the second
-   just left                              next clock writes again from the now      entry for a lane whose head leaves
-                                          empty holding register (8 steps).         in this clock.
+                                          1 is written first.
+   compare stage keeps the head that has  Lane 1's only event is written, and the   A lane whose head leaves is taken
+   just left                              next clock writes again from the now      by its watermark, or blocks the
+                                          empty holding register.                   next write while it holds another.
    ====================================== ========================================= ====================================
 
 A first version of the model ran the lanes untimed, with the phase division taking any time. It found
@@ -164,23 +167,21 @@ the index load at an ADC reset.
    age checked only when the head's turn  With the event FIFO full, the head waits  The head's age is checked in every
    comes                                  until its age wraps the index. It then    cycle, also while the engine is
                                           looks young, is dispatched and reads      blocked.
-                                          overwritten samples (67 steps).
+                                          overwritten samples.
    staged write ignores port A's row      A staged sample is written into the row   A staged write waits while port A
-                                          that the first pass reads in that cycle   reads its row.
-                                          (15 steps).
+                                          that the first pass reads in that cycle.  reads its row.
    engine free after the second read      A piled-up onset is dispatched while the  The next dispatch comes no earlier
    pass                                   previous write-back is still pending and  than the cycle after the last
-                                          reads its rows unsubtracted (22 steps).   write-back.
+                                          reads its rows unsubtracted.              write-back.
    write-back without partial masks       The last row's write-back also marks the  Write-backs mask the first and last
                                           sample after the window, which the next   rows to the window's samples.
-                                          window reads as subtracted (25 steps).
+                                          window reads as subtracted.
    dispatch one sample before the         An onset inside the window is detected    Dispatch waits until the detector
    detector passes the window's end       after the dispatch, so the residual       has passed the window's end.
-                                          check misses it (7 steps).
+                                          check misses it.
    age limit one sample higher (9)        A window dispatched just past the safe    The limit leaves room for every
                                           age has its first slot overwritten by a   sample that can arrive during one
-                                          new sample before its write-back          fit, plus one.
-                                          (30 steps).
+                                          new sample before its write-back.         fit, plus one.
    ====================================== ========================================= ====================================
 
 Each counterexample is also a case for the testbench: a mark under load with one lane backlogged, a run

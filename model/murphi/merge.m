@@ -11,12 +11,13 @@
 -- the wrap, between indexes 10 and 15 and at 0.
 --
 -- The merge sees a watermark three clocks late (lane flop, link copy,
--- compare stage). A bounded watermark only rises, so a late one can only
--- hold a write back, which the buffer's ready already does at random. The
--- model therefore uses the lane's present watermark, takes a lane that was
--- unbounded in any of the last three clocks as unbounded, and lets a head
--- that has just arrived block the others with its own key until it has
--- been through the compare stage.
+-- compare stage). A bounded watermark only rises (dropping an incomplete
+-- onset can lower it by a phase, still below any key the lane can emit), so
+-- a late one can only hold a write back, which the buffer's ready already
+-- does at random. The model therefore uses the lane's present watermark,
+-- takes a lane that was unbounded in any of the last three clocks as
+-- unbounded, and lets a head that has just arrived block the others with its
+-- own key until it has been through the compare stage.
 
 const
   LANES : 2;
@@ -76,6 +77,7 @@ type
 
 var
   recent : boolean;
+  blocked : boolean;
   count : count_t;
   count_before : count_t;
   run : boolean;
@@ -328,7 +330,7 @@ end;
 
 function first(i : lane_t) : boolean;
 begin
-  if !candidate[i].held then
+  if blocked | !candidate[i].held then
     return false;
   endif;
   for j : lane_t do
@@ -339,21 +341,17 @@ begin
   return true;
 end;
 
--- The compare stage registers the head that lane i will show next clock:
--- the second entry if its head leaves now, else the head. A head that
--- arrives in this clock is not in it.
+-- The compare stage registers each lane's head, or its watermark where it
+-- holds none. A head that arrives in this clock is not in it, and neither is
+-- the head behind one that leaves now: that lane is taken by its watermark,
+-- and the next clock writes nothing if it still holds an event.
 function propose(i : lane_t; popped : boolean) : candidate_t;
 var
   c : candidate_t;
-  slot : 0..LINK;
 begin
-  slot := 0;
-  if popped & FAULT != 4 then
-    slot := 1;
-  endif;
-  if slot < link[i].held then
+  if link[i].held > 0 & (!popped | FAULT = 4) then
     c.held := true;
-    c.key := order_key(link[i].entry[slot]);
+    c.key := order_key(link[i].entry[0]);
   else
     c.held := false;
     undefine c.key;
@@ -419,6 +417,7 @@ end;
 startstate
 begin
   recent := false;
+  blocked := false;
   if FAULT = 1 then
     count := 0;
     count_before := 0;
@@ -548,6 +547,10 @@ ruleset arrive : boolean; onset0 : 0..PHASES; onset1 : 0..PHASES; mark : 0..MARK
       link[i].ready := link[i].held < LINK;
       candidate[i] := next[i];
     endfor;
+    blocked := winner < LANES & FAULT != 4;
+    if blocked then
+      blocked := link[winner].held > 0;
+    endif;
 
     -- lanes
     for i : lane_t do

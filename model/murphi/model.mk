@@ -1,7 +1,7 @@
 # Protocol models of the merge and the history loop, checked with rumur
 
 MURPHI_BUILD := build/murphi
-MURPHI_THREADS ?= 2
+MURPHI_THREADS ?= 3
 MURPHI_LIMIT ?= 300
 
 # Each rejected rule, put back, must be refuted with its own error
