@@ -51,7 +51,7 @@ top's east strip and down to the event buffer in the south band.
    ``ppu_strobes``        clk_core         port registers for ``ctl_run``, ``ctl_veto``, ``ctl_ts_reset``
    ``ppu_ts_mark``        core to adc_clk  timestamp reset to one mark pulse on all four lanes
    ``ppu_lane_link``      clk_core         two-entry holding register and watermark copy per lane
-   ``ppu_merge``          clk_core         four-way time-order merge, one event a cycle
+   ``ppu_merge``          clk_core         four-way time-order merge into the buffer
    ``ppu_event_buffer``   core to ro_clk   512 x 64 FIFO in two 512 x 32 two-port SRAMs
    ``ppu_stream_out``     ro_clk           two-entry output register stage
    ``ppu_counters``       clk_core         rate and live-time counters with snapshots
@@ -287,7 +287,14 @@ domain is in reset.
 The merge writes the holding register with the smallest key, and ties go to the lower lane. A head with
 key T from lane i is written only when every lane j that holds no event has a watermark above T, or
 equal to T with j above i. A lane whose engine is blocked holds an event, so the merge cannot deadlock
-while samples arrive. When the buffer is full the merge stops, the lanes' FIFOs fill, the engines stop,
+while samples arrive.
+
+The six pairwise key compares take a register stage of their own, so the choice in a cycle rests on
+the holding registers as they stood a cycle before. A lane whose head has just left is judged by its
+watermark if its holding register is now empty, and otherwise nothing is written until its next head
+has been compared. The merge therefore writes one event a cycle while the heads come from different
+lanes, and one every two cycles from a single backlogged lane. That is 57.5 M events/s, far above the
+four lanes' 17.7 M events/s, so the lanes and the readout set the rate. When the buffer is full the merge stops, the lanes' FIFOs fill, the engines stop,
 and onsets that find a full queue are counted as lost. A stopped adc_clk with ``ctl_run`` high holds
 events younger than the last sample until samples resume. The merge protocol model checks these rules.
 
