@@ -4,86 +4,90 @@ Borage-PPU design review
 
 The plan was reviewed against the requirements before design work started, by working concrete cases
 through it. A second reading of the plan added cases S1 to S5. Each row gives the failing case, its
-severity, the fix or the reason for none, what covers it and its state. Bench runs are named as in the
-testbench's run list, and a state of "open" means that the covering run or check has not passed yet.
+severity, the fix or the reason for none, what covers it and its state. Bench runs are named as in
+the testbench's run list, and the protocol models as in *Borage-PPU
+specification*, section *Protocol models*. A state of "met" means that every named run or model
+passes. "Open" means that the covering check needs the routed levels or flat timing, which have not
+passed yet.
 
 Findings
 ========
 
 .. table:: Review findings
 
-   ==== ========= ============================================== ============================================== ==================================== =======
-   #    severity  failing case                                   fix                                            covered by                           state
-   ==== ========= ============================================== ============================================== ==================================== =======
-   R1   serious   Order by the mark-relative timestamp lets a    Order, watermarks, ring address and age use a  merge protocol model (marks, small   open
-                  mark restart an idle lane's watermark, so an   free-running 38-bit index; the event keeps     wrapping index); bench run ``order``
-                  older event leaves late and one lane stalls.   the mark-relative count.                       with a mark under load
-   R2   serious   Watermarks unbounded whenever run is low or    Unbounded only for a lane with nothing queued, bench runs ``order`` (run stop under     open
-                  the ADC is in reset: a later event of another  in the engine or in its FIFO; an ADC reset     load, ADC reset mid-traffic)
+   ==== ========= ============================================== ============================================== ======================================== =======
+   #    severity  failing case                                   fix                                            covered by                               state
+   ==== ========= ============================================== ============================================== ======================================== =======
+   R1   serious   Order by the mark-relative timestamp lets a    Order, watermarks, ring address and age use a  merge protocol model; bench run          met
+                  mark restart an idle lane's watermark, so an   free-running 38-bit index; the event keeps the ``order`` with case ``mark_load``
+                  older event leaves late and one lane stalls.   mark-relative count.
+   R2   serious   Watermarks unbounded whenever run is low or    Unbounded only for a lane with nothing queued, merge protocol model; bench runs         met
+                  the ADC is in reset: a later event of another  in the engine or in its FIFO; an ADC reset     ``order`` and ``resets_port``
                   lane leaves first.                             drops incomplete onsets.
-   R3   serious   Template load on run low alone lands between   Load accepted only while the lane is idle,     bench run ``apb`` (load while the    open
-                  a fit's read and its subtraction.              else PSLVERR; idle bit in STATUS.              lane drains, then when idle)
-   R4   serious   Residual check over the whole window flags     Check only the samples before the next queued  bench run ``pileup`` against the     open
-                  nine events in ten at 4.1 M/s; the bias of     onset; dispatch after the detector passes the  model; bias table in *Borage-PPU
-                  the first pulse was not stated.                window's end; bias stated from the model.      reference model*
-   R5   serious   East strip too narrow for rotated event SRAMs, Event SRAMs in a south band, unrotated, pins   top floorplan and placement; the     open
-                  which covered the lanes' pin edges.            facing a logic band; lane east edges free.     floorplan check script in CI
-   R6   moderate  ADC hold from the pin with adc_clk insertion   Shallow adc_clk tree, about 1.5 ns at the      hold at both corners on the ADC      open
-                  at 3.0 ns misses by about 1.4 ns per bit.      port registers; delay cells in the lane.       inputs; insertion and skew script
-   R7   moderate  SRAM clocks only 0.6 ns early miss DIN and BM  SRAM clocks about 0.9 ns early at both levels, hold at slow and fast; offset        open
-                  hold; the event SRAMs had no offset.           fast-corner shortfall met by counted buffers.  listing; hold-buffer area script
-   R8   moderate  A strict "below" watermark test writes a       A head waits for a lower lane whose watermark  merge protocol model; bench run      open
-                  higher lane's tie first.                       equals its key.                                ``random`` with coincident events
-   R9   moderate  Five columns cannot be fed from four samples   Four columns built, three accepted, five not   cycle count in the ``workload`` run  open
-                  a read.                                        built.
-   R10  moderate  A four-entry lane FIFO blocks a draining       Eight-entry lane event FIFO.                   bench run ``loaded`` with the loss   open
-                  lane's neighbours and fills their queues.                                                     printed
-   R11  moderate  APB write during a short core reset is acted   Core side acts only on a request edge seen     bench run ``resets``                 open
+   R3   serious   Template load on run low alone lands between a Load accepted only while the lane is idle,     bench run ``registers``                  met
+                  fit's read and its subtraction.                else PSLVERR; idle bit in STATUS.
+   R4   serious   Residual check over the whole window flags     Check only the samples before the next queued  bench run ``pileup``; bias table in      met
+                  nine events in ten at 4.1 M/s; the bias of the onset; dispatch after the detector passes the  *Borage-PPU reference model*
+                  first pulse was not stated.                    window's end; bias stated from the model.
+   R5   serious   East strip too narrow for rotated event SRAMs, Event SRAMs in a south band, unrotated, pins   top floorplan and placement; floorplan   met
+                  which covered the lanes' pin edges.            facing a logic band; lane east edges free.     check in CI
+   R6   moderate  ADC hold from the pin with adc_clk insertion   Shallow adc_clk tree, about 1.5 ns at the port hold at both corners on the ADC inputs;  open
+                  at 3.0 ns misses by about 1.4 ns per bit.      registers; delay cells in the lane.            port clock check
+   R7   moderate  SRAM clocks only 0.6 ns early miss DIN and BM  SRAM clocks about 0.9 ns early at both levels, hold at slow and fast; offset listing;   open
+                  hold; the event SRAMs had no offset.           fast-corner shortfall met by counted buffers.  hold-buffer check
+   R8   moderate  A strict "below" watermark test writes a       A head waits for a lower lane whose watermark  merge protocol model; bench runs         met
+                  higher lane's tie first.                       equals its key.                                ``order`` (case ``ties``) and ``random``
+   R9   moderate  Five columns cannot be fed from four samples a Four columns built, three accepted, five not   bench run ``workload`` (4,422 k          met
+                  read.                                          built.                                         pulses/s, 26 cycles a pulse)
+   R10  moderate  A four-entry lane FIFO blocks a draining       Eight-entry lane event FIFO.                   bench run ``rate`` prints the loss       met
+                  lane's neighbours and fills their queues.
+   R11  moderate  APB write during a short core reset is acted   Core side acts only on a request edge seen     bench run ``resets_core``                met
                   on after reset and answered PSLVERR.           after its reset; no request while it is in
                                                                  reset.
-   R12  moderate  Scan shift hold into a flop clocked 1.2 ns     Segments run late to early, or a lock-up       hold in mode shift; scan shift       open
-                  late misses by about 0.9 ns.                   latch ahead of a flop over 0.3 ns late.        simulation
-   R13  moderate  Baseline updated before the detector knows of  Baseline fed from samples delayed past the     bench run ``baseline`` at two rates  open
-                  a pulse takes in its first samples.            detector latency.
-   R14  low       Lane to top to lane in one cycle over 2 mm;    Holding registers at the top with a            bench order and duplicate checks;    open
-                  a naive merge writes a head twice.             registered ready.                              flat timing
-   R15  low       Increment lost or doubled in the period-end    Snapshot takes counter plus increment; the     bench run ``counters``               open
+   R12  moderate  Scan shift hold into a flop clocked 1.2 ns     Segments run late to early, or a lock-up latch hold in mode shift; scan shift           open
+                  late misses by about 0.9 ns.                   ahead of a flop over 0.3 ns late.              simulation
+   R13  moderate  Baseline updated before the detector knows of  Baseline fed from samples delayed past the     bench run ``control`` (case              met
+                  a pulse takes in its first samples.            detector latency.                              ``baseline_rates``)
+   R14  low       Lane to top to lane in one cycle over 2 mm; a  Holding registers at the top with a registered merge protocol model; bench order and    open
+                  naive merge writes a head twice.               ready.                                         duplicate checks; flat timing
+   R15  low       Increment lost or doubled in the period-end    Snapshot takes counter plus increment; the     bench run ``registers``                  met
                   cycle.                                         counter restarts at zero.
-   R16  low       Veto and run effects and reset release were    Run and veto stop onset acceptance only;       bench run ``control``                open
+   R16  low       Veto and run effects and reset release were    Run and veto stop onset acceptance only;       bench run ``control``                    met
                   not stated.                                    resets synchronized once at the top.
-   R17  low       Two timestamp resets within one crossing merge Merged and counted in MERGED_MARKS.            bench run ``control``                open
+   R17  low       Two timestamp resets within one crossing merge Merged and counted in MERGED_MARKS.            bench run ``control``                    met
                   silently.
-   R18  low       Events lost at ``ro_rst_n`` are not counted.   Counted in DROPPED.                            bench run ``resets``                 open
-   R19  low       The kit's fast SRAM views are at -55 C.        Fast-corner SRAM figures marked as resting on  sign-off notes                       open
-                                                                 that view.
-   R20  low       Event stream timed from the mean arrival.      Timed from the clock at the pin.               sign-off constraints and port slack  open
-   R21  low       Straps parallel to rotated SRAM pins; margins  SRAMs unrotated; straps of both layers in      grid and IR checks at the top        open
+   R18  low       Events lost at ``ro_rst_n`` are not counted.   Counted in DROPPED.                            bench run ``resets_port``                met
+   R19  low       The kit's fast SRAM views are at -55 C.        Fast-corner SRAM figures marked as resting on  *Borage-PPU specification*, first        met
+                                                                 that view.                                     section
+   R20  low       Event stream timed from the mean arrival.      Timed from the clock at the pin.               constraints (early sign-off passes);     open
+                                                                                                                port slack at the routed top
+   R21  low       Straps parallel to rotated SRAM pins; margins  SRAMs unrotated; straps of both layers in      grid and IR checks at the top            open
                   without TopMetal1.                             every margin, channel, strip and band.
-   R22  low       1.5 ns lane insertion is short for five tree   Lane budget 2 ns, late offsets under 1.0 ns.   insertion script, flat               open
+   R22  low       1.5 ns lane insertion is short for five tree   Lane budget 2 ns, late offsets under 1.0 ns.   insertion check, flat                    open
                   levels across 1,420 um.
-   ==== ========= ============================================== ============================================== ==================================== =======
+   ==== ========= ============================================== ============================================== ======================================== =======
 
 Second reading
 ==============
 
 .. table:: Cases from the second reading of the plan
 
-   ==== ========= ============================================== ============================================== ==================================== =======
-   #    severity  failing case                                   fix                                            covered by                           state
-   ==== ========= ============================================== ============================================== ==================================== =======
-   S1   serious   With veto or run low the detector stopped, so  The detector and the pulse-active flag always  bench run ``baseline`` (veto with    open
-                  the baseline tracked into pulses and           run; veto and run only keep onsets out of the  pulses, amplitudes right at once
-                  amplitudes were wrong after the veto.          queue.                                         after it); model
-   S2   serious   With the readout stalled, a queued onset       The head's age is tested every cycle, also     history protocol model; bench run    open
-                  outlived its short index and was fitted at a   while the engine is blocked, and an aged head  ``stall``
+   ==== ========= ============================================== ============================================== ======================================== =======
+   #    severity  failing case                                   fix                                            covered by                               state
+   ==== ========= ============================================== ============================================== ======================================== =======
+   S1   serious   With veto or run low the detector stopped, so  The detector and the pulse-active flag always  bench run ``control`` (pulses under      met
+                  the baseline tracked into pulses and           run; veto and run only keep onsets out of the  veto, then the same pulses right after
+                  amplitudes were wrong after the veto.          queue.                                         it); model
+   S2   serious   With the readout stalled, a queued onset       The head's age is tested every cycle, also     history protocol model; bench run        met
+                  outlived its short index and was fitted at a   while the engine is blocked, and an aged head  ``backpressure``
                   false time.                                    is dropped and counted as lost.
-   S3   moderate  An ADC reset left the four indexes one sample  The top loads all four indexes with the        directed check of the index load;    open
-                  apart when their synchronizers resolved on     largest of them before the ADC reset ends.     RTL simulation cannot show the
-                  different edges.                                                                              skewed resolution itself
-   S4   serious   A write-side reset could make a FIFO show a    The reset copy is stretched, synchronized on   bench run ``resets`` (buffer empty   open
-                  stale word when the cleared pointer crossed    both edges and blocks reads; pointer           with pointers away from 0)
-                  before the reset copy.                         synchronizers are two stages longer.
-   S5   serious   presetn during a write cleared the held        Address, direction and data held in registers  bench run ``resets`` (presetn 15 ns  open
+   S3   moderate  An ADC reset left the four indexes one sample  The top loads all four indexes with the        bench run ``resets_port`` (indexes       met
+                  apart when their synchronizers resolved on     largest of them before the ADC reset ends.     continue together); RTL simulation
+                  different edges.                                                                              cannot show the skewed resolution itself
+   S4   serious   A write-side reset could make a FIFO show a    The reset copy is stretched, synchronized on   bench runs ``resets_core`` (buffer empty met
+                  stale word when the cleared pointer crossed    both edges and blocks reads; pointer           with pointers away from 0) and
+                  before the reset copy.                         synchronizers are two stages longer.           ``resets_port``
+   S5   serious   presetn during a write cleared the held        Address, direction and data held in registers  bench run ``resets_port`` (presetn 15 ns met
                   address and data, so the core side wrote the   that presetn does not reset, loaded only with  after the request)
                   wrong register.                                request and acknowledge low.
-   ==== ========= ============================================== ============================================== ==================================== =======
+   ==== ========= ============================================== ============================================== ======================================== =======
