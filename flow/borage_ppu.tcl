@@ -32,6 +32,7 @@ set metal5_strap {-width 2.0 -spacing 16.9 -pitch 37.8 -offset 1.89}
 set sram_cells {RM_IHPSG13_.*}
 set sram_grid_halo 5.0
 set sram_metal5_strap {-width 2.0 -spacing 8.0 -pitch 20.0 -offset 5.0}
+set lane_pin_clearance 10.0
 
 # Scan
 set scan_chains 8

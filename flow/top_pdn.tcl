@@ -61,7 +61,27 @@ add_pdn_stripe -grid sram -layer Metal5 {*}$sram_metal5_strap
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
+# Pin clearance
+# Metal5 straps that ran up to a lane's edge would cover the lane's Metal5
+# pins at their height, and no wire could reach those pins. Obstructions on
+# Metal5 beside both edges of each lane stop the straps short, and are taken
+# out again once the grid is built.
+set metal5 [[$block getTech] findLayer Metal5]
+set clearances {}
+foreach lane [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $lane_block ? $inst : [continue]}}] {
+  set box [$lane getBBox]
+  set reach [expr {round($lane_pin_clearance * $dbu)}]
+  set y0 [expr {[$box yMin] - round($macro_halo * $dbu)}]
+  set y1 [expr {[$box yMax] + round($macro_halo * $dbu)}]
+  lappend clearances [odb::dbObstruction_create $block $metal5 [expr {[$box xMin] - $reach}] $y0 [$box xMin] $y1]
+  lappend clearances [odb::dbObstruction_create $block $metal5 [$box xMax] $y0 [expr {[$box xMax] + $reach}] $y1]
+}
+
 pdngen -failed_via_report $level_dir/pdn_failed_vias.txt
+
+foreach obstruction $clearances {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # Lanes
 # The grid stops at each lane's edge, and the lanes' own straps stop short
