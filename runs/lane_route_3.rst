@@ -40,9 +40,22 @@ adc_clk tree is 0.3 ns deeper than the 0.5 to 0.7 ns of the plan, because the cl
 port buffer lie ahead of three levels of buffers. The bus's hold is met with the delay cells
 that repair adds, so the top's budget of 0.7 to 0.9 ns to the lane's pin still holds.
 
-The full sign-off run on this lane passed placement, grid, antenna, crossings apart from its
-pending row, electrical, corners, slack, equivalence, macros, clocks, constraints, rtl, routing
-and lvs. The bench, coverage, mutants, gate simulation, power and IR drop could not run, because
-the lane's bench is the top's bench, and the lane's configuration has no entry for the event
-SRAM that the bench instantiates. The crossings check reports that its pending row no longer
-fails, since the lock-up latches' nets are now named apart from the latches.
+The full sign-off run on this lane (``signoff run signoff/ppu_lane.toml``) passed 21 checks,
+among them placement, grid, antenna, electrical, corners, slack (setup +0.553 ns, hold
++0.089 ns), clocks, equivalence, rtl, routing, lvs and drc, the last in 32 minutes. It failed
+these:
+
+.. table:: Lane sign-off, open items
+
+   ============================== ========================================================
+   check                          cause
+   ============================== ========================================================
+   bench, coverage, mutants,      the lane's bench is the top's bench, which instantiates
+   gatesim, power, ir             the event SRAM, and the lane's configuration has no entry
+                                  for it, so the bench does not build
+   crossings                      only its pending row fails, which now has nothing under
+                                  it, since the lock-up latches' nets are named apart
+   record                         ``runs/signoff.csv`` has no row for the lane yet
+   ============================== ========================================================
+
+The bench's items were not judged, so power and IR drop at the lane are not known from this run.

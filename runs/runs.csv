@@ -3,6 +3,6 @@ lane_place_1,ppu_lane,placement,1.05,0,,,,451640,24188,ec3802e,lane_place_1.rst
 top_place_1,borage_ppu,placement,1.34,0,,,,423169,24888,ec3802e,top_place_1.rst
 lane_route_1,ppu_lane,final,0.602,0,-0.142,0,0,469599,25576,fa311fe,lane_route_1.rst
 lane_route_2,ppu_lane,global route,-0.943,-7.287,-1.256,0,,478766,26067,fa311fe,lane_route_2.rst
-lane_route_3,ppu_lane,final,0.554,0,0.096,0,0,476160,26059,60a14f9,lane_route_3.rst
+lane_route_3,ppu_lane,final,0.553,0,0.089,0,0,476220,26059,60a14f9,lane_route_3.rst
 top_cts_1,borage_ppu,clock tree,0.029,0,-4.861,,,463948,28840,fa311fe,top_cts_1.rst
 top_route_1,borage_ppu,global route,-0.117,-0.117,0.101,0,,437423,26168,60a14f9,top_route_1.rst
