@@ -79,13 +79,30 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/single_phases"
+      "tests/cases/single_phases",
+      "tests/cases/random_four",
+      "tests/cases/pileup_pairs",
+      "tests/cases/rate_four",
+      "tests/cases/ties",
+      "tests/cases/mark_load",
+      "tests/cases/baseline_rates",
+      "tests/cases/amplitude_clip"
     ],
-    "seconds": 3,
+    "seconds": 22,
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=rate",
+      "+test=pileup",
+      "+test=resets_core",
+      "+test=resets_port",
+      "+test=order",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=control",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
