@@ -26,6 +26,10 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# Only the top's bench instantiates this one, around the lane that it tests in place
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
 # Port budgets at the lane's pins, derived from the top's floorplan in Timing budgets
 [[timing.port]]
 name = ["adc_data*"]
