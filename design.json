@@ -108,7 +108,7 @@
       "tests/cases/baseline_rates",
       "tests/cases/amplitude_clip"
     ],
-    "seconds": 22,
+    "seconds": 25,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

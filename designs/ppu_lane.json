@@ -88,7 +88,7 @@
       "tests/cases/baseline_rates",
       "tests/cases/amplitude_clip"
     ],
-    "seconds": 22,
+    "seconds": 25,
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
     "plusargs": [
