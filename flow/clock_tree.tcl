@@ -106,18 +106,18 @@ proc mean_register_arrival {clock} {
   return [expr {$sum / $count}]
 }
 
-# Net of the tree, or its root, whose arrival is nearest the target, with a
-# penalty for distance. A net at the fanout limit, or one of those to leave,
-# is passed by.
+# Net of the tree whose arrival is nearest the target, with a penalty for
+# distance. A net at the fanout limit, one of those to leave, or
+# one with a weak driver is passed by, since the SRAM's buffer may lie a
+# millimetre away.
 proc nearest_tree_net {root target x y leave} {
-  global dbu max_fanout
+  global dbu max_fanout sram_clock_drivers
   set wire_penalty 0.5
   set best {}
-  set root_driver [net_driver $root]
-  set root_arrival [get_property [get_pins [$root_driver getName]/X] arrival_max_rise]
-  foreach candidate [concat [list [list $root $root_arrival $root_driver]] [tree_nets $root]] {
+  foreach candidate [tree_nets $root] {
     lassign $candidate net arrival driver
-    if {$net in $leave || [llength [$net getITerms]] > $max_fanout} {
+    if {$net in $leave || [llength [$net getITerms]] > $max_fanout
+        || ![regexp "^$sram_clock_drivers\$" [[$driver getMaster] getName]]} {
       continue
     }
     set location [$driver getLocation]
@@ -185,6 +185,23 @@ foreach item $early_buffers {
   }
   $input disconnect
   $input connect [lindex $best 1]
+
+  # A net that is too early gets delay cells ahead of the SRAM's buffer.
+  set added 0
+  set step 0.3
+  while {$added < 8} {
+    estimate_parasitics -placement
+    set offset [expr {[get_property [get_pins $inst_name/$pin] arrival_max_rise] - [mean_register_arrival $clock]}]
+    if {-($offset + $sram_clock_lead) < $step / 2} {
+      break
+    }
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$buffer getName]/A] \
+      -buffer_name sram_clock_delay -net_name sram_clock_delay
+    estimate_parasitics -placement
+    set step [expr {[get_property [get_pins $inst_name/$pin] arrival_max_rise] - [mean_register_arrival $clock] - $offset}]
+    incr added
+  }
+  puts [format "sram clock: %s %.3f ns from the nominal arrival, %d delay cells" $inst_name $offset $added]
 }
 detailed_placement
 estimate_parasitics -placement

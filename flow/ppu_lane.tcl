@@ -53,6 +53,8 @@ set port_clock_buffer sg13g2_buf_8
 set sram_clock_pins {A_CLK B_CLK}
 set sram_clock_lead 0.9
 set sram_clock_buffer sg13g2_buf_8
+set sram_clock_drivers {sg13g2_buf_(8|16)}
+set delay_cell sg13g2_dlygate4sd1_1
 set hold_margin 0.1
 set repair_modes {func shift}
 
