@@ -33,7 +33,7 @@ ci-lane-early: $(LANE)/5_3_place.def
 	signoff run signoff/ppu_lane.toml --early $<
 	@touch $(CI)/lane-early.passed
 
-ci-top-early: $(TOP)/1_synth.v
+ci-top-early: $(TOP)/1_synth.v lane-abstract
 	@mkdir -p $(CI)
 	signoff run signoff/borage_ppu.toml --early $<
 	@touch $(CI)/top-early.passed
