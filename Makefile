@@ -24,6 +24,7 @@ ppu_lane_BLOCKS =
 ppu_lane_KIND = lane
 ppu_lane_PARAMETERS = MAC_COLUMNS=$(MAC_COLUMNS)
 ppu_lane_CLOCKS = clk_core adc_clk test_clk
+ppu_lane_ROUTED = 7_2_route
 
 borage_ppu_RTL ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 borage_ppu_SDC ?= constraints/borage_ppu.func.sdc
@@ -33,6 +34,7 @@ borage_ppu_KIND = top
 borage_ppu_PARAMETERS =
 borage_ppu_CLOCKS = clk_core adc_clk ro_clk pclk test_clk
 borage_ppu_TRUNK = flow/top_trunk.tcl
+borage_ppu_ROUTED = 7_3_route_repair
 
 # $(call macro_views,LEVEL,lib|lef): the SRAMs' slow views, then the blocks'
 macro_views = $(if $(filter lib,$(2)),$(foreach m,$($(1)_MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib) \
@@ -135,6 +137,8 @@ build/$(1)/sums/global_route.sum: FORCE
 	$$(call sums,,$$($(1)_COMMON) $$($(1)_MODE_SDCS) flow/global_route.tcl flow/report.tcl,Clock tree Routing Global route,flow/$(1).tcl)
 build/$(1)/sums/route.sum: FORCE
 	$$(call sums,,$$($(1)_COMMON) flow/detail_route.tcl,Routing,flow/$(1).tcl)
+build/$(1)/sums/route_repair.sum: FORCE
+	$$(call sums,,$$($(1)_COMMON) $$($(1)_MODE_SDCS) flow/route_repair.tcl flow/report.tcl,Routing Global route,flow/$(1).tcl)
 build/$(1)/sums/finish.sum: FORCE
 	$$(call sums,,$$($(1)_COMMON) $$($(1)_MODE_SDCS) flow/finish.tcl flow/report.tcl,Finish,flow/$(1).tcl)
 
@@ -150,7 +154,11 @@ build/$(1)/7_1_global_route.odb: build/$(1)/6_cts.odb build/$(1)/sums/global_rou
 build/$(1)/7_2_route.odb: build/$(1)/7_1_global_route.odb build/$(1)/sums/route.sum
 	$$(call stage,$(1),flow/detail_route.tcl,$$<,7_2_route)
 
-build/$(1)/final.odb: build/$(1)/7_2_route.odb build/$(1)/sums/finish.sum
+build/$(1)/7_3_route_repair.odb: build/$(1)/7_2_route.odb build/$(1)/sums/route_repair.sum
+	$$(call stage,$(1),flow/route_repair.tcl,$$<,7_3_route_repair,MODES="func shift")
+	@cat build/$(1)/7_3_route_repair_report.txt
+
+build/$(1)/final.odb: build/$(1)/$$($(1)_ROUTED).odb build/$(1)/sums/finish.sum
 	$$(call stage,$(1),flow/finish.tcl,$$<,8_final,MODES="func shift")
 	@cat build/$(1)/8_final_report.txt
 

@@ -78,6 +78,10 @@ set feed_reach 700.0
 set layer_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
+set route_slew_margin 20
+set route_cap_margin 20
+set route_setup_margin 0.3
+set route_hold_margin 0.05
 
 # Finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

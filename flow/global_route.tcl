@@ -19,8 +19,8 @@ estimate_parasitics -global_routing
 # Slew, load and timing on the routes
 # Cells that the repairs add or move are routed again at the end.
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+repair_timing -setup -setup_margin $route_setup_margin -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/7_1_congestion.rpt

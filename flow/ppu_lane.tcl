@@ -62,6 +62,9 @@ set repair_modes {func shift}
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
+set route_slew_margin 0
+set route_cap_margin 0
+set route_setup_margin 0.0
 
 # Finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
