@@ -2,7 +2,7 @@
 # Every step runs even when another fails (make -k). A step that passes leaves build/ci/STEP.passed,
 # and .ci/run counts those marks against the list below.
 
-CI_STEPS = bench lane-flow lane-equiv lane-early top-early lane-floorplan top-floorplan floorplan-faults
+CI_STEPS = bench mutants lane-mutants lane-flow lane-equiv lane-early top-early lane-floorplan top-floorplan floorplan-faults
 CI = build/ci
 
 .PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS))
@@ -16,6 +16,17 @@ ci-bench:
 	@mkdir -p $(CI)
 	signoff run signoff/borage_ppu.toml --only lock,design,bench
 	@touch $(CI)/bench.passed
+
+# Mutants of both levels; survivors stand in signoff/pending until a run sees them
+ci-mutants:
+	@mkdir -p $(CI)
+	signoff run signoff/borage_ppu.toml --only mutants --out $(CI)/mutants
+	@touch $(CI)/mutants.passed
+
+ci-lane-mutants:
+	@mkdir -p $(CI)
+	signoff run signoff/ppu_lane.toml --only mutants --out $(CI)/lane-mutants
+	@touch $(CI)/lane-mutants.passed
 
 # Lane through global placement, with its chains stitched
 ci-lane-flow: $(LANE)/5_2_scan_stitch.odb
