@@ -429,10 +429,10 @@ figures below.
    ============================ ============ ============ ===================
    figure                       ``ppu_lane`` top alone    whole design
    ============================ ============ ============ ===================
-   cells                        21,115       17,978       102,438
-   logic cells without buffers  20,461       16,750       98,594
-   flip-flops                   4,342        3,601        20,969
-   standard-cell area (um2)     366,021      303,060      1,767,144
+   cells                        21,115       17,036       101,496
+   logic cells without buffers  20,461       15,748       97,592
+   flip-flops                   4,342        3,562        20,930
+   standard-cell area (um2)     366,021      294,993      1,759,077
    macro area (um2)             263,383      301,300      1,354,832
    ============================ ============ ============ ===================
 
@@ -444,4 +444,4 @@ Neither level is padded or cut. The lane is over its estimate mainly in register
 queue keeps each onset's full key and timestamp count (about 1,300 flops), the 8-entry event FIFO holds
 105 bits an entry, and the fit pipeline registers its operands at every stage to meet the period. The
 top holds the four two-entry lane links, 22 counters with their snapshots and the register file. The planned size is corrected to 21,100 cells a
-lane and 18,000 at the top, or about 102,000 synthesized cells in all. Scan, the clock trees and repair add roughly 15% once placed.
+lane and 17,000 at the top, or about 101,500 synthesized cells in all. Scan, the clock trees and repair add roughly 15% once placed.
