@@ -82,6 +82,8 @@ set route_slew_margin 20
 set route_cap_margin 20
 set route_setup_margin 0.3
 set route_hold_margin 0.05
+set sram_input_load 0.06
+set sram_input_buffer sg13g2_buf_4
 
 # Finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

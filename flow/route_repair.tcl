@@ -12,10 +12,35 @@ read_spef $level_dir/7_3_routed.spef
 
 # Slew, load and timing
 # Global route estimates some long wires at a fraction of their routed
-# load, so weak drivers that it left on them are repaired here. Cells that
-# the repairs add or resize are routed again at the end.
+# load, so weak drivers that it left on them are repaired here. The repair
+# left the event SRAMs' mask pins at 1.4 ns against their own limit of
+# 0.6 ns, so SRAM inputs are buffered by hand. Cells that the repairs add or
+# resize are routed again at the end.
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+
+# SRAM inputs on long nets get a buffer beside them, one for each net. The
+# load decides, because the timer holds some of these nets constant and
+# reports no slew on them.
+set sram_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp "^$sram_cells\$" [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      if {[get_property [get_nets [$net getName]] capacitance] > $sram_input_load} {
+        dict lappend sram_nets [$net getName] [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+}
+dict for {net pins} $sram_nets {
+  insert_buffer -buffer_cell $sram_input_buffer -load_pins $pins -buffer_name sram_input -net_name sram_input
+}
+puts "sram inputs: [dict size $sram_nets] nets buffered"
+
 repair_timing -setup -setup_margin $route_setup_margin -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $route_hold_margin -max_utilization $repair_max_utilization
 detailed_placement
