@@ -6,3 +6,5 @@ lane_route_2,ppu_lane,global route,-0.943,-7.287,-1.256,0,,478766,26067,fa311fe,
 lane_route_3,ppu_lane,final,0.553,0,0.089,0,0,476220,26059,60a14f9,lane_route_3.rst
 top_cts_1,borage_ppu,clock tree,0.029,0,-4.861,,,463948,28840,fa311fe,top_cts_1.rst
 top_route_1,borage_ppu,global route,-0.117,-0.117,0.101,0,,437423,26168,60a14f9,top_route_1.rst
+top_route_2,borage_ppu,final,-0.305,-1.08,0.091,0,0,437849,26624,c1ba4ec,top_route_2.rst
+top_route_3,borage_ppu,final,0.188,0,0.100,0,0,443093,26937,b5f71cd,top_route_3.rst
