@@ -31,10 +31,12 @@ Findings
                   first pulse was not stated.                    window's end; bias stated from the model.
    R5   serious   East strip too narrow for rotated event SRAMs, Event SRAMs in a south band, unrotated, pins   top floorplan and placement; floorplan   met
                   which covered the lanes' pin edges.            facing a logic band; lane east edges free.     check in CI
-   R6   moderate  ADC hold from the pin with adc_clk insertion   Shallow adc_clk tree, about 1.5 ns at the port hold at both corners on the ADC inputs;  open
-                  at 3.0 ns misses by about 1.4 ns per bit.      registers; delay cells in the lane.            port clock check
-   R7   moderate  SRAM clocks only 0.6 ns early miss DIN and BM  SRAM clocks about 0.9 ns early at both levels, hold at slow and fast; offset listing;   open
-                  hold; the event SRAMs had no offset.           fast-corner shortfall met by counted buffers.  hold-buffer check
+   R6   moderate  ADC hold from the pin with adc_clk insertion   Shallow adc_clk tree, about 1.5 ns at the port hold at both corners on the ADC inputs   open
+                  at 3.0 ns misses by about 1.4 ns per bit.      registers; delay cells in the lane.            (met in lane_route_3 and top_route_3);
+                                                                                                                adc_clk insertion and port skew, flat
+   R7   moderate  SRAM clocks only 0.6 ns early miss DIN and BM  SRAM clocks about 0.9 ns early at both levels, hold at slow and fast in sign-off (runs  met
+                  hold; the event SRAMs had no offset.           fast-corner shortfall met by counted buffers.  lane_route_3, top_route_3; offsets 0.47
+                                                                                                                to 0.90 ns early); hold-buffer share
    R8   moderate  A strict "below" watermark test writes a       A head waits for a lower lane whose watermark  merge protocol model; bench runs         met
                   higher lane's tie first.                       equals its key.                                ``order`` (case ``ties``) and ``random``
    R9   moderate  Five columns cannot be fed from four samples a Four columns built, three accepted, five not   bench run ``workload`` (4,422 k          met
@@ -59,8 +61,9 @@ Findings
    R18  low       Events lost at ``ro_rst_n`` are not counted.   Counted in DROPPED.                            bench run ``resets_port``                met
    R19  low       The kit's fast SRAM views are at -55 C.        Fast-corner SRAM figures marked as resting on  *Borage-PPU specification*, first        met
                                                                  that view.                                     section
-   R20  low       Event stream timed from the mean arrival.      Timed from the clock at the pin.               constraints (early sign-off passes);     open
+   R20  low       Event stream timed from the mean arrival.      Timed from the clock at the pin.               constraints (early sign-off passes);     met
                                                                                                                 port slack at the routed top
+                                                                                                                (top_route_3)
    R21  low       Straps parallel to rotated SRAM pins; margins  SRAMs unrotated; straps of both layers in      grid and IR checks at the top            open
                   without TopMetal1.                             every margin, channel, strip and band.
    R22  low       1.5 ns lane insertion is short for five tree   Lane budget 2 ns, late offsets under 1.0 ns.   insertion check, flat                    open
