@@ -46,3 +46,20 @@ On the layout with the SRAM buffers, sign-off passed electrical (19 of 19 items)
 45), with the figures in the table. The event SRAMs' port A clocks come 0.89 and 0.90 ns early
 and their port B clocks 0.47 and 0.52 ns early, the largest offset of the top being 0.90 ns.
 Hold buffers take 2.05% of the top's cell area. Flat timing across both levels was not run.
+
+A second whole run on the layout with the SRAM buffers was stopped while DRC ran, so it wrote no
+verdict. Before that it read static IR drop of 0.11% on VDD and 0.08% on VSS (limit 1.5%), from its
+``ir/VDD.log`` and ``ir/VSS.log``, and failed these checks, which stand in ``signoff/pending``:
+
+.. table:: Top, second whole run, open items
+
+   ============ ==================================================================================
+   check        what it reported
+   ============ ==================================================================================
+   gatesim      the assertion ``recent_within_queue`` of ``ppu_onset_queue`` fails in lane 1 for
+                random starts 1 and 3 of the synthesized netlist
+   rtl          84 bits of ``u_apb.apb_rdata`` in the final netlist differ from the RTL
+   crossings    the end of scan chain 7 (``u_reset.u_apb_sync.stage[1]``, pclk) into
+                ``scan_out[7]`` is not listed
+   lvs          the lane's GDS has no passing whole run behind it
+   ============ ==================================================================================
