@@ -10,8 +10,9 @@ CASES = tests/cases
 # $(call check_layout,LEVEL): the routed layout, else the latest stage
 check_layout = $(firstword $(wildcard build/$(1)/final.odb build/$(1)/final.def) $(lastword $(sort $(wildcard build/$(1)/[0-9]_*.odb))))
 
-# $(call check_spef,LEVEL): signoff's slow-corner extraction, for a routed layout only
-check_spef = $(if $(filter build/$(1)/final.%,$(call check_layout,$(1))),$(firstword $(wildcard build/signoff/$(1)/parasitics/slow*.spef)))
+# $(call check_spef,LEVEL[,CORNER]): signoff's extraction at the corner (slow
+# by default), for a routed layout only
+check_spef = $(if $(filter build/$(1)/final.%,$(call check_layout,$(1))),$(firstword $(wildcard build/signoff/$(1)/parasitics/$(or $(2),slow)*.spef)))
 
 # $(call run_check,LOG,SCRIPT,SETTINGS): prints the figures and failures, and
 # fails where the check fails or cannot run
@@ -37,11 +38,13 @@ endef
 
 CHECK_LEVELS = ppu_lane borage_ppu
 FLAT_RUNS = func-slow func-fast shift-slow shift-fast
+CHAIN_RUNS = $(foreach level,$(CHECK_LEVELS),$(level)-slow $(level)-fast)
 
 .PHONY: checks check-flat-timing check-insertion check-port-clocks check-offsets check-hold-buffers \
-  check-outline check-ir-drop check-lane-clocks check-lane-insertion check-lane-port-clocks check-faults
+  check-outline check-ir-drop check-chain-clocks check-lane-clocks check-lane-insertion check-lane-port-clocks check-faults
 
-checks: check-flat-timing check-insertion check-port-clocks check-offsets check-hold-buffers check-outline check-ir-drop
+checks: check-flat-timing check-insertion check-port-clocks check-offsets check-hold-buffers check-outline check-ir-drop \
+  check-chain-clocks
 
 # Both levels flat
 check-flat-timing: $(addprefix check-flat-timing-,$(FLAT_RUNS))
@@ -62,6 +65,13 @@ check-offsets-%:
 check-hold-buffers: $(addprefix check-hold-buffers-,$(CHECK_LEVELS))
 check-hold-buffers-%:
 	$(call run_check,hold_buffers_$*,scripts/checks/hold_buffers.tcl,LEVEL=$* LAYOUT=$(call check_layout,$*))
+
+# Scan chains in mode shift, each level at the slow and fast corners
+check-chain-clocks: $(addprefix check-chain-clocks-,$(CHAIN_RUNS))
+check-chain-clocks-%:
+	$(call run_check,chain_clocks_$*,scripts/checks/chain_clocks.tcl,LEVEL=$(word 1,$(subst -, ,$*)) \
+	  CORNER=$(word 2,$(subst -, ,$*)) LAYOUT=$(call check_layout,$(word 1,$(subst -, ,$*))) \
+	  SPEF=$(call check_spef,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))))
 
 # The lane's run leaves its power for the top's, so it goes first.
 check-ir-drop: $(addprefix check-ir-drop-,$(CHECK_LEVELS))
@@ -85,8 +95,9 @@ check-lane-port-clocks:
 FLAT_CASE = $(CASES)/checks_flat_timing
 CLOCK_CASE = SCOPE=level LEVEL=ppu_lane LAYOUT=$(CASES)/checks_clocks/lane.def SDC=$(CASES)/checks_clocks/clocks.sdc
 
-# Two of them need the placed lane, which the Makefile builds.
-check-faults: build/ppu_lane/5_3_place.odb
+# Two of them need the placed lane and one the routed lane, which the
+# Makefile builds.
+check-faults: build/ppu_lane/5_3_place.odb build/ppu_lane/final.odb
 	$(call expect_failure,flat_timing,scripts/checks/flat_timing.tcl,TOP_NETLIST=$(FLAT_CASE)/top.v LANE_NETLIST=$(FLAT_CASE)/lane.v \
 	  TOP_SPEF=$(FLAT_CASE)/top.spef LANE_SPEF=$(FLAT_CASE)/lane.spef TOP_SDC=$(FLAT_CASE)/top.sdc LANE_SDC=$(FLAT_CASE)/lane.sdc \
 	  REPORTS=$(CHECKS)/faults/flat_timing,setup slack)
@@ -103,3 +114,7 @@ check-faults: build/ppu_lane/5_3_place.odb
 	  $(CHECK_SHELL) $(CASES)/checks_ir_drop/tree.tcl > $(CHECKS)/faults/lane_tree.log 2>&1
 	$(call expect_failure,ir_drop,scripts/checks/ir_drop.tcl,LEVEL=ppu_lane LAYOUT=$(CHECKS)/faults/lane_tree.odb \
 	  POWER_TABLE=$(CASES)/checks_ir_drop/instances.tsv RESULTS=$(CHECKS)/faults/ir_drop,VDD drops)
+	@env PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) OUTPUT=$(CHECKS)/faults/lane_late.odb \
+	  $(CHECK_SHELL) $(CASES)/checks_chain_clocks/late_flop.tcl > $(CHECKS)/faults/lane_late.log 2>&1
+	$(call expect_failure,chain_clocks,scripts/checks/chain_clocks.tcl,LEVEL=ppu_lane CORNER=slow \
+	  LAYOUT=$(CHECKS)/faults/lane_late.odb,chain 3 flop 100 is clocked)
