@@ -20,8 +20,8 @@ sim_run = mkdir -p $(dir $(4)); \
   { grep -q '^$(5) FAIL' $(4) || echo "$(5) FAIL: the simulator exited with $$status, see $(4)"; exit 1; }
 
 SCAN_CHECK = build/scan_check
-SCAN_LANE_NETLIST ?= build/ppu_lane/5_2_scan_stitch.v
-SCAN_TOP_NETLIST ?= build/borage_ppu/5_2_scan_stitch.v
+SCAN_LANE_NETLIST ?= build/ppu_lane/final.v
+SCAN_TOP_NETLIST ?= build/borage_ppu/final.v
 SCAN_BENCH = scripts/scan_shift/scan_shift_tb.sv
 SCAN_LANE_FILES = $(call sim_models,$(ppu_lane_MACROS)) $(SCAN_BENCH)
 SCAN_TOP_FILES = -DLEVEL_TOP $(call sim_models,$(ppu_lane_MACROS) $(borage_ppu_MACROS)) $(SCAN_BENCH)
@@ -29,11 +29,11 @@ SCAN_TOP_FILES = -DLEVEL_TOP $(call sim_models,$(ppu_lane_MACROS) $(borage_ppu_M
 .PHONY: scan-check scan-check-lane scan-check-top scan-check-selftest
 scan-check: scan-check-lane scan-check-top
 
-scan-check-lane: build/ppu_lane/5_2_scan_stitch.odb
+scan-check-lane: $(SCAN_LANE_NETLIST)
 	@lengths=$$(tclsh scripts/scan_shift/lengths.tcl build/ppu_lane/scan_chains.txt) || exit 1; \
 	$(call sim_run,scan_shift_tb,$(SCAN_LANE_FILES) $(SCAN_LANE_NETLIST),$$lengths +output_latch,$(SCAN_CHECK)/ppu_lane.log,SCAN SHIFT)
 
-scan-check-top: build/ppu_lane/5_2_scan_stitch.odb build/borage_ppu/5_2_scan_stitch.odb
+scan-check-top: $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST)
 	@lengths=$$(tclsh scripts/scan_shift/lengths.tcl build/ppu_lane/scan_chains.txt build/borage_ppu/scan_chains.txt 4) \
 	  || exit 1; \
 	$(call sim_run,scan_shift_tb,$(SCAN_TOP_FILES) $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST),$$lengths,$(SCAN_CHECK)/borage_ppu.log,SCAN SHIFT)
@@ -42,7 +42,7 @@ scan-check-top: build/ppu_lane/5_2_scan_stitch.odb build/borage_ppu/5_2_scan_sti
 # swap their heads at cell 10, so both keep their lengths and only the
 # pattern shows the fault. In the second, chain 3 closes a loop from cell
 # 100 to cell 299 and comes out 200 cells short.
-scan-check-selftest: build/ppu_lane/5_2_scan_stitch.odb
+scan-check-selftest: $(SCAN_LANE_NETLIST)
 	@lengths=$$(tclsh scripts/scan_shift/lengths.tcl build/ppu_lane/scan_chains.txt) || exit 1; \
 	for fault in "crossed 2:10 5:10 2" "loop 3:100 3:300 1"; do \
 	  set -- $$fault; \
@@ -57,8 +57,8 @@ scan-check-selftest: build/ppu_lane/5_2_scan_stitch.odb
 	done
 
 XPROP = build/xprop
-XPROP_LANE_NETLIST ?= build/ppu_lane/5_2_scan_stitch.v
-XPROP_TOP_NETLIST ?= build/borage_ppu/5_2_scan_stitch.v
+XPROP_LANE_NETLIST ?= build/ppu_lane/final.v
+XPROP_TOP_NETLIST ?= build/borage_ppu/final.v
 XPROP_LANE_FILES = $(call sim_models,$(ppu_lane_MACROS)) scripts/xprop/xprop_lane_tb.sv
 XPROP_TOP_FILES = $(call sim_models,$(ppu_lane_MACROS) $(borage_ppu_MACROS)) scripts/xprop/xprop_top_tb.sv
 
@@ -71,10 +71,10 @@ xprop-check-top:
 xprop-check-lane:
 	@$(call sim_run,xprop_lane_tb,$(XPROP_LANE_FILES) $(ppu_lane_RTL),,$(XPROP)/ppu_lane.log,XPROP)
 
-xprop-check-lane-netlist: build/ppu_lane/5_2_scan_stitch.odb
+xprop-check-lane-netlist: $(XPROP_LANE_NETLIST)
 	@$(call sim_run,xprop_lane_tb,$(XPROP_LANE_FILES) $(XPROP_LANE_NETLIST),,$(XPROP)/ppu_lane_netlist.log,XPROP)
 
-xprop-check-top-netlist: build/ppu_lane/5_2_scan_stitch.odb build/borage_ppu/5_2_scan_stitch.odb
+xprop-check-top-netlist: $(XPROP_LANE_NETLIST) $(XPROP_TOP_NETLIST)
 	@$(call sim_run,xprop_top_tb,$(XPROP_TOP_FILES) $(XPROP_LANE_NETLIST) $(XPROP_TOP_NETLIST),,$(XPROP)/borage_ppu_netlist.log,XPROP)
 
 # RTL copies with one reset value left out: the APB response flag at the
