@@ -27,6 +27,8 @@ checks write go to ``build/checks``.
    scheduled offsets    offsets.tcl        1.2 ns                           ``LEVEL_offset_max_ns``,
                                                                             ``LEVEL_offsets_listed``
    hold buffers         hold_buffers.tcl   under 10%                        ``LEVEL_hold_buffer_area_pct``
+   scan chain clocks    chain_clocks.tcl   0.3 ns a link without a lock-up  ``LEVEL_scan_late_CORNER_ns``,
+                                           latch                            ``_scan_links_``, ``_lockup_links_``
    outline              outline.tcl        52%, aspect 2, channels 60 um    ``ppu_lane_start_utilization_pct``,
                                                                             ``borage_ppu_die_aspect``,
                                                                             ``borage_ppu_lane_channel_max_um``
@@ -123,6 +125,52 @@ stay under 10% (*Timing budgets*, section Hold buffers). The top counts its own 
 ``tests/cases/checks_hold_buffers`` holds three flops, three repair buffers and one listed delay cell,
 and fails at 29.8%. Cells that the repair resized for hold instead of adding are not counted.
 
+Scan chain clocks
+=================
+
+In mode shift every flop runs on test_clk, and a flop whose clock arrives well after that of the flop
+ahead of it in its chain can take the new bit on the same edge. Within a domain each segment must
+therefore run from late to early arrival, or have a lock-up latch ahead of any flop clocked more than
+0.3 ns after the flop that launches into it (*Borage-PPU specification*, Test and verification).
+
+The check walks each chain of a level back from its ``scan_out`` pin. It follows the scan input of
+each flop and the D pin of each lock-up latch through buffers, delay cells and inverters to the
+element that drives it, and compares the clock arrival at the two. Each arrival is the midpoint of
+early and late, as for an offset, so the derates on the shared part of the tree are not counted. The
+constraints are those of mode shift, and each level is checked at the slow and the fast corner, with
+sign-off's extraction of that corner once the level is routed. The number of flops found on each
+chain must equal its length in ``build/LEVEL/scan_chains.txt``.
+
+A link launched by a lock-up latch is not held to the limit, because the latch passes its bit half a
+period after the rising edge. This also covers the first link of every chain, which the lock-up
+latch at the scan output of the level or lane ahead launches, and the lane's chains must therefore
+leave through such a latch. Hold on these links, with their data delay, is left to sign-off's hold
+check in mode shift.
+
+.. table:: Routed levels
+
+   ========== ====== ============ ================ ========== =========== ======
+   level      corner wires        latest link (ns) flop links latch links result
+   ========== ====== ============ ================ ========== =========== ======
+   ppu_lane   slow   sign-off     0.083            4,342      9           pass
+   ppu_lane   fast   sign-off     0.052            4,342      9           pass
+   borage_ppu slow   estimated    0.276            3,562      3           pass
+   borage_ppu fast   estimated    0.108            3,562      3           pass
+   borage_ppu slow   router       0.355            3,562      3           fail
+   borage_ppu fast   router       0.161            3,562      3           pass
+   ========== ====== ============ ================ ========== =========== ======
+
+The top has no sign-off extraction yet, so ``make check-chain-clocks`` takes its wires from the
+placement. The last two rows were run by hand with the router's own extraction
+(``build/borage_ppu/final.spef``), which differs from sign-off's by about 0.015 ns on the lane. There
+three links fail at the slow corner, at 0.335 to 0.355 ns. Every link over 0.1 ns runs from a flop on
+the north branch's clk_core tap to one on the south branch's tap, which carries two more delay cells,
+while links within one tap stay under 0.09 ns.
+
+``tests/cases/checks_chain_clocks/late_flop.tcl`` copies the routed lane and puts two delay cells and
+a buffer ahead of the clock pin of flop 100 of chain 3. At the slow corner that flop is then clocked
+1.25 ns after flop 99 and the check fails on the link.
+
 Outline
 =======
 
@@ -170,6 +218,7 @@ Bad inputs
    checks_clocks                  port clocks     ADC registers spread over 1.28 ns
    checks_clocks                  offsets         late flop 1.69 ns from the nominal arrival
    checks_hold_buffers            hold buffers    29.8% of the standard-cell area
+   checks_chain_clocks            chain clocks    flop 100 of chain 3 clocked 1.25 ns late
    checks_outline                 outline         lane at 5.4%, an 80 um channel
    (placed lane, no tree)         insertion       clk_core has no clock tree yet
    checks_ir_drop                 IR drop         VDD drops 10.9%
