@@ -15,8 +15,8 @@ fails too.
    ========================== ====================================================================
    target                     runs
    ========================== ====================================================================
-   ``scan-check-lane``        scan shift through the lane's stitched netlist
-   ``scan-check-top``         scan shift through the top's netlist with four lane netlists
+   ``scan-check-lane``        scan shift through the lane's routed netlist
+   ``scan-check-top``         scan shift through the top's routed netlist with four lane netlists
    ``scan-check-selftest``    scan shift on two broken copies of the lane's netlist, which must fail
    ``xprop-check``            four-state reset run on the RTL and netlists of both levels
    ``xprop-selftest``         four-state reset run on two RTL copies that lack a reset, which must fail
@@ -27,9 +27,11 @@ Logs are written to ``build/scan_check`` and ``build/xprop``.
 Scan shift
 ==========
 
-The bench reads the netlist after scan stitching (``5_2_scan_stitch.v`` of each level) and the flow's
-``scan_chains.txt``, which gives each chain's flops in order. It holds ``test_mode`` and ``scan_en`` at
-1, the resets inactive and every other input at 0, and runs ``test_clk`` at 40 ns. The functional
+The bench reads the routed netlist of each level (``final.v``), with its clock trees, hold buffers and
+repairs, and the flow's ``scan_chains.txt``, which gives each chain's flops in order. Fill cells are
+left out of that netlist, and the antenna and delay cells that it holds are in the kit's models. The
+bench holds ``test_mode`` and ``scan_en`` at 1, the resets inactive and every other input at 0, and
+runs ``test_clk`` at 40 ns. The functional
 clocks keep running, so a clock root that did not switch to ``test_clk`` would disturb the shift.
 
 All eight chains are first flushed with zeros for the longest chain plus 16 cycles. Each chain then
@@ -51,23 +53,24 @@ phase of ``test_clk``. The top's chains end on a flop, so its ``scan_out`` must 
    ===== ====== ======
    chain lane   top
    ===== ====== ======
-   0     543    2,623
-   1     543    2,622
-   2     542    2,619
-   3     543    2,623
-   4     543    2,622
-   5     543    2,623
-   6     542    2,618
-   7     543    2,623
+   0     543    2,617
+   1     543    2,618
+   2     542    2,613
+   3     543    2,617
+   4     543    2,617
+   5     543    2,618
+   6     542    2,613
+   7     543    2,617
    ===== ====== ======
 
-The longest chain is printed as ``FIGURE scan_longest_chain``. The lane runs in about 3 s and the top in about 14 s. The top's netlist still uses a
-stand-in for the merge, so its figures will change once the merge is synthesized.
+The longest chain is printed as ``FIGURE scan_longest_chain``. The lane runs in about 1 s and the top
+in about 6 s.
 
 The check has no delays, so it cannot show hold in mode shift. A missing lock-up latch, or one on the
 wrong clock phase, shifts just as well here, and the late-to-early order within a domain (design review
-R12) is not seen either. Both are covered by sign-off's hold check in mode shift. Capture, fault
-coverage and the SRAMs' BIST ports are not checked. The chain lists were also read for chains that end
+R12) is not seen either. Both are covered by sign-off's hold check in mode shift, and the order also
+by the scan chain clock check (*Checks outside sign-off*). Capture, fault coverage and the SRAMs' BIST
+ports are not checked. The chain lists were also read for chains that end
 on a synchronizer's first stage, and none does.
 
 The check was seen to fail on two copies of the lane's netlist that ``swap_scan_inputs.tcl`` makes
@@ -89,7 +92,7 @@ Four-state reset run
 
 This bench starts from unknown state and checks that no control output is unknown from 1 us into the
 power-up reset to the end of the run. It is run on the RTL of ``borage_ppu``, on the RTL of
-``ppu_lane``, and on the stitched netlists of both levels. All inputs are held at known values: samples
+``ppu_lane``, and on the routed netlists of both levels. All inputs are held at known values: samples
 of 1000 in every channel, ``ctl_run`` high, ``ctl_veto`` low, ``evt_ready`` high and the APB port idle
 apart from a few reads. The clocks run at their own periods.
 
@@ -125,8 +128,8 @@ judged, because the template SRAM holds unknown data until templates are loaded.
    ========================== ====== ======= ===================================================
    ppu_lane RTL               pass   1,220   watermark bounded in 1,000 samples
    ppu_lane netlist           pass   1,220   the same
-   borage_ppu RTL             fail   --      cannot run, the RTL has no ``ppu_merge`` yet
-   borage_ppu netlist         pass   1,875   seven APB reads, netlist with a stand-in merge
+   borage_ppu RTL             pass   1,875   seven APB reads
+   borage_ppu netlist         pass   1,875   the same
    ========================== ====== ======= ===================================================
 
 With constant samples no pulse is detected, so no event reaches the stream and the qualified data
@@ -135,9 +138,7 @@ in an ``if`` that takes its else branch, which is why the netlists are run as we
 start states are left to sign-off's gate-level runs.
 
 The check was seen to fail on two RTL copies that ``drop_reset.tcl`` writes to ``build/xprop/bad``,
-each without one reset value. Without the reset of ``apb_slverr`` in ``ppu_apb``, the top (run with
-the stand-in merge) reported ``apb_slverr`` unknown in 436 samples, until the first APB read set it.
-Without the reset of ``index_q``
-in ``ppu_baseline``, the lane reported ``stat_index`` unknown in every sample and ``wm_key`` unknown
-while bounded. The top's part of ``xprop-selftest`` needs the top's RTL to compile, so it fails
-until ``ppu_merge`` exists.
+each without one reset value. Without the reset of ``apb_slverr`` in ``ppu_apb``, the top reported
+``apb_slverr`` unknown in 436 samples, until the first APB read set it. Without the reset of
+``index_q`` in ``ppu_baseline``, the lane reported ``stat_index`` unknown in every sample and
+``wm_key`` unknown while bounded.
