@@ -33,7 +33,7 @@ borage_ppu_BLOCKS = ppu_lane
 borage_ppu_KIND = top
 borage_ppu_PARAMETERS =
 borage_ppu_CLOCKS = clk_core adc_clk ro_clk pclk test_clk
-borage_ppu_TRUNK = flow/top_trunk.tcl
+borage_ppu_TRUNK = flow/top_trunk.tcl flow/core_taps.tcl
 borage_ppu_ROUTED = 7_3_route_repair
 
 # $(call macro_views,LEVEL,lib|lef): the SRAMs' slow views, then the blocks'
@@ -102,7 +102,7 @@ build/$(1)/sums/pdn.sum: FORCE
 build/$(1)/sums/global_place.sum: FORCE
 	$$(call sums,,$$($(1)_COMMON) flow/global_place.tcl,Placement Routing,flow/$(1).tcl)
 build/$(1)/sums/scan_stitch.sum: FORCE
-	$$(call sums,,$$($(1)_COMMON) flow/scan_stitch.tcl flow/checks.tcl,Scan,flow/$(1).tcl)
+	$$(call sums,,$$($(1)_COMMON) flow/scan_stitch.tcl flow/core_taps.tcl flow/checks.tcl,Scan,flow/$(1).tcl)
 build/$(1)/sums/place.sum: FORCE
 	$$(call sums,,$$($(1)_COMMON) flow/place.tcl flow/checks.tcl,Placement Routing,flow/$(1).tcl)
 

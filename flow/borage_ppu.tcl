@@ -45,6 +45,7 @@ set scan_twins {
 set lockup_cell sg13g2_dllrq_1
 set domain_order {clk_core adc_clk ro_clk pclk}
 set scan_after_block ppu_lane
+set scan_tap_domain clk_core
 
 # Placement
 set place_density 0.40

@@ -86,6 +86,31 @@ foreach inst $flops {
   }
 }
 
+# Trunk taps
+# At the top, clk_core reaches the registers from three taps of its trunk,
+# each with a delay of its own, so a chain that went from one tap to another
+# could shift into a flop clocked 0.3 ns late. The flops of each tap are
+# chained together with a lock-up latch at each change, and each flop keeps
+# its tap in a property that the trunk's construction reads.
+foreach inst $flops {
+  set class($inst) $domain($inst)
+}
+if {[info exists scan_tap_domain]} {
+  source flow/core_taps.tcl
+  set tap_ys [core_tap_ys]
+  foreach inst $flops {
+    if {$domain($inst) ne $scan_tap_domain} {
+      continue
+    }
+    # A synchronizer's second stage goes with its first.
+    set leader [expr {[info exists first_stage_of($inst)] ? $first_stage_of($inst) : $inst}]
+    set box [$leader getBBox]
+    set tap [nearest_tap [microns [expr {([$box yMin] + [$box yMax]) / 2}]] $tap_ys]
+    odb::dbIntProperty_create $inst core_tap $tap
+    set class($inst) "$scan_tap_domain [lindex $tap_names $tap]"
+  }
+}
+
 # Order
 # Flops are taken by domain in the order of the settings, each domain in a
 # snake over horizontal bands, and the sequence is then cut into equal
@@ -93,14 +118,24 @@ foreach inst $flops {
 set domains [lsort -unique [lmap inst $flops {set domain($inst)}]]
 set ordered_domains [concat [lmap name $domain_order {expr {[lsearch $domains $name] >= 0 ? $name : [continue]}}] \
   [lmap name $domains {expr {[lsearch $domain_order $name] < 0 ? $name : [continue]}}]]
+set ordered_classes {}
+foreach name $ordered_domains {
+  if {[info exists scan_tap_domain] && $name eq $scan_tap_domain} {
+    foreach tap $tap_names {
+      lappend ordered_classes "$name $tap"
+    }
+  } else {
+    lappend ordered_classes $name
+  }
+}
 set die [$block getDieArea]
 set band [expr {max(1, ([$die yMax] - [$die yMin]) / (4 * $scan_chains))}]
 
 set sequence {}
-foreach name $ordered_domains {
+foreach name $ordered_classes {
   set keyed {}
   foreach inst $flops {
-    if {$domain($inst) ne $name} {
+    if {$class($inst) ne $name} {
       continue
     }
     set box [$inst getBBox]
@@ -124,13 +159,34 @@ foreach name $ordered_domains {
   }
 }
 
-# Cut into chains, never right after a first stage
+# Cut into chains
+# A chain ends on no synchronizer stage, since its scan output would then read
+# a synchronizer in func mode. The sequence's last flop is a plain one of the
+# same domain, moved there from further up.
+proc synchronizer_stage {inst} {
+  global second_stage first_stage_of
+  return [expr {[info exists second_stage($inst)] || [info exists first_stage_of($inst)]}]
+}
+set last [lindex $sequence end]
+if {[synchronizer_stage $last]} {
+  for {set i [expr {[llength $sequence] - 1}]} {$i >= 0} {incr i -1} {
+    set inst [lindex $sequence $i]
+    if {$class($inst) ne $class($last)} {
+      error "scan: $class($last) has no flop outside its synchronizers to end the last chain"
+    }
+    if {![synchronizer_stage $inst]} {
+      set sequence [concat [lreplace $sequence $i $i] [list $inst]]
+      break
+    }
+  }
+}
+
 set chains {}
 set start 0
 set total [llength $sequence]
 for {set k 0} {$k < $scan_chains} {incr k} {
   set end [expr {$k == $scan_chains - 1 ? $total - 1 : int(round(($k + 1) * double($total) / $scan_chains)) - 1}]
-  while {$end < $total - 1 && [info exists second_stage([lindex $sequence $end])]} {
+  while {$end < $total - 1 && [synchronizer_stage [lindex $sequence $end]]} {
     incr end
   }
   lappend chains [lrange $sequence $start $end]
@@ -157,7 +213,8 @@ proc scan_head {k} {
 
 # Stitching
 # A lock-up latch on the launching clock, with its reset tied off, goes in
-# at every change of domain.
+# at every change of domain or tap. It stands beside the launching flop and
+# takes its tap.
 set tie_master [$db findMaster sg13g2_tiehi]
 set lockup_master [$db findMaster $lockup_cell]
 set latch_count 0
@@ -203,11 +260,12 @@ for {set k 0} {$k < $scan_chains} {incr k} {
 
   set previous_net $head
   set previous_clock NULL
+  set previous_inst ""
   set previous_domain ""
   set lines {}
   set chain_domains {}
   foreach inst $chain {
-    if {$previous_domain ne "" && $domain($inst) ne $previous_domain} {
+    if {$previous_inst ne "" && $class($inst) ne $class($previous_inst)} {
       set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${k}_$latch_count"]
       set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_${k}_$latch_count"]
       # Nets take a suffix, since the netlist reader of sign-off refuses a
@@ -219,9 +277,13 @@ for {set k 0} {$k < $scan_chains} {incr k} {
       [$latch findITerm D] connect $previous_net
       [$latch findITerm GATE_N] connect $previous_clock
       [$latch findITerm Q] connect $latch_net
-      place_beside $latch $inst
-      place_beside $tie $inst
-      lappend lines "  lockup   [$latch getName] on $previous_domain"
+      place_beside $latch $previous_inst
+      place_beside $tie $previous_inst
+      set tap [odb::dbIntProperty_find $previous_inst core_tap]
+      if {$tap ne "NULL"} {
+        odb::dbIntProperty_create $latch core_tap [$tap getValue]
+      }
+      lappend lines "  lockup   [$latch getName] on $class($previous_inst)"
       set previous_net $latch_net
       incr latch_count
     }
@@ -237,6 +299,7 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     }
     set previous_net $q_net
     set previous_clock [pin_net $inst CLK]
+    set previous_inst $inst
     set previous_domain $domain($inst)
   }
 

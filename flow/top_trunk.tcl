@@ -1,18 +1,10 @@
 # Top clock trunks, placed by hand, with trees below their taps
 
+source flow/core_taps.tcl
+
 set die [$block getDieArea]
 set die_height [expr {double([$die yMax]) / $dbu}]
 set middle_y [expr {$die_height / 2}]
-
-proc microns {value} {
-  global dbu
-  return [expr {double($value) / $dbu}]
-}
-
-proc pin_center {iterm} {
-  set box [$iterm getBBox]
-  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
 
 # The clock mux behind a clock port and its buffer, and the net that it drives
 proc port_root {port} {
@@ -66,30 +58,20 @@ proc feed {name input x0 y0 x1 y1} {
   return $net
 }
 
-proc lanes {} {
-  global block lane_block
-  set found {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $lane_block} {
-      lappend found [list [$inst getName] $inst]
-    }
-  }
-  return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
-}
-
 # Loads of a clock net other than the lanes, nearest first to one of the
-# places given, as lists of clock pins
-proc register_loads {net places} {
+# places given, as lists of clock pins. A scan flop or lock-up latch takes
+# the tap that its chain was stitched for.
+proc register_loads {net places {property ""}} {
   set groups [lrepeat [llength $places] {}]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
       continue
     }
-    set y [lindex [pin_center $iterm] 1]
-    set nearest 0
-    for {set k 1} {$k < [llength $places]} {incr k} {
-      if {abs($y - [lindex $places $k]) < abs($y - [lindex $places $nearest])} {
-        set nearest $k
+    set nearest [nearest_tap [lindex [pin_center $iterm] 1] $places]
+    if {$property ne ""} {
+      set tap [odb::dbIntProperty_find [$iterm getInst] $property]
+      if {$tap ne "NULL"} {
+        set nearest [$tap getValue]
       }
     }
     lset groups $nearest [concat [lindex $groups $nearest] [list $iterm]]
@@ -159,25 +141,9 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-proc mean_y {iterms} {
-  set sum 0.0
-  foreach iterm $iterms {
-    set sum [expr {$sum + [lindex [pin_center $iterm] 1]}]
-  }
-  return [expr {$sum / [llength $iterms]}]
-}
-
 set lane_insts [lanes]
 set lane_box [[lindex $lane_insts 0] getBBox]
-set lowest_lane [microns [[[lindex $lane_insts end] getBBox] yMin]]
 set strip_x [expr {([microns [$lane_box xMax]] + $macro_halo + [microns [$die xMax]] - [lindex $core_margin 1]) / 2}]
-set sram_top 0.0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $event_sram} {
-    set sram_top [expr {max($sram_top, [microns [[$inst getBBox] yMax]])}]
-  }
-}
-set band_y [expr {($sram_top + $lowest_lane) / 2}]
 set branch_lanes {{0 1} {2 3}}
 
 # clk_core trunk
@@ -190,12 +156,8 @@ lassign [port_root clk_core] core_mux core_root
 lassign [port_center clk_core] port_x port_y
 place_at $core_mux [expr {$port_x - 20}] $port_y
 
-set core_branch_ys {}
-foreach group $branch_lanes {
-  lappend core_branch_ys [mean_y [lmap k $group {[lindex $lane_insts $k] findITerm clk_core}]]
-}
-lappend core_branch_ys $band_y
-set core_groups [register_loads $core_root $core_branch_ys]
+set core_branch_ys [core_tap_ys]
+set core_groups [register_loads $core_root $core_branch_ys core_tap]
 set core_trunk [add_buffer core_trunk_root $trunk_buffer $core_root $strip_x $middle_y]
 
 set taps {}

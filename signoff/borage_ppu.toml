@@ -101,9 +101,3 @@ from = ["scan_in*", "u_lane*.scan_out*"]
 modes = ["func"]
 reason = "scan data into the lanes and between them, which no flop takes while scan_en is low"
 
-[[crossing]]
-scheme = "other"
-from = ["u_reset.u_core_to_apb.stage[1]"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "the last flop of the top's pclk chain segment, whose scan output no flop takes in func"
