@@ -45,7 +45,7 @@ include tools/tools.mk
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 -include model/murphi/model.mk
 
-.PHONY: all lane lane-gpl lane-abstract lane-equiv lane-final top top-equiv top-final early clean-lane clean-top FORCE
+.PHONY: all lane lane-gpl lane-abstract lane-equiv lane-final lane-final-equiv top top-equiv top-final top-final-equiv early clean-lane clean-top FORCE
 all: lane top
 
 lane: $(LANE)/5_3_place.odb $(LANE)/5_3_place.png lane-abstract
@@ -69,6 +69,12 @@ lane-equiv: $(LANE)/5_2_scan_stitch.odb
 	$(call equivalence,ppu_lane,$(LANE)/5_2_scan_stitch.v)
 top-equiv: $(TOP)/5_2_scan_stitch.odb
 	$(call equivalence,borage_ppu,$(TOP)/5_2_scan_stitch.v)
+
+# Equivalence of the routed netlists with the RTL
+lane-final-equiv: $(LANE)/final.odb
+	$(call equivalence,ppu_lane,$(LANE)/final.v)
+top-final-equiv: $(TOP)/final.odb
+	$(call equivalence,borage_ppu,$(TOP)/final.v)
 
 # Placed DEFs for the early sign-off run
 early: $(LANE)/5_3_place.def $(TOP)/5_3_place.def

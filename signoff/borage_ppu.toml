@@ -42,6 +42,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones after the floorplan, and the chains are stitched by location after global placement"
 
+# The register-by-register comparison reads the next states of the APB's pclk registers and of the
+# core-reset copy into pclk as different from the RTL, while the proof of the routed netlist against
+# the RTL (make top-final-equiv) finds them equal at every output.
+[[retimed]]
+registers = ["u_apb.*", "u_reset.u_core_reset_to_apb.*"]
+reason = "register pairing differs on the pclk side of the APB handshake, which the routed netlist's equivalence proof covers"
+
 [[allow]]
 what = "latch"
 names = ["*lockup*"]
