@@ -49,6 +49,26 @@ Samples are unsigned 14-bit values. The design needs no valid signal, and sample
 either reset is asserted. Each lane gets a new sample index for every sample. The first samples after a
 core reset load the baseline, so a source that starts with its quiet level starts cleanly.
 
+The resets are synchronized inside the design, so sampling stops and resumes a few edges away from the
+reset's own edges, as the table gives. The count restarts at 0 with the first sample after a core reset.
+After an ADC reset the index goes on from the last sample processed, so the count skips exactly the
+samples that were not taken. A reset edge inside a synchronizer's setup window can move these points by
+one ``adc_clk`` edge.
+
+.. table:: Samples at the reset edges
+
+   ================================== ================================================================
+   edge                               samples
+   ================================== ================================================================
+   ``core_rst_n`` rises               the first sample taken is the one of the third rising edge of
+                                      ``adc_clk`` after the release (``adc_rst_n`` already high)
+   ``adc_rst_n`` rises                the first sample taken is the one of the third rising edge of
+                                      ``adc_clk`` after the release
+   ``adc_rst_n`` falls up to 7 ns     the samples of that edge and of the edge before it are dropped,
+   after a rising edge                the one of the edge before those may be, and every earlier sample
+                                      is processed
+   ================================== ================================================================
+
 Event stream
 ============
 
@@ -79,7 +99,8 @@ APB registers
 
 The APB port follows APB3. Every access takes at least four ``pclk`` cycles after the access phase
 starts, because it is carried into clk_core by a request and acknowledge, and ``apb_ready`` stays low
-until the acknowledge returns. Address bits 1:0 are ignored. An unmapped address, or a write to a
+until the acknowledge returns. The handshake makes no assumption about the ratio of the two clocks, so
+the port also works with a ``pclk`` faster than clk_core, although it is timed for 25 MHz. Address bits 1:0 are ignored. An unmapped address, or a write to a
 read-only register, ends with ``apb_slverr`` high, changes nothing and reads 0.
 
 .. table:: Registers
