@@ -45,7 +45,8 @@ Sample input
 ============
 
 A sample is taken on every rising edge of ``adc_clk`` while ``adc_rst_n`` and ``core_rst_n`` are high.
-Samples are unsigned 14-bit values. The design needs no valid signal, and samples are ignored while
+Only the rising edges are used, so the clock's duty cycle may lie anywhere from 40% to 60%. Samples are
+unsigned 14-bit values. The design needs no valid signal, and samples are ignored while
 either reset is asserted. Each lane gets a new sample index for every sample. The first samples after a
 core reset load the baseline, so a source that starts with its quiet level starts cleanly.
 
