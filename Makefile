@@ -144,12 +144,13 @@ build/$(1)/sums/global_route.sum: FORCE
 build/$(1)/sums/route.sum: FORCE
 	$$(call sums,,$$($(1)_COMMON) flow/detail_route.tcl,Routing,flow/$(1).tcl)
 build/$(1)/sums/route_repair.sum: FORCE
-	$$(call sums,,$$($(1)_COMMON) $$($(1)_MODE_SDCS) flow/route_repair.tcl flow/report.tcl,Routing Global route,flow/$(1).tcl)
+	$$(call sums,,$$($(1)_COMMON) $$($(1)_MODE_SDCS) flow/route_repair.tcl flow/report.tcl flow/parasitics.tcl,Routing Global route,flow/$(1).tcl)
 build/$(1)/sums/finish.sum: FORCE
-	$$(call sums,,$$($(1)_COMMON) $$($(1)_MODE_SDCS) flow/finish.tcl flow/report.tcl,Finish,flow/$(1).tcl)
+	$$(call sums,,$$($(1)_COMMON) $$($(1)_MODE_SDCS) flow/finish.tcl flow/report.tcl flow/parasitics.tcl,Finish,flow/$(1).tcl)
 
-# Clock tree and repair at both corners
-build/$(1)/6_cts.odb: build/$(1)/5_3_place.odb build/$(1)/sums/clock_tree.sum
+# Clock tree and repair at both corners, with the blocks' views of every corner
+build/$(1)/6_cts.odb: build/$(1)/5_3_place.odb build/$(1)/sums/clock_tree.sum \
+  $$(foreach b,$$($(1)_BLOCKS),$$(foreach c,slow typ fast,build/$$(b)/6_abstract/$$(b)_$$(c).lib))
 	$$(call stage,$(1),flow/clock_tree.tcl,$$<,6_cts,MODES=func)
 	@cat build/$(1)/6_cts_report.txt
 
@@ -206,7 +207,7 @@ $(LANE)/6_abstract/ppu_lane.view.sdc: $(ppu_lane_SDC)
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(LANE)/6_abstract/ppu_lane_%.lib: $(LANE)/final.odb $(LANE)/6_abstract/ppu_lane.view.sdc flow/abstract.tcl
+$(LANE)/6_abstract/ppu_lane_%.lib: $(LANE)/final.odb $(LANE)/6_abstract/ppu_lane.view.sdc flow/abstract.tcl flow/parasitics.tcl
 	$(call stage,ppu_lane,flow/abstract.tcl,$<,6_abstract_$*,CORNER=$* SDC=$(LANE)/6_abstract/ppu_lane.view.sdc)
 
 $(LANE)/6_abstract/ppu_lane.lef: $(LANE)/6_abstract/ppu_lane_slow.lib ;

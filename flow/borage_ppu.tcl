@@ -43,7 +43,8 @@ set scan_twins {
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 set lockup_cell sg13g2_dllrq_1
-set domain_order {clk_core adc_clk ro_clk pclk}
+# The chains end in clk_core, against which func mode times the scan outputs.
+set domain_order {adc_clk ro_clk pclk clk_core}
 set scan_after_block ppu_lane
 set scan_tap_domain clk_core
 
@@ -83,6 +84,8 @@ set route_slew_margin 20
 set route_cap_margin 20
 set route_setup_margin 0.3
 set route_hold_margin 0.05
+set route_max_wire_length 1000
+set repair_dont_use {sg13g2_buf_1}
 set sram_input_load 0.06
 set sram_input_buffer sg13g2_buf_4
 

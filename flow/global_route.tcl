@@ -17,11 +17,22 @@ check_antennas -report_file $level_dir/7_1_antennas.rpt
 estimate_parasitics -global_routing
 
 # Slew, load and timing on the routes
-# Cells that the repairs add or move are routed again at the end.
+# Cells that the repairs add or move are routed again at the end. The
+# cells that the level bars from these repairs are too weak for its long
+# wires, once extracted.
 global_route -start_incremental
+set_dont_use $repair_dont_use
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+
+# Long wires
+# Setup repair can leave a buffer beside its driver and far from its loads.
+# Where the level sets a limit, longer wires are buffered before they are
+# routed, since the estimates read their resistance low.
+if {$route_max_wire_length > 0} {
+  repair_design -max_wire_length $route_max_wire_length -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/7_1_congestion.rpt
 estimate_parasitics -global_routing

@@ -65,6 +65,8 @@ set antenna_margin 10
 set route_slew_margin 0
 set route_cap_margin 0
 set route_setup_margin 0.0
+set route_max_wire_length 0
+set repair_dont_use {}
 
 # Finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -3,12 +3,16 @@
 set ::clock_tree_built 1
 source flow/open.tcl
 source flow/report.tcl
+source flow/parasitics.tcl
 
 set_routing_layers -signal $signal_layers
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
+
+# Resistance comes from the technology LEF. The rules' own resistance read a
+# 2 mm net at a third of what sign-off extracts, and hid a 2.6 ns slew.
+extract_parasitics -ext_model_file $rules -lef_res
 write_spef $level_dir/7_3_routed.spef
-read_spef $level_dir/7_3_routed.spef
+read_corner_parasitics $level_dir/7_3_routed.spef
 
 # Slew, load and timing
 # Global route estimates some long wires at a fraction of their routed
@@ -17,6 +21,7 @@ read_spef $level_dir/7_3_routed.spef
 # 0.6 ns, so SRAM inputs are buffered by hand. Cells that the repairs add or
 # resize are routed again at the end.
 global_route -start_incremental
+set_dont_use $repair_dont_use
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 
 # SRAM inputs on long nets get a buffer beside them, one for each net. The
@@ -52,8 +57,8 @@ detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
   -output_drc $level_dir/7_3_route_drc.rpt -verbose 1
 check_antennas -report_file $level_dir/7_3_antennas.rpt
 
-extract_parasitics -ext_model_file $rules
+extract_parasitics -ext_model_file $rules -lef_res
 write_spef $level_dir/7_3_routed.spef
-read_spef $level_dir/7_3_routed.spef
+read_corner_parasitics $level_dir/7_3_routed.spef
 stage_report 7_3_route_repair
 save_stage 7_3_route_repair

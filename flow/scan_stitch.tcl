@@ -160,12 +160,16 @@ foreach name $ordered_classes {
 }
 
 # Cut into chains
-# A chain ends on no synchronizer stage, since its scan output would then read
-# a synchronizer in func mode. The sequence's last flop is a plain one of the
+# A chain ends on no synchronizer stage (a first or second stage found above,
+# or any stage of the synchronizer wrappers), since its scan output would
+# then read a synchronizer in func mode. The sequence's last flop is a plain one of the
 # same domain, moved there from further up.
 proc synchronizer_stage {inst} {
   global second_stage first_stage_of
-  return [expr {[info exists second_stage($inst)] || [info exists first_stage_of($inst)]}]
+  if {[info exists second_stage($inst)] || [info exists first_stage_of($inst)]} {
+    return 1
+  }
+  return [regexp {\.stage\[[0-9]+\]} [string map {\\ {}} [$inst getName]]]
 }
 set last [lindex $sequence end]
 if {[synchronizer_stage $last]} {
