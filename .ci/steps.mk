@@ -11,10 +11,10 @@ ci: $(addprefix ci-,$(CI_STEPS))
 ci-steps:
 	@echo $(CI_STEPS)
 
-# Specification, design description and testbench on RTL
+# Specification, design description, testbench and its coverage on RTL
 ci-bench:
 	@mkdir -p $(CI)
-	signoff run signoff/borage_ppu.toml --only lock,design,bench
+	signoff run signoff/borage_ppu.toml --only lock,design,bench,coverage
 	@touch $(CI)/bench.passed
 
 # Mutants of both levels; survivors stand in signoff/pending until a run sees them

@@ -411,9 +411,14 @@ Test
 Scan is full, with eight chains at the top. Chain k enters ``scan_in[k]``, passes ``u_lane0`` to
 ``u_lane3`` through their own ``scan_in[k]`` and ``scan_out[k]``, then the top's segment, and leaves at
 ``scan_out[k]``. Inside each level the chains are ordered by clock domain, with a lock-up latch
-(sg13g2_dllrq_1) at every change of domain and at each lane's scan outputs. Within a domain each
-segment runs from late to early scheduled arrival, or has a lock-up latch ahead of any flop clocked
-more than 0.3 ns late. No chain ends on a synchronizer's first stage. Clock gates are ``ppu_clock_gate``
+(sg13g2_dllrq_1) at every change of domain and at each lane's scan outputs. Within a domain no
+link may shift into a flop clocked more than 0.3 ns after the one that launches into it, unless a
+lock-up latch stands between them. No flop is scheduled late, so inside a lane the tree's own spread
+decides this. At the top, clk_core reaches the registers from three trunk taps (north, south and the
+band), whose delays differ by up to about 0.35 ns. The flops of each tap are therefore chained
+together, with a lock-up latch beside the launching flop at each change of tap, and the trunk hangs
+every flop on the tap that its chain was stitched for. No chain ends on a synchronizer stage, since
+the scan output would then read a synchronizer in functional mode. Clock gates are ``ppu_clock_gate``
 on sg13g2_slgcp_1, with ``scan_en`` on SCE. The SRAMs' BIST inputs are tied inactive, and their delay
 pins are tied high.
 
@@ -445,3 +450,19 @@ queue keeps each onset's full key and timestamp count (about 1,300 flops), the 8
 105 bits an entry, and the fit pipeline registers its operands at every stage to meet the period. The
 top holds the four two-entry lane links, 22 counters with their snapshots and the register file. The planned size is corrected to 21,100 cells a
 lane and 17,000 at the top, or about 101,500 synthesized cells in all. Scan, the clock trees and repair add roughly 15% once placed.
+
+RTL freeze
+==========
+
+The RTL was frozen at commit aac5d9f (the merge with its registered compare stage), once both levels
+had been routed with it and their whole sign-off runs had called for no RTL change. After the freeze an RTL change needs a reason from a
+sign-off report, a review finding or a failing test, and is listed in the table below with that
+reason. Coverage of the frozen RTL is part of CI.
+
+.. table:: RTL changes after the freeze
+
+   ======== ============================================== ==========================================
+   commit   change                                         reason
+   ======== ============================================== ==========================================
+   none
+   ======== ============================================== ==========================================

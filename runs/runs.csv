@@ -8,3 +8,5 @@ top_cts_1,borage_ppu,clock tree,0.029,0,-4.861,,,463948,28840,fa311fe,top_cts_1.
 top_route_1,borage_ppu,global route,-0.117,-0.117,0.101,0,,437423,26168,60a14f9,top_route_1.rst
 top_route_2,borage_ppu,final,-0.305,-1.08,0.091,0,0,437849,26624,c1ba4ec,top_route_2.rst
 top_route_3,borage_ppu,final,0.188,0,0.100,0,0,443093,26937,b5f71cd,top_route_3.rst
+lane_signoff_1,ppu_lane,sign-off,0.624,0,0.090,0,0,474012,25930,3ab2204,lane_signoff_1.rst
+top_signoff_1,borage_ppu,sign-off,0.026,0,0.113,0,0,436570,26115,3ab2204,top_signoff_1.rst
