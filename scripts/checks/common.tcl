@@ -138,13 +138,34 @@ proc load_flat {corner mode} {
     lane_exceptions $lane $lane_sdc
   }
 
-  # Every driver must have its wires, or the timing would be optimistic.
-  with_output_to_variable text {report_parasitic_annotation}
-  if {![regexp {Found (\d+) unannotated} $text -> missing] || ![regexp {Found (\d+) partially} $text -> partial]} {
+  # Every driver with a load must have its wires, or the timing would be
+  # optimistic. Outputs that drive nothing, such as the SRAMs' unused read
+  # ports, have no wires to extract.
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated} $text -> listed] || ![regexp {Found (\d+) partially} $text -> partial]} {
     stop "cannot read the parasitic annotation report:\n$text"
   }
+  set missing 0
+  set unloaded 0
+  foreach line [split $text \n] {
+    if {![regexp {^ (\S+)$} $line -> name]} {
+      continue
+    }
+    set object [expr {[string first / $name] >= 0 ? [get_pins $name] : [get_ports $name]}]
+    set net [get_nets -quiet -of_objects $object]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0} {
+      incr unloaded
+    } else {
+      incr missing
+    }
+  }
+  if {$missing + $unloaded != $listed} {
+    stop "read $missing + $unloaded of the $listed unannotated drivers"
+  }
+  puts "drivers without parasitics that drive no load: $unloaded"
   if {$missing + $partial > 0} {
-    stop "$missing drivers have no parasitics and $partial only some"
+    stop "$missing drivers with loads have no parasitics and $partial only some"
   }
 }
 
