@@ -63,7 +63,12 @@ set cts_cluster_diameter 80
 set clock_port_names {clk_core adc_clk ro_clk pclk test_clk}
 set port_clock_buffer sg13g2_buf_8
 set sram_clock_pins {A_CLK B_CLK}
-set sram_clock_lead 0.9
+# The placement estimates of this stage read the top's registers about 0.5 ns
+# earlier than the routed extraction does, while the SRAMs' short branches
+# move little, so clk_core's lead of 0.45 ns here gives about 0.9 ns at
+# sign-off. The event SRAMs' read port takes evt_ready directly and counts
+# among the event port's registers, so it leads ro_clk by about 0.3 ns only.
+set sram_clock_lead {clk_core 0.45 ro_clk 0.2}
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_drivers {sg13g2_buf_(8|16)}
 set hold_margin 0.1

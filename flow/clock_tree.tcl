@@ -135,7 +135,15 @@ proc nearest_tree_net {root target x y leave} {
 
 # Early SRAM clocks
 # Each SRAM gets a buffer of its own, halfway between its clock pins and the
-# tree net that it hangs on.
+# tree net that it hangs on. The lead is one value, or one for each clock.
+proc sram_lead {clock} {
+  global sram_clock_lead
+  if {[llength $sram_clock_lead] == 1} {
+    return $sram_clock_lead
+  }
+  return [dict get $sram_clock_lead $clock]
+}
+
 set buffer_delay 0.15
 set early_buffers {}
 foreach key [dict keys $sram_clocks] {
@@ -145,7 +153,7 @@ foreach key [dict keys $sram_clocks] {
   set box [[$inst findITerm [lindex $pins 0]] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set target [expr {[mean_register_arrival $clock] - $sram_clock_lead - $buffer_delay}]
+  set target [expr {[mean_register_arrival $clock] - [sram_lead $clock] - $buffer_delay}]
   lassign [nearest_tree_net [$block findNet $root_name] $target $x $y {}] net arrival location
 
   foreach pin $pins {
@@ -168,7 +176,7 @@ foreach item $early_buffers {
   for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
     set offset [expr {[get_property [get_pins $inst_name/$pin] arrival_max_rise] - [mean_register_arrival $clock]}]
-    set error [expr {$offset + $sram_clock_lead}]
+    set error [expr {$offset + [sram_lead $clock]}]
     puts [format "sram clock: %s %.3f ns from the nominal arrival on %s" $inst_name $offset [[$input getNet] getName]]
     if {$best eq "" || abs($error) < abs([lindex $best 0])} {
       set best [list $error [$input getNet]]
@@ -192,7 +200,7 @@ foreach item $early_buffers {
   while {$added < 8} {
     estimate_parasitics -placement
     set offset [expr {[get_property [get_pins $inst_name/$pin] arrival_max_rise] - [mean_register_arrival $clock]}]
-    if {-($offset + $sram_clock_lead) < $step / 2} {
+    if {-($offset + [sram_lead $clock]) < $step / 2} {
       break
     }
     insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$buffer getName]/A] \
