@@ -52,10 +52,13 @@ lane: $(LANE)/5_3_place.odb $(LANE)/5_3_place.png lane-abstract
 lane-abstract: $(LANE)/6_abstract/ppu_lane.lef $(foreach c,slow typ fast,$(LANE)/6_abstract/ppu_lane_$(c).lib)
 top: $(TOP)/5_3_place.odb $(TOP)/5_3_place.png
 
-# Picture of the placed top for the documents, small enough to commit
+# Pictures of the placed and the routed top for the documents, small enough to commit
 doc/images/borage_ppu_placed.png: $(TOP)/5_3_place.odb flow/image.tcl
 	@mkdir -p $(@D)
 	$(call image,borage_ppu,$(TOP)/5_3_place.def,$@,IMAGE_WIDTH=420)
+doc/images/borage_ppu_routed.png: $(TOP)/final.odb flow/image.tcl
+	@mkdir -p $(@D)
+	$(call image,borage_ppu,$(TOP)/final.def,$@,IMAGE_WIDTH=420)
 
 # Routed levels with their GDS
 lane-final: $(addprefix $(LANE)/final.,odb def v gds) lane-abstract

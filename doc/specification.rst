@@ -397,11 +397,16 @@ two branches that reach the die's quarter and three-quarter heights. Each branch
 registers are delayed to match the lanes' internal insertion, so flat timing is balanced. The adc_clk
 trunk mirrors this in the west margin with a shallow tree.
 
-The SRAM clock pins of both levels are driven from an earlier tree level, about 0.9 ns before the
-nominal arrival, which is the mean arrival of the level's registers in that domain. This gives the read
-path time and covers the SRAMs' input hold. Further offsets are taken from the worst paths. Every
-offset stays within 1.2 ns of nominal, and each one over 0.2 ns is listed with its path in the offset
-listing.
+The SRAM clock pins are driven from an earlier tree level than the registers, ahead of the nominal
+arrival, which is the mean arrival of the level's registers in that domain. This gives the read path
+time and covers the SRAMs' input hold. In the lane the lead is about 0.8 ns. At the top the tree
+stage aims the event SRAMs' clk_core pins 0.45 ns early, because its placement estimates read the
+top's registers about 0.5 ns earlier than the routed extraction does, and the routed top has them
+about 0.4 ns early. The event SRAMs' read port takes ``evt_ready`` directly, so it counts among the
+event port's registers and leads ro_clk by about 0.2 ns only, which keeps that port's registers
+within 0.5 ns of each other. Hold into the SRAMs is met with delay cells where the lead is short.
+Every offset stays within 1.2 ns of nominal, and each one over 0.2 ns is listed with its path in
+the offset listing.
 
 .. include:: budgets.rst
 

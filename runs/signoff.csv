@@ -1,19 +1,19 @@
 name,figure,value
 borage_ppu,bench_loss_pct,0
 borage_ppu,bench_pulse_rate_kps,4422
-borage_ppu,cell_area_um2,436570
+borage_ppu,cell_area_um2,453021
 borage_ppu,core_area_um2,6.72989e+06
 borage_ppu,die_area_um2,6.77201e+06
-borage_ppu,excepted_endpoints,298
+borage_ppu,excepted_endpoints,300
 borage_ppu,exceptions,48
-borage_ppu,hold_slack_ns,0.113474
+borage_ppu,hold_slack_ns,0.112169
 borage_ppu,max_delays_ns,28
 borage_ppu,period_ns,8.696
-borage_ppu,power_mw,99.8189
-borage_ppu,setup_slack_ns,0.025989
-borage_ppu,synth_cells,16969
+borage_ppu,power_mw,100.855
+borage_ppu,setup_slack_ns,0.470822
+borage_ppu,synth_cells,16962
 borage_ppu,timed_endpoints,18103
-borage_ppu,wire_length_um,4.85227e+06
+borage_ppu,wire_length_um,4.94577e+06
 ppu_lane,bench_loss_pct,0
 ppu_lane,bench_pulse_rate_kps,4422
 ppu_lane,cell_area_um2,474012
@@ -24,7 +24,7 @@ ppu_lane,exceptions,19
 ppu_lane,hold_slack_ns,0.089596
 ppu_lane,max_delays_ns,8
 ppu_lane,period_ns,8.696
-ppu_lane,power_mw,18.364
+ppu_lane,power_mw,18.3657
 ppu_lane,setup_slack_ns,0.624406
 ppu_lane,synth_cells,21115
 ppu_lane,timed_endpoints,19233
