@@ -7,8 +7,8 @@ through it. A second reading of the plan added cases S1 to S5. Each row gives th
 severity, the fix or the reason for none, what covers it and its state. Bench runs are named as in
 the testbench's run list, and the protocol models as in *Borage-PPU
 specification*, section *Protocol models*. A state of "met" means that every named run or model
-passes. "Open" means that the covering check needs the routed levels or flat timing, which have not
-passed yet.
+passes. "Open" means that the covering check has not passed yet, and the item stands in the
+pending list with its figures.
 
 Findings
 ========
@@ -31,12 +31,14 @@ Findings
                   first pulse was not stated.                    window's end; bias stated from the model.
    R5   serious   East strip too narrow for rotated event SRAMs, Event SRAMs in a south band, unrotated, pins   top floorplan and placement; floorplan   met
                   which covered the lanes' pin edges.            facing a logic band; lane east edges free.     check in CI
-   R6   moderate  ADC hold from the pin with adc_clk insertion   Shallow adc_clk tree, about 1.5 ns at the port hold at both corners on the ADC inputs   open
-                  at 3.0 ns misses by about 1.4 ns per bit.      registers; delay cells in the lane.            (met in lane_route_3 and top_route_3);
-                                                                                                                adc_clk insertion and port skew, flat
-   R7   moderate  SRAM clocks only 0.6 ns early miss DIN and BM  SRAM clocks about 0.9 ns early at both levels, hold at slow and fast in sign-off (runs  met
-                  hold; the event SRAMs had no offset.           fast-corner shortfall met by counted buffers.  lane_route_3, top_route_3; offsets 0.47
-                                                                                                                to 0.90 ns early); hold-buffer share
+   R6   moderate  ADC hold from the pin with adc_clk insertion   Shallow adc_clk tree, about 1.5 ns at the port hold at both corners on the ADC inputs   met
+                  at 3.0 ns misses by about 1.4 ns per bit.      registers; delay cells in the lane.            in sign-off (top_signoff_2); adc_clk
+                                                                                                                1.95 ns at the port registers and 0.32
+                                                                                                                ns of skew over the four lanes, flat
+   R7   moderate  SRAM clocks only 0.6 ns early miss DIN and BM  SRAM clocks about 0.9 ns early at both levels, hold at slow and fast in sign-off        met
+                  hold; the event SRAMs had no offset.           fast-corner shortfall met by counted buffers.  (top_signoff_2); leads now set by level
+                                                                                                                and clock, lane 0.76 to 0.83 ns, top at
+                                                                                                                most 0.43 ns; hold-buffer share
    R8   moderate  A strict "below" watermark test writes a       A head waits for a lower lane whose watermark  merge protocol model; bench runs         met
                   higher lane's tie first.                       equals its key.                                ``order`` (case ``ties``) and ``random``
    R9   moderate  Five columns cannot be fed from four samples a Four columns built, three accepted, five not   bench run ``workload`` (4,422 k          met
@@ -46,12 +48,15 @@ Findings
    R11  moderate  APB write during a short core reset is acted   Core side acts only on a request edge seen     bench run ``resets_core``                met
                   on after reset and answered PSLVERR.           after its reset; no request while it is in
                                                                  reset.
-   R12  moderate  Scan shift hold into a flop clocked 1.2 ns     Segments run late to early, or a lock-up latch hold in mode shift; scan shift           open
-                  late misses by about 0.9 ns.                   ahead of a flop over 0.3 ns late.              simulation
+   R12  moderate  Scan shift hold into a flop clocked 1.2 ns     Segments run late to early, or a lock-up latch hold in mode shift (met); scan shift of  open
+                  late misses by about 0.9 ns.                   ahead of a flop over 0.3 ns late.              the routed netlists (pass); chain clock
+                                                                                                                check: lane 0.10 ns, top 12 links within
+                                                                                                                one tap up to 0.55 ns
    R13  moderate  Baseline updated before the detector knows of  Baseline fed from samples delayed past the     bench run ``control`` (case              met
                   a pulse takes in its first samples.            detector latency.                              ``baseline_rates``)
-   R14  low       Lane to top to lane in one cycle over 2 mm; a  Holding registers at the top with a registered merge protocol model; bench order and    open
-                  naive merge writes a head twice.               ready.                                         duplicate checks; flat timing
+   R14  low       Lane to top to lane in one cycle over 2 mm; a  Holding registers at the top with a registered merge protocol model; bench order and    met
+                  naive merge writes a head twice.               ready.                                         duplicate checks; flat timing, setup
+                                                                                                                +0.253 ns (top_signoff_2)
    R15  low       Increment lost or doubled in the period-end    Snapshot takes counter plus increment; the     bench run ``registers``                  met
                   cycle.                                         counter restarts at zero.
    R16  low       Veto and run effects and reset release were    Run and veto stop onset acceptance only;       bench run ``control``                    met
@@ -64,10 +69,11 @@ Findings
    R20  low       Event stream timed from the mean arrival.      Timed from the clock at the pin.               constraints (early sign-off passes);     met
                                                                                                                 port slack at the routed top
                                                                                                                 (top_route_3)
-   R21  low       Straps parallel to rotated SRAM pins; margins  SRAMs unrotated; straps of both layers in      grid and IR checks at the top            open
-                  without TopMetal1.                             every margin, channel, strip and band.
-   R22  low       1.5 ns lane insertion is short for five tree   Lane budget 2 ns, late offsets under 1.0 ns.   insertion check, flat                    open
-                  levels across 1,420 um.
+   R21  low       Straps parallel to rotated SRAM pins; margins  SRAMs unrotated; straps of both layers in      grid and IR checks at the top: sign-off  met
+                  without TopMetal1.                             every margin, channel, strip and band.         0.11%, from the strap feed points 0.48%
+                                                                                                                (top_signoff_2)
+   R22  low       1.5 ns lane insertion is short for five tree   Lane budget 2 ns, late offsets under 1.0 ns.   flat clk_core insertion 3.28 ns (limit   met
+                  levels across 1,420 um.                                                                       5.0 ns); no late offset (top_signoff_2)
    ==== ========= ============================================== ============================================== ======================================== =======
 
 Second reading

@@ -35,6 +35,32 @@ checks write go to ``build/checks``.
    IR drop              ir_drop.tcl        1.5% a rail and level            ``LEVEL_ir_drop_VDD_pct``, ``_VSS_``
    ==================== ================== ================================ ====================================
 
+Results
+=======
+
+The figures below come from ``make checks scan-check xprop-check`` on the layouts of commit
+20da309, with the extraction of the whole sign-off runs recorded in ``runs/`` as ``top_signoff_2``.
+
+.. table:: Results on the routed levels
+
+   ======================= =================================================== ======
+   check                   figure                                              result
+   ======================= =================================================== ======
+   flat timing             setup +0.253 ns (func slow), +2.487 ns (func fast); pass
+                           hold +0.232 ns (func slow), +0.077 ns (func fast),
+                           +0.230 ns (shift slow), +0.077 ns (shift fast)
+   clk_core insertion      3.284 ns                                            pass
+   port clocks             adc_clk 1.948 ns; spread ADC 0.319 ns, event        pass
+                           0.242 ns, APB 0.130 ns
+   scheduled offsets       lane 0.825 ns (5 listed), top 0.432 ns (21 listed)  pass
+   hold buffers            lane 0.54%, top 3.77%                               pass
+   scan chain clocks       lane 0.104 ns slow, 0.081 ns fast; top 0.546 ns     fail
+                           slow (12 links), 0.351 ns fast (9 links)
+   outline                 lane 51.5% at the floorplan; aspect 2.002, channels pass
+                           59.64 um
+   IR drop                 lane 0.27% VDD, 0.16% VSS; top 0.48%, 0.33%         pass
+   ======================= =================================================== ======
+
 Clock arrival
 =============
 
@@ -53,7 +79,8 @@ Flat timing
 The top's netlist is linked with the lane's netlist under ``u_lane0`` to ``u_lane3``, and each level's
 SPEF is read, the lane's once for each instance with ``read_spef -path``. By default these are the
 final netlists and the extraction of each level's sign-off run (``build/signoff/LEVEL/layout/final.v``
-and ``parasitics/CORNER*.spef``). The check fails when any driver lacks parasitics. Clocks are
+and ``parasitics/CORNER*.spef``). The check fails when any driver with a load lacks parasitics. Outputs
+that drive nothing, such as the SRAMs' unused read ports, have none to extract and are counted apart. Clocks are
 propagated, and the top's constraints of the mode are read as committed. The lane's constraints are
 then read again inside each lane instance for their exceptions alone, since clocks, derates and
 drivers come from the top. An exception that names only the lane's own ports has nothing to point at
@@ -131,7 +158,7 @@ Scan chain clocks
 In mode shift every flop runs on test_clk, and a flop whose clock arrives well after that of the flop
 ahead of it in its chain can take the new bit on the same edge. Within a domain each segment must
 therefore run from late to early arrival, or have a lock-up latch ahead of any flop clocked more than
-0.3 ns after the flop that launches into it (*Borage-PPU specification*, Test and verification).
+0.3 ns after the flop that launches into it (*Borage-PPU specification*, Test).
 
 The check walks each chain of a level back from its ``scan_out`` pin. It follows the scan input of
 each flop and the D pin of each lock-up latch through buffers, delay cells and inverters to the
@@ -147,25 +174,23 @@ latch at the scan output of the level or lane ahead launches, and the lane's cha
 leave through such a latch. Hold on these links, with their data delay, is left to sign-off's hold
 check in mode shift.
 
-.. table:: Routed levels
+.. table:: Routed levels (commit 20da309, sign-off extraction)
 
-   ========== ====== ============ ================ ========== =========== ======
-   level      corner wires        latest link (ns) flop links latch links result
-   ========== ====== ============ ================ ========== =========== ======
-   ppu_lane   slow   sign-off     0.083            4,342      9           pass
-   ppu_lane   fast   sign-off     0.052            4,342      9           pass
-   borage_ppu slow   estimated    0.276            3,562      3           pass
-   borage_ppu fast   estimated    0.108            3,562      3           pass
-   borage_ppu slow   router       0.355            3,562      3           fail
-   borage_ppu fast   router       0.161            3,562      3           pass
-   ========== ====== ============ ================ ========== =========== ======
+   ========== ====== ================ ========== =========== ======
+   level      corner latest link (ns) flop links latch links result
+   ========== ====== ================ ========== =========== ======
+   ppu_lane   slow   0.104            4,342      9           pass
+   ppu_lane   fast   0.081            4,342      9           pass
+   borage_ppu slow   0.546            3,562      5           fail
+   borage_ppu fast   0.351            3,562      5           fail
+   ========== ====== ================ ========== =========== ======
 
-The top has no sign-off extraction yet, so ``make check-chain-clocks`` takes its wires from the
-placement. The last two rows were run by hand with the router's own extraction
-(``build/borage_ppu/final.spef``), which differs from sign-off's by about 0.015 ns on the lane. There
-three links fail at the slow corner, at 0.335 to 0.355 ns. Every link over 0.1 ns runs from a flop on
-the north branch's clk_core tap to one on the south branch's tap, which carries two more delay cells,
-while links within one tap stay under 0.09 ns.
+At the top the chains keep to one clk_core trunk tap, with a lock-up latch at each change of tap, so
+no link crosses from a tap to a later one. The 12 links that fail at the slow corner, and the 9 at
+the fast one, lie inside one tap, in ``u_counters`` and ``u_apb.u_core``. The tree stage balances
+each tap to 0.15 ns on its placement estimates, but after routing some long tree nets arrive later
+than estimated: ``clkbuf_5_4_0_core_tap_north_x`` drives 0.46 pF, and the branch below it reads
+0.6 ns later than at the tree stage. Hold in mode shift is met on every link, in sign-off and flat.
 
 ``tests/cases/checks_chain_clocks/late_flop.tcl`` copies the routed lane and puts two delay cells and
 a buffer ahead of the clock pin of flop 100 of chain 3. At the slow corner that flop is then clocked
