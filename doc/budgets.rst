@@ -124,7 +124,7 @@ each over 0.2 ns is listed with its path.
 The routed levels keep this in the lane, where the SRAM pins lead by 0.76 to 0.83 ns. At the top the
 event SRAMs lead by less. Their clk_core pins are about 0.4 ns early, since the tree stage's
 estimates placed them 0.55 ns further ahead than the routed extraction, and their read port leads
-ro_clk by about 0.1 ns only, because it takes ``evt_ready`` directly and must stay within the event
+ro_clk by less than 0.2 ns, because it takes ``evt_ready`` directly and must stay within the event
 port's 0.5 ns spread. Hold into these pins is met at both corners with delay cells, counted among the
 hold buffers (*Borage-PPU specification*, Clock trees and offsets).
 

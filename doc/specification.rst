@@ -403,7 +403,7 @@ time and covers the SRAMs' input hold. In the lane the lead is about 0.8 ns. At 
 stage aims the event SRAMs' clk_core pins 0.45 ns early, because its placement estimates read the
 top's registers about 0.5 ns earlier than the routed extraction does, and the routed top has them
 about 0.4 ns early. The event SRAMs' read port takes ``evt_ready`` directly, so it counts among the
-event port's registers and leads ro_clk by about 0.2 ns only, which keeps that port's registers
+event port's registers and leads ro_clk by less than 0.2 ns, which keeps that port's registers
 within 0.5 ns of each other. Hold into the SRAMs is met with delay cells where the lead is short.
 Every offset stays within 1.2 ns of nominal, and each one over 0.2 ns is listed with its path in
 the offset listing.
