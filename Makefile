@@ -229,5 +229,30 @@ signoff:
 	$(MAKE) -k checks scan-check xprop-check || echo checks >> build/signoff.failed
 	@! test -e build/signoff.failed || { echo "sign-off failed: $$(tr '\n' ' ' < build/signoff.failed)"; exit 1; }
 
+# Tables of the integration notes
+# They name the latest sign-off run of the top in runs/runs.csv, so a new
+# run is recorded there before the tables are rewritten from its layouts.
+NOTES_RUN = $(shell awk -F, '$$2 == "borage_ppu" && $$3 == "sign-off" {run = $$1} END {print run}' runs/runs.csv)
+NOTES_TABLES = $(addprefix doc/generated/,pins.rst pin_list.rst straps.rst clocks.rst)
+CLOCK_SCENES = func_slow func_typ func_fast shift_slow shift_typ shift_fast
+NOTES_NETLISTS = build/signoff/ppu_lane/layout/final.v build/signoff/borage_ppu/layout/final.v
+
+.PHONY: notes-tables
+notes-tables: $(NOTES_TABLES)
+
+doc/generated/pins.rst doc/generated/pin_list.rst doc/generated/straps.rst &: $(TOP)/final.def scripts/pin_table.py runs/runs.csv
+	python3 scripts/pin_table.py --def $< --run "$(NOTES_RUN)" --pins doc/generated/pins.rst \
+	  --listing doc/generated/pin_list.rst --straps doc/generated/straps.rst
+
+# Both levels flat, one session a mode and corner, on sign-off's extraction
+build/notes/clocks_%.tsv: $(NOTES_NETLISTS) scripts/clock_arrivals.tcl scripts/checks/common.tcl
+	@mkdir -p $(@D)
+	@env PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  OUTPUT=$@ $(CHECK_SHELL) scripts/clock_arrivals.tcl > build/notes/clocks_$*.log 2>&1 \
+	  || { grep '^FAIL' build/notes/clocks_$*.log || tail -3 build/notes/clocks_$*.log; rm -f $@; exit 1; }
+
+doc/generated/clocks.rst: $(CLOCK_SCENES:%=build/notes/clocks_%.tsv) scripts/clock_table.py runs/runs.csv
+	python3 scripts/clock_table.py --run "$(NOTES_RUN)" --output $@ $(filter %.tsv,$^)
+
 # Continuous integration: make ci, as .ci/run calls it
 include .ci/steps.mk
