@@ -1,0 +1,357 @@
+=============================
+Borage-PPU integration notes
+=============================
+
+Borage-PPU is the four-lane pile-up recovery pulse processor of the X-ray fluorescence readout chip,
+in IHP SG13G2 with ``clk_core`` at 115 MHz. The chip places one hard block, ``borage_ppu``. It holds
+the lane partition ``ppu_lane`` four times and two event SRAMs of its own, 14 SRAMs in all, and is
+fed by the chip's TopMetal2 power straps. What the block does at its ports is specified in
+*Borage-PPU interface*.
+
+The block is not signed off yet (see `Known misses`_). Every figure below names the run of the table
+of runs (``runs/runs.csv``) that made it, so that it can be refreshed from the release run. Run
+``make_signoff_2`` rebuilt the layouts of ``top_signoff_2`` from a clean checkout bit for bit, so
+the two runs give the same figures. The tables under ``doc/generated`` are written by ``make
+notes-tables`` from the layouts and extraction of the latest sign-off run of the top in the table
+of runs, so a new run is recorded there first.
+
+Outline
+=======
+
+The block is a rectangle twice as tall as wide, with its origin at the lower left corner. The four
+lanes are stacked along the west edge, lane 0 at the north, and the two event SRAMs sit side by side
+in the south band. The top's own logic lies in the east strip and in a logic band above the SRAMs.
+
+.. table:: Outline and hard objects (make_signoff_2)
+
+   ======================== ========================== ======================= =====================
+   object                   lower left corner (um)     size (um)               orientation
+   ======================== ========================== ======================= =====================
+   die                      0, 0                       1,839.36 x 3,681.72
+   core area                3.84, 3.78                 1,831.68 x 3,674.16
+   ``u_lane0``              40.32, 2,866.50            1,599.36 x 774.90       R0
+   ``u_lane1``              40.32, 2,031.96            1,599.36 x 774.90       R0
+   ``u_lane2``              40.32, 1,197.42            1,599.36 x 774.90       R0
+   ``u_lane3``              40.32, 362.88              1,599.36 x 774.90       R0
+   event SRAM, high word    60.56, 23.94               685.49 x 219.77         MX
+   event SRAM, low word     785.84, 23.94              685.49 x 219.77         MX
+   ======================== ========================== ======================= =====================
+
+That leaves a west margin of 40.32 um, an east strip of 199.68 um, a north margin of 40.32 um,
+channels of 59.64 um between the lanes and a south band of 362.88 um. The die is 6.772 mm2. Signals
+are routed on Metal1 to TopMetal1, and nothing of the block uses TopMetal2, which is left to the
+chip's straps and routing over the block.
+
+Pins
+====
+
+Every signal pin sits on the west, north or east edge. The ADC buses enter beside their own lanes,
+with ``adc_clk`` and ``adc_rst_n`` at mid-height. The APB, control, test and scan pins keep to the
+east end of the north edge, ``clk_core`` enters the east edge at mid-height, and the event stream
+leaves the east edge beside the logic band. The pin placer ordered the bits of each bus to shorten
+the wires inside, so they do not follow the bit order. The appendix `Pin listing`_ gives every pin
+in order along its edge.
+
+.. include:: generated/pins.rst
+
+Clocks
+======
+
+Each functional clock enters on its own pin and passes a clock multiplexer before the block's own
+tree, and in scan shift every multiplexer takes ``test_clk`` instead. The table gives the arrival of each clock's rising edge
+at every flop, latch and SRAM clock pin of both levels, counted from the block's clock pin. The
+timer took the routed trees with sign-off's extraction and the 5% derates of the constraints. The
+earliest arrival is an early one and the latest a late one. A mean is taken over the flops and
+latches, each midway between its early and late arrival, and the top mean over the top's own
+registers. The fast corner uses the kit's SRAM views at -55 C.
+
+.. include:: generated/clocks.rst
+
+The SRAM clock pins are the earliest sinks of ``clk_core`` by design. They lead the registers of
+their level by up to 0.83 ns, which gives the SRAM reads time. Every ``clk_core`` sink must lie
+within 5.0 ns of the pin (*Borage-PPU specification*, Clock trees and offsets), and the latest is
+3.284 ns at the slow corner (make_signoff_2).
+
+The clocks are timed in two ways, and the chip's trees must follow them.
+
+* ``clk_core`` and ``pclk`` are timed from the top mean, as for a block inside a balanced chip
+  clock. The chip's tree must reach the block's pin earlier than the chip's own registers by the top
+  mean of each corner, so that the top's registers and the chip's registers that drive ``ctl_*`` and
+  the APB see the same edge. At the slow corner that is 2.676 ns for ``clk_core`` and 0.927 ns for
+  ``pclk`` (make_signoff_2). Any difference is taken from the port budgets below.
+* ``adc_clk`` and ``ro_clk`` are timed from the clock at the block's pin, because the ADC forwards its
+  clock with the samples and the serializer sources ``ro_clk``. The chip must not balance them. It
+  must deliver each clock and its data to the block's pins within the budgets below, and the block's
+  own insertion is already inside them.
+* ``test_clk`` is timed from the top mean in mode shift, with half the period on each side of every
+  pin, so its balance is not critical.
+
+The clocks are asynchronous to each other. The only crossings are inside the block, each with a
+synchronizer, so the chip needs no phase relation between them.
+
+Port budgets
+============
+
+The constraints assume that every input is driven by an sg13g2_buf_4, every clock by an
+sg13g2_buf_8, and that every output drives 20 fF. Setup uncertainty is 3% of each period and hold
+uncertainty 50 ps, with 5% early and late derates. The budgets below are the external delays of the
+committed constraints (*Borage-PPU specification*, Timing budgets).
+
+.. table:: Port budgets in mode func (1.08 V, 125 C, and for hold also 1.32 V, -40 C)
+
+   ============================================ ========== ================= ============= ==============
+   ports                                        clock      counted from      input (ns)    output (ns)
+   ============================================ ========== ================= ============= ==============
+   ``adc_data0`` to ``adc_data3``               adc_clk    clock at the pin  1.5 to 9.0
+   ``evt_data``, ``evt_valid``                  ro_clk     clock at the pin                0.0 to 7.0
+   ``evt_ready``                                ro_clk     clock at the pin  0.0 to 6.4
+   ``apb_sel``, ``apb_enable``, ``apb_write``,  pclk       top mean          0.0 to 16.0
+   ``apb_addr``, ``apb_wdata``
+   ``apb_rdata``, ``apb_ready``, ``apb_slverr`` pclk       top mean                        0.0 to 20.0
+   ``ctl_run``, ``ctl_veto``, ``ctl_ts_reset``  clk_core   top mean          0.0 to 3.9
+   ``core_rst_n``, ``adc_rst_n``, ``ro_rst_n``, none       asynchronous      any
+   ``presetn``
+   ``scan_in``, ``scan_out``                    none       unused in func    any           any
+   ``test_mode``, ``scan_en``                   static     held at 0
+   ``test_clk``                                 none       ignored in func
+   ============================================ ========== ================= ============= ==============
+
+For the ADC, for example, each sample bit must be stable from 9.0 ns after a rising edge of
+``adc_clk`` at the block's pin until 1.5 ns after the next one. Each reset is asserted
+asynchronously and released inside the block, so the chip may drive it at any time, provided that
+it is free of glitches.
+
+.. table:: Port budgets in mode shift (test_clk, 40 ns)
+
+   ============================================ ========== ================= ============= ==============
+   ports                                        clock      counted from      input (ns)    output (ns)
+   ============================================ ========== ================= ============= ==============
+   every signal pin, ``scan_in`` and            test_clk   top mean          0.0 to 20.0   0.0 to 20.0
+   ``scan_out`` included
+   ``test_mode``, ``scan_en``                   static     held at 1
+   ``clk_core``, ``adc_clk``, ``ro_clk``,       none       ignored in shift
+   ``pclk``
+   the four resets                              static     held high
+   ============================================ ========== ================= ============= ==============
+
+With these budgets the top met setup by +0.471 ns and hold by +0.112 ns over both modes and all
+three corners in sign-off, and the two levels timed flat met setup by +0.253 ns and hold by
++0.077 ns at the slow and fast corners (``top_signoff_2``).
+
+Resets
+======
+
+There are four resets, one for each functional clock domain, all active low. Each is asserted
+asynchronously and released after two rising edges of its own clock, so that clock must run for
+the reset to end. They are independent, and any one of them can be asserted alone. No port accepts
+a transfer while the logic behind it is in reset. *Borage-PPU interface*, section Resets, gives the
+exact behaviour, and the table sums it up for one reset asserted alone.
+
+.. table:: One reset asserted alone
+
+   ============== =========== ===========================================================================
+   reset          released on effect at the ports
+   ============== =========== ===========================================================================
+   ``core_rst_n`` clk_core    Samples are ignored and every counter and register is reset. APB accesses
+                              complete at once with ``apb_slverr``. A word already shown on ``evt_data``
+                              stays until it is taken. The sample index restarts at zero in all lanes.
+   ``adc_rst_n``  adc_clk     Samples are ignored. Events already complete still leave, and onsets
+                              whose window is incomplete are counted as lost. After the reset the first
+                              sample taken is the one of the third rising edge of ``adc_clk``.
+   ``ro_rst_n``   ro_clk      ``evt_valid`` is low. Events in the buffer, and those merged while the
+                              readout is in reset, are dropped and counted.
+   ``presetn``    pclk        ``apb_ready`` and ``apb_slverr`` are low. The registers keep their values.
+   ============== =========== ===========================================================================
+
+A core reset is also carried into the ADC side, so samples resume on the third rising edge of
+``adc_clk`` after ``core_rst_n`` rises. In scan shift ``test_mode`` holds every synchronized reset
+inactive, but the synchronizer stages themselves are scan flops that the raw resets clear. All four
+resets must therefore stay high while the chains shift.
+
+Scan
+====
+
+Scan is full, with eight chains. Chain k enters at ``scan_in[k]``, passes ``u_lane0`` to ``u_lane3``
+and then the top's own segment, and leaves at ``scan_out[k]``, which the chain's last flop drives.
+Lock-up latches (sg13g2_dllrq_1) stand at every change of clock domain or ``clk_core`` trunk tap and
+at each lane's scan outputs. A latch passes its bit half a period later and adds no shift cycle.
+
+.. table:: Scan chains (make_signoff_2)
+
+   ===== ============== ============= ============= ================ ===================
+   chain flops a lane   top segment   flops in all  lock-up latches  top's domains
+   ===== ============== ============= ============= ================ ===================
+   0     543            445           2,617         11               adc_clk, ro_clk,
+                                                                     pclk, clk_core
+   1     543            446           2,618         4                clk_core
+   2     542            445           2,613         4                clk_core
+   3     543            445           2,617         4                clk_core
+   4     543            445           2,617         5                clk_core
+   5     543            446           2,618         4                clk_core
+   6     542            450           2,618         5                clk_core
+   7     543            440           2,612         4                clk_core
+   ===== ============== ============= ============= ================ ===================
+
+Chain 0 runs adc_clk then clk_core inside each lane. A full load takes 2,618 shift cycles, or
+104.7 us at the signed-off shift clock of 25 MHz. To shift, the chip holds ``test_mode`` and
+``scan_en`` at 1, keeps the four resets high and clocks ``test_clk``. The functional clocks may keep
+running, since the clock multiplexers ignore them. The multiplexers are plain sg13g2_mux2_2 cells, so
+a change of ``test_mode`` can cut a clock pulse short at every root. It should change only while the
+clocks are stopped or the block is held in reset. In normal operation ``test_mode`` and ``scan_en``
+are 0.
+
+The clock gates take ``scan_en`` on their test enable, and the SRAMs' BIST inputs are tied
+inactive, so the SRAMs are not tested through the chains. A shift through every chain of the routed
+netlists passed at both levels (``top_signoff_2``).
+
+Power
+=====
+
+Supply hookup
+-------------
+
+The block has one supply pair, VDD and VSS at 1.2 V nominal. Its supply pins are vertical TopMetal1
+straps that run the height of the core, on the lanes' pitch and in every margin, channel, strip and
+band. The west margin has a pair of its own.
+
+.. include:: generated/straps.rst
+
+The chip's TopMetal2 straps run horizontally over the whole block and must connect to every
+TopMetal1 strap of their net where they cross it. The block was analyzed with a VDD and VSS pair
+every 200 um, which gave sign-off 494 VDD and 486 VSS feed points. Because the block's position under the
+chip's straps is not known yet, the project's own analysis moves the pair in eight steps of 25 um
+and keeps the worst, so any offset on a 200 um pitch is covered. A coarser pitch than 200 um is not
+covered.
+
+The IR-drop limit is 3% per rail, shared as 1.5% in the lane and 1.5% at the top because their drops
+add. At the typical corner, 1.2 V, each share is 18 mV. The analysis is static, with ideal supplies
+at the feed points and the power of the workload below. The drop in the chip's straps and bumps
+comes on top of these figures and is the chip's to budget.
+
+.. table:: Static IR drop at 1.2 V, 25 C (top_signoff_2)
+
+   ============================================== ============== ============== ==============
+   analysis                                       level          VDD            VSS
+   ============================================== ============== ============== ==============
+   sign-off, chip straps at one position          ``ppu_lane``   0.044%         0.032%
+   sign-off, chip straps at one position          ``borage_ppu`` 0.109%         0.072%
+   own check, worst of eight positions            ``ppu_lane``   0.274%         0.161%
+   own check, worst of eight positions            ``borage_ppu`` 0.476%         0.326%
+   ============================================== ============== ============== ==============
+
+The worst case of the two levels together is thus 0.75% of VDD (9.0 mV) against the 3% of the
+specification.
+
+Power at the workload
+---------------------
+
+The power was computed at the typical corner (1.2 V, 25 C) in mode func from the switching activity
+of the testbench's workload run. That run offers lane 0 about 6.7 M pulses/s, so the lane runs
+saturated at 4.42 M pulses/s, and its activity covers the whole run of 387.5 us. The simulation has
+no cell delays, so glitch power is left out. The lane's own run takes its activity from ``u_lane0``
+in that workload, and the top counts each of its four lanes with that figure. The total therefore
+stands for four saturated lanes.
+
+.. table:: Power at the workload, 1.2 V, 25 C (top_signoff_2)
+
+   ============================================== ==============
+   part                                           power (mW)
+   ============================================== ==============
+   four lanes, 18.37 mW each                      73.46
+   top, clock tree                                10.01
+   top, registers                                 16.25
+   top, other logic                               0.58
+   event SRAMs                                    0.55
+   whole block                                    100.85
+   ============================================== ==============
+
+That is about 84 mA from VDD. The standard cells leak 6.8 uW at the top and 6.3 uW in each lane
+at 25 C.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views below into ``build/handoff/``. That target has not yet run on
+these layouts, so nothing here has been checked against its output. The pin tables should match the abstract's pins, the straps its supply pins, and the top
+means of the clock table the values that the written constraints resolve.
+
+.. table:: Hand-off views
+
+   ============================ =======================================================================
+   view                         contents
+   ============================ =======================================================================
+   GDS                          the routed top merged with the lane's layout, the kit's cells and the
+                                SRAMs, one top cell ``borage_ppu``
+   LEF abstract                 the outline, the signal pins of `Pins`_, the TopMetal1 straps as VDD and
+                                VSS pins, obstructions up to TopMetal1 and TopMetal2 left free
+   Liberty models               one a corner: slow (1.08 V, 125 C), typ (1.2 V, 25 C) and fast
+                                (1.32 V, -40 C, with the SRAMs' -55 C views)
+   netlist                      the routed Verilog of the top and of the lane
+   SPEF                         the extraction of each level at each of the three corners
+   SDC                          one a mode, func and shift, written by the timer with every value
+                                resolved, so the mean arrivals are numbers
+   ============================ =======================================================================
+
+The offset listing is written beside the layouts by the project's own checks
+(``build/borage_ppu/offsets.txt`` and ``build/ppu_lane/offsets.txt``). It gives each clock's nominal
+arrival and every clock pin more than 0.2 ns from it, with the worst setup path through that register.
+The top lists 21 pins and the lane 5. The largest offset is that of the lane's template SRAM clock,
+0.825 ns early against the limit of 1.2 ns (``top_signoff_2``).
+
+Known misses
+============
+
+The lane's mutants and the top's scan links stand in the project's pending list with their figures.
+The top's own sign-off waits only for the lane's verdict.
+
+.. table:: Open items (top_signoff_2)
+
+   ============================== ======================= ============== =========================================
+   item                           figure                  limit          effect for the chip
+   ============================== ======================= ============== =========================================
+   lane mutants in control logic  13 of 20 caught (65%)   70%            None at the ports. The lane's testbench
+                                                                         leaves seven control mutants alive.
+   top sign-off                   OPEN on ``levels``      PASS           None.
+   scan links within one          12 links up to 0.546 ns 0.3 ns         Shift hold is met on them (+0.112 ns in
+   ``clk_core`` tap, top          slow, 9 up to 0.351 ns                 sign-off, +0.077 ns flat at the fast
+                                  fast                                   corner), so the chains shift, with thin
+                                                                         margin at the fast corner.
+   ============================== ======================= ============== =========================================
+
+What was not run
+----------------
+
+* The capture cycle of a scan test (``test_mode`` at 1 and ``scan_en`` at 0) is not a timed mode, no
+  test patterns were generated, and the equivalence proofs hold ``scan_en`` at 0. The shift
+  simulation runs without cell delays.
+* The hand-off views have not been built on these layouts (see `Hand-off views`_).
+* Power and IR drop were computed at the typical corner only, from zero-delay activity. No dynamic
+  drop, current density or drop in the chip's straps and the SRAMs' own grids was analyzed.
+* Sign-off's DRC does not check density, and it treats the lanes and the kit's SRAMs as black boxes
+  at the top. The lane passed DRC and LVS in its own run (``lane_signoff_2``), and the SRAMs are
+  the kit's.
+* The offsets were checked at the slow corner only, and flat timing at the slow and fast corners.
+* Every figure at the fast corner rests on the kit's SRAM views at -55 C, not -40 C.
+
+Refreshing the figures
+======================
+
+.. table:: Where each group of figures comes from
+
+   ============================ =====================================================================
+   figures                      report of the run
+   ============================ =====================================================================
+   outline and hard objects     ``build/borage_ppu/floorplan_report.txt``
+   pins and straps              ``build/borage_ppu/final.def``, by ``make notes-tables``
+   clock arrivals               sign-off's netlists and extraction, by ``make notes-tables``
+   sign-off slack, IR, power    ``build/signoff/LEVEL/report.json``
+   flat slack, IR at eight      ``make checks`` (``build/checks/*.log``)
+   positions, offsets
+   scan chains                  ``build/LEVEL/scan_chains.txt`` and ``make scan-check``
+   open items                   ``signoff/pending``
+   ============================ =====================================================================
+
+Pin listing
+===========
+
+.. include:: generated/pin_list.rst
