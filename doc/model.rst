@@ -153,6 +153,39 @@ so it is flagged unresolved up to a spacing of about 20 even where its own ampli
 spacing of 24 the first pulse is fitted without bias, and the second pulse is raised by about 1% by
 the first pulse's tail beyond the end of its window, which no fit subtracts.
 
+Resolving time
+==============
+
+Two pulses give two onsets only when the detector's hit clears between them and rises again. The
+table gives the share of pulse pairs that give two onsets against their spacing, for 800 pairs a
+point with amplitudes drawn from the cases' spectrum, random start positions within a sample and no
+noise (onset threshold 100, hold-off 4). It comes from ``python3 model/bias.py --resolving``, which
+also prints the resolving time, the integral over spacing of the share not resolved.
+
+.. table:: Pairs that give two onsets, against the spacing of their starts in samples
+
+   ======= ============
+   spacing resolved (%)
+   ======= ============
+   4.50    0.0
+   4.75    0.0
+   5.00    2.4
+   5.25    14.0
+   5.50    39.4
+   5.75    74.1
+   6.00    97.9
+   6.25    99.8
+   6.50    99.8
+   7.00    100.0
+   8.00    100.0
+   ======= ============
+
+At 6 samples most of the pairs still merged are a small pulse followed by a large one, since a
+larger pulse crosses the threshold earlier on its rise. Beyond that they are small pulses on the
+falling tail of a large one, whose negative difference the small pulse's rise must overcome.
+``rate_four`` holds the start of every pulse, so the testbench can count the pulses that lie closer
+than the resolving time to the one before.
+
 Self-check
 ==========
 

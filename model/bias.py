@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Pile-up bias against spacing and isolated-pulse residuals, as reST tables."""
+"""Pile-up bias against spacing, isolated-pulse residuals and the detector's resolving time, as reST tables."""
 
 import argparse
+import random
 import sys
 
 import templates
-from gen_cases import HOLDOFF, LEAD, RESIDUAL_THRESHOLD, THRESHOLD, Train
+from gen_cases import HOLDOFF, LEAD, RESIDUAL_THRESHOLD, THRESHOLD, Train, spectrum_amplitude
 from ppu_model import Lane, LaneConfig, fit_amplitude, subtract_fit
 
 FIRST = 40
@@ -62,16 +63,52 @@ def isolated(phases):
                 (9, 16, 9, 15, 9), rows)
 
 
+def resolving(pairs):
+    # Share of pulse pairs from the cases' spectrum that give two onsets, against spacing
+    rng = random.Random(1111)
+    config = LaneConfig(THRESHOLD, HOLDOFF, RESIDUAL_THRESHOLD)
+    lane = Lane(0, [0] * 256, config, LEAD)
+    step = 0.125
+    shares = {}
+    for eighth in range(0, 81):
+        spacing = eighth * step
+        resolved = 0
+        for _ in range(pairs):
+            train = Train(FIRST + 100)
+            start = FIRST + rng.random()
+            train.add(start, spectrum_amplitude(rng))
+            train.add(start + spacing, spectrum_amplitude(rng))
+            resolved += int(len(lane.detect(train.digitize(None, noise=0.0))[1]) == 2)
+        shares[spacing] = resolved / pairs
+    if shares[10.0] != 1.0:
+        print("pairs 10 samples apart are not all resolved", file=sys.stderr)
+        return 1
+
+    # A pair closer than the resolving time counts as merged, so it is the integral of the
+    # share not resolved, which gives the same expected count of merges in a Poisson train
+    resolving_time = sum(1.0 - share for share in shares.values()) * step
+    resolving_time -= 0.5 * step * (1.0 - shares[0.0])
+    shown = [4.5 + 0.25 * quarter for quarter in range(9)] + [7.0, 8.0]
+    rows = [(f"{spacing:.2f}", f"{100.0 * shares[spacing]:.1f}") for spacing in shown]
+    print_table(("spacing", "resolved (%)"), (7, 12), rows)
+    print(f"resolving time {resolving_time:.2f} samples, {resolving_time * 20.0:.0f} ns")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--amplitude", type=float, default=2000.0)
     parser.add_argument("--phases", type=int, default=16, help="start fractions per point")
     parser.add_argument("--isolated", action="store_true",
                         help="print the residuals of single pulses instead")
+    parser.add_argument("--resolving", action="store_true",
+                        help="print the share of pairs that give two onsets, and the resolving time")
     arguments = parser.parse_args()
     if arguments.isolated:
         isolated(arguments.phases * 4)
         return 0
+    if arguments.resolving:
+        return resolving(arguments.phases * 50)
 
     words = templates.build(THRESHOLD)
     config = LaneConfig(THRESHOLD, HOLDOFF, RESIDUAL_THRESHOLD)
