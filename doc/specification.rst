@@ -114,6 +114,16 @@ once per sample. An onset is accepted into the queue only with ``ctl_run`` high 
 the sample that raised it; others are discarded without being counted. An ADC reset re-arms the
 detector: the hold-off restarts at 4 samples and the next sample cannot raise an onset.
 
+Two pulses give two onsets only if the hit clears between their rises. Because d[n] spans two
+samples, the hit of a pulse of 1,200 to 3,500 counts at the threshold of 100 that the testbench uses
+is set from about 1 sample before the pulse's start to about 4.3 samples after it. The second pulse
+must therefore start about 5.5 samples after the first, so that its own rise sets the hit again on a
+later sample. The hold-off of 4 allows the next onset 5 samples after the last one, so at this
+threshold the rise and not the hold-off sets the limit. The detector's resolving time is 5.55 samples
+(111 ns), the integral over spacing of the share of pulse pairs that give one onset
+(*Borage-PPU reference model*, Resolving time). A pulse that starts closer than this to the one before
+gives no onset of its own, and its charge is fitted into the event of the onset before it.
+
 Onset queue
 -----------
 
@@ -217,15 +227,37 @@ customer's fit and from the detector, not from the implementation.
 
 * The second pulse of a close pair inherits the first pulse's fit error, so it is often flagged
   unresolved up to a spacing of about 20 samples. In the model's cases 46% of events carry the flag at
-  1 M pulses/s and 77% at 2.5 M pulses/s, with the residual threshold at 300.
+  1 M pulses/s, 77% at 2.5 M pulses/s and 91% at 4.1 M pulses/s, with the residual threshold at 300.
 * Larger pulses cross the onset threshold earlier, so the detected phase walks with amplitude. With
   templates placed where the detector reports each phase, isolated pulses over a 3:1 amplitude range
   fit within 211 counts of residual at an onset threshold of 100. At the reset value of 400 the ends
   of that range leave about 320 counts and are flagged. The threshold is therefore set for the source
   in use.
-* Pulses closer than the hold-off and the detector's rise merge into one onset. At 4.1 M pulses/s with
-  Poisson arrivals about 36% of pulses lie within about 6 samples of another, so the onset rate stays
+* Pulses closer than the detector's resolving time merge into one onset (see Onset detector). At
+  4.1 M pulses/s with Poisson arrivals about a third of the pulses merge, so the onset rate stays
   below the engine's rate and the queue does not fill.
+
+We count loss against the pulses put in, because a pulse without an event of its own is lost to the
+user whatever the cause, and a merged pulse also raises the amplitude of the event that it joins. With
+all four lanes at 4.1 M pulses/s (run ``rate_loss_1``, testbench run ``test=rate``) 34.99% of the
+pulses leave no event. None of them was lost in a full or aged queue, so each gave no onset of its
+own. The merged column counts the pulses that start closer than the resolving time to the one
+before. The resolving time is taken from isolated pairs, and in these trains that count is 66
+pulses (2% of those put in) above the pulses without an onset.
+
+.. table:: Loss at 4.1 M pulses/s in every lane (``rate_four``, 10,000 samples a lane)
+
+   ===== ============= ======= ======= ===== ======= ========== ========
+   lane  pulses put in onsets  merged  lost  events  unresolved loss (%)
+   ===== ============= ======= ======= ===== ======= ========== ========
+   0     828           529     309     0     529     479        36.11
+   1     776           520     279     0     520     478        32.99
+   2     833           541     308     0     541     491        35.05
+   3     835           537     315     0     537     494        35.69
+   all   3,272         2,127   1,211   0     2,127   1,942      34.99
+   ===== ============= ======= ======= ===== ======= ========== ========
+
+A user who also discards flagged events keeps 185 of the 3,272 pulses (5.65%) at this rate.
 
 Schedule
 --------

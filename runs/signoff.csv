@@ -1,5 +1,5 @@
 name,figure,value
-borage_ppu,bench_loss_pct,0
+borage_ppu,bench_loss_pct,34.99
 borage_ppu,bench_pulse_rate_kps,4422
 borage_ppu,cell_area_um2,453021
 borage_ppu,core_area_um2,6.72989e+06
@@ -14,7 +14,7 @@ borage_ppu,setup_slack_ns,0.470822
 borage_ppu,synth_cells,16962
 borage_ppu,timed_endpoints,18103
 borage_ppu,wire_length_um,4.94577e+06
-ppu_lane,bench_loss_pct,0
+ppu_lane,bench_loss_pct,34.99
 ppu_lane,bench_pulse_rate_kps,4422
 ppu_lane,cell_area_um2,474012
 ppu_lane,core_area_um2,1.22136e+06
