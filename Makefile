@@ -44,6 +44,7 @@ macro_views = $(if $(filter lib,$(2)),$(foreach m,$($(1)_MACROS),$(KIT)/sg13g2_s
 include tools/tools.mk
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 -include model/murphi/model.mk
+include flow/handoff.mk
 
 .PHONY: all lane lane-gpl lane-abstract lane-equiv lane-final lane-final-equiv top top-equiv top-final top-final-equiv early clean-lane clean-top FORCE
 all: lane top
@@ -223,7 +224,7 @@ $(LANE)/6_abstract/ppu_lane.lef: $(LANE)/6_abstract/ppu_lane_slow.lib ;
 signoff:
 	$(MAKE) clean-lane clean-top
 	@rm -f build/signoff.failed
-	$(MAKE) lane-final top-final || echo build >> build/signoff.failed
+	$(MAKE) lane-final top-final handoff || echo build >> build/signoff.failed
 	signoff run signoff/ppu_lane.toml || echo ppu_lane >> build/signoff.failed
 	signoff run signoff/borage_ppu.toml || echo borage_ppu >> build/signoff.failed
 	$(MAKE) -k checks scan-check xprop-check || echo checks >> build/signoff.failed

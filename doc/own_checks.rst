@@ -230,6 +230,38 @@ The bad input gives history SRAM 0 of the lane a power of 2 W. On the placed lan
 built by ``tests/cases/checks_ir_drop/tree.tcl`` it drops 10.9% of VDD. The resistance of the chip's
 straps and bumps, the SRAMs' own grids and current density are left out.
 
+Hand-off views
+==============
+
+``make handoff`` writes the views of the top into ``build/handoff`` and runs two checks on them on
+the way. Neither has a limit of its own: each fails when a view does not match the layout it was
+written from.
+
+The GDS check (``handoff_gds.py``, in KLayout) reads the top's merged GDS and the routed DEFs of both
+levels. Every block and SRAM that a DEF places must be in the GDS at the same place, found by the
+outline on layer 189/4, and every cell that a level places must hold shapes. It then counts the
+lanes and SRAMs under the top, 4 and 14.
+
+The constraints check (``handoff_sdc.tcl``) reads the hand-off SDC of a mode in a fresh session with
+the top's routed netlist, the lane's timing views and the flow's extraction, at the slow and fast
+corners together. It records the worst and total slack of setup and hold at each corner and the slack
+at every port, once with the project's constraints and once with the hand-off file, and fails on
+any figure that differs by more than 1 ps or is timed in one session only. The hand-off file rounds
+every value to 0.1 ps.
+
+``make handoff-compare`` times every port of the top on the timing model (``handoff_model.tcl``), on
+the routed netlists of both levels with their extraction, and on the top's netlist with the lanes'
+timing models, at the slow and fast corners. All three take the same constraints: the port budgets of
+mode func counted from the clock at the pin, derates, drivers and loads, and no exceptions. The table
+in ``build/handoff/compare/table.rst`` gives each interface's worst slack on both and the largest
+difference at one port. It fails only when it cannot measure, for example when an interface has no
+port timed on both.
+
+``make handoff-faults`` runs both checks on bad inputs. ``tests/cases/handoff/drop_sram.py`` writes a
+copy of the top's GDS whose lane has lost history SRAM 1, and the constraints check gets a copy of the
+hand-off SDC with every ``-reference_pin`` taken out, so that APB, the strobes and the scan and reset
+pins count from the clock pins. Hold at the slow corner then reads -1.44 ns against +0.17 ns.
+
 Bad inputs
 ==========
 
@@ -247,6 +279,8 @@ Bad inputs
    checks_outline                 outline         lane at 5.4%, an 80 um channel
    (placed lane, no tree)         insertion       clk_core has no clock tree yet
    checks_ir_drop                 IR drop         VDD drops 10.9%
+   handoff                        hand-off GDS    history SRAM 1 of the lane is not in the GDS
+   (hand-off SDC, no reference)   hand-off SDC    hold at the slow corner -1.436 ns, not +0.172 ns
    ============================== =============== ==================================================
 
 The SPEF files of ``checks_flat_timing`` are written by ``spef.py`` beside them.

@@ -138,9 +138,13 @@ proc load_flat {corner mode} {
     lane_exceptions $lane $lane_sdc
   }
 
-  # Every driver with a load must have its wires, or the timing would be
-  # optimistic. Outputs that drive nothing, such as the SRAMs' unused read
-  # ports, have no wires to extract.
+  require_parasitics
+}
+
+# Every driver with a load must have its wires, or the timing would be
+# optimistic. Outputs that drive nothing, such as the SRAMs' unused read
+# ports, have no wires to extract.
+proc require_parasitics {} {
   with_output_to_variable text {report_parasitic_annotation -report_unannotated}
   if {![regexp {Found (\d+) unannotated} $text -> listed] || ![regexp {Found (\d+) partially} $text -> partial]} {
     stop "cannot read the parasitic annotation report:\n$text"
