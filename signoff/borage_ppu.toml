@@ -108,3 +108,15 @@ from = ["scan_in*", "u_lane*.scan_out*"]
 modes = ["func"]
 reason = "scan data into the lanes and between them, which no flop takes while scan_en is low"
 
+# Hand-off views, renewed by make handoff-views
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/handoff/*.sdc"
