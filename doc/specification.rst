@@ -365,6 +365,23 @@ datapath fills the band between them. ADC capture, the FIFO, the baseline and th
 the west end, and the event FIFO and the interface to the top at the east end. Every macro has a 20 um
 halo.
 
+.. figure:: images/ppu_lane_placed.png
+   :width: 520
+   :alt: placed lane with history SRAM 0 and the template SRAM on the north edge and history SRAM 1
+         on the south edge
+
+   The placed lane, north up. The ADC pins sit in a band at mid-height of the west edge, and the pins
+   to the top along the east edge. The vertical lines are the TopMetal1 supply straps, which pass over
+   the SRAMs.
+
+.. figure:: images/ppu_lane_routed.png
+   :width: 520
+   :alt: routed lane
+
+   The same lane routed. Its signals stay on Metal1 to Metal5, below the straps.
+
+Both pictures come from the lane's layouts of commit 20da309 (``make lane-images``).
+
 Sizes
 -----
 
