@@ -8,12 +8,13 @@ PNR = laypnr -exit -no_splash -threads $(PNR_THREADS)
 IMAGE = openroad -exit -no_splash -threads 4
 EQUIV = eqcheck
 
-# $(call synthesize,LEVEL)
+# $(call synthesize,LEVEL[,FOLDER,RTL]): the level's RTL into build/LEVEL,
+# or other RTL, such as an ECO's patched copy, into another folder
 define synthesize
-env LEVEL=$(1) LEVEL_DIR=build/$(1) SYNTH_THREADS=$(SYNTH_THREADS) PARAMETERS="$($(1)_PARAMETERS)" \
-  RTL_FILES="$($(1)_RTL)" SDC=$($(1)_SDC) BLACK_BOXES="$($(1)_BLOCKS)" \
+env LEVEL=$(1) LEVEL_DIR=$(or $(2),build/$(1)) SYNTH_THREADS=$(SYNTH_THREADS) PARAMETERS="$($(1)_PARAMETERS)" \
+  RTL_FILES="$(or $(3),$($(1)_RTL))" SDC=$($(1)_SDC) BLACK_BOXES="$($(1)_BLOCKS)" \
   MACRO_LIBS="$(call macro_views,$(1),lib)" MACRO_LEFS="$(call macro_views,$(1),lef)" \
-  $(SYNTH) tools/synth.tcl > build/$(1)/1_synth.log 2>&1 || { tail -20 build/$(1)/1_synth.log; exit 1; }
+  $(SYNTH) tools/synth.tcl > $(or $(2),build/$(1))/1_synth.log 2>&1 || { tail -20 $(or $(2),build/$(1))/1_synth.log; exit 1; }
 endef
 
 # $(call stage,LEVEL,SCRIPT,INPUT,NAME[,MORE_ENV])
