@@ -229,5 +229,81 @@ signoff:
 	$(MAKE) -k checks scan-check xprop-check || echo checks >> build/signoff.failed
 	@! test -e build/signoff.failed || { echo "sign-off failed: $$(tr '\n' ' ' < build/signoff.failed)"; exit 1; }
 
+# Engineering changes
+# An ECO edits the frozen routed top with the edits of eco/borage_ppu.eco
+# and writes 9_eco.odb beside it, so every earlier stage stays as make built
+# it. Its repairs read sign-off's extraction of the frozen top, unless
+# ECO_PARASITICS is set empty. Patches in eco/ change a copy of the RTL and
+# testbench in build/eco/src, which the ECO's own sign-off reads.
+ECO = build/eco
+ECO_CHANGES = eco/borage_ppu.eco
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_RTL_PATCHES = $(if $(ECO_PATCHES),$(shell grep -l '^+++ b/rtl/' $(ECO_PATCHES)))
+ECO_PARASITICS ?= build/signoff/borage_ppu/parasitics
+ECO_CHECKS ?= slack,electrical
+
+.PHONY: eco eco-signoff eco-check
+eco: $(TOP)/9_eco.gds $(ECO)/1_synth.v
+
+$(ECO)/sums/eco.sum: FORCE
+	$(call sums,,$(ECO_CHANGES) $(borage_ppu_COMMON) $(borage_ppu_MODE_SDCS) flow/eco.tcl flow/report.tcl flow/parasitics.tcl \
+	  $(wildcard $(ECO_PARASITICS)/*.spef),Placement Routing Global route Finish,flow/borage_ppu.tcl)
+
+$(TOP)/9_eco.odb: $(TOP)/final.odb $(ECO)/sums/eco.sum
+	$(call stage,borage_ppu,flow/eco.tcl,$<,9_eco,MODES="func shift" ECO_CHANGES=$(ECO_CHANGES) ECO_PARASITICS=$(ECO_PARASITICS))
+	@grep -E '^eco: ' $(TOP)/9_eco.log
+	@cat $(TOP)/9_eco_report.txt
+
+$(TOP)/9_eco.v $(TOP)/9_eco.spef: $(TOP)/9_eco.odb ;
+
+$(TOP)/9_eco.gds: $(TOP)/9_eco.def flow/gds.py $(call macro_views,borage_ppu,lef) build/ppu_lane/final.gds
+	$(KLAYOUT) -r flow/gds.py -rd design=$< -rd layer_map=$(LAYER_MAP) -rd output=$@ \
+	  -rd lefs="$(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(call macro_views,borage_ppu,lef)" \
+	  -rd layouts="$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(borage_ppu_MACROS),$(KIT)/sg13g2_sram/gds/$(m).gds) \
+	    build/ppu_lane/final.gds" > $(TOP)/9_eco_gds.log 2>&1 || { tail -5 $(TOP)/9_eco_gds.log; exit 1; }
+	@tail -1 $(TOP)/9_eco_gds.log
+
+# The patched copy, and a design description that points sign-off at it
+$(ECO)/sums/source.sum: FORCE
+	$(call sums,,$(borage_ppu_RTL) $(wildcard tb/*.sv) design.json $(ECO_PATCHES))
+
+$(ECO)/design.json: $(ECO)/sums/source.sum
+	rm -rf $(ECO)/src && mkdir -p $(ECO)/src && cp -r rtl tb $(ECO)/src
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO)/src -p1 < $$patch || exit 1; done
+	sed -e 's#"rtl/#"$(ECO)/src/rtl/#' -e 's#"tb/#"$(ECO)/src/tb/#' design.json > $@
+
+# Without an RTL patch the frozen synthesis stands, since timing edits
+# change no function.
+$(ECO)/1_synth.v: $(ECO)/design.json $(TOP)/1_synth.v
+	$(if $(ECO_RTL_PATCHES),$(call synthesize,borage_ppu,$(ECO),$(patsubst rtl/%,$(ECO)/src/rtl/%,$(borage_ppu_RTL))),cp $(TOP)/1_synth.v $@)
+
+eco-signoff: eco
+	signoff run signoff/borage_ppu.eco.toml
+
+eco-check: eco
+	signoff run signoff/borage_ppu.eco.toml --only $(ECO_CHECKS) -j 4 --out $(ECO)/signoff_$(subst $(comma),_,$(ECO_CHECKS))
+
+# Bad inputs of the ECO stage: a change file that names a missing
+# instance, and a sign-off run that read another layout of the top
+ECO_FAULT = env LEVEL=borage_ppu LEVEL_DIR=$(CHECKS)/faults/eco MACROS="$(borage_ppu_MACROS)" BLOCKS="$(borage_ppu_BLOCKS)" \
+  SDC=$(borage_ppu_SDC) FLOW_HOME=$(FLOW_HOME) STAGE_IN=$(TOP)/final.odb MODES="func shift"
+
+.PHONY: check-eco-faults
+check-faults: check-eco-faults
+check-eco-faults: $(TOP)/final.odb
+	@mkdir -p $(CHECKS)/faults/eco
+	@! $(ECO_FAULT) ECO_CHANGES=$(CASES)/eco/missing_instance.eco ECO_PARASITICS= \
+	  $(CHECK_SHELL) flow/eco.tcl > $(CHECKS)/faults/eco/missing_instance.log 2>&1 \
+	  || { echo "eco: the missing instance passed"; exit 1; }
+	@grep -q 'eco: no instance u_nowhere.repeater' $(CHECKS)/faults/eco/missing_instance.log \
+	  || { echo "eco: failed without naming the missing instance, see $(CHECKS)/faults/eco/missing_instance.log"; exit 1; }
+	@echo "eco: the missing instance stops the stage, as it must"
+	@! $(ECO_FAULT) ECO_CHANGES=$(ECO_CHANGES) ECO_PARASITICS=$(CASES)/eco/stale_run/parasitics \
+	  $(CHECK_SHELL) flow/eco.tcl > $(CHECKS)/faults/eco/stale_run.log 2>&1 \
+	  || { echo "eco: the stale extraction passed"; exit 1; }
+	@grep -q 'eco: the sign-off run in $(CASES)/eco/stale_run did not read' $(CHECKS)/faults/eco/stale_run.log \
+	  || { echo "eco: failed without refusing the stale extraction, see $(CHECKS)/faults/eco/stale_run.log"; exit 1; }
+	@echo "eco: the extraction of another layout stops the stage, as it must"
+
 # Continuous integration: make ci, as .ci/run calls it
 include .ci/steps.mk

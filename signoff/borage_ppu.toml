@@ -1,110 +1,8 @@
 # Top level with the four hardened lanes
-include = ["signoff/borage_ppu.limits.toml", "signoff/borage_ppu.sources.toml"]
+include = ["signoff/borage_ppu.limits.toml", "signoff/borage_ppu.sources.toml", "signoff/borage_ppu.common.toml"]
 design = "design.json"
 
 [files]
 synth = "build/borage_ppu/1_synth.v"
 def = "build/borage_ppu/final.def"
 gds = "build/borage_ppu/final.gds"
-
-# The flow builds on the PDK's own technology and cell views, whose via rules (viaTop1Array among
-# them) the stock platform's copy lacks, so its DEF reads only against these.
-[platform]
-lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/borage_ppu.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/borage_ppu.shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-# SRAMs inside the lanes
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "ppu_lane"
-lef = "build/ppu_lane/6_abstract/ppu_lane.lef"
-gds = "build/ppu_lane/final.gds"
-lib = { slow = "build/ppu_lane/6_abstract/ppu_lane_slow.lib", typical = "build/ppu_lane/6_abstract/ppu_lane_typ.lib", fast = "build/ppu_lane/6_abstract/ppu_lane_fast.lib" }
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops replace plain ones after the floorplan, and the chains are stitched by location after global placement"
-
-# The register-by-register comparison reads the next states of the APB's pclk registers and of the
-# core-reset copy into pclk as different from the RTL, while the proof of the routed netlist against
-# the RTL (make top-final-equiv) finds them equal at every output.
-[[retimed]]
-registers = ["u_apb.*", "u_reset.u_core_reset_to_apb.*"]
-reason = "register pairing differs on the pclk side of the APB handshake, which the routed netlist's equivalence proof covers"
-
-[[allow]]
-what = "latch"
-names = ["*lockup*"]
-reason = "sg13g2_dllrq_1 lock-up latches at each change of clock domain in a chain"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_addr[0]", "apb_addr[1]"]
-reason = "registers are word addressed, so the byte address bits are ignored"
-
-# Clock-domain crossings and asynchronous resets
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "adc_rst_n", "ro_rst_n", "presetn"]
-modes = ["func"]
-reason = "outside resets, each into its own reset synchronizers in ppu_reset"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "adc_rst_n", "ro_rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode holds every reset synchronizer's output inactive while the chains shift"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reset.u_adc_stretch.hold_n", "u_reset.u_ro_stretch.hold_n", "u_reset.u_core_stretch.hold_n", "u_reset.core_running"]
-reason = "stretched and unstretched reset copies for the other side of each crossing FIFO and the APB"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ts_mark.request", "u_ts_mark.acknowledge"]
-reason = "timestamp mark toggles between clk_core and adc_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_event_buffer.write_gray", "u_event_buffer.read_gray"]
-reason = "Gray pointers of the event buffer, four stages each way between clk_core and ro_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.request", "u_apb.u_core.acknowledge"]
-reason = "four-phase APB request and acknowledge between pclk and clk_core"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.hold_addr", "u_apb.hold_write", "u_apb.hold_wdata"]
-reason = "held APB command, copied into clk_core on the synchronized request edge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.u_core.rdata", "u_apb.u_core.slverr"]
-reason = "APB response, taken into pclk when the synchronized acknowledge arrives"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_in*", "u_lane*.scan_out*"]
-modes = ["func"]
-reason = "scan data into the lanes and between them, which no flop takes while scan_en is low"
-

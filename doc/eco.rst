@@ -1,0 +1,121 @@
+===================
+Engineering changes
+===================
+
+Once the top is routed and signed off, its database ``build/borage_ppu/final.odb`` is frozen. A late
+fix is then made as an engineering change (ECO) on that database, and never by a new run of the flow,
+because a new placement and route would move everything and call for a complete sign-off again. The
+RTL, the testbench, the constraints and the scripts of the flow's stages stay as they are, so
+``make`` still rebuilds the frozen database exactly. The ECO stage reads that database, applies the
+edits of a change file, routes only what changed, and writes ``build/borage_ppu/9_eco.odb`` beside
+it. Every earlier stage keeps its own database.
+
+Running an ECO
+==============
+
+The edits stand in ``eco/borage_ppu.eco``. We run
+
+.. code-block:: sh
+
+   make eco            # 9_eco.odb, .def, .v, .spef and .gds of the top
+   make eco-check      # sign-off of the ECO, slack and electrical only
+
+``make eco-check`` runs the checks in ``ECO_CHECKS`` (``slack,electrical`` by default) on the ECO's
+own sign-off configuration, into ``build/eco/signoff_CHECKS``. ``make eco-signoff`` runs that
+configuration whole, which is the lead's run before a release.
+
+The repairs of an ECO read sign-off's extraction of the frozen top, ``build/signoff/borage_ppu/
+parasitics``, so that they see the slack that sign-off reports. The stage refuses it unless the
+``report.json`` beside it records the frozen DEF with its current SHA-256, since wires of another
+layout would land on the wrong nets. With ``ECO_PARASITICS=`` (empty) the stage extracts the frozen
+database itself, with the flow's RC rules.
+
+Each timing scene of the stage takes the wires of its own corner for setup and hold alike, as
+sign-off does. The flow's earlier stages time hold at the slow corner on the fast corner's wires,
+which reads it about 0.2 ns short there. A hold margin asked for in an ECO would then pad hundreds
+of paths that sign-off finds met.
+
+Change file
+===========
+
+The change file lists one edit a line, and the edits are applied in the order given. Words are
+separated by blanks, and ``#`` starts a comment. Instance, pin and net names are written as in the
+database (``u_counters.count[426]$_DFF_PP0_/D``), with no escapes. A name that does not exist, an
+unknown edit or a wrong number of words stops the stage.
+
+.. table:: Edits of a change file
+
+   ========== ============================== ==========================================================
+   edit       words after it                 effect
+   ========== ============================== ==========================================================
+   size       instance cell                  gives the instance another cell with the same pins
+   buffer     cell name pin ...              puts a new cell (a buffer or delay cell) ahead of input
+                                             pins of one net, beside them, with its output net
+                                             ``name_net``
+   repair     ``setup`` or ``hold``, margin  repairs every path under the margin (ns) in both modes
+                                             at both corners, with sizes, buffers and hold cells
+   repair     ``design``                     repairs slew, load and fanout with the level's margins
+   net        name                           makes a new net
+   add        instance cell neighbour        makes a new instance beside another one
+   connect    instance/pin net               joins an unconnected pin to a net
+   disconnect instance/pin                   takes a pin off its net
+   remove     instance                       deletes an instance
+   ========== ============================== ==========================================================
+
+For example, a delay cell ahead of a synchronizer's second stage and a larger repeater on a scan
+link between two lanes are written
+
+.. code-block:: text
+
+   buffer sg13g2_dlygate4sd1_1 eco_hold_sync u_event_buffer.u_read_pointer_sync.stage[1][1]$_DFF_PP0_/D
+   size load_slew17994 sg13g2_buf_8
+
+The stage then goes on by itself. Fill is taken out before the edits and put back after them. While
+the legalizer places new and resized cells, every other cell is locked, so nothing else moves. Each
+net whose pins changed, or whose cells moved or changed size, loses its wires, and the incremental
+global route and the detailed route wire those nets again. The stage fails when the detailed route
+leaves a violation. It writes the list of added, removed, resized and moved cells and of the nets it
+routed again to ``build/borage_ppu/9_eco_changes.txt``, and the slack of each scene before and after
+to ``9_eco_start_report.txt`` and ``9_eco_report.txt``. Note that the router also moves wires of
+neighbouring nets, so sign-off counts more rerouted nets than the stage does.
+
+``make check-faults`` runs the stage on two bad inputs in ``tests/cases/eco``. A change file that
+sizes an instance the top does not have must stop it with "no instance", and a sign-off run whose
+``report.json`` gives the frozen DEF another SHA-256 must stop it before its wires are read.
+
+Functional changes
+==================
+
+A functional ECO changes the RTL or the testbench through a patch in ``eco/``, in the form that
+``git diff`` writes, applied with ``patch -p1`` from the project's root. Make copies ``rtl/`` and
+``tb/`` to ``build/eco/src``, applies every ``eco/*.patch`` to the copy in name order, and writes
+``build/eco/design.json``, the design description with its RTL and testbench paths pointed at the
+copy. When a patch touches the RTL, the copy is synthesized into ``build/eco/1_synth.v``, and
+otherwise the frozen synthesis is copied there, since timing edits change no function. No tool
+computes the netlist edits from the RTL. We write them into the change file with ``net``, ``add``,
+``connect``, ``disconnect`` and ``remove``, taking the changed logic from the new synthesis.
+
+Sign-off then compares the ECO's netlist with the new synthesis (check ``equiv``) and with the patched
+RTL (check ``rtl``), and runs the patched testbench.
+
+A metal-only change edits no cell. It rewires existing cells with ``connect`` and ``disconnect`` only,
+and its frozen table adds ``base_layers`` to the kept items, so that every cell must stay where it
+was. The top holds no spare cells, so such a change can only use logic that is already placed.
+Because the router may also move neighbouring wires, a metal-only ECO that must keep some masks
+lists them in the ``layers`` of its frozen table, and sign-off then shows whether the route kept
+them.
+
+Sign-off of an ECO
+==================
+
+``signoff/borage_ppu.eco.toml`` is the ECO's own sign-off configuration. It includes the same limits,
+power sources and common settings as the top's configuration, so every bar is the same. It reads
+``build/eco/design.json``, ``build/eco/1_synth.v`` and the ECO's DEF and GDS. Its ``[frozen]`` table
+names the frozen DEF as the start and keeps the ports, pin shapes and order, outline, clock tree and
+logic. Under logic only sizes, buffers, inverter pairs, cloned gates and swaps of like pins may differ,
+which covers a timing ECO. A functional ECO takes ``logic`` out of the list and names its new cells
+under ``except``, with the reason. The check ``frozen`` also reports how many cells were added,
+removed, resized and moved and how many nets were routed again.
+
+The lane has no ECO stage of its own yet. A change inside ``ppu_lane`` would also need new lane views
+and the lane's GDS at the top.
