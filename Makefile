@@ -305,5 +305,44 @@ check-eco-faults: $(TOP)/final.odb
 	  || { echo "eco: failed without refusing the stale extraction, see $(CHECKS)/faults/eco/stale_run.log"; exit 1; }
 	@echo "eco: the extraction of another layout stops the stage, as it must"
 
+# Clock offset listing
+# The offset check runs on each routed level at the slow corner, where the
+# offsets are defined, and again at the fast corner for the paths of the
+# pins that the slow corner lists. The listing joins the four runs. It reads
+# each level's latest layout with sign-off's extraction, unless
+# OFFSET_LAYOUT_LEVEL and OFFSET_PARASITICS_LEVEL name others, such as an
+# ECO's database and the folder of its sign-off run.
+OFFSETS = $(CHECKS)/offsets
+OFFSET_LEVELS = ppu_lane borage_ppu
+offset_layout = $(or $(OFFSET_LAYOUT_$(1)),$(call check_layout,$(1)))
+offset_spef = $(if $(OFFSET_PARASITICS_$(1)),$(firstword $(wildcard $(OFFSET_PARASITICS_$(1))/$(2)*.spef)),$(call check_spef,$(1),$(2)))
+
+# $(call offset_run,LEVEL,CORNER[,PINS])
+define offset_run
+$(OFFSETS)/$(1)_$(2).tsv: $(call offset_layout,$(1)) $(call offset_spef,$(1),$(2)) constraints/$(1).func.sdc \
+  scripts/checks/offsets.tcl scripts/checks/common.tcl $(3)
+	$$(call run_check,offsets_$(1)_$(2),scripts/checks/offsets.tcl,LEVEL=$(1) CORNER=$(2) \
+	  LAYOUT=$(call offset_layout,$(1)) SPEF=$(call offset_spef,$(1),$(2)) DATA=$$@ LISTING=$(OFFSETS)/$(1)_$(2).txt \
+	  $(if $(3),PINS=$(3)))
+endef
+$(foreach level,$(OFFSET_LEVELS),$(eval $(call offset_run,$(level),slow)))
+$(foreach level,$(OFFSET_LEVELS),$(eval $(call offset_run,$(level),fast,$(OFFSETS)/$(level)_slow.tsv)))
+
+doc/offsets.rst: $(foreach level,$(OFFSET_LEVELS),$(OFFSETS)/$(level)_slow.tsv $(OFFSETS)/$(level)_fast.tsv) \
+  scripts/checks/offset_listing.tcl
+	tclsh scripts/checks/offset_listing.tcl $(OFFSETS) $@
+
+# The listing refuses a level whose fast corner is missing.
+.PHONY: check-listing-faults
+check-faults: check-listing-faults
+check-listing-faults: $(foreach level,$(OFFSET_LEVELS),$(OFFSETS)/$(level)_slow.tsv $(OFFSETS)/$(level)_fast.tsv)
+	@rm -rf $(CHECKS)/faults/listing && mkdir -p $(CHECKS)/faults/listing
+	@cp $(filter-out %/borage_ppu_fast.tsv,$^) $(CHECKS)/faults/listing
+	@! tclsh scripts/checks/offset_listing.tcl $(CHECKS)/faults/listing $(CHECKS)/faults/listing/offsets.rst \
+	  > $(CHECKS)/faults/listing.log 2>&1 || { echo "offset listing: the bad input passed"; exit 1; }
+	@grep -q '^FAIL borage_ppu has no fast corner' $(CHECKS)/faults/listing.log \
+	  || { echo "offset listing: failed without 'FAIL borage_ppu has no fast corner', see $(CHECKS)/faults/listing.log"; exit 1; }
+	@echo "offset listing: failed as it must"
+
 # Continuous integration: make ci, as .ci/run calls it
 include .ci/steps.mk
