@@ -405,8 +405,9 @@ top's registers about 0.5 ns earlier than the routed extraction does, and the ro
 about 0.4 ns early. The event SRAMs' read port takes ``evt_ready`` directly, so it counts among the
 event port's registers and leads ro_clk by less than 0.2 ns, which keeps that port's registers
 within 0.5 ns of each other. Hold into the SRAMs is met with delay cells where the lead is short.
-Every offset stays within 1.2 ns of nominal, and each one over 0.2 ns is listed with its path in
-the offset listing.
+Every offset stays within 1.2 ns of nominal, and each one over 0.2 ns is listed with its worst
+path at the slow and fast corners in the *Borage-PPU clock offset listing*, which is generated from
+the routed levels.
 
 .. include:: budgets.rst
 

@@ -243,8 +243,18 @@ foreach level $levels {
     continue
   }
   set order {}
+  set sram_pins 0
   foreach pin $level_pins {
     lappend order [list $pin [dict get $pins $level $pin slow]]
+    if {[string match *_CLK [lindex [dict get $pin_group $level $pin] 1]]} {
+      incr sram_pins
+    }
+  }
+  set register_pins [expr {[llength $level_pins] - $sram_pins}]
+  if {$register_pins == 0} {
+    append text "All [llength $level_pins] such pins of $level are SRAM clock pins.\n\n"
+  } else {
+    append text "Of the [llength $level_pins] such pins of $level, $sram_pins are SRAM clock pins and $register_pins are registers' clock pins.\n\n"
   }
   set rows {}
   foreach item [lsort -real -index 1 $order] {
