@@ -14,3 +14,4 @@ make_signoff_1,borage_ppu,sign-off,0.360,0,0.131,0,0,469256,27930,0c6aa6d,make_s
 lane_signoff_2,ppu_lane,sign-off,0.624,0,0.090,0,0,474012,25930,20da309,top_signoff_2.rst
 top_signoff_2,borage_ppu,sign-off,0.471,0,0.112,0,0,453021,27044,20da309,top_signoff_2.rst
 make_signoff_2,borage_ppu,sign-off,0.471,0,0.112,0,0,453021,27044,4cf8754,make_signoff_2.rst
+top_eco_1,borage_ppu,eco,0.519,0,0.165,0,0,456062,27356,f526a3d,top_eco_1.rst
