@@ -6,7 +6,6 @@ source flow/report.tcl
 source flow/parasitics.tcl
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layers
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
@@ -115,7 +114,6 @@ proc find_pin {path} {
 # A new cell starts at the mean place of the pins that it will drive or
 # read, and the legalizer moves it to a free site nearby.
 proc place_near {inst iterms} {
-  global dbu
   set x 0.0
   set y 0.0
   foreach iterm $iterms {

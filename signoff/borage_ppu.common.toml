@@ -100,4 +100,3 @@ scheme = "other"
 from = ["scan_in*", "u_lane*.scan_out*"]
 modes = ["func"]
 reason = "scan data into the lanes and between them, which no flop takes while scan_en is low"
-

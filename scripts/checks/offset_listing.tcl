@@ -282,7 +282,7 @@ foreach level $levels {
 
 file mkdir [file dirname $output]
 set channel [open $output w]
-puts -nonewline $channel $text
+puts $channel [string trimright $text]
 close $channel
 puts "listing: $output"
 puts "offset listing: PASS"
