@@ -255,5 +255,120 @@ build/notes/clocks_%.tsv: $(NOTES_NETLISTS) scripts/clock_arrivals.tcl scripts/c
 doc/generated/clocks.rst: $(CLOCK_SCENES:%=build/notes/clocks_%.tsv) scripts/clock_table.py runs/runs.csv
 	python3 scripts/clock_table.py --run "$(NOTES_RUN)" --output $@ $(filter %.tsv,$^)
 
+# Engineering changes
+# An ECO edits the frozen routed top with the edits of eco/borage_ppu.eco
+# and writes 9_eco.odb beside it, so every earlier stage stays as make built
+# it. Its repairs read sign-off's extraction of the frozen top, unless
+# ECO_PARASITICS is set empty. Patches in eco/ change a copy of the RTL and
+# testbench in build/eco/src, which the ECO's own sign-off reads.
+ECO = build/eco
+ECO_CHANGES = eco/borage_ppu.eco
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_RTL_PATCHES = $(if $(ECO_PATCHES),$(shell grep -l '^+++ b/rtl/' $(ECO_PATCHES)))
+ECO_PARASITICS ?= build/signoff/borage_ppu/parasitics
+ECO_CHECKS ?= slack,electrical
+
+.PHONY: eco eco-signoff eco-check
+eco: $(TOP)/9_eco.gds $(ECO)/1_synth.v
+
+$(ECO)/sums/eco.sum: FORCE
+	$(call sums,,$(ECO_CHANGES) $(borage_ppu_COMMON) $(borage_ppu_MODE_SDCS) flow/eco.tcl flow/report.tcl flow/parasitics.tcl \
+	  $(wildcard $(ECO_PARASITICS)/*.spef),Placement Routing Global route Finish,flow/borage_ppu.tcl)
+
+$(TOP)/9_eco.odb: $(TOP)/final.odb $(ECO)/sums/eco.sum
+	$(call stage,borage_ppu,flow/eco.tcl,$<,9_eco,MODES="func shift" ECO_CHANGES=$(ECO_CHANGES) ECO_PARASITICS=$(ECO_PARASITICS))
+	@grep -E '^eco: ' $(TOP)/9_eco.log
+	@cat $(TOP)/9_eco_report.txt
+
+$(TOP)/9_eco.v $(TOP)/9_eco.spef: $(TOP)/9_eco.odb ;
+
+$(TOP)/9_eco.gds: $(TOP)/9_eco.def flow/gds.py $(call macro_views,borage_ppu,lef) build/ppu_lane/final.gds
+	$(KLAYOUT) -r flow/gds.py -rd design=$< -rd layer_map=$(LAYER_MAP) -rd output=$@ \
+	  -rd lefs="$(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(call macro_views,borage_ppu,lef)" \
+	  -rd layouts="$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(borage_ppu_MACROS),$(KIT)/sg13g2_sram/gds/$(m).gds) \
+	    build/ppu_lane/final.gds" > $(TOP)/9_eco_gds.log 2>&1 || { tail -5 $(TOP)/9_eco_gds.log; exit 1; }
+	@tail -1 $(TOP)/9_eco_gds.log
+
+# The patched copy, and a design description that points sign-off at it
+$(ECO)/sums/source.sum: FORCE
+	$(call sums,,$(borage_ppu_RTL) $(wildcard tb/*.sv) design.json $(ECO_PATCHES))
+
+$(ECO)/design.json: $(ECO)/sums/source.sum
+	rm -rf $(ECO)/src && mkdir -p $(ECO)/src && cp -r rtl tb $(ECO)/src
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO)/src -p1 < $$patch || exit 1; done
+	sed -e 's#"rtl/#"$(ECO)/src/rtl/#' -e 's#"tb/#"$(ECO)/src/tb/#' design.json > $@
+
+# Without an RTL patch the frozen synthesis stands, since timing edits
+# change no function.
+$(ECO)/1_synth.v: $(ECO)/design.json $(TOP)/1_synth.v
+	$(if $(ECO_RTL_PATCHES),$(call synthesize,borage_ppu,$(ECO),$(patsubst rtl/%,$(ECO)/src/rtl/%,$(borage_ppu_RTL))),cp $(TOP)/1_synth.v $@)
+
+eco-signoff: eco
+	signoff run signoff/borage_ppu.eco.toml
+
+eco-check: eco
+	signoff run signoff/borage_ppu.eco.toml --only $(ECO_CHECKS) -j 4 --out $(ECO)/signoff_$(subst $(comma),_,$(ECO_CHECKS))
+
+# Bad inputs of the ECO stage: a change file that names a missing
+# instance, and a sign-off run that read another layout of the top
+ECO_FAULT = env LEVEL=borage_ppu LEVEL_DIR=$(CHECKS)/faults/eco MACROS="$(borage_ppu_MACROS)" BLOCKS="$(borage_ppu_BLOCKS)" \
+  SDC=$(borage_ppu_SDC) FLOW_HOME=$(FLOW_HOME) STAGE_IN=$(TOP)/final.odb MODES="func shift"
+
+.PHONY: check-eco-faults
+check-faults: check-eco-faults
+check-eco-faults: $(TOP)/final.odb
+	@mkdir -p $(CHECKS)/faults/eco
+	@! $(ECO_FAULT) ECO_CHANGES=$(CASES)/eco/missing_instance.eco ECO_PARASITICS= \
+	  $(CHECK_SHELL) flow/eco.tcl > $(CHECKS)/faults/eco/missing_instance.log 2>&1 \
+	  || { echo "eco: the missing instance passed"; exit 1; }
+	@grep -q 'eco: no instance u_nowhere.repeater' $(CHECKS)/faults/eco/missing_instance.log \
+	  || { echo "eco: failed without naming the missing instance, see $(CHECKS)/faults/eco/missing_instance.log"; exit 1; }
+	@echo "eco: the missing instance stops the stage, as it must"
+	@! $(ECO_FAULT) ECO_CHANGES=$(ECO_CHANGES) ECO_PARASITICS=$(CASES)/eco/stale_run/parasitics \
+	  $(CHECK_SHELL) flow/eco.tcl > $(CHECKS)/faults/eco/stale_run.log 2>&1 \
+	  || { echo "eco: the stale extraction passed"; exit 1; }
+	@grep -q 'eco: the sign-off run in $(CASES)/eco/stale_run did not read' $(CHECKS)/faults/eco/stale_run.log \
+	  || { echo "eco: failed without refusing the stale extraction, see $(CHECKS)/faults/eco/stale_run.log"; exit 1; }
+	@echo "eco: the extraction of another layout stops the stage, as it must"
+
+# Clock offset listing
+# The offset check runs on each routed level at the slow corner, where the
+# offsets are defined, and again at the fast corner for the paths of the
+# pins that the slow corner lists. The listing joins the four runs. It reads
+# each level's latest layout with sign-off's extraction, unless
+# OFFSET_LAYOUT_LEVEL and OFFSET_PARASITICS_LEVEL name others, such as an
+# ECO's database and the folder of its sign-off run.
+OFFSETS = $(CHECKS)/offsets
+OFFSET_LEVELS = ppu_lane borage_ppu
+offset_layout = $(or $(OFFSET_LAYOUT_$(1)),$(call check_layout,$(1)))
+offset_spef = $(if $(OFFSET_PARASITICS_$(1)),$(firstword $(wildcard $(OFFSET_PARASITICS_$(1))/$(2)*.spef)),$(call check_spef,$(1),$(2)))
+
+# $(call offset_run,LEVEL,CORNER[,PINS])
+define offset_run
+$(OFFSETS)/$(1)_$(2).tsv: $(call offset_layout,$(1)) $(call offset_spef,$(1),$(2)) constraints/$(1).func.sdc \
+  scripts/checks/offsets.tcl scripts/checks/common.tcl $(3)
+	$$(call run_check,offsets_$(1)_$(2),scripts/checks/offsets.tcl,LEVEL=$(1) CORNER=$(2) \
+	  LAYOUT=$(call offset_layout,$(1)) SPEF=$(call offset_spef,$(1),$(2)) DATA=$$@ LISTING=$(OFFSETS)/$(1)_$(2).txt \
+	  $(if $(3),PINS=$(3)))
+endef
+$(foreach level,$(OFFSET_LEVELS),$(eval $(call offset_run,$(level),slow)))
+$(foreach level,$(OFFSET_LEVELS),$(eval $(call offset_run,$(level),fast,$(OFFSETS)/$(level)_slow.tsv)))
+
+doc/offsets.rst: $(foreach level,$(OFFSET_LEVELS),$(OFFSETS)/$(level)_slow.tsv $(OFFSETS)/$(level)_fast.tsv) \
+  scripts/checks/offset_listing.tcl
+	tclsh scripts/checks/offset_listing.tcl $(OFFSETS) $@
+
+# The listing refuses a level whose fast corner is missing.
+.PHONY: check-listing-faults
+check-faults: check-listing-faults
+check-listing-faults: $(foreach level,$(OFFSET_LEVELS),$(OFFSETS)/$(level)_slow.tsv $(OFFSETS)/$(level)_fast.tsv)
+	@rm -rf $(CHECKS)/faults/listing && mkdir -p $(CHECKS)/faults/listing
+	@cp $(filter-out %/borage_ppu_fast.tsv,$^) $(CHECKS)/faults/listing
+	@! tclsh scripts/checks/offset_listing.tcl $(CHECKS)/faults/listing $(CHECKS)/faults/listing/offsets.rst \
+	  > $(CHECKS)/faults/listing.log 2>&1 || { echo "offset listing: the bad input passed"; exit 1; }
+	@grep -q '^FAIL borage_ppu has no fast corner' $(CHECKS)/faults/listing.log \
+	  || { echo "offset listing: failed without 'FAIL borage_ppu has no fast corner', see $(CHECKS)/faults/listing.log"; exit 1; }
+	@echo "offset listing: failed as it must"
+
 # Continuous integration: make ci, as .ci/run calls it
 include .ci/steps.mk

@@ -16,3 +16,4 @@ top_signoff_2,borage_ppu,sign-off,0.471,0,0.112,0,0,453021,27044,20da309,top_sig
 make_signoff_2,borage_ppu,sign-off,0.471,0,0.112,0,0,453021,27044,4cf8754,make_signoff_2.rst
 rate_loss_1,borage_ppu,bench,,,,,,,,80da1bd,rate_loss_1.rst
 handoff_1,borage_ppu,hand-off,0.096,0,0.054,,,452787,27001,f0df82d,handoff_1.rst
+top_eco_1,borage_ppu,eco,0.519,0,0.165,0,0,456062,27356,f526a3d,top_eco_1.rst
