@@ -86,11 +86,20 @@ proc top_south_band {} {
 while {[top_south_band] < $south_band} {
   set core_width [expr {$core_width + $site_width}]
 }
+set derived_width $core_width
+set derived_height $core_height
+
+# Frozen outline
+# The derivation is kept for the report. The core itself is the frozen one.
+lassign $lane_core_size core_width core_height
+lassign $lane_die_size frozen_die_width frozen_die_height
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-set top_width [expr {ceil(($west_margin + $die_width + $east_strip) / 0.48 - 1e-6) * 0.48}]
-set top_height [expr {ceil($die_aspect * $top_width / 3.78 - 1e-6) * 3.78}]
-set top_south_band [top_south_band]
+if {abs($die_width - $frozen_die_width) > 0.001 || abs($die_height - $frozen_die_height) > 0.001} {
+  error "lane die $die_width x $die_height um differs from the frozen $lane_die_size"
+}
+lassign $chip_die_size top_width top_height
+set top_south_band [expr {$top_height - $north_margin - $lanes * $die_height - ($lanes - 1) * $lane_channel}]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
@@ -133,6 +142,33 @@ foreach inst $macros {
 # Row pieces narrower than a strap pitch could miss a TopMetal1 strap.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
+# Fit at the placement density
+# Scan doubles no cell but swaps each flop for its twin, so the area that
+# placement will see is the synthesized one with the twins' sizes.
+set twin_of [dict create {*}$scan_twins]
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set name [$master getName]
+  if {[dict exists $twin_of $name]} {
+    set master [[ord::get_db] findMaster [dict get $twin_of $name]]
+  }
+  set placed_area [expr {$placed_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+}
+set row_density [expr {$placed_area / $row_area}]
+if {$row_density > $place_density} {
+  error [format "cells of %.0f um2 after scan fill %.1f%% of the rows' %.0f um2, over the placement density of %.0f%%" \
+    $placed_area [expr {100 * $row_density}] $row_area [expr {100 * $place_density}]]
+}
+
 # Pins
 # Both edges take pins only beside the band between the SRAM rows.
 set band_y0 [expr {$core_y0 + 2 * $macro_halo + [lindex [macro_size [lindex $history 1]] 1]}]
@@ -145,17 +181,19 @@ place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -
 
 # Derivation
 set report [open $level_dir/floorplan_report.txt w]
-puts $report "Lane floorplan, derived from the first synthesis"
+puts $report "Lane floorplan: frozen outline, and the derivation from this synthesis"
 puts $report [format "standard-cell area     %10.0f um2" $cell_area]
 puts $report [format "macro area             %10.0f um2 (%d macros)" $macro_area [llength $macros]]
 puts $report [format "utilization            %10.2f" $utilization]
 puts $report [format "core area needed       %10.0f um2 = (cells + macros) / utilization" $core_area]
 puts $report [format "south band of the top  %10.2f um (at least %.0f, and halo + event SRAM + halo + logic band + halo = %.2f)" $south_band $south_band_min $south_band_need]
 puts $report [format "north edge needs       %10.2f um (SRAMs and halos), floor %.0f um" $north_width $north_edge_min_width]
-puts $report [format "lane core              %10.2f x %.2f um = %.0f um2" $core_width $core_height [expr {$core_width * $core_height}]]
+puts $report [format "derived lane core      %10.2f x %.2f um = %.0f um2" $derived_width $derived_height [expr {$derived_width * $derived_height}]]
+puts $report [format "lane core (frozen)     %10.2f x %.2f um = %.0f um2" $core_width $core_height [expr {$core_width * $core_height}]]
 puts $report [format "lane die               %10.2f x %.2f um (margins %.2f x, %.2f y)" $die_width $die_height $margin_x $margin_y]
-puts $report [format "utilization reached    %10.3f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
-puts $report [format "top die                %10.2f x %.2f um = west %.0f + lane + east %.0f, twice as tall" $top_width $top_height $west_margin $east_strip]
+puts $report [format "utilization reached    %10.3f of the frozen core" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "row density after scan %10.3f = %.0f um2 of cells with scan twins in %.0f um2 of rows, at most %.2f" $row_density $placed_area $row_area $place_density]
+puts $report [format "top die (frozen)       %10.2f x %.2f um = west %.0f + lane + east %.0f, twice as tall" $top_width $top_height $west_margin $east_strip]
 puts $report [format "top south band         %10.2f um = height - north %.0f - 4 lanes - 3 channels of %.0f" $top_south_band $north_margin $lane_channel]
 puts $report [format "pin band               %10.2f to %.2f um" $band_y0 $band_y1]
 foreach inst $macros {

@@ -12,3 +12,12 @@ set macro_halo 20.0
 
 # Event SRAM height, for the south band before the top is read
 set event_sram_height 219.77
+
+# Outline frozen at the RTL freeze
+# The lane's core and die and the chip's die are the numbers that the
+# derivation below gave for the frozen RTL at 52% utilization (Borage-PPU
+# specification, Floorplan). They no longer follow each synthesis, so a
+# change in cell area moves no pin or strap.
+set lane_core_size {1591.68 767.34}
+set lane_die_size {1599.36 774.90}
+set chip_die_size {1839.36 3681.72}

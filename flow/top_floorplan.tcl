@@ -36,9 +36,14 @@ set sram_width [microns [$sram_master getWidth]]
 set sram_height [microns [$sram_master getHeight]]
 
 # Outline
-# The lanes set the width, and the die is twice as tall as wide.
-set die_width [expr {ceil(($west_margin + $lane_width + $east_strip) / 0.48 - 1e-6) * 0.48}]
-set die_height [expr {ceil($die_aspect * $die_width / 3.78 - 1e-6) * 3.78}]
+# The die is the frozen one. The lanes set its width, and it is twice as
+# tall as wide, which the derivation below repeats for the report.
+if {abs($lane_width - [lindex $lane_die_size 0]) > 0.001 || abs($lane_height - [lindex $lane_die_size 1]) > 0.001} {
+  error "lane abstract of $lane_width x $lane_height um differs from the frozen $lane_die_size"
+}
+set derived_width [expr {ceil(($west_margin + $lane_width + $east_strip) / 0.48 - 1e-6) * 0.48}]
+set derived_height [expr {ceil($die_aspect * $derived_width / 3.78 - 1e-6) * 3.78}]
+lassign $chip_die_size die_width die_height
 set south_band [expr {$die_height - $north_margin - $lanes * $lane_height - ($lanes - 1) * $lane_channel}]
 set south_band_need [expr {$macro_halo + $sram_height + $macro_halo + $logic_band_min + $macro_halo}]
 if {$south_band < max($south_band_min, $south_band_need)} {
@@ -144,10 +149,11 @@ for {set k 0} {$k < $lanes} {incr k} {
 
 # Derivation
 set report [open $level_dir/floorplan_report.txt w]
-puts $report "Top floorplan, derived from the placed lane"
+puts $report "Top floorplan: frozen die around the placed lane"
 puts $report [format "lane                   %10.2f x %.2f um (%s)" $lane_width $lane_height [$lane_master getName]]
-puts $report [format "die width              %10.2f um = west margin %.0f + lane + east strip %.0f" $die_width $west_margin $east_strip]
-puts $report [format "die height             %10.2f um = %.0f x width" $die_height $die_aspect]
+puts $report [format "die (frozen)           %10.2f x %.2f um = %.0f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+puts $report [format "derived die width      %10.2f um = west margin %.0f + lane + east strip %.0f" $derived_width $west_margin $east_strip]
+puts $report [format "derived die height     %10.2f um = %.0f x width" $derived_height $die_aspect]
 puts $report [format "south band             %10.2f um = height - north margin %.0f - %d lanes - %d channels of %.0f" \
   $south_band $north_margin $lanes [expr {$lanes - 1}] $lane_channel]
 puts $report [format "south band needed      %10.2f um = halo + event SRAM %.2f + halo + logic band %.0f + halo, at least %.0f" \
