@@ -14,6 +14,9 @@ BENCH_SOURCES = $(shell python3 -c "import json; d = json.load(open('design.json
   print(' '.join(d['files'] + d['bench']['files']))")
 
 BENCH_RUNS = workload rate pileup resets_core resets_port order backpressure registers control random1 random2
+LANE_BENCH_RUNS = watermark reset
+LANE_BENCH_SOURCES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/ppu_lane.json'))['files']))") \
+  tb/ppu_tb_pkg.sv tb/ppu_tb_adc.sv tb/ppu_lane_tb.sv
 bench_args_random1 = +test=random +seed=1
 bench_args_random2 = +test=random +seed=2
 bench_args = $(if $(bench_args_$(1)),$(bench_args_$(1)),+test=$(1))
@@ -21,11 +24,19 @@ bench_args = $(if $(bench_args_$(1)),$(bench_args_$(1)),+test=$(1))
 # RTL has no delays, so the SRAM models' setup and hold checks are left off
 POPPY_SIM = poppy sim --timescale 1ns/1ps --top borage_ppu_tb --cache $(BENCH_OUT)/poppy -notimingchecks
 
-.PHONY: bench $(addprefix bench-,$(BENCH_RUNS))
-bench: $(addprefix bench-,$(BENCH_RUNS))
+.PHONY: bench $(addprefix bench-,$(BENCH_RUNS)) $(addprefix bench-lane-,$(LANE_BENCH_RUNS))
+bench: $(addprefix bench-,$(BENCH_RUNS)) $(addprefix bench-lane-,$(LANE_BENCH_RUNS))
 
 $(addprefix bench-,$(BENCH_RUNS)): bench-%:
 	@mkdir -p $(BENCH_OUT)
 	@$(POPPY_SIM) $(BENCH_MODELS) $(addprefix -v ,$(BENCH_CELLS)) $(BENCH_SOURCES) \
 	  $(call bench_args,$*) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_OUT)/$*.log 2>&1; \
 	  last=$$(tail -n 1 $(BENCH_OUT)/$*.log); echo "$*: $$last"; test "$$last" = "BENCH PASS"
+
+# The lane's own bench, at its pins
+$(addprefix bench-lane-,$(LANE_BENCH_RUNS)): bench-lane-%:
+	@mkdir -p $(BENCH_OUT)
+	@poppy sim --timescale 1ns/1ps --top ppu_lane_tb --cache $(BENCH_OUT)/poppy_lane -notimingchecks \
+	  $(BENCH_MODELS) $(addprefix -v ,$(BENCH_CELLS)) $(LANE_BENCH_SOURCES) \
+	  +test=$* +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_OUT)/lane_$*.log 2>&1; \
+	  last=$$(tail -n 1 $(BENCH_OUT)/lane_$*.log); echo "lane $*: $$last"; test "$$last" = "BENCH PASS"
