@@ -80,6 +80,14 @@ lane-final-equiv: $(LANE)/final.odb
 top-final-equiv: $(TOP)/final.odb
 	$(call equivalence,borage_ppu,$(TOP)/final.v)
 
+# Clock arrival at the registers of each of the top's clock taps, in the tree
+# stage's estimate and on the routed wires, side by side
+.PHONY: tap-arrivals
+tap-arrivals: $(TOP)/6_cts.odb $(TOP)/final.odb
+	$(call stage,borage_ppu,scripts/tap_arrivals.tcl,$(TOP)/6_cts.odb,tap_arrivals_cts)
+	$(call stage,borage_ppu,scripts/tap_arrivals.tcl,$(TOP)/final.odb,tap_arrivals_routed,SPEF=$(TOP)/final.spef)
+	@paste <(grep '^TAP' $(TOP)/tap_arrivals_cts.log) <(grep '^TAP' $(TOP)/tap_arrivals_routed.log)
+
 # Placed DEFs for the early sign-off run
 early: $(LANE)/5_3_place.def $(TOP)/5_3_place.def
 

@@ -441,22 +441,34 @@ Clock trees and offsets
 =======================
 
 The clk_core trunk at the top is built by hand. A root buffer at mid-height of the east strip feeds
-two branches that reach the die's quarter and three-quarter heights. Each branch feeds two lanes'
-``clk_core`` pins and the top logic near them, and a fifth branch serves the south band. The top's own
-registers are delayed to match the lanes' internal insertion, so flat timing is balanced. The adc_clk
-trunk mirrors this in the west margin with a shallow tree.
+five branches in the strip, one level with each place where the top's registers stand: the north
+margin, the three channels between lanes and the south band. The branches between lanes 0 and 1 and
+between lanes 2 and 3 also feed the lanes' ``clk_core`` pins, each through a buffer beside the pin.
+Every branch is a chain of four buffers, whatever its length, so the branches match by construction
+and no trunk wire is longer than about 460 um. Each branch ends in a tap, and the tree builder builds
+the tree below each tap with its buffers at most 200 um apart. A register hangs on the tap nearest to
+where it stands after placement, so no tree has to reach round a lane. The top's registers are
+delayed to match the lanes' internal insertion, so flat timing is balanced. Each tap is brought to
+that target from below, with delay cells while a whole one fits and buffers of about 0.1 ns for the
+rest, and a tap that would be late hangs one branch stage earlier first. The taps then agree within
+about 0.1 ns in the tree stage and within 0.08 ns after routing. The adc_clk trunk mirrors this in
+the west margin with a shallow tree.
 
-The SRAM clock pins are driven from an earlier tree level than the registers, ahead of the nominal
-arrival, which is the mean arrival of the level's registers in that domain. This gives the read path
-time and covers the SRAMs' input hold. In the lane the lead is about 0.8 ns. At the top the tree
-stage aims the event SRAMs' clk_core pins 0.45 ns early, because its placement estimates read the
-top's registers about 0.5 ns earlier than the routed extraction does, and the routed top has them
-about 0.4 ns early. The event SRAMs' read port takes ``evt_ready`` directly, so it counts among the
-event port's registers and leads ro_clk by less than 0.2 ns, which keeps that port's registers
-within 0.5 ns of each other. Hold into the SRAMs is met with delay cells where the lead is short.
-Every offset stays within 1.2 ns of nominal, and each one over 0.2 ns is listed with its worst
-path at the slow and fast corners in the *Borage-PPU clock offset listing*, which is generated from
-the routed levels.
+We learned the reasons for this shape from the routed layouts. With three taps and one unbuffered
+wire from the root to each branch, registers in the north margin and in the middle channel hung on a
+tap in another channel, and their tree was routed round a lane, up to 2.8 mm more than its estimate.
+A 1.8 mm trunk wire was also priced by the tree stage on lower layers than the router gave it, so the
+near and far branches came out up to 0.2 ns apart in opposite senses. After routing the tree stage's
+estimates are now about 0.2 ns early for every tap alike.
+
+The SRAM clock pins are driven from an earlier tree level than the registers, 0.9 ns ahead of the
+nominal arrival, which is the mean arrival of the level's registers in that domain. This gives the
+read path time and covers the SRAMs' input hold. The event SRAMs' read port takes ``evt_ready``
+directly, so it counts among the event port's registers and leads ro_clk by 0.2 ns only, which keeps
+that port's registers within 0.5 ns of each other. Hold into the SRAMs is met with delay cells where
+the lead is short. Every offset stays within 1.2 ns of nominal, and each one over 0.2 ns is listed
+with its worst path at the slow and fast corners in the *Borage-PPU clock offset listing*, which is
+generated from the routed levels.
 
 .. include:: budgets.rst
 
@@ -469,10 +481,10 @@ Scan is full, with eight chains at the top. Chain k enters ``scan_in[k]``, passe
 (sg13g2_dllrq_1) at every change of domain and at each lane's scan outputs. Within a domain no
 link may shift into a flop clocked more than 0.3 ns after the one that launches into it, unless a
 lock-up latch stands between them. No flop is scheduled late, so inside a lane the tree's own spread
-decides this. At the top, clk_core reaches the registers from three trunk taps (north, south and the
-band), whose delays differ by up to about 0.35 ns. The flops of each tap are therefore chained
-together, with a lock-up latch beside the launching flop at each change of tap, and the trunk hangs
-every flop on the tap that its chain was stitched for. No chain ends on a synchronizer stage, since
+decides this. At the top, clk_core reaches the registers from five trunk taps. The flops near each
+tap are chained together, with a lock-up latch beside the launching flop at each change of tap, and
+since placement still moves some flops into another tap's reach, the taps are matched closely
+enough (see `Clock trees and offsets`_) that a link between taps stays within 0.3 ns. No chain ends on a synchronizer stage, since
 the scan output would then read a synchronizer in functional mode. Clock gates are ``ppu_clock_gate``
 on sg13g2_slgcp_1, with ``scan_en`` on SCE. The SRAMs' BIST inputs are tied inactive, and their delay
 pins are tied high.

@@ -60,15 +60,13 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 80
+set cts_buffer_distance 200
 set clock_port_names {clk_core adc_clk ro_clk pclk test_clk}
 set port_clock_buffer sg13g2_buf_8
 set sram_clock_pins {A_CLK B_CLK}
-# The placement estimates of this stage read the top's registers about 0.5 ns
-# earlier than the routed extraction does, while the SRAMs' short branches
-# move little, so clk_core's lead of 0.45 ns here gives about 0.9 ns at
-# sign-off. The event SRAMs' read port takes evt_ready directly and counts
-# among the event port's registers, so it leads ro_clk by about 0.3 ns only.
-set sram_clock_lead {clk_core 0.45 ro_clk 0.2}
+# The event SRAMs' read port takes evt_ready directly and counts among the
+# event port's registers, so it leads ro_clk by 0.2 ns only.
+set sram_clock_lead {clk_core 0.9 ro_clk 0.2}
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_drivers {sg13g2_buf_(8|16)}
 set hold_margin 0.1
@@ -77,9 +75,11 @@ set clock_trunk flow/top_trunk.tcl
 set trunk_buffer sg13g2_buf_16
 set pin_buffer sg13g2_buf_8
 set delay_cell sg13g2_dlygate4sd1_1
+set fine_delay_cell sg13g2_buf_2
 set adc_margin_x 10.0
 set adc_lane_arrival {0.7 0.9}
 set feed_reach 700.0
+set trunk_reach 500.0
 
 # Global route
 set layer_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}

@@ -87,11 +87,12 @@ foreach inst $flops {
 }
 
 # Trunk taps
-# At the top, clk_core reaches the registers from three taps of its trunk,
-# each with a delay of its own, so a chain that went from one tap to another
-# could shift into a flop clocked 0.3 ns late. The flops of each tap are
-# chained together with a lock-up latch at each change, and each flop keeps
-# its tap in a property that the trunk's construction reads.
+# At the top, clk_core reaches the registers from five taps of its trunk.
+# The flops near each tap are chained together, so that each chain covers a
+# compact stretch, with a lock-up latch at each change of tap. Placement
+# still moves flops from one tap's reach to another's, and the trunk hangs
+# each flop on the tap where it ends up, so links between taps remain. The
+# trunk matches the taps to within 0.05 ns for them.
 foreach inst $flops {
   set class($inst) $domain($inst)
 }

@@ -44,11 +44,13 @@ proc move_loads {iterms net} {
 }
 
 # A chain of buffers from one place to another, none more than the reach
-# apart, ending at the second place
-proc feed {name input x0 y0 x1 y1} {
+# apart or as many as given, ending at the second place
+proc feed {name input x0 y0 x1 y1 {count 0}} {
   global trunk_buffer feed_reach
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set count [expr {max(1, int(ceil($length / $feed_reach)))}]
+  if {$count == 0} {
+    set count [expr {max(1, int(ceil($length / $feed_reach)))}]
+  }
   set net $input
   for {set k 1} {$k <= $count} {incr k} {
     set x [expr {$x0 + ($x1 - $x0) * $k / double($count)}]
@@ -59,21 +61,17 @@ proc feed {name input x0 y0 x1 y1} {
 }
 
 # Loads of a clock net other than the lanes, nearest first to one of the
-# places given, as lists of clock pins. A scan flop or lock-up latch takes
-# the tap that its chain was stitched for.
-proc register_loads {net places {property ""}} {
+# places given, as lists of clock pins. A register takes the tap where it
+# stands now, not the one its chain was stitched for: timing-driven
+# placement moves about a quarter of them into another tap's reach, and a
+# tree that went back for them would be routed round a lane.
+proc register_loads {net places} {
   set groups [lrepeat [llength $places] {}]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
       continue
     }
     set nearest [nearest_tap [lindex [pin_center $iterm] 1] $places]
-    if {$property ne ""} {
-      set tap [odb::dbIntProperty_find [$iterm getInst] $property]
-      if {$tap ne "NULL"} {
-        set nearest [$tap getValue]
-      }
-    }
     lset groups $nearest [concat [lindex $groups $nearest] [list $iterm]]
   }
   return $groups
@@ -109,24 +107,49 @@ proc mean_arrival {iterms} {
   return [expr {$sum / $count}]
 }
 
-# Delay cells ahead of a tap buffer while its registers stay more than half
-# a cell's delay short of the target
+# A tap's registers are brought to the target from below. A tap that is late
+# hangs one stage earlier on its branch first. Delay cells go in while a
+# whole one still fits, and buffers of about 0.1 ns then close the rest to
+# within half of theirs, since one delay cell of 0.3 ns left taps up to
+# 0.15 ns off and a chain from one tap to the next shifted 0.3 ns late.
 proc delay_tap {tap_buffer iterms target} {
-  global delay_cell
-  set added 0
-  set step 0.3
-  while {$added < 16} {
-    set before [mean_arrival $iterms]
-    if {$target - $before < $step / 2} {
+  global delay_cell fine_delay_cell
+  set input [$tap_buffer findITerm A]
+  set moved 0
+  while {[mean_arrival $iterms] > $target && $moved < 2} {
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^core_trunk_[a-z]+_[0-9]+$} [$driver getName]]} {
       break
     }
-    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$tap_buffer getName]/A] \
-      -buffer_name [$tap_buffer getName]_delay -net_name [$tap_buffer getName]_delay
+    set earlier [[$driver findITerm A] getNet]
+    $input disconnect
+    $input connect $earlier
     estimate_parasitics -placement
-    set step [expr {[mean_arrival $iterms] - $before}]
-    incr added
+    incr moved
   }
-  puts [format "tap %s: %d delay cells, registers at %.3f ns against %.3f" [$tap_buffer getName] $added [mean_arrival $iterms] $target]
+
+  set added 0
+  foreach cell [list $delay_cell $fine_delay_cell] fit {1.0 0.5} {
+    set step [expr {$cell eq $delay_cell ? 0.3 : 0.1}]
+    while {$added < 16} {
+      set before [mean_arrival $iterms]
+      if {$target - $before < $fit * $step} {
+        break
+      }
+      insert_buffer -buffer_cell $cell -load_pins [get_pins [$tap_buffer getName]/A] \
+        -buffer_name [$tap_buffer getName]_delay -net_name [$tap_buffer getName]_delay
+      estimate_parasitics -placement
+      set step [expr {[mean_arrival $iterms] - $before}]
+      incr added
+    }
+  }
+  puts [format "tap %s: %d stages earlier, %d delay cells, registers at %.3f ns against %.3f" \
+    [$tap_buffer getName] $moved $added [mean_arrival $iterms] $target]
 }
 
 proc port_center {port} {
@@ -147,22 +170,33 @@ set strip_x [expr {([microns [$lane_box xMax]] + $macro_halo + [microns [$die xM
 set branch_lanes {{0 1} {2 3}}
 
 # clk_core trunk
-# A root buffer at mid-height of the east strip feeds three branches: one
-# between lanes 0 and 1, one between lanes 2 and 3, and one in the south
-# band. Each lane pin has a buffer beside it. The top's registers hang on a
-# tap beside their nearest branch, and the tree below each tap is built by
-# the tree builder.
+# A root buffer at mid-height of the east strip feeds five branches: one in
+# the north margin, one in each channel between lanes and one in the south
+# band. The branches between lanes 0 and 1 and between lanes 2 and 3 also
+# feed the lane pins, each through a buffer beside it. The top's registers
+# hang on a tap beside their nearest branch, and the tree below each tap is
+# built by the tree builder.
 lassign [port_root clk_core] core_mux core_root
 lassign [port_center clk_core] port_x port_y
 place_at $core_mux [expr {$port_x - 20}] $port_y
 
 set core_branch_ys [core_tap_ys]
-set core_groups [register_loads $core_root $core_branch_ys core_tap]
+set core_groups [register_loads $core_root $core_branch_ys]
 set core_trunk [add_buffer core_trunk_root $trunk_buffer $core_root $strip_x $middle_y]
 
+# Each branch is a chain of the same number of buffers, so that the branches
+# match by construction. A single wire from the root to the margin's branch
+# ran 1.8 mm, and its routed delay differed from the estimate by up to
+# 0.2 ns, in opposite senses for near and far branches.
+set reach 0.0
+foreach y $core_branch_ys {
+  set reach [expr {max($reach, abs($y - $middle_y))}]
+}
+set branch_stages [expr {max(1, int(ceil($reach / $trunk_reach)))}]
+
 set taps {}
-foreach name {north south band} y $core_branch_ys group $core_groups lane_numbers [concat $branch_lanes {{}}] {
-  set branch [add_buffer core_trunk_$name $trunk_buffer $core_trunk $strip_x $y]
+foreach name $tap_names y $core_branch_ys group $core_groups lane_numbers {{} {0 1} {} {2 3} {}} {
+  set branch [feed core_trunk_$name $core_trunk $strip_x $middle_y $strip_x $y $branch_stages]
   foreach k $lane_numbers {
     set iterm [[lindex $lane_insts $k] findITerm clk_core]
     lassign [pin_center $iterm] x pin_y
@@ -204,7 +238,7 @@ set test_net [[$block findBTerm test_clk] getNet]
 set test_x [expr {$strip_x - 15}]
 set test_root [feed test_feed $test_net $test_port_x $test_port_y $test_x $middle_y]
 move_loads [list [$core_mux findITerm A1]] $test_root
-foreach name {north south} group $branch_lanes y [lrange $core_branch_ys 0 1] {
+foreach name {north south} group $branch_lanes y [list [lindex $core_branch_ys 1] [lindex $core_branch_ys 3]] {
   set branch [add_buffer test_trunk_$name $trunk_buffer $test_root $test_x $y]
   foreach k $group {
     set iterm [[lindex $lane_insts $k] findITerm test_clk]
@@ -270,13 +304,18 @@ proc shift_mean {pins} {
 }
 
 # Trees below the taps and on the other clocks
+# A tap's registers reach along a channel 1.6 mm long. Left to itself the
+# builder drove that length from one buffer, and routing made such a net up
+# to 0.3 ns slower than its estimate, so no tree wire may run further than
+# the buffer distance.
 set tree_nets [concat [lmap tap $taps {lindex $tap 0}] adc_tap]
 set tree_nets [lmap name $tree_nets {string cat $name _x}]
 foreach port {ro_clk pclk} {
   lappend tree_nets [[lindex [port_root $port] 1] getName]
 }
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter -root_buf $cts_root_buffer {*}$cts_options
+  -sink_clustering_max_diameter $cts_cluster_diameter -root_buf $cts_root_buffer \
+  -distance_between_buffers $cts_buffer_distance {*}$cts_options
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
