@@ -41,6 +41,8 @@ macro_views = $(if $(filter lib,$(2)),$(foreach m,$($(1)_MACROS),$(KIT)/sg13g2_s
   $(foreach b,$($(1)_BLOCKS),build/$(b)/6_abstract/$(b)_slow.lib),$(foreach m,$($(1)_MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef) \
   $(foreach b,$($(1)_BLOCKS),build/$(b)/6_abstract/$(b).lef))
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 -include model/murphi/model.mk
