@@ -464,8 +464,8 @@ estimates are now about 0.2 ns early for every tap alike.
 The SRAM clock pins are driven from an earlier tree level than the registers, 0.9 ns ahead of the
 nominal arrival, which is the mean arrival of the level's registers in that domain. This gives the
 read path time and covers the SRAMs' input hold. The event SRAMs' read port takes ``evt_ready``
-directly, so it counts among the event port's registers and leads ro_clk by 0.2 ns only, which keeps
-that port's registers within 0.5 ns of each other. Hold into the SRAMs is met with delay cells where
+directly, so it counts among the event port's registers, which must lie within 0.5 ns of each
+other with the derates, and it takes no lead. Hold into the SRAMs is met with delay cells where
 the lead is short. Every offset stays within 1.2 ns of nominal, and each one over 0.2 ns is listed
 with its worst path at the slow and fast corners in the *Borage-PPU clock offset listing*, which is
 generated from the routed levels.

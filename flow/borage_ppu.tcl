@@ -65,8 +65,9 @@ set clock_port_names {clk_core adc_clk ro_clk pclk test_clk}
 set port_clock_buffer sg13g2_buf_8
 set sram_clock_pins {A_CLK B_CLK}
 # The event SRAMs' read port takes evt_ready directly and counts among the
-# event port's registers, so it leads ro_clk by 0.2 ns only.
-set sram_clock_lead {clk_core 0.9 ro_clk 0.2}
+# event port's registers, which must lie within 0.5 ns of each other with
+# the derates, so it takes no lead.
+set sram_clock_lead {clk_core 0.9 ro_clk 0.0}
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_drivers {sg13g2_buf_(8|16)}
 set hold_margin 0.1
@@ -87,7 +88,11 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set route_slew_margin 20
 set route_cap_margin 20
-set route_setup_margin 0.3
+# The routed top's worst paths are the scan links from the last lane to the
+# chains' first flops, up to 3 mm long. Repair on the routes keeps 0.5 ns,
+# since at 0.3 ns one of them ended 0.04 ns short of the slack the top had
+# reached before.
+set route_setup_margin 0.5
 set route_hold_margin 0.05
 set route_max_wire_length 1000
 set repair_dont_use {sg13g2_buf_1}

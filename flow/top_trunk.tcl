@@ -230,16 +230,16 @@ move_loads $adc_group [add_buffer adc_tap $pin_buffer $adc_trunk $adc_margin_x $
 # In shift the lanes take test_clk at their own pins, while the top's
 # registers take it through the clock muxes. A feed brings it from the pin
 # to a root beside the clk_core trunk's, which drives the clk_core mux and a
-# copy of that trunk to the lanes' pins. Further feeds reach the other
-# muxes, and are delayed later so that every domain's registers meet in
-# shift.
+# copy of that trunk, with as many stages in each branch, to the lanes'
+# pins. Further feeds reach the other muxes, and are delayed later so that
+# every domain's registers meet in shift.
 lassign [port_center test_clk] test_port_x test_port_y
 set test_net [[$block findBTerm test_clk] getNet]
 set test_x [expr {$strip_x - 15}]
 set test_root [feed test_feed $test_net $test_port_x $test_port_y $test_x $middle_y]
 move_loads [list [$core_mux findITerm A1]] $test_root
 foreach name {north south} group $branch_lanes y [list [lindex $core_branch_ys 1] [lindex $core_branch_ys 3]] {
-  set branch [add_buffer test_trunk_$name $trunk_buffer $test_root $test_x $y]
+  set branch [feed test_trunk_$name $test_root $test_x $middle_y $test_x $y $branch_stages]
   foreach k $group {
     set iterm [[lindex $lane_insts $k] findITerm test_clk]
     lassign [pin_center $iterm] x pin_y
