@@ -55,7 +55,7 @@
     }
   ],
   "bench": {
-    "top": "borage_ppu_tb",
+    "top": "ppu_lane_bench",
     "files": [
       "rtl/ppu_apb_core.sv",
       "rtl/ppu_apb.sv",
@@ -75,7 +75,9 @@
       "tb/ppu_tb_apb.sv",
       "tb/ppu_tb_adc.sv",
       "tb/ppu_tb_stream.sv",
-      "tb/borage_ppu_tb.sv"
+      "tb/borage_ppu_tb.sv",
+      "tb/ppu_lane_tb.sv",
+      "tb/ppu_lane_bench.sv"
     ],
     "inc": [],
     "data": [
@@ -90,7 +92,7 @@
     ],
     "seconds": 25,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_lane0",
+    "instance": "top_bench.dut.u_lane0",
     "plusargs": [
       "+test=workload",
       "+test=rate",
@@ -102,7 +104,8 @@
       "+test=registers",
       "+test=control",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=pins"
     ]
   },
   "spec": "doc/specification.rst",

@@ -30,13 +30,6 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# The lane at its own pins, for the watermark and the template port across a lane reset
-[[extra_bench]]
-top = "ppu_lane_tb"
-files = ["tb/ppu_tb_pkg.sv", "tb/ppu_tb_adc.sv", "tb/ppu_lane_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=watermark", "+test=reset"]
-
 # Port budgets at the lane's pins, derived from the top's floorplan in Timing budgets
 [[timing.port]]
 name = ["adc_data*"]
