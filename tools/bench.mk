@@ -14,9 +14,9 @@ BENCH_SOURCES = $(shell python3 -c "import json; d = json.load(open('design.json
   print(' '.join(d['files'] + d['bench']['files']))")
 
 BENCH_RUNS = workload rate pileup resets_core resets_port order backpressure registers control random1 random2
-LANE_BENCH_RUNS = watermark reset
-LANE_BENCH_SOURCES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/ppu_lane.json'))['files']))") \
-  tb/ppu_tb_pkg.sv tb/ppu_tb_adc.sv tb/ppu_lane_tb.sv
+LANE_BENCH_RUNS = watermark reset pins
+LANE_BENCH_SOURCES = $(shell python3 -c "import json; d = json.load(open('designs/ppu_lane.json')); \
+  print(' '.join(d['files'] + d['bench']['files']))")
 bench_args_random1 = +test=random +seed=1
 bench_args_random2 = +test=random +seed=2
 bench_args = $(if $(bench_args_$(1)),$(bench_args_$(1)),+test=$(1))
@@ -25,7 +25,7 @@ bench_args = $(if $(bench_args_$(1)),$(bench_args_$(1)),+test=$(1))
 POPPY_SIM = poppy sim --timescale 1ns/1ps --top borage_ppu_tb --cache $(BENCH_OUT)/poppy -notimingchecks
 
 .PHONY: bench $(addprefix bench-,$(BENCH_RUNS)) $(addprefix bench-lane-,$(LANE_BENCH_RUNS))
-bench: $(addprefix bench-,$(BENCH_RUNS)) $(addprefix bench-lane-,$(LANE_BENCH_RUNS))
+bench: $(addprefix bench-,$(BENCH_RUNS)) bench-lane-pins
 
 $(addprefix bench-,$(BENCH_RUNS)): bench-%:
 	@mkdir -p $(BENCH_OUT)
@@ -33,10 +33,11 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%:
 	  $(call bench_args,$*) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_OUT)/$*.log 2>&1; \
 	  last=$$(tail -n 1 $(BENCH_OUT)/$*.log); echo "$*: $$last"; test "$$last" = "BENCH PASS"
 
-# The lane's own bench, at its pins
+# The lane's bench holds the top's bench and the lane at its own pins. Run pins is watermark and
+# then reset in one simulation, as sign-off lists it. The top's runs are those above.
 $(addprefix bench-lane-,$(LANE_BENCH_RUNS)): bench-lane-%:
 	@mkdir -p $(BENCH_OUT)
-	@poppy sim --timescale 1ns/1ps --top ppu_lane_tb --cache $(BENCH_OUT)/poppy_lane -notimingchecks \
+	@poppy sim --timescale 1ns/1ps --top ppu_lane_bench --cache $(BENCH_OUT)/poppy_lane -notimingchecks \
 	  $(BENCH_MODELS) $(addprefix -v ,$(BENCH_CELLS)) $(LANE_BENCH_SOURCES) \
 	  +test=$* +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_OUT)/lane_$*.log 2>&1; \
 	  last=$$(tail -n 1 $(BENCH_OUT)/lane_$*.log); echo "lane $*: $$last"; test "$$last" = "BENCH PASS"
