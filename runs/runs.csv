@@ -17,3 +17,4 @@ make_signoff_2,borage_ppu,sign-off,0.471,0,0.112,0,0,453021,27044,4cf8754,make_s
 rate_loss_1,borage_ppu,bench,,,,,,,,80da1bd,rate_loss_1.rst
 handoff_1,borage_ppu,hand-off,0.096,0,0.054,,,452787,27001,f0df82d,handoff_1.rst
 top_eco_1,borage_ppu,eco,0.519,0,0.165,0,0,456062,27356,f526a3d,top_eco_1.rst
+lane_mutants_2,ppu_lane,mutants,,,,,,,,94f6df3,lane_mutants_2.rst
