@@ -83,7 +83,9 @@ The other runs, all with ``-j 4``, were:
   runs pass, with 26 of 30 and 15 of 20 mutants as before.
 * ``make bench`` and ``make bench-lane-watermark bench-lane-reset`` in the simulator, all passing.
   The top's eleven runs were also run once in the simulator on ``ppu_lane_bench``, and passed.
-* The combined bench given an unknown run name fails at 1 ns with ``unknown test``.
+* The combined bench given an unknown run name fails at 1 ns with ``unknown test``, and without
+  ``+test`` it fails at once. Before that check was added, both default runs started together and
+  the lane's ended the simulation with BENCH PASS at 135 us.
 
 The release figure itself was not run. Sign-off refuses ``--release`` together with ``--only``
 ("a release runs every check: drop --only"), and a whole run of the lane is left to the release
