@@ -39,9 +39,9 @@ the lane bench's copy of the lane had no clocks, although the named instance was
 
 Instantiating the lane bench first, or listing its file ahead of the top's, did not change this
 (``build/so_power_2`` and ``build/so_power_3``). With the lane bench's clocks running and its lane
-held in reset, the check passes. Clocks in every run raised the twelve runs' time in the bench
-check from 21.8 s to 34.0 s, so the lane bench runs them only in its own runs and in the top's
-workload.
+held in reset, the check passes. Clocks in every run made each of the top's runs about half as long
+again (``order`` took 6.1 s against 4.1 s, averaged over three runs), so the lane bench runs them
+only in its own runs and in the top's workload.
 
 The lane's mutant run (``signoff run signoff/ppu_lane.toml --only mutants``, ``build/so_mut_2``)
 has no extra bench left to count, so its figure is the one that a release applies::
@@ -66,7 +66,7 @@ ten survivors are those of ``lane_mutants_1`` (*Borage-PPU testbench*, Mutants).
    lane, control, at a release    13 of 20 (the note, fails)       14 of 20 (the plain run)
    lane lines and branches        98.6% and 97.6%                  98.64% and 97.63%
    lane power, workload           18.37 mW                         18.37 mW
-   lane runs' time, bench check   about 18 s, and 0.2 s            25.0 s
+   lane runs' time, bench check   about 18 s, and 0.2 s            25.0 s to 34.9 s
    top, all modules and control   26 of 30 and 15 of 20            26 of 30 and 15 of 20
    ============================== ================================ ================================
 
@@ -74,7 +74,8 @@ The other runs, all with ``-j 4``, were:
 
 * ``signoff run signoff/ppu_lane.toml --only design,bench,coverage`` (``build/so_bench_3``).
   Twelve runs pass, the lane is found at its five places, and lines and branches are at 98.64%
-  and 97.63%. ``--only bench`` alone (``build/so_bench_4``) took 25.0 s for the twelve runs.
+  and 97.63%. ``--only bench`` alone took 25.0 s for the twelve runs (``build/so_bench_4``), and
+  34.9 s on the same code with the machine more heavily loaded (``build/so_bench_5``).
 * ``signoff run signoff/ppu_lane.toml --only power`` (``build/so_power_5``, 5 of 5 items, 18.37 mW)
   and ``--only gatesim`` (``build/so_gate_2``, 24 of 24 items), on copies of the lane's
   synthesized and routed netlists from the main build. Every run passes on both netlists from three
