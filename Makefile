@@ -231,13 +231,16 @@ $(LANE)/6_abstract/ppu_lane.lef: $(LANE)/6_abstract/ppu_lane_slow.lib ;
 # first, and the project's own checks run on the results. Every step runs
 # even when an earlier one fails, and the target fails if any did.
 .PHONY: signoff
+# SIGNOFF_FLAGS=--release applies the release bars in both runs.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean-lane clean-top
 	@rm -f build/signoff.failed
 	$(MAKE) lane-final top-final handoff || echo build >> build/signoff.failed
-	signoff run signoff/ppu_lane.toml || echo ppu_lane >> build/signoff.failed
-	signoff run signoff/borage_ppu.toml || echo borage_ppu >> build/signoff.failed
+	signoff run signoff/ppu_lane.toml $(SIGNOFF_FLAGS) || echo ppu_lane >> build/signoff.failed
+	signoff run signoff/borage_ppu.toml $(SIGNOFF_FLAGS) || echo borage_ppu >> build/signoff.failed
 	$(MAKE) -k checks scan-check xprop-check || echo checks >> build/signoff.failed
+	$(MAKE) -k doc/offsets.rst handoff-compare || echo listing >> build/signoff.failed
 	@! test -e build/signoff.failed || { echo "sign-off failed: $$(tr '\n' ' ' < build/signoff.failed)"; exit 1; }
 
 # Tables of the integration notes

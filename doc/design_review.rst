@@ -32,13 +32,13 @@ Findings
    R5   serious   East strip too narrow for rotated event SRAMs, Event SRAMs in a south band, unrotated, pins   top floorplan and placement; floorplan   met
                   which covered the lanes' pin edges.            facing a logic band; lane east edges free.     check in CI
    R6   moderate  ADC hold from the pin with adc_clk insertion   Shallow adc_clk tree, about 1.5 ns at the port hold at both corners on the ADC inputs   met
-                  at 3.0 ns misses by about 1.4 ns per bit.      registers; delay cells in the lane.            in sign-off (top_signoff_2); adc_clk
-                                                                                                                1.95 ns at the port registers and 0.32
+                  at 3.0 ns misses by about 1.4 ns per bit.      registers; delay cells in the lane.            in sign-off (top_signoff_4); adc_clk
+                                                                                                                1.90 ns at the port registers and 0.27
                                                                                                                 ns of skew over the four lanes, flat
    R7   moderate  SRAM clocks only 0.6 ns early miss DIN and BM  SRAM clocks about 0.9 ns early at both levels, hold at slow and fast in sign-off        met
-                  hold; the event SRAMs had no offset.           fast-corner shortfall met by counted buffers.  (top_signoff_2); leads now set by level
-                                                                                                                and clock, lane 0.76 to 0.83 ns, top at
-                                                                                                                most 0.43 ns; hold-buffer share
+                  hold; the event SRAMs had no offset.           fast-corner shortfall met by counted buffers.  (top_signoff_4); leads aimed at 0.9 ns,
+                                                                                                                lane 0.76 to 0.83 ns, top clk_core 0.73
+                                                                                                                and 0.92 ns, ro_clk none; hold-buffer share
    R8   moderate  A strict "below" watermark test writes a       A head waits for a lower lane whose watermark  merge protocol model; bench runs         met
                   higher lane's tie first.                       equals its key.                                ``order`` (case ``ties``) and ``random``
    R9   moderate  Five columns cannot be fed from four samples a Four columns built, three accepted, five not   bench run ``workload`` (4,422 k          met
@@ -48,15 +48,15 @@ Findings
    R11  moderate  APB write during a short core reset is acted   Core side acts only on a request edge seen     bench run ``resets_core``                met
                   on after reset and answered PSLVERR.           after its reset; no request while it is in
                                                                  reset.
-   R12  moderate  Scan shift hold into a flop clocked 1.2 ns     Segments run late to early, or a lock-up latch hold in mode shift (met); scan shift of  open
+   R12  moderate  Scan shift hold into a flop clocked 1.2 ns     Segments run late to early, or a lock-up latch hold in mode shift (met); scan shift of  met
                   late misses by about 0.9 ns.                   ahead of a flop over 0.3 ns late.              the routed netlists (pass); chain clock
-                                                                                                                check: lane 0.10 ns, top 12 links within
-                                                                                                                one tap up to 0.55 ns
+                                                                                                                check: lane 0.10 ns, top 0.12 ns after
+                                                                                                                the taps were matched (top_clock_taps_1)
    R13  moderate  Baseline updated before the detector knows of  Baseline fed from samples delayed past the     bench run ``control`` (case              met
                   a pulse takes in its first samples.            detector latency.                              ``baseline_rates``)
    R14  low       Lane to top to lane in one cycle over 2 mm; a  Holding registers at the top with a registered merge protocol model; bench order and    met
                   naive merge writes a head twice.               ready.                                         duplicate checks; flat timing, setup
-                                                                                                                +0.253 ns (top_signoff_2)
+                                                                                                                +0.543 ns (top_signoff_4)
    R15  low       Increment lost or doubled in the period-end    Snapshot takes counter plus increment; the     bench run ``registers``                  met
                   cycle.                                         counter restarts at zero.
    R16  low       Veto and run effects and reset release were    Run and veto stop onset acceptance only;       bench run ``control``                    met
@@ -72,8 +72,8 @@ Findings
    R21  low       Straps parallel to rotated SRAM pins; margins  SRAMs unrotated; straps of both layers in      grid and IR checks at the top: sign-off  met
                   without TopMetal1.                             every margin, channel, strip and band.         0.11%, from the strap feed points 0.48%
                                                                                                                 (top_signoff_2)
-   R22  low       1.5 ns lane insertion is short for five tree   Lane budget 2 ns, late offsets under 1.0 ns.   flat clk_core insertion 3.28 ns (limit   met
-                  levels across 1,420 um.                                                                       5.0 ns); no late offset (top_signoff_2)
+   R22  low       1.5 ns lane insertion is short for five tree   Lane budget 2 ns, late offsets under 1.0 ns.   flat clk_core insertion 3.32 ns (limit   met
+                  levels across 1,420 um.                                                                       5.0 ns); no late offset (top_signoff_4)
    ==== ========= ============================================== ============================================== ======================================== =======
 
 Second reading

@@ -39,26 +39,28 @@ Results
 =======
 
 The figures below come from ``make checks scan-check xprop-check`` on the layouts of commit
-20da309, with the extraction of the whole sign-off runs recorded in ``runs/`` as ``top_signoff_2``.
+c67901a, with the extraction of the whole sign-off runs recorded in ``runs/`` as ``top_signoff_4``.
 
 .. table:: Results on the routed levels
 
    ======================= =================================================== ======
    check                   figure                                              result
    ======================= =================================================== ======
-   flat timing             setup +0.253 ns (func slow), +2.487 ns (func fast); pass
+   flat timing             setup +0.543 ns (func slow), +2.735 ns (func fast); pass
                            hold +0.232 ns (func slow), +0.077 ns (func fast),
-                           +0.230 ns (shift slow), +0.077 ns (shift fast)
-   clk_core insertion      3.284 ns                                            pass
-   port clocks             adc_clk 1.948 ns; spread ADC 0.319 ns, event        pass
-                           0.242 ns, APB 0.130 ns
-   scheduled offsets       lane 0.825 ns (5 listed), top 0.432 ns (21 listed)  pass
-   hold buffers            lane 0.54%, top 3.77%                               pass
-   scan chain clocks       lane 0.104 ns slow, 0.081 ns fast; top 0.546 ns     fail
-                           slow (12 links), 0.351 ns fast (9 links)
+                           +0.213 ns (shift slow), +0.077 ns (shift fast)
+   clk_core insertion      3.316 ns                                            pass
+   port clocks             adc_clk 1.903 ns; spread ADC 0.274 ns, event        pass
+                           0.384 ns, APB 0.215 ns
+   scheduled offsets       lane 0.825 ns (5 listed), top 0.920 ns (2 listed)   pass
+   hold buffers            lane 0.54%, top 2.23%                               pass
+   scan chain clocks       lane 0.104 ns slow, 0.081 ns fast; top 0.117 ns     pass
+                           slow, 0.093 ns fast
    outline                 lane 51.5% at the floorplan; aspect 2.002, channels pass
                            59.64 um
-   IR drop                 lane 0.27% VDD, 0.16% VSS; top 0.48%, 0.33%         pass
+   IR drop                 lane 0.27% VDD, 0.16% VSS; top 0.30%, 0.23%         pass
+   scan shift              8 chains at each level, longest 543 and 2,618 flops pass
+   four-state after reset  both levels, RTL and routed netlists                pass
    ======================= =================================================== ======
 
 Clock arrival

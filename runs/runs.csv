@@ -18,3 +18,6 @@ rate_loss_1,borage_ppu,bench,,,,,,,,80da1bd,rate_loss_1.rst
 handoff_1,borage_ppu,hand-off,0.096,0,0.054,,,452787,27001,f0df82d,handoff_1.rst
 top_eco_1,borage_ppu,eco,0.519,0,0.165,0,0,456062,27356,f526a3d,top_eco_1.rst
 lane_mutants_2,ppu_lane,mutants,,,,,,,,94f6df3,lane_mutants_2.rst
+top_clock_taps_1,borage_ppu,clock tree,0.753,0,0.120,,,,,c67901a,top_clock_taps_1.rst
+lane_signoff_4,ppu_lane,sign-off,0.624,0,0.090,0,0,474012,25930,9f9e4fd,top_signoff_4.rst
+top_signoff_4,borage_ppu,sign-off,0.753,0,0.120,0,0,441166,26110,9f9e4fd,top_signoff_4.rst

@@ -1,19 +1,19 @@
 name,figure,value
 borage_ppu,bench_loss_pct,34.99
 borage_ppu,bench_pulse_rate_kps,4422
-borage_ppu,cell_area_um2,453021
+borage_ppu,cell_area_um2,441166
 borage_ppu,core_area_um2,6.72989e+06
 borage_ppu,die_area_um2,6.77201e+06
-borage_ppu,excepted_endpoints,300
+borage_ppu,excepted_endpoints,304
 borage_ppu,exceptions,48
-borage_ppu,hold_slack_ns,0.112169
+borage_ppu,hold_slack_ns,0.120176
 borage_ppu,max_delays_ns,28
 borage_ppu,period_ns,8.696
-borage_ppu,power_mw,100.855
-borage_ppu,setup_slack_ns,0.470822
+borage_ppu,power_mw,101.337
+borage_ppu,setup_slack_ns,0.753291
 borage_ppu,synth_cells,16962
-borage_ppu,timed_endpoints,18103
-borage_ppu,wire_length_um,4.94577e+06
+borage_ppu,timed_endpoints,18107
+borage_ppu,wire_length_um,4.69899e+06
 ppu_lane,bench_loss_pct,34.99
 ppu_lane,bench_pulse_rate_kps,4422
 ppu_lane,cell_area_um2,474012
