@@ -412,7 +412,8 @@ halo.
 
    The same lane routed. Its signals stay on Metal1 to Metal5, below the straps.
 
-Both pictures come from the lane's layouts of commit 20da309 (``make lane-images``).
+Both pictures come from the lane's layout of commit 20da309, which the later commits left unchanged
+(``make lane-images``).
 
 Sizes
 -----
@@ -426,8 +427,13 @@ at least 1,400 um in all. The die is then
 
    W = 40 + w_{lane} + 200 ,\qquad H = 40 + 4\,h_{lane} + 3 \cdot 60 + h_{south} = 2W
 
-with a south band of at least 330 um. The lane's cell area comes from the first synthesis (see
-`Size`_), and the flow writes the resulting outline into its floorplan report.
+with a south band of at least 330 um. The lane's cell area came from the synthesis of the frozen RTL
+(see `Size`_). Since the freeze these outlines are fixed numbers in the floorplan settings: a lane
+core of 1,591.68 x 767.34 um in a die of 1,599.36 x 774.90 um, and a chip die of 1,839.36 x
+3,681.72 um. The lane's floorplan stage still works the derivation out and prints it beside the
+frozen outline, with the utilization that the outline gives, and it stops with an error when the
+synthesized cells with their scan twins would fill more of the rows than the placement density of
+60%.
 
 Metal layers run Metal1 horizontal, Metal2 vertical, Metal3 horizontal, Metal4 vertical, Metal5
 horizontal, TopMetal1 vertical and TopMetal2 horizontal. The lane routes signals on Metal1 to Metal5,
