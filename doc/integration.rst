@@ -8,12 +8,13 @@ the lane partition ``ppu_lane`` four times and two event SRAMs of its own, 14 SR
 fed by the chip's TopMetal2 power straps. What the block does at its ports is specified in
 *Borage-PPU interface*.
 
-The block is not signed off yet (see `Known misses`_). Every figure below names the run of the table
-of runs (``runs/runs.csv``) that made it, so that it can be refreshed from the release run. Run
-``make_signoff_2`` rebuilt the layouts of ``top_signoff_2`` from a clean checkout bit for bit, so
-the two runs give the same figures. The tables under ``doc/generated`` are written by ``make
-notes-tables`` from the layouts and extraction of the latest sign-off run of the top in the table
-of runs, so a new run is recorded there first.
+Both levels are signed off. The whole sign-off runs ``lane_signoff_4`` and ``top_signoff_4`` said
+SIGNOFF PASS on the layouts that the flow of commit c67901a builds, and the project's own checks
+(*Checks outside sign-off*) passed on the same layouts with the extraction of those runs. Every
+figure below names the run of the table of runs (``runs/runs.csv``) that made it, or says that it
+comes from the own checks on the layouts of ``top_signoff_4``. The tables under ``doc/generated``
+are written by ``make notes-tables`` from the layouts and extraction of the latest sign-off run of
+the top in the table of runs, so a new run is recorded there first.
 
 Outline
 =======
@@ -22,7 +23,7 @@ The block is a rectangle twice as tall as wide, with its origin at the lower lef
 lanes are stacked along the west edge, lane 0 at the north, and the two event SRAMs sit side by side
 in the south band. The top's own logic lies in the east strip and in a logic band above the SRAMs.
 
-.. table:: Outline and hard objects (make_signoff_2)
+.. table:: Outline and hard objects (top_signoff_4)
 
    ======================== ========================== ======================= =====================
    object                   lower left corner (um)     size (um)               orientation
@@ -38,7 +39,8 @@ in the south band. The top's own logic lies in the east strip and in a logic ban
    ======================== ========================== ======================= =====================
 
 That leaves a west margin of 40.32 um, an east strip of 199.68 um, a north margin of 40.32 um,
-channels of 59.64 um between the lanes and a south band of 362.88 um. The die is 6.772 mm2. Signals
+channels of 59.64 um between the lanes and a south band of 362.88 um. The die is 6.772 mm2. The
+outline is frozen in the floorplan settings, so these numbers hold for every later build. Signals
 are routed on Metal1 to TopMetal1, and nothing of the block uses TopMetal2, which is left to the
 chip's straps and routing over the block.
 
@@ -58,27 +60,42 @@ Clocks
 ======
 
 Each functional clock enters on its own pin and passes a clock multiplexer before the block's own
-tree, and in scan shift every multiplexer takes ``test_clk`` instead. The table gives the arrival of each clock's rising edge
-at every flop, latch and SRAM clock pin of both levels, counted from the block's clock pin. The
-timer took the routed trees with sign-off's extraction and the 5% derates of the constraints. The
-earliest arrival is an early one and the latest a late one. A mean is taken over the flops and
-latches, each midway between its early and late arrival, and the top mean over the top's own
-registers. The fast corner uses the kit's SRAM views at -55 C.
+tree, and in scan shift every multiplexer takes ``test_clk`` instead. At the top, ``clk_core`` runs
+from a root buffer in the east strip through five branches, one for each place where the top's
+registers stand: the north margin, the three channels between lanes and the south band. Every
+branch is a chain of four buffers, so the branches match by construction, and each register hangs
+on the tap nearest to where it stands. The taps are delayed to the lanes' own insertion, so the
+lanes' registers and the top's see the same edge. The ``test_clk`` branches to the lanes have as
+many stages as the ``clk_core`` trunk. *Borage-PPU specification*, Clock trees and offsets, gives
+the reasons for this shape.
+
+The table gives the arrival of each clock's rising edge at every flop, latch and SRAM clock pin of
+both levels, counted from the block's clock pin. The timer took the routed trees with sign-off's
+extraction and the 5% derates of the constraints. The earliest arrival is an early one and the
+latest a late one. A mean is taken over the flops and latches, each midway between its early and
+late arrival, and the top mean over the top's own registers. The fast corner uses the kit's SRAM
+views at -55 C.
 
 .. include:: generated/clocks.rst
 
-The SRAM clock pins are the earliest sinks of ``clk_core`` by design. They lead the registers of
-their level by up to 0.83 ns, which gives the SRAM reads time. Every ``clk_core`` sink must lie
-within 5.0 ns of the pin (*Borage-PPU specification*, Clock trees and offsets), and the latest is
-3.284 ns at the slow corner (make_signoff_2).
+The mean arrivals of the five taps lie within 0.072 ns of each other at the slow corner, and the
+lanes' registers within 0.045 ns of the top mean (*Borage-PPU clock offset listing*, own checks on
+the layouts of ``top_signoff_4``). The SRAM clock pins are the earliest sinks of ``clk_core`` by
+design. Their clocks are aimed 0.9 ns ahead of the registers of their level, which gives the SRAM
+reads time and covers the SRAMs' input hold. On the routed trees the clock pins of the lane's three
+SRAMs lead by 0.79 to 0.83 ns, and the write ports of the two event SRAMs by 0.73 and 0.92 ns (same
+listing). The event SRAMs' read ports take ``ro_clk`` without a lead, because they count among the
+event port's registers. Every ``clk_core`` sink must lie within 5.0 ns of the pin (*Borage-PPU
+specification*, Clock trees and offsets), and the latest is 3.316 ns at the slow corner
+(``top_signoff_4``).
 
 The clocks are timed in two ways, and the chip's trees must follow them.
 
 * ``clk_core`` and ``pclk`` are timed from the top mean, as for a block inside a balanced chip
   clock. The chip's tree must reach the block's pin earlier than the chip's own registers by the top
   mean of each corner, so that the top's registers and the chip's registers that drive ``ctl_*`` and
-  the APB see the same edge. At the slow corner that is 2.676 ns for ``clk_core`` and 0.927 ns for
-  ``pclk`` (make_signoff_2). Any difference is taken from the port budgets below.
+  the APB see the same edge. At the slow corner that is 3.025 ns for ``clk_core`` and 1.378 ns for
+  ``pclk`` (``top_signoff_4``). Any difference is taken from the port budgets below.
 * ``adc_clk`` and ``ro_clk`` are timed from the clock at the block's pin, because the ADC forwards its
   clock with the samples and the serializer sources ``ro_clk``. The chip must not balance them. It
   must deliver each clock and its data to the block's pins within the budgets below, and the block's
@@ -134,9 +151,28 @@ it is free of glitches.
    the four resets                              static     held high
    ============================================ ========== ================= ============= ==============
 
-With these budgets the top met setup by +0.471 ns and hold by +0.112 ns over both modes and all
-three corners in sign-off, and the two levels timed flat met setup by +0.253 ns and hold by
-+0.077 ns at the slow and fast corners (``top_signoff_2``).
+With these budgets the top met setup by +0.753 ns and hold by +0.120 ns over both modes and all
+three corners (``top_signoff_4``), and the lane met setup by +0.624 ns and hold by +0.090 ns with
+its own constraints (``lane_signoff_4``). The two levels timed flat met setup by +0.543 ns and hold
+by +0.077 ns at the slow and fast corners (own checks on the layouts of ``top_signoff_4``). The
+worst flat hold path lies inside each lane, from the fit's write data into history SRAM 0 at the
+fast corner, in both modes.
+
+.. table:: Worst slack in ns by mode and corner, with sign-off's extraction and 5% OCV
+
+   ====== ======= ============== ============= ============== ============= ============ ============
+   mode   corner  lane setup     lane hold     top setup      top hold      flat setup   flat hold
+   ====== ======= ============== ============= ============== ============= ============ ============
+   func   slow    +0.624         +0.255        +0.753         +0.293        +0.543       +0.232
+   func   typical +1.610         +0.181        +2.070         +0.184        not run      not run
+   func   fast    +2.170         +0.093        +2.801         +0.120        +2.735       +0.077
+   shift  slow    +0.952         +0.255        +10.691        +0.293        +10.847      +0.213
+   shift  typical +1.174         +0.159        +13.872        +0.184        not run      not run
+   shift  fast    +1.296         +0.090        +15.616        +0.120        +15.633      +0.077
+   ====== ======= ============== ============= ============== ============= ============ ============
+
+The lane's columns come from ``lane_signoff_4``, the top's from ``top_signoff_4`` and the flat
+columns from the own checks on the layouts of ``top_signoff_4``.
 
 Resets
 ======
@@ -176,21 +212,28 @@ and then the top's own segment, and leaves at ``scan_out[k]``, which the chain's
 Lock-up latches (sg13g2_dllrq_1) stand at every change of clock domain or ``clk_core`` trunk tap and
 at each lane's scan outputs. A latch passes its bit half a period later and adds no shift cycle.
 
-.. table:: Scan chains (make_signoff_2)
+.. table:: Scan chains (layouts of top_signoff_4)
 
    ===== ============== ============= ============= ================ ===================
    chain flops a lane   top segment   flops in all  lock-up latches  top's domains
    ===== ============== ============= ============= ================ ===================
    0     543            445           2,617         11               adc_clk, ro_clk,
                                                                      pclk, clk_core
-   1     543            446           2,618         4                clk_core
+   1     543            446           2,618         5                clk_core
    2     542            445           2,613         4                clk_core
-   3     543            445           2,617         4                clk_core
+   3     543            445           2,617         5                clk_core
    4     543            445           2,617         5                clk_core
    5     543            446           2,618         4                clk_core
    6     542            450           2,618         5                clk_core
    7     543            440           2,612         4                clk_core
    ===== ============== ============= ============= ================ ===================
+
+Each lane holds nine lock-up latches, one at each scan output and one where chain 0 passes from
+adc_clk to clk_core. The top holds seven, three where chain 0 changes domain and one at each of
+four changes of ``clk_core`` tap. Where no latch stands, the capturing flop is clocked at most
+0.117 ns after the launching one at the top and 0.104 ns in the lane at the slow corner, and
+0.093 ns and 0.081 ns at the fast corner, against the 0.3 ns that *Borage-PPU specification*, Test,
+allows (own checks on the layouts of ``top_signoff_4``).
 
 Chain 0 runs adc_clk then clk_core inside each lane. A full load takes 2,618 shift cycles, or
 104.7 us at the signed-off shift clock of 25 MHz. To shift, the chip holds ``test_mode`` and
@@ -202,7 +245,7 @@ are 0.
 
 The clock gates take ``scan_en`` on their test enable, and the SRAMs' BIST inputs are tied
 inactive, so the SRAMs are not tested through the chains. A shift through every chain of the routed
-netlists passed at both levels (``top_signoff_2``).
+netlists passed at both levels (own checks on the layouts of ``top_signoff_4``).
 
 Power
 =====
@@ -228,18 +271,20 @@ add. At the typical corner, 1.2 V, each share is 18 mV. The analysis is static, 
 at the feed points and the power of the workload below. The drop in the chip's straps and bumps
 comes on top of these figures and is the chip's to budget.
 
-.. table:: Static IR drop at 1.2 V, 25 C (top_signoff_2)
+.. table:: Static IR drop at 1.2 V, 25 C
 
-   ============================================== ============== ============== ==============
-   analysis                                       level          VDD            VSS
-   ============================================== ============== ============== ==============
-   sign-off, chip straps at one position          ``ppu_lane``   0.044%         0.032%
-   sign-off, chip straps at one position          ``borage_ppu`` 0.109%         0.072%
-   own check, worst of eight positions            ``ppu_lane``   0.274%         0.161%
-   own check, worst of eight positions            ``borage_ppu`` 0.476%         0.326%
-   ============================================== ============== ============== ==============
+   ===================================== ============== ======== ======== ============================
+   analysis                              level          VDD      VSS      run
+   ===================================== ============== ======== ======== ============================
+   sign-off, chip straps at one position ``ppu_lane``   0.044%   0.032%   ``lane_signoff_4``
+   sign-off, chip straps at one position ``borage_ppu`` 0.082%   0.067%   ``top_signoff_4``
+   own check, worst of eight positions   ``ppu_lane``   0.274%   0.161%   own checks on the layouts
+                                                                          of ``top_signoff_4``
+   own check, worst of eight positions   ``borage_ppu`` 0.302%   0.229%   own checks on the layouts
+                                                                          of ``top_signoff_4``
+   ===================================== ============== ======== ======== ============================
 
-The worst case of the two levels together is thus 0.75% of VDD (9.0 mV) against the 3% of the
+The worst case of the two levels together is thus 0.58% of VDD (6.9 mV) against the 3% of the
 specification.
 
 Power at the workload
@@ -252,28 +297,33 @@ no cell delays, so glitch power is left out. The lane's own run takes its activi
 in that workload, and the top counts each of its four lanes with that figure. The total therefore
 stands for four saturated lanes.
 
-.. table:: Power at the workload, 1.2 V, 25 C (top_signoff_2)
+.. table:: Power at the workload, 1.2 V, 25 C (lane_signoff_4 and top_signoff_4)
 
    ============================================== ==============
    part                                           power (mW)
    ============================================== ==============
    four lanes, 18.37 mW each                      73.46
-   top, clock tree                                10.01
-   top, registers                                 16.25
-   top, other logic                               0.58
+   top, clock tree                                10.52
+   top, registers                                 16.24
+   top, other logic                               0.57
    event SRAMs                                    0.55
-   whole block                                    100.85
+   whole block                                    101.34
    ============================================== ==============
 
-That is about 84 mA from VDD. The standard cells leak 6.8 uW at the top and 6.3 uW in each lane
+That is about 84 mA from VDD. The standard cells leak 6.5 uW at the top and 6.3 uW in each lane
 at 25 C.
 
 Hand-off views
 ==============
 
-``make handoff`` writes the views below into ``build/handoff/``. That target has not yet run on
-these layouts, so nothing here has been checked against its output. The pin tables should match the abstract's pins, the straps its supply pins, and the top
-means of the clock table the values that the written constraints resolve.
+``make handoff`` writes the views below into ``build/handoff/``, and ``make handoff-views`` copies the
+abstract, the timing models and the constraints into ``views/``, where they are kept with the
+sources. In ``top_signoff_4`` sign-off found those six files equal to the ones built from its
+layouts. The GDS is compared with the routed DEFs of both levels before it is taken. The
+written constraints were read back with the routed netlist, and all 444 figures of mode func and
+446 of mode shift equal those of the project's constraints (own checks on the layouts of
+``top_signoff_4``). The abstract has the 233 signal pins of `Pins`_, and the 26 VDD and 27 VSS
+straps of `Supply hookup`_ are its supply pins.
 
 .. table:: Hand-off views
 
@@ -282,40 +332,70 @@ means of the clock table the values that the written constraints resolve.
    ============================ =======================================================================
    GDS                          the routed top merged with the lane's layout, the kit's cells and the
                                 SRAMs, one top cell ``borage_ppu``
-   LEF abstract                 the outline, the signal pins of `Pins`_, the TopMetal1 straps as VDD and
-                                VSS pins, obstructions up to TopMetal1 and TopMetal2 left free
-   Liberty models               one a corner: slow (1.08 V, 125 C), typ (1.2 V, 25 C) and fast
-                                (1.32 V, -40 C, with the SRAMs' -55 C views)
-   netlist                      the routed Verilog of the top and of the lane
-   SPEF                         the extraction of each level at each of the three corners
-   SDC                          one a mode, func and shift, written by the timer with every value
-                                resolved, so the mean arrivals are numbers
+   LEF abstract                 the outline, the signal pins of `Pins`_ and the TopMetal1 straps as VDD
+                                and VSS pins, with Metal1 to Metal5 obstructed, TopMetal1 obstructed
+                                between the straps and TopMetal2 left free
+   Liberty models               one a corner in mode func: slow (1.08 V, 125 C), typ (1.2 V, 25 C) and
+                                fast (1.32 V, -40 C, with the SRAMs' -55 C views)
+   netlist                      the routed Verilog of the lane and of the top, in one file
+   SPEF                         the flow's extraction of each level, scaled to each of the three corners
+   SDC                          one a mode, func and shift, written by the timer after the extraction is
+                                read. A budget that counts from the top mean names as its reference
+                                pin the register whose clock arrives nearest that mean.
+   offset listing               *Borage-PPU clock offset listing*, generated from the routed levels
+                                by ``make doc/offsets.rst``
    ============================ =======================================================================
 
-The offset listing is written beside the layouts by the project's own checks
-(``build/borage_ppu/offsets.txt`` and ``build/ppu_lane/offsets.txt``). It gives each clock's nominal
-arrival and every clock pin more than 0.2 ns from it, with the worst setup path through that register.
-The top lists 21 pins and the lane 5. The largest offset is that of the lane's template SRAM clock,
-0.825 ns early against the limit of 1.2 ns (``top_signoff_2``).
+The offset listing gives the nominal arrival of each clock at each level and every clock pin more
+than 0.2 ns from it, with the worst setup or hold path through that register or SRAM, at the slow
+and fast corners. The lane lists 5 pins and the top 2, all of them SRAM clock pins. The largest
+offset is that of the low event SRAM's write clock, 0.920 ns early at the slow corner against the
+limit of 1.2 ns (own checks on the layouts of ``top_signoff_4``).
 
-Known misses
-============
+What the timing model leaves out
+--------------------------------
 
-The lane's mutants and the top's scan links stand in the project's pending list with their figures.
-The top's own sign-off waits only for the lane's verdict.
+The timing model was compared with the routed netlists of both levels in ``handoff_1``, on the
+earlier layouts of commit 20da309. There the outputs agreed within 8 ps and the ADC buses within
+1 ps. The model's input checks already carry the block's 5% derates, so the chip's derate should
+apply to cell delays and not to the model's checks. The model leaves out the following, and the
+chip must cover them in other ways.
 
-.. table:: Open items (top_signoff_2)
+* Mode shift. The model is written in mode func, so ``test_clk``, ``test_mode`` and ``scan_en`` have
+  no arcs. Scan shift must be timed at the chip on the netlist with the shift constraints.
+* Hold from ``scan_in``, which mode func declares false, and the 8 ns bounds on the resets and scan
+  pins. The model gives the plain checks against the clock at the pin there.
+* The port budgets that count from the top mean. The model has no internal pins, so the reference
+  pins of the hand-off constraints cannot be applied to it, and its arcs count from the clock pins
+  with the block's insertion inside.
+* The wire between a pin and its first cell, which the model lumps into the pin's capacitance. At
+  ``evt_ready``, driven by an sg13g2_buf_4, that made setup 82 ps pessimistic and hold 73 ps
+  optimistic at the slow corner (``handoff_1``).
+* Power and noise, and every path inside the block.
+
+Open items
+==========
+
+Nothing is open at either level. ``lane_signoff_4`` and ``top_signoff_4`` said SIGNOFF PASS, every
+own check passed on their layouts, and the project's pending list is empty. The weaknesses below
+still hold, although each one is within its limit.
+
+.. table:: Known weaknesses
 
    ============================== ======================= ============== =========================================
    item                           figure                  limit          effect for the chip
    ============================== ======================= ============== =========================================
-   lane mutants in control logic  13 of 20 caught (65%)   70%            None at the ports. The lane's testbench
-                                                                         leaves seven control mutants alive.
-   top sign-off                   OPEN on ``levels``      PASS           None.
-   scan links within one          12 links up to 0.546 ns 0.3 ns         Shift hold is met on them (+0.112 ns in
-   ``clk_core`` tap, top          slow, 9 up to 0.351 ns                 sign-off, +0.077 ns flat at the fast
-                                  fast                                   corner), so the chains shift, with thin
-                                                                         margin at the fast corner.
+   lane mutants in control logic  14 of 20 caught (70%,   70%            None at the ports. The lane's testbench
+                                  ``lane_signoff_4``)                    leaves six control mutants alive, so one
+                                                                         more survivor would fail the lane's
+                                                                         sign-off. The top's bench catches 15 of
+                                                                         20 (``top_signoff_4``).
+   hold at the fast corner        +0.077 ns flat          0 ns           None while the kit's SRAM views hold.
+                                                                         The path runs inside each lane into
+                                                                         history SRAM 0, and its margin rests
+                                                                         on the SRAMs' -55 C views.
+   clock multiplexers             sg13g2_mux2_2 at every                 A change of ``test_mode`` can cut a
+                                  root                                   clock pulse short (see `Scan`_).
    ============================== ======================= ============== =========================================
 
 What was not run
@@ -324,14 +404,18 @@ What was not run
 * The capture cycle of a scan test (``test_mode`` at 1 and ``scan_en`` at 0) is not a timed mode, no
   test patterns were generated, and the equivalence proofs hold ``scan_en`` at 0. The shift
   simulation runs without cell delays.
-* The hand-off views have not been built on these layouts (see `Hand-off views`_).
+* ``make handoff-compare`` has not run on these layouts, so the timing model was compared with the
+  netlists only in ``handoff_1``. The typical model was never compared.
 * Power and IR drop were computed at the typical corner only, from zero-delay activity. No dynamic
   drop, current density or drop in the chip's straps and the SRAMs' own grids was analyzed.
 * Sign-off's DRC does not check density, and it treats the lanes and the kit's SRAMs as black boxes
-  at the top. The lane passed DRC and LVS in its own run (``lane_signoff_2``), and the SRAMs are
+  at the top. The lane passed DRC and LVS in its own run (``lane_signoff_4``), and the SRAMs are
   the kit's.
-* The offsets were checked at the slow corner only, and flat timing at the slow and fast corners.
+* Flat timing was run at the slow and fast corners only.
 * Every figure at the fast corner rests on the kit's SRAM views at -55 C, not -40 C.
+* Neither sign-off run applied the release bars (``--release``).
+* No rebuild from a clean checkout is recorded for these layouts. The last one, ``make_signoff_2``,
+  reproduced the earlier layouts of ``top_signoff_2``.
 
 Refreshing the figures
 ======================
@@ -345,9 +429,12 @@ Refreshing the figures
    pins and straps              ``build/borage_ppu/final.def``, by ``make notes-tables``
    clock arrivals               sign-off's netlists and extraction, by ``make notes-tables``
    sign-off slack, IR, power    ``build/signoff/LEVEL/report.json``
-   flat slack, IR at eight      ``make checks`` (``build/checks/*.log``)
-   positions, offsets
+   flat slack, insertion, IR at ``make checks`` (``build/checks/*.log``)
+   eight positions, chain
+   clocks
+   offsets                      ``make doc/offsets.rst``, from the offset checks of ``make checks``
    scan chains                  ``build/LEVEL/scan_chains.txt`` and ``make scan-check``
+   hand-off views               ``make handoff``, ``make handoff-compare``
    open items                   ``signoff/pending``
    ============================ =====================================================================
 
