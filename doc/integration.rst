@@ -355,9 +355,9 @@ limit of 1.2 ns (own checks on the layouts of ``top_signoff_4``).
 What the timing model leaves out
 --------------------------------
 
-The timing model was compared with the routed netlists of both levels in ``handoff_1``, on the
-earlier layouts of commit 20da309. There the outputs agreed within 8 ps and the ADC buses within
-1 ps. The model's input checks already carry the block's 5% derates, so the chip's derate should
+The timing model was compared with the routed netlists of both levels on the release layouts
+(``handoff_2``). The worst port of each interface agreed within 22 ps (the control strobes at the
+slow corner), the event port within 12 ps and the ADC buses within 1 ps. The model's input checks already carry the block's 5% derates, so the chip's derate should
 apply to cell delays and not to the model's checks. The model leaves out the following, and the
 chip must cover them in other ways.
 
@@ -368,9 +368,9 @@ chip must cover them in other ways.
 * The port budgets that count from the top mean. The model has no internal pins, so the reference
   pins of the hand-off constraints cannot be applied to it, and its arcs count from the clock pins
   with the block's insertion inside.
-* The wire between a pin and its first cell, which the model lumps into the pin's capacitance. At
-  ``evt_ready``, driven by an sg13g2_buf_4, that made setup 82 ps pessimistic and hold 73 ps
-  optimistic at the slow corner (``handoff_1``).
+* The wire between a pin and its first cell, which the model lumps into the pin's capacitance. On
+  the earlier layouts of ``handoff_1`` that made ``evt_ready``, driven by an sg13g2_buf_4, 82 ps
+  pessimistic in setup and 73 ps optimistic in hold at the slow corner.
 * Power and noise, and every path inside the block.
 
 Open items
@@ -404,8 +404,8 @@ What was not run
 * The capture cycle of a scan test (``test_mode`` at 1 and ``scan_en`` at 0) is not a timed mode, no
   test patterns were generated, and the equivalence proofs hold ``scan_en`` at 0. The shift
   simulation runs without cell delays.
-* ``make handoff-compare`` has not run on these layouts, so the timing model was compared with the
-  netlists only in ``handoff_1``. The typical model was never compared.
+* The typical timing model was not compared with the netlists, only the slow and fast ones
+  (``handoff_2``).
 * Power and IR drop were computed at the typical corner only, from zero-delay activity. No dynamic
   drop, current density or drop in the chip's straps and the SRAMs' own grids was analyzed.
 * Sign-off's DRC does not check density, and it treats the lanes and the kit's SRAMs as black boxes
@@ -413,9 +413,9 @@ What was not run
   the kit's.
 * Flat timing was run at the slow and fast corners only.
 * Every figure at the fast corner rests on the kit's SRAM views at -55 C, not -40 C.
-* Neither sign-off run applied the release bars (``--release``).
-* No rebuild from a clean checkout is recorded for these layouts. The last one, ``make_signoff_2``,
-  reproduced the earlier layouts of ``top_signoff_2``.
+* The whole runs ``lane_signoff_4`` and ``top_signoff_4`` were plain ones. The release bars were
+  applied in ``make_signoff_3``, the clean-checkout rebuild of release 1.0, which reproduced these
+  layouts bit for bit and passed at both levels.
 
 Refreshing the figures
 ======================

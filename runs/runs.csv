@@ -21,3 +21,5 @@ lane_mutants_2,ppu_lane,mutants,,,,,,,,94f6df3,lane_mutants_2.rst
 top_clock_taps_1,borage_ppu,clock tree,0.753,0,0.120,,,,,c67901a,top_clock_taps_1.rst
 lane_signoff_4,ppu_lane,sign-off,0.624,0,0.090,0,0,474012,25930,9f9e4fd,top_signoff_4.rst
 top_signoff_4,borage_ppu,sign-off,0.753,0,0.120,0,0,441166,26110,9f9e4fd,top_signoff_4.rst
+make_signoff_3,borage_ppu,sign-off,0.753,0,0.120,0,0,441166,26110,264b282,make_signoff_3.rst
+handoff_2,borage_ppu,hand-off,,,,,,,,264b282,handoff_2.rst
