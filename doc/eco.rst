@@ -22,7 +22,7 @@ The edits stand in ``eco/borage_ppu.eco``. We run
 
 ``make eco-check`` runs the checks in ``ECO_CHECKS`` (``slack,electrical`` by default) on the ECO's
 own sign-off configuration, into ``build/eco/signoff_CHECKS``. ``make eco-signoff`` runs that
-configuration whole, which is the lead's run before a release.
+configuration whole, which is the run that an ECO needs before it is released.
 
 The repairs of an ECO read sign-off's extraction of the frozen top, ``build/signoff/borage_ppu/
 parasitics``, so that they see the slack that sign-off reports. The stage refuses it unless the
