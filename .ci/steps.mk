@@ -17,7 +17,7 @@ ci-bench:
 	signoff run signoff/borage_ppu.toml --only lock,design,bench,coverage
 	@touch $(CI)/bench.passed
 
-# Mutants of both levels; survivors stand in signoff/pending until a run sees them
+# Mutants of both levels; survivors stand in tb/pending until a run sees them
 ci-mutants:
 	@mkdir -p $(CI)
 	signoff run signoff/borage_ppu.toml --only mutants --out $(CI)/mutants

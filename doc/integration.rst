@@ -435,7 +435,7 @@ Refreshing the figures
    offsets                      ``make doc/offsets.rst``, from the offset checks of ``make checks``
    scan chains                  ``build/LEVEL/scan_chains.txt`` and ``make scan-check``
    hand-off views               ``make handoff``, ``make handoff-compare``
-   open items                   ``signoff/pending``
+   open items                   ``tb/pending``
    ============================ =====================================================================
 
 Pin listing
