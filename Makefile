@@ -13,8 +13,20 @@ export PDK_ROOT
 MAC_COLUMNS ?= 4
 
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-LANE = build/ppu_lane
-TOP = build/borage_ppu
+# Speed grade
+# GRADE=g125 builds the 125 MHz grade in build/g125 and signs it off as
+# LEVEL-g125. The release grade, g115, builds in build. Constraints and
+# checks read the grade from the environment.
+GRADE ?= g115
+BUILD = $(if $(filter g115,$(GRADE)),build,build/$(GRADE))
+SIGNOFF_SUFFIX = $(if $(filter g115,$(GRADE)),,-$(GRADE))
+export SPEED_GRADE = $(GRADE)
+export BUILD_DIR = $(BUILD)
+export SIGNOFF_SUFFIX
+CORE_PERIOD = $(if $(filter g125,$(GRADE)),8.0,8.696)
+
+LANE = $(BUILD)/ppu_lane
+TOP = $(BUILD)/borage_ppu
 
 # Levels
 ppu_lane_RTL ?= $(filter-out rtl/borage_ppu.sv,$(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
@@ -36,10 +48,16 @@ borage_ppu_CLOCKS = clk_core adc_clk ro_clk pclk test_clk
 borage_ppu_TRUNK = flow/top_trunk.tcl flow/core_taps.tcl
 borage_ppu_ROUTED = 7_3_route_repair
 
+# Cell and SRAM Liberty as sign-off reads them: the platform's, where it has
+# a view, else the kit's
+PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+CELL_LIB = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib
+sram_lib = $(firstword $(wildcard $(PLATFORM_LIB)/$(1)_slow_1p08V_125C.lib) $(KIT)/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib)
+
 # $(call macro_views,LEVEL,lib|lef): the SRAMs' slow views, then the blocks'
-macro_views = $(if $(filter lib,$(2)),$(foreach m,$($(1)_MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib) \
-  $(foreach b,$($(1)_BLOCKS),build/$(b)/6_abstract/$(b)_slow.lib),$(foreach m,$($(1)_MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef) \
-  $(foreach b,$($(1)_BLOCKS),build/$(b)/6_abstract/$(b).lef))
+macro_views = $(if $(filter lib,$(2)),$(foreach m,$($(1)_MACROS),$(call sram_lib,$(m))) \
+  $(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/6_abstract/$(b)_slow.lib),$(foreach m,$($(1)_MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef) \
+  $(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/6_abstract/$(b).lef))
 
 .DEFAULT_GOAL := all
 
@@ -107,95 +125,95 @@ endef
 
 # $(call level_rules,LEVEL)
 define level_rules
-$(1)_DIR = build/$(1)
+$(1)_DIR = $(BUILD)/$(1)
 $(1)_COMMON = flow/open.tcl flow/outline.tcl $$($(1)_SDC)
 $(1)_MODE_SDCS = constraints/$(1).func.sdc constraints/$(1).shift.sdc
 
-build/$(1)/sums/synth.sum: FORCE
+$(BUILD)/$(1)/sums/synth.sum: FORCE
 	$$(call sums,,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl)
-build/$(1)/sums/floorplan.sum: FORCE
+$(BUILD)/$(1)/sums/floorplan.sum: FORCE
 	$$(call sums,,$$($(1)_COMMON) flow/$$($(1)_KIND)_floorplan.tcl,Floorplan Pins,flow/$(1).tcl)
-build/$(1)/sums/scan.sum: FORCE
+$(BUILD)/$(1)/sums/scan.sum: FORCE
 	$$(call sums,,$$($(1)_COMMON) flow/scan_swap.tcl,Scan,flow/$(1).tcl)
-build/$(1)/sums/pdn.sum: FORCE
+$(BUILD)/$(1)/sums/pdn.sum: FORCE
 	$$(call sums,,$$($(1)_COMMON) flow/$$($(1)_KIND)_pdn.tcl,Power grid,flow/$(1).tcl)
-build/$(1)/sums/global_place.sum: FORCE
+$(BUILD)/$(1)/sums/global_place.sum: FORCE
 	$$(call sums,,$$($(1)_COMMON) flow/global_place.tcl,Placement Routing,flow/$(1).tcl)
-build/$(1)/sums/scan_stitch.sum: FORCE
+$(BUILD)/$(1)/sums/scan_stitch.sum: FORCE
 	$$(call sums,,$$($(1)_COMMON) flow/scan_stitch.tcl flow/core_taps.tcl flow/checks.tcl,Scan,flow/$(1).tcl)
-build/$(1)/sums/place.sum: FORCE
+$(BUILD)/$(1)/sums/place.sum: FORCE
 	$$(call sums,,$$($(1)_COMMON) flow/place.tcl flow/checks.tcl,Placement Routing,flow/$(1).tcl)
 
-build/$(1)/1_synth.v: build/$(1)/sums/synth.sum $$(call macro_views,$(1),lib) $$(call macro_views,$(1),lef)
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/sums/synth.sum $$(call macro_views,$(1),lib) $$(call macro_views,$(1),lef)
 	$$(call synthesize,$(1))
-	@cat build/$(1)/synth_stats.txt
+	@cat $(BUILD)/$(1)/synth_stats.txt
 
-build/$(1)/2_floorplan.odb: build/$(1)/1_synth.v build/$(1)/sums/floorplan.sum
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/sums/floorplan.sum
 	$$(call stage,$(1),flow/$$($(1)_KIND)_floorplan.tcl,,2_floorplan)
-	@cat build/$(1)/floorplan_report.txt
+	@cat $(BUILD)/$(1)/floorplan_report.txt
 
-build/$(1)/3_scan.odb: build/$(1)/2_floorplan.odb build/$(1)/sums/scan.sum
+$(BUILD)/$(1)/3_scan.odb: $(BUILD)/$(1)/2_floorplan.odb $(BUILD)/$(1)/sums/scan.sum
 	$$(call stage,$(1),flow/scan_swap.tcl,$$<,3_scan)
 
-build/$(1)/4_pdn.odb: build/$(1)/3_scan.odb build/$(1)/sums/pdn.sum
+$(BUILD)/$(1)/4_pdn.odb: $(BUILD)/$(1)/3_scan.odb $(BUILD)/$(1)/sums/pdn.sum
 	$$(call stage,$(1),flow/$$($(1)_KIND)_pdn.tcl,$$<,4_pdn)
 
-build/$(1)/5_1_global_place.odb: build/$(1)/4_pdn.odb build/$(1)/sums/global_place.sum
+$(BUILD)/$(1)/5_1_global_place.odb: $(BUILD)/$(1)/4_pdn.odb $(BUILD)/$(1)/sums/global_place.sum
 	$$(call stage,$(1),flow/global_place.tcl,$$<,5_1_global_place)
 
-build/$(1)/5_2_scan_stitch.odb: build/$(1)/5_1_global_place.odb build/$(1)/sums/scan_stitch.sum
+$(BUILD)/$(1)/5_2_scan_stitch.odb: $(BUILD)/$(1)/5_1_global_place.odb $(BUILD)/$(1)/sums/scan_stitch.sum
 	$$(call stage,$(1),flow/scan_stitch.tcl,$$<,5_2_scan_stitch)
-	@$$(call constraints_matched,build/$(1)/5_2_scan_stitch.log)
+	@$$(call constraints_matched,$(BUILD)/$(1)/5_2_scan_stitch.log)
 
-build/$(1)/5_3_place.odb: build/$(1)/5_2_scan_stitch.odb build/$(1)/sums/place.sum
+$(BUILD)/$(1)/5_3_place.odb: $(BUILD)/$(1)/5_2_scan_stitch.odb $(BUILD)/$(1)/sums/place.sum
 	$$(call stage,$(1),flow/place.tcl,$$<,5_3_place)
-	@cat build/$(1)/place_report.txt
+	@cat $(BUILD)/$(1)/place_report.txt
 
-build/$(1)/sums/clock_tree.sum: FORCE
+$(BUILD)/$(1)/sums/clock_tree.sum: FORCE
 	$$(call sums,,$$($(1)_COMMON) $$($(1)_MODE_SDCS) flow/clock_tree.tcl flow/report.tcl tools/pnr_options.tcl $$($(1)_TRUNK),Clock tree,flow/$(1).tcl)
-build/$(1)/sums/global_route.sum: FORCE
+$(BUILD)/$(1)/sums/global_route.sum: FORCE
 	$$(call sums,,$$($(1)_COMMON) $$($(1)_MODE_SDCS) flow/global_route.tcl flow/report.tcl,Clock tree Routing Global route,flow/$(1).tcl)
-build/$(1)/sums/route.sum: FORCE
+$(BUILD)/$(1)/sums/route.sum: FORCE
 	$$(call sums,,$$($(1)_COMMON) flow/detail_route.tcl,Routing,flow/$(1).tcl)
-build/$(1)/sums/route_repair.sum: FORCE
+$(BUILD)/$(1)/sums/route_repair.sum: FORCE
 	$$(call sums,,$$($(1)_COMMON) $$($(1)_MODE_SDCS) flow/route_repair.tcl flow/report.tcl flow/parasitics.tcl,Routing Global route,flow/$(1).tcl)
-build/$(1)/sums/finish.sum: FORCE
+$(BUILD)/$(1)/sums/finish.sum: FORCE
 	$$(call sums,,$$($(1)_COMMON) $$($(1)_MODE_SDCS) flow/finish.tcl flow/report.tcl flow/parasitics.tcl,Finish,flow/$(1).tcl)
 
 # Clock tree and repair at both corners, with the blocks' views of every corner
-build/$(1)/6_cts.odb: build/$(1)/5_3_place.odb build/$(1)/sums/clock_tree.sum \
-  $$(foreach b,$$($(1)_BLOCKS),$$(foreach c,slow typ fast,build/$$(b)/6_abstract/$$(b)_$$(c).lib))
+$(BUILD)/$(1)/6_cts.odb: $(BUILD)/$(1)/5_3_place.odb $(BUILD)/$(1)/sums/clock_tree.sum \
+  $$(foreach b,$$($(1)_BLOCKS),$$(foreach c,slow typ fast,$(BUILD)/$$(b)/6_abstract/$$(b)_$$(c).lib))
 	$$(call stage,$(1),flow/clock_tree.tcl,$$<,6_cts,MODES=func)
-	@cat build/$(1)/6_cts_report.txt
+	@cat $(BUILD)/$(1)/6_cts_report.txt
 
-build/$(1)/7_1_global_route.odb: build/$(1)/6_cts.odb build/$(1)/sums/global_route.sum
+$(BUILD)/$(1)/7_1_global_route.odb: $(BUILD)/$(1)/6_cts.odb $(BUILD)/$(1)/sums/global_route.sum
 	$$(call stage,$(1),flow/global_route.tcl,$$<,7_1_global_route,MODES="func shift")
-	@cat build/$(1)/7_1_global_route_report.txt
+	@cat $(BUILD)/$(1)/7_1_global_route_report.txt
 
-build/$(1)/7_2_route.odb: build/$(1)/7_1_global_route.odb build/$(1)/sums/route.sum
+$(BUILD)/$(1)/7_2_route.odb: $(BUILD)/$(1)/7_1_global_route.odb $(BUILD)/$(1)/sums/route.sum
 	$$(call stage,$(1),flow/detail_route.tcl,$$<,7_2_route)
 
-build/$(1)/7_3_route_repair.odb: build/$(1)/7_2_route.odb build/$(1)/sums/route_repair.sum
+$(BUILD)/$(1)/7_3_route_repair.odb: $(BUILD)/$(1)/7_2_route.odb $(BUILD)/$(1)/sums/route_repair.sum
 	$$(call stage,$(1),flow/route_repair.tcl,$$<,7_3_route_repair,MODES="func shift")
-	@cat build/$(1)/7_3_route_repair_report.txt
+	@cat $(BUILD)/$(1)/7_3_route_repair_report.txt
 
-build/$(1)/final.odb: build/$(1)/$$($(1)_ROUTED).odb build/$(1)/sums/finish.sum
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/$$($(1)_ROUTED).odb $(BUILD)/$(1)/sums/finish.sum
 	$$(call stage,$(1),flow/finish.tcl,$$<,8_final,MODES="func shift")
-	@cat build/$(1)/8_final_report.txt
+	@cat $(BUILD)/$(1)/8_final_report.txt
 
-build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef: build/$(1)/final.odb ;
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb ;
 
-build/$(1)/final.gds: build/$(1)/final.def flow/gds.py $$(call macro_views,$(1),lef) $$(foreach b,$$($(1)_BLOCKS),build/$$(b)/final.gds)
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds.py $$(call macro_views,$(1),lef) $$(foreach b,$$($(1)_BLOCKS),$(BUILD)/$$(b)/final.gds)
 	$$(call stream,$(1))
 
-build/$(1)/%.def: build/$(1)/%.odb ;
+$(BUILD)/$(1)/%.def: $(BUILD)/$(1)/%.odb ;
 
-build/$(1)/5_3_place.png: build/$(1)/5_3_place.odb flow/image.tcl
-	$$(call image,$(1),build/$(1)/5_3_place.def,$$@)
+$(BUILD)/$(1)/5_3_place.png: $(BUILD)/$(1)/5_3_place.odb flow/image.tcl
+	$$(call image,$(1),$(BUILD)/$(1)/5_3_place.def,$$@)
 
 clean-$$($(1)_KIND):
-	rm -rf build/$(1)/sums build/$(1)/[0-9]_* build/$(1)/final.* build/$(1)/*.log build/$(1)/*.txt build/$(1)/*.rpt build/$(1)/*.png \
-	  build/$(1)/synth_stages
+	rm -rf $(BUILD)/$(1)/sums $(BUILD)/$(1)/[0-9]_* $(BUILD)/$(1)/final.* $(BUILD)/$(1)/*.log $(BUILD)/$(1)/*.txt $(BUILD)/$(1)/*.rpt $(BUILD)/$(1)/*.png \
+	  $(BUILD)/$(1)/synth_stages
 endef
 
 $(eval $(call level_rules,ppu_lane))
@@ -207,11 +225,11 @@ $(eval $(call level_rules,borage_ppu))
 KLAYOUT = klayout -b
 LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 define stream
-$(KLAYOUT) -r flow/gds.py -rd design=build/$(1)/final.def -rd layer_map=$(LAYER_MAP) -rd output=$@ \
+$(KLAYOUT) -r flow/gds.py -rd design=$(BUILD)/$(1)/final.def -rd layer_map=$(LAYER_MAP) -rd output=$@ \
   -rd lefs="$(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(call macro_views,$(1),lef)" \
   -rd layouts="$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$($(1)_MACROS),$(KIT)/sg13g2_sram/gds/$(m).gds) \
-    $(foreach b,$($(1)_BLOCKS),build/$(b)/final.gds)" > build/$(1)/final_gds.log 2>&1 || { tail -5 build/$(1)/final_gds.log; exit 1; }
-@tail -1 build/$(1)/final_gds.log
+    $(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/final.gds)" > $(BUILD)/$(1)/final_gds.log 2>&1 || { tail -5 $(BUILD)/$(1)/final_gds.log; exit 1; }
+@tail -1 $(BUILD)/$(1)/final_gds.log
 endef
 
 # Lane views
@@ -235,13 +253,13 @@ $(LANE)/6_abstract/ppu_lane.lef: $(LANE)/6_abstract/ppu_lane_slow.lib ;
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean-lane clean-top
-	@rm -f build/signoff.failed
-	$(MAKE) lane-final top-final handoff || echo build >> build/signoff.failed
-	signoff run signoff/ppu_lane.toml $(SIGNOFF_FLAGS) || echo ppu_lane >> build/signoff.failed
-	signoff run signoff/borage_ppu.toml $(SIGNOFF_FLAGS) || echo borage_ppu >> build/signoff.failed
-	$(MAKE) -k checks scan-check xprop-check || echo checks >> build/signoff.failed
-	$(MAKE) -k doc/offsets.rst handoff-compare || echo listing >> build/signoff.failed
-	@! test -e build/signoff.failed || { echo "sign-off failed: $$(tr '\n' ' ' < build/signoff.failed)"; exit 1; }
+	@rm -f $(BUILD)/signoff.failed
+	$(MAKE) lane-final top-final handoff || echo build >> $(BUILD)/signoff.failed
+	signoff run signoff/ppu_lane.toml -D grade=$(GRADE) $(SIGNOFF_FLAGS) || echo ppu_lane >> $(BUILD)/signoff.failed
+	signoff run signoff/borage_ppu.toml -D grade=$(GRADE) $(SIGNOFF_FLAGS) || echo borage_ppu >> $(BUILD)/signoff.failed
+	$(MAKE) -k checks scan-check xprop-check || echo checks >> $(BUILD)/signoff.failed
+	$(MAKE) -k $(OFFSET_DOC) handoff-compare || echo listing >> $(BUILD)/signoff.failed
+	@! test -e $(BUILD)/signoff.failed || { echo "sign-off failed: $$(tr '\n' ' ' < $(BUILD)/signoff.failed)"; exit 1; }
 
 # Tables of the integration notes
 # They name the latest sign-off run of the top in runs/runs.csv, so a new
@@ -249,7 +267,7 @@ signoff:
 NOTES_RUN = $(shell awk -F, '$$2 == "borage_ppu" && $$3 == "sign-off" {run = $$1} END {print run}' runs/runs.csv)
 NOTES_TABLES = $(addprefix doc/generated/,pins.rst pin_list.rst straps.rst clocks.rst)
 CLOCK_SCENES = func_slow func_typ func_fast shift_slow shift_typ shift_fast
-NOTES_NETLISTS = build/signoff/ppu_lane/layout/final.v build/signoff/borage_ppu/layout/final.v
+NOTES_NETLISTS = build/signoff/ppu_lane$(SIGNOFF_SUFFIX)/layout/final.v build/signoff/borage_ppu$(SIGNOFF_SUFFIX)/layout/final.v
 
 .PHONY: notes-tables
 notes-tables: $(NOTES_TABLES)
@@ -259,13 +277,13 @@ doc/generated/pins.rst doc/generated/pin_list.rst doc/generated/straps.rst &: $(
 	  --listing doc/generated/pin_list.rst --straps doc/generated/straps.rst
 
 # Both levels flat, one session a mode and corner, on sign-off's extraction
-build/notes/clocks_%.tsv: $(NOTES_NETLISTS) scripts/clock_arrivals.tcl scripts/checks/common.tcl
+$(BUILD)/notes/clocks_%.tsv: $(NOTES_NETLISTS) scripts/clock_arrivals.tcl scripts/checks/common.tcl
 	@mkdir -p $(@D)
 	@env PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
-	  OUTPUT=$@ $(CHECK_SHELL) scripts/clock_arrivals.tcl > build/notes/clocks_$*.log 2>&1 \
-	  || { grep '^FAIL' build/notes/clocks_$*.log || tail -3 build/notes/clocks_$*.log; rm -f $@; exit 1; }
+	  OUTPUT=$@ $(CHECK_SHELL) scripts/clock_arrivals.tcl > $(BUILD)/notes/clocks_$*.log 2>&1 \
+	  || { grep '^FAIL' $(BUILD)/notes/clocks_$*.log || tail -3 $(BUILD)/notes/clocks_$*.log; rm -f $@; exit 1; }
 
-doc/generated/clocks.rst: $(CLOCK_SCENES:%=build/notes/clocks_%.tsv) scripts/clock_table.py runs/runs.csv
+doc/generated/clocks.rst: $(CLOCK_SCENES:%=$(BUILD)/notes/clocks_%.tsv) scripts/clock_table.py runs/runs.csv
 	python3 scripts/clock_table.py --run "$(NOTES_RUN)" --output $@ $(filter %.tsv,$^)
 
 # Engineering changes
@@ -295,11 +313,11 @@ $(TOP)/9_eco.odb: $(TOP)/final.odb $(ECO)/sums/eco.sum
 
 $(TOP)/9_eco.v $(TOP)/9_eco.spef: $(TOP)/9_eco.odb ;
 
-$(TOP)/9_eco.gds: $(TOP)/9_eco.def flow/gds.py $(call macro_views,borage_ppu,lef) build/ppu_lane/final.gds
+$(TOP)/9_eco.gds: $(TOP)/9_eco.def flow/gds.py $(call macro_views,borage_ppu,lef) $(LANE)/final.gds
 	$(KLAYOUT) -r flow/gds.py -rd design=$< -rd layer_map=$(LAYER_MAP) -rd output=$@ \
 	  -rd lefs="$(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(call macro_views,borage_ppu,lef)" \
 	  -rd layouts="$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(borage_ppu_MACROS),$(KIT)/sg13g2_sram/gds/$(m).gds) \
-	    build/ppu_lane/final.gds" > $(TOP)/9_eco_gds.log 2>&1 || { tail -5 $(TOP)/9_eco_gds.log; exit 1; }
+	    $(LANE)/final.gds" > $(TOP)/9_eco_gds.log 2>&1 || { tail -5 $(TOP)/9_eco_gds.log; exit 1; }
 	@tail -1 $(TOP)/9_eco_gds.log
 
 # The patched copy, and a design description that points sign-off at it
@@ -352,6 +370,7 @@ check-eco-faults: $(TOP)/final.odb
 # OFFSET_LAYOUT_LEVEL and OFFSET_PARASITICS_LEVEL name others, such as an
 # ECO's database and the folder of its sign-off run.
 OFFSETS = $(CHECKS)/offsets
+OFFSET_DOC = $(if $(filter g115,$(GRADE)),doc/offsets.rst,doc/offsets_$(GRADE).rst)
 OFFSET_LEVELS = ppu_lane borage_ppu
 offset_layout = $(or $(OFFSET_LAYOUT_$(1)),$(call check_layout,$(1)))
 offset_spef = $(if $(OFFSET_PARASITICS_$(1)),$(firstword $(wildcard $(OFFSET_PARASITICS_$(1))/$(2)*.spef)),$(call check_spef,$(1),$(2)))
@@ -367,7 +386,7 @@ endef
 $(foreach level,$(OFFSET_LEVELS),$(eval $(call offset_run,$(level),slow)))
 $(foreach level,$(OFFSET_LEVELS),$(eval $(call offset_run,$(level),fast,$(OFFSETS)/$(level)_slow.tsv)))
 
-doc/offsets.rst: $(foreach level,$(OFFSET_LEVELS),$(OFFSETS)/$(level)_slow.tsv $(OFFSETS)/$(level)_fast.tsv) \
+$(OFFSET_DOC): $(foreach level,$(OFFSET_LEVELS),$(OFFSETS)/$(level)_slow.tsv $(OFFSETS)/$(level)_fast.tsv) \
   scripts/checks/offset_listing.tcl
 	tclsh scripts/checks/offset_listing.tcl $(OFFSETS) $@
 
@@ -385,3 +404,20 @@ check-listing-faults: $(foreach level,$(OFFSET_LEVELS),$(OFFSETS)/$(level)_slow.
 
 # Continuous integration: make ci, as .ci/run calls it
 include .ci/steps.mk
+
+# The flow's timer against sign-off's
+# The flow's worst slack on each routed level, on its own extraction and on
+# sign-off's, set beside the figures of the level's last sign-off run
+FLOW_AGAINST = $(BUILD)/flow_against_signoff.rst
+.PHONY: flow-against-signoff
+flow-against-signoff: $(FLOW_AGAINST)
+$(BUILD)/%/view_own_report.txt: $(BUILD)/%/final.odb flow/view_report.tcl flow/views.tcl
+	$(call stage,$*,flow/view_report.tcl,$<,view_own,MODES="func shift" REPORT_NAME=view_own)
+$(BUILD)/%/view_signoff_report.txt: $(BUILD)/%/final.odb flow/view_report.tcl flow/views.tcl
+	$(call stage,$*,flow/view_report.tcl,$<,view_signoff,MODES="func shift" REPORT_NAME=view_signoff \
+	  SIGNOFF_PARASITICS=build/signoff/$*$(SIGNOFF_SUFFIX)/parasitics)
+$(FLOW_AGAINST): $(foreach level,ppu_lane borage_ppu,$(BUILD)/$(level)/view_own_report.txt $(BUILD)/$(level)/view_signoff_report.txt) \
+  scripts/flow_against_signoff.py
+	python3 scripts/flow_against_signoff.py --output $@ $(FLOW_AGAINST_BEFORE) \
+	  $(foreach level,ppu_lane borage_ppu,--level $(level) $(BUILD)/$(level)/view_own_report.txt \
+	    $(BUILD)/$(level)/view_signoff_report.txt build/signoff/$(level)$(SIGNOFF_SUFFIX)/report.json)

@@ -1,7 +1,13 @@
 # borage_ppu, mode func
 
+# Speed grade
+# The build and sign-off set SPEED_GRADE. A grade gives the clk_core period, the lane's share of
+# a pin path (60% of the period) and the bound on crossings and resets, under one period.
+set speed_grade [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : "g115"}]
+lassign [dict get {g115 {8.696 5.22 8.0} g125 {8.0 4.8 7.5}} $speed_grade] core_period core_budget core_bound
+
 # clk_core
-create_clock -name clk_core -period 8.696 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 0.26 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
@@ -80,49 +86,49 @@ set_input_delay {*}$core_mean -min 0.0 [get_ports ctl_*]
 # like asynchronous inputs, as the lanes bound their own.
 set_input_delay {*}$core_mean 0.0 [get_ports scan_in*]
 set_output_delay {*}$core_mean 0.0 [get_ports scan_out*]
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay $core_bound -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
-set_max_delay 8.0 -ignore_clock_latency -to [get_ports scan_out*]
+set_max_delay $core_bound -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
 
 # Scan steps between lanes
 # A lane's chains leave through clk_core latches, and its chain 0 starts on adc_clk flops, so that
 # one step into the next lane is a crossing. The other steps stay within clk_core and are timed.
 set lane_scan_out [get_pins {u_lane*/scan_out*}]
-set_max_delay 8.0 -ignore_clock_latency -through $lane_scan_out -to [get_clocks adc_clk]
+set_max_delay $core_bound -ignore_clock_latency -through $lane_scan_out -to [get_clocks adc_clk]
 set_false_path -hold -through $lane_scan_out -to [get_clocks adc_clk]
 
 # Resets
 # Each raw reset is asynchronous and enters only its own reset synchronizers, where it clears every
-# stage at once. We bound it to 8.0 ns, under one clk_core period, so that the stages of all copies
+# stage at once. We bound it under one clk_core period, so that the stages of all copies
 # of one reset see it within a cycle of each other. The input delay only gives the port a clock.
 
 # Core reset into its synchronizers in clk_core and adc_clk
 set_input_delay {*}$core_mean 0.0 [get_ports core_rst_n]
 set core_reset_stages [get_pins {u_reset.u_core_sync.stage*/RESET_B u_reset.u_core_in_adc_sync.stage*/RESET_B}]
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_stages
+set_max_delay $core_bound -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_stages
 set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_stages
 
 # ADC reset into its synchronizer
 set_input_delay -clock adc_clk 0.0 [get_ports adc_rst_n]
 set adc_reset_stages [get_pins {u_reset.u_adc_sync.stage*/RESET_B}]
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports adc_rst_n] -to $adc_reset_stages
+set_max_delay $core_bound -ignore_clock_latency -from [get_ports adc_rst_n] -to $adc_reset_stages
 set_false_path -hold -from [get_ports adc_rst_n] -to $adc_reset_stages
 
 # Readout reset into its synchronizer
 set_input_delay -clock ro_clk 0.0 [get_ports ro_rst_n]
 set ro_reset_stages [get_pins {u_reset.u_ro_sync.stage*/RESET_B}]
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports ro_rst_n] -to $ro_reset_stages
+set_max_delay $core_bound -ignore_clock_latency -from [get_ports ro_rst_n] -to $ro_reset_stages
 set_false_path -hold -from [get_ports ro_rst_n] -to $ro_reset_stages
 
 # APB reset into its synchronizer
 set_input_delay {*}$pclk_mean 0.0 [get_ports presetn]
 set apb_reset_stages [get_pins {u_reset.u_apb_sync.stage*/RESET_B}]
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports presetn] -to $apb_reset_stages
+set_max_delay $core_bound -ignore_clock_latency -from [get_ports presetn] -to $apb_reset_stages
 set_false_path -hold -from [get_ports presetn] -to $apb_reset_stages
 
 # Clock-domain crossings
-# Every crossing below is bounded to 8.0 ns, under one clk_core period, the fastest clock on either
+# Every crossing below is bounded by core_bound, under one clk_core period, the fastest clock on either
 # side of any of them. The bits of a Gray pointer then reach their synchronizer within one cycle of
 # each other, and held data has settled long before the synchronized request or acknowledge that
 # admits it.
@@ -131,76 +137,76 @@ set_false_path -hold -from [get_ports presetn] -to $apb_reset_stages
 # Stretched ADC reset into clk_core
 set adc_copy [get_cells {u_reset.u_adc_stretch.hold_n*}]
 set adc_copy_sync [get_pins {u_reset.u_adc_to_core.stage[0]*/D}]
-set_max_delay 8.0 -ignore_clock_latency -from $adc_copy -to $adc_copy_sync
+set_max_delay $core_bound -ignore_clock_latency -from $adc_copy -to $adc_copy_sync
 set_false_path -hold -from $adc_copy -to $adc_copy_sync
 
 # Stretched readout reset into clk_core
 set ro_copy [get_cells {u_reset.u_ro_stretch.hold_n*}]
 set ro_copy_sync [get_pins {u_reset.u_ro_to_core.stage[0]*/D}]
-set_max_delay 8.0 -ignore_clock_latency -from $ro_copy -to $ro_copy_sync
+set_max_delay $core_bound -ignore_clock_latency -from $ro_copy -to $ro_copy_sync
 set_false_path -hold -from $ro_copy -to $ro_copy_sync
 
 # Stretched core reset into ro_clk and pclk
 set core_copy [get_cells {u_reset.u_core_stretch.hold_n*}]
 set core_copy_sync [get_pins {u_reset.u_core_to_ro.stage[0]*/D u_reset.u_core_to_apb.stage[0]*/D}]
-set_max_delay 8.0 -ignore_clock_latency -from $core_copy -to $core_copy_sync
+set_max_delay $core_bound -ignore_clock_latency -from $core_copy -to $core_copy_sync
 set_false_path -hold -from $core_copy -to $core_copy_sync
 
 # Unstretched core reset into pclk
 set core_running [get_cells {u_reset.core_running*}]
 set core_running_sync [get_pins {u_reset.u_core_reset_to_apb.stage[0]*/D}]
-set_max_delay 8.0 -ignore_clock_latency -from $core_running -to $core_running_sync
+set_max_delay $core_bound -ignore_clock_latency -from $core_running -to $core_running_sync
 set_false_path -hold -from $core_running -to $core_running_sync
 
 # Timestamp mark, clk_core to adc_clk and back
 # Request toggle into adc_clk
 set mark_request [get_cells {u_ts_mark.request*}]
 set mark_request_sync [get_pins {u_ts_mark.u_request_sync.stage[0]*/D}]
-set_max_delay 8.0 -ignore_clock_latency -from $mark_request -to $mark_request_sync
+set_max_delay $core_bound -ignore_clock_latency -from $mark_request -to $mark_request_sync
 set_false_path -hold -from $mark_request -to $mark_request_sync
 
 # Acknowledge toggle back into clk_core
 set mark_acknowledge [get_cells {u_ts_mark.acknowledge*}]
 set mark_acknowledge_sync [get_pins {u_ts_mark.u_acknowledge_sync.stage[0]*/D}]
-set_max_delay 8.0 -ignore_clock_latency -from $mark_acknowledge -to $mark_acknowledge_sync
+set_max_delay $core_bound -ignore_clock_latency -from $mark_acknowledge -to $mark_acknowledge_sync
 set_false_path -hold -from $mark_acknowledge -to $mark_acknowledge_sync
 
 # Event buffer pointers, clk_core to ro_clk and back
 # Gray write pointer into four stages
 set buffer_write_pointer [get_cells {u_event_buffer.write_gray*}]
 set buffer_write_pointer_sync [get_pins {u_event_buffer.u_write_pointer_sync.stage[0]*/D}]
-set_max_delay 8.0 -ignore_clock_latency -from $buffer_write_pointer -to $buffer_write_pointer_sync
+set_max_delay $core_bound -ignore_clock_latency -from $buffer_write_pointer -to $buffer_write_pointer_sync
 set_false_path -hold -from $buffer_write_pointer -to $buffer_write_pointer_sync
 
 # Gray read pointer into four stages
 set buffer_read_pointer [get_cells {u_event_buffer.read_gray*}]
 set buffer_read_pointer_sync [get_pins {u_event_buffer.u_read_pointer_sync.stage[0]*/D}]
-set_max_delay 8.0 -ignore_clock_latency -from $buffer_read_pointer -to $buffer_read_pointer_sync
+set_max_delay $core_bound -ignore_clock_latency -from $buffer_read_pointer -to $buffer_read_pointer_sync
 set_false_path -hold -from $buffer_read_pointer -to $buffer_read_pointer_sync
 
 # APB handshake, pclk to clk_core and back
 # Request level into clk_core
 set apb_request [get_cells {u_apb.request*}]
 set apb_request_sync [get_pins {u_apb.u_core.u_request_sync.stage[0]*/D}]
-set_max_delay 8.0 -ignore_clock_latency -from $apb_request -to $apb_request_sync
+set_max_delay $core_bound -ignore_clock_latency -from $apb_request -to $apb_request_sync
 set_false_path -hold -from $apb_request -to $apb_request_sync
 
 # Held command, copied on the request edge
 set apb_command [get_cells {u_apb.hold_addr* u_apb.hold_write* u_apb.hold_wdata*}]
 set apb_command_copy [get_pins {u_apb.u_core.command_*/D}]
-set_max_delay 8.0 -ignore_clock_latency -from $apb_command -to $apb_command_copy
+set_max_delay $core_bound -ignore_clock_latency -from $apb_command -to $apb_command_copy
 set_false_path -hold -from $apb_command -to $apb_command_copy
 
 # Acknowledge level back into pclk
 set apb_acknowledge [get_cells {u_apb.u_core.acknowledge*}]
 set apb_acknowledge_sync [get_pins {u_apb.u_acknowledge_sync.stage[0]*/D}]
-set_max_delay 8.0 -ignore_clock_latency -from $apb_acknowledge -to $apb_acknowledge_sync
+set_max_delay $core_bound -ignore_clock_latency -from $apb_acknowledge -to $apb_acknowledge_sync
 set_false_path -hold -from $apb_acknowledge -to $apb_acknowledge_sync
 
 # Read data and error, taken on the acknowledge
 set apb_response [get_cells {u_apb.u_core.rdata* u_apb.u_core.slverr*}]
 set apb_response_capture [get_pins {u_apb.apb_rdata*/D u_apb.apb_slverr*/D}]
-set_max_delay 8.0 -ignore_clock_latency -from $apb_response -to $apb_response_capture
+set_max_delay $core_bound -ignore_clock_latency -from $apb_response -to $apb_response_capture
 set_false_path -hold -from $apb_response -to $apb_response_capture
 
 # Scan hops between domains
@@ -209,6 +215,6 @@ set_false_path -hold -from $apb_response -to $apb_response_capture
 # added by the flow's scan stitching, so before that step there is nothing to bound.
 set lockup_latches [get_cells -quiet scan_lockup_*]
 if {[llength $lockup_latches]} {
-    set_max_delay 8.0 -ignore_clock_latency -from $lockup_latches
+    set_max_delay $core_bound -ignore_clock_latency -from $lockup_latches
     set_false_path -hold -from $lockup_latches
 }

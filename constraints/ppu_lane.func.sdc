@@ -1,7 +1,13 @@
 # ppu_lane, mode func
 
+# Speed grade
+# The build and sign-off set SPEED_GRADE. A grade gives the clk_core period, the lane's share of
+# a pin path (60% of the period) and the bound on crossings and resets, under one period.
+set speed_grade [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : "g115"}]
+lassign [dict get {g115 {8.696 5.22 8.0} g125 {8.0 4.8 7.5}} $speed_grade] core_period core_budget core_bound
+
 # clk_core
-create_clock -name clk_core -period 8.696 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 0.26 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
@@ -51,11 +57,11 @@ set_input_delay {*}$adc_mean -min 0.0 $adc_controls
 # Core pins, east edge
 set core_mean [at_mean_arrival clk_core]
 set core_inputs [get_ports {rst_core_n rst_adc_n ctl_* cfg_* tpl_write tpl_read tpl_addr* tpl_wdata* evt_ready}]
-set_input_delay {*}$core_mean -max 5.22 $core_inputs
+set_input_delay {*}$core_mean -max $core_budget $core_inputs
 set_input_delay {*}$core_mean -min 0.0 $core_inputs
 
 set core_outputs [get_ports {tpl_rdata* evt_valid evt_key* evt_data* wm_* stat_*}]
-set_output_delay {*}$core_mean -max 5.22 $core_outputs
+set_output_delay {*}$core_mean -max $core_budget $core_outputs
 set_output_delay {*}$core_mean -min 0.0 $core_outputs
 
 # Scan pins, east edge
@@ -64,33 +70,33 @@ set_output_delay {*}$core_mean -min 0.0 $core_outputs
 # to scan_out, which no budget on clk_core could hold.
 set_input_delay {*}$core_mean 0.0 [get_ports scan_in*]
 set_output_delay {*}$core_mean 0.0 [get_ports scan_out*]
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay $core_bound -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
-set_max_delay 8.0 -ignore_clock_latency -to [get_ports scan_out*]
+set_max_delay $core_bound -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
 
 # Sample FIFO, adc_clk to clk_core
-# Each crossing is bounded to 8.0 ns, under one clk_core period, the faster side. The bits of a Gray
+# Each crossing is bounded by core_bound, under one clk_core period, the faster side. The bits of a Gray
 # pointer then reach their synchronizer within one read cycle of each other, and a word has settled
 # before the pointer that admits it has passed the four read-side stages.
 
 # Gray write pointer into four stages
 set write_pointer [get_cells {u_sample_fifo.write_gray_q*}]
 set write_pointer_sync [get_pins {u_sample_fifo.u_write_pointer_sync.stage[0]*/D}]
-set_max_delay 8.0 -ignore_clock_latency -from $write_pointer -to $write_pointer_sync
+set_max_delay $core_bound -ignore_clock_latency -from $write_pointer -to $write_pointer_sync
 set_false_path -hold -from $write_pointer -to $write_pointer_sync
 
 # FIFO words, admitted by the write pointer
 set words [get_cells {u_sample_fifo.g_word*.word_q*}]
 set word_capture [get_pins {u_sample_fifo.read_word_q*/D}]
-set_max_delay 8.0 -ignore_clock_latency -from $words -to $word_capture
+set_max_delay $core_bound -ignore_clock_latency -from $words -to $word_capture
 set_false_path -hold -from $words -to $word_capture
 
 # Sample FIFO, clk_core to adc_clk
 # Gray read pointer into two stages
 set read_pointer [get_cells {u_sample_fifo.read_gray_q*}]
 set read_pointer_sync [get_pins {u_sample_fifo.u_read_pointer_sync.stage[0]*/D}]
-set_max_delay 8.0 -ignore_clock_latency -from $read_pointer -to $read_pointer_sync
+set_max_delay $core_bound -ignore_clock_latency -from $read_pointer -to $read_pointer_sync
 set_false_path -hold -from $read_pointer -to $read_pointer_sync
 
 # Scan hops between domains
@@ -99,6 +105,6 @@ set_false_path -hold -from $read_pointer -to $read_pointer_sync
 # added by the flow's scan stitching, so before that step there is nothing to bound.
 set lockup_latches [get_cells -quiet scan_lockup_*]
 if {[llength $lockup_latches]} {
-    set_max_delay 8.0 -ignore_clock_latency -from $lockup_latches
+    set_max_delay $core_bound -ignore_clock_latency -from $lockup_latches
     set_false_path -hold -from $lockup_latches
 }

@@ -1,10 +1,10 @@
 # Hand-off views of the top, included by the Makefile
 
-HANDOFF = build/handoff
+HANDOFF = $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
-VIEWS = views
+VIEWS = views$(if $(filter g115,$(GRADE)),,/$(GRADE))
 
 HANDOFF_COMMITTED = $(HANDOFF)/borage_ppu.lef $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/borage_ppu_$(c).lib) \
   $(foreach m,$(HANDOFF_MODES),$(HANDOFF)/borage_ppu.$(m).sdc)
@@ -12,7 +12,7 @@ HANDOFF_VIEWS = $(HANDOFF_COMMITTED) $(HANDOFF)/borage_ppu.gds $(HANDOFF)/borage
   $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/borage_ppu_$(c).spef $(HANDOFF)/ppu_lane_$(c).spef)
 HANDOFF_READBACK = $(foreach m,$(HANDOFF_MODES),$(HANDOFF_WORK)/borage_ppu.$(m).read)
 HANDOFF_COMPARE = $(HANDOFF)/compare
-HANDOFF_RUNS = $(foreach side,model netlist blocks,$(foreach c,slow fast,$(side)-$(c)))
+HANDOFF_RUNS = $(foreach side,model netlist blocks,$(foreach c,$(HANDOFF_CORNERS),$(side)-$(c)))
 
 $(HANDOFF)/%: private PNR_THREADS = 4
 
@@ -88,13 +88,13 @@ $(HANDOFF)/ppu_lane_%.spef: $(LANE)/final.spef flow/parasitics.tcl
 
 # Timing model against the netlist
 # Every port is timed on the model, on the netlists of both levels with their
-# wires, and on the top's netlist with the lanes' models, at the slow and
-# fast corners under the same port constraints. The table gives the worst
+# wires, and on the top's netlist with the lanes' models, at every corner
+# under the same port constraints. The table gives the worst
 # slack of each interface and the largest difference at one port.
 handoff-compare: $(addprefix handoff-compare-,$(HANDOFF_RUNS))
 	tclsh scripts/checks/handoff_model_table.tcl $(HANDOFF_COMPARE) $(HANDOFF_COMPARE)/table.rst
 
-handoff-compare-%: $(foreach c,slow fast,$(HANDOFF)/borage_ppu_$(c).lib $(HANDOFF)/borage_ppu_$(c).spef $(HANDOFF)/ppu_lane_$(c).spef) \
+handoff-compare-%: $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/borage_ppu_$(c).lib $(HANDOFF)/borage_ppu_$(c).spef $(HANDOFF)/ppu_lane_$(c).spef) \
   $(HANDOFF)/borage_ppu.v
 	$(call run_check,handoff_model_$*,scripts/checks/handoff_model.tcl,SIDE=$(word 1,$(subst -, ,$*)) \
 	  CORNER=$(word 2,$(subst -, ,$*)) OUTPUT=$(HANDOFF_COMPARE)/$(subst -,_,$*).txt)

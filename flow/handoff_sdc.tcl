@@ -4,23 +4,15 @@ set ::clock_tree_built 1
 set level $::env(LEVEL)
 set level_dir $::env(LEVEL_DIR)
 set mode $::env(MODE)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 source flow/parasitics.tcl
 
 read_db $::env(STAGE_IN)
 
 # Both corners, as the flow's repair stages load them
 set_mode $mode
+source flow/views.tcl
 foreach corner {slow fast} {
-  set cell_view [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-  set sram_view [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-  set views [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib]
-  foreach macro $::env(MACROS) {
-    lappend views $kit/sg13g2_sram/lib/${macro}_$sram_view.lib
-  }
-  foreach block $::env(BLOCKS) {
-    lappend views build/$block/6_abstract/${block}_$corner.lib
-  }
+  set views [timing_views $corner $::env(MACROS) $::env(BLOCKS) [file dirname $level_dir]]
   foreach file $views {
     read_liberty $file
   }

@@ -7,7 +7,7 @@ foreach macro $::env(MACROS) {
   read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
 foreach block $::env(BLOCKS) {
-  read_lef build/$block/6_abstract/$block.lef
+  read_lef [file dirname $::env(LEVEL_DIR)]/$block/6_abstract/$block.lef
 }
 read_def $::env(DEF)
 set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1200}]

@@ -4,7 +4,7 @@ set level $::env(LEVEL)
 set level_dir $::env(LEVEL_DIR)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-# Corner of the timing views; the SRAMs' fast view is the kit's -55 C one
+# Corner of the timing views
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 
 source flow/outline.tcl
@@ -26,7 +26,7 @@ if {[info exists ::env(STAGE_IN)]} {
     read_lef $kit/sg13g2_sram/lef/$macro.lef
   }
   foreach block $::env(BLOCKS) {
-    read_lef build/$block/6_abstract/$block.lef
+    read_lef [file dirname $level_dir]/$block/6_abstract/$block.lef
   }
 }
 
@@ -35,16 +35,9 @@ if {[info exists ::env(STAGE_IN)]} {
 # corners together, as scenes named MODE_CORNER. Others take one corner.
 set modes [expr {[info exists ::env(MODES)] ? $::env(MODES) : ""}]
 set corners [expr {$modes ne "" ? {slow fast} : $corner}]
+source flow/views.tcl
 foreach view_corner $corners {
-  set cell_view [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $view_corner]
-  set sram_view [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $view_corner]
-  set views($view_corner) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib]
-  foreach macro $::env(MACROS) {
-    lappend views($view_corner) $kit/sg13g2_sram/lib/${macro}_$sram_view.lib
-  }
-  foreach block $::env(BLOCKS) {
-    lappend views($view_corner) build/$block/6_abstract/${block}_$view_corner.lib
-  }
+  set views($view_corner) [timing_views $view_corner $::env(MACROS) $::env(BLOCKS) [file dirname $level_dir]]
   foreach file $views($view_corner) {
     read_liberty $file
   }

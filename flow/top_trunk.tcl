@@ -80,8 +80,8 @@ proc register_loads {net places} {
 # Lane insertion from the lane's slow timing view: the latest register
 # behind a clock pin, at the smallest slew of its table
 proc lane_insertion {pin} {
-  global lane_block
-  set input [open build/$lane_block/6_abstract/${lane_block}_slow.lib]
+  global lane_block level_dir
+  set input [open [file dirname $level_dir]/$lane_block/6_abstract/${lane_block}_slow.lib]
   set text [read $input]
   close $input
   set start [string first "pin(\"$pin\")" $text]

@@ -5,7 +5,8 @@
 
 set level $::env(LEVEL)
 set def_file $::env(DEF)
-set start_def [expr {[info exists ::env(START_DEF)] ? $::env(START_DEF) : "build/$level/2_floorplan.def"}]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set start_def [expr {[info exists ::env(START_DEF)] ? $::env(START_DEF) : "$build_dir/$level/2_floorplan.def"}]
 set settings [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/$level.tcl"}]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -57,7 +58,7 @@ foreach macro {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist R
   lappend lefs $kit/sg13g2_sram/lef/$macro.lef
 }
 if {$level eq "borage_ppu"} {
-  lappend lefs build/ppu_lane/6_abstract/ppu_lane.lef
+  lappend lefs $build_dir/ppu_lane/6_abstract/ppu_lane.lef
 }
 proc load_def {path} {
   global lefs

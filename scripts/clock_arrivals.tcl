@@ -6,7 +6,7 @@ source scripts/checks/common.tcl
 
 set corner [setting CORNER slow]
 set mode [setting MODE func]
-set output [setting OUTPUT build/notes/clocks_${mode}_$corner.tsv]
+set output [setting OUTPUT $build_dir/notes/clocks_${mode}_$corner.tsv]
 load_flat $corner $mode
 
 # One row a clock

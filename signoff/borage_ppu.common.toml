@@ -1,17 +1,9 @@
-# Top-level settings that hold for every layout of the top, the frozen one and its ECOs
+# Top-level settings that hold for every layout of the top, each speed grade and the ECOs
 
 # The flow builds on the PDK's own technology and cell views, whose via rules (viaTop1Array among
 # them) the stock platform's copy lacks, so its DEF reads only against these.
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/borage_ppu.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/borage_ppu.shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -22,12 +14,6 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "ppu_lane"
-lef = "build/ppu_lane/6_abstract/ppu_lane.lef"
-gds = "build/ppu_lane/final.gds"
-lib = { slow = "build/ppu_lane/6_abstract/ppu_lane_slow.lib", typical = "build/ppu_lane/6_abstract/ppu_lane_typ.lib", fast = "build/ppu_lane/6_abstract/ppu_lane_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -16,3 +16,21 @@ gds = "build/borage_ppu/9_eco.gds"
 start = "build/borage_ppu/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 reason = "the ECO edits the routed top in place, so its ports, pins, outline and clock tree stay as routed"
+
+# The ECO edits the release grade
+[[mode]]
+name = "func"
+sdc = ["constraints/borage_ppu.func.sdc"]
+vars = { SPEED_GRADE = "g115" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/borage_ppu.shift.sdc"]
+vars = { SPEED_GRADE = "g115" }
+
+[[macro]]
+name = "ppu_lane"
+lef = "build/ppu_lane/6_abstract/ppu_lane.lef"
+gds = "build/ppu_lane/final.gds"
+lib = { slow = "build/ppu_lane/6_abstract/ppu_lane_slow.lib", typical = "build/ppu_lane/6_abstract/ppu_lane_typ.lib", fast = "build/ppu_lane/6_abstract/ppu_lane_fast.lib" }
+

@@ -1,24 +1,14 @@
 # Lane partition, hardened once and placed four times
-include = ["signoff/ppu_lane.limits.toml", "signoff/ppu_lane.sources.toml"]
-design = "designs/ppu_lane.json"
+include = ["signoff/ppu_lane.limits.toml", "signoff/ppu_lane.sources.toml", "signoff/ppu_lane.$grade.toml"]
 
-[files]
-synth = "build/ppu_lane/1_synth.v"
-def = "build/ppu_lane/final.def"
-gds = "build/ppu_lane/final.gds"
+# Speed grade: g115 is the release, g125 runs clk_core at 8.0 ns as ppu_lane-g125
+[vars]
+grade = "g115"
 
 # The flow builds on the PDK's own technology and cell views, whose via rules (viaTop1Array among
 # them) the stock platform's copy lacks, so its DEF reads only against these.
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/ppu_lane.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ppu_lane.shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
@@ -41,16 +31,6 @@ against = "pin"
 name = ["adc_ts_mark", "adc_rst_n"]
 modes = ["func"]
 input_ns = [0.0, 10.0]
-
-[[timing.port]]
-name = ["rst_core_n", "rst_adc_n", "ctl_*", "cfg_*", "tpl_write", "tpl_read", "tpl_addr*", "tpl_wdata*", "evt_ready"]
-modes = ["func"]
-input_ns = [0.0, 5.22]
-
-[[timing.port]]
-name = ["tpl_rdata*", "evt_valid", "evt_key*", "evt_data*", "wm_*", "stat_*"]
-modes = ["func"]
-output_ns = [0.0, 5.22]
 
 # Chains leave through a lock-up latch that opens on the falling edge
 [[timing.port]]

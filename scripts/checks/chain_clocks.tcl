@@ -9,7 +9,7 @@ set corner [setting CORNER slow]
 load_level $level $corner shift
 
 # Chain lengths in flops
-set chain_file [need_file [setting CHAINS build/$level/scan_chains.txt] "chain list"]
+set chain_file [need_file [setting CHAINS $build_dir/$level/scan_chains.txt] "chain list"]
 set lengths {}
 set input [open $chain_file]
 while {[gets $input line] >= 0} {

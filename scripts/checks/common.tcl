@@ -3,6 +3,10 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set failures {}
 
+# Build folders of the speed grade; sign-off names a grade's runs LEVEL-GRADE
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set signoff_suffix [expr {[info exists ::env(SIGNOFF_SUFFIX)] ? $::env(SIGNOFF_SUFFIX) : ""}]
+
 # Results
 proc figure {name value} {
   if {[string is integer -strict $value]} {
@@ -53,22 +57,17 @@ proc need_file {path what} {
 # Views
 set sram_masters {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 
-# The SRAMs' fast view is the kit's -55 C one.
+# The same views as sign-off reads
+source flow/views.tcl
 proc read_libraries {corner blocks} {
-  global kit sram_masters
-  set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-  set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
-  foreach macro $sram_masters {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib
-  }
-  foreach block $blocks {
-    read_liberty [need_file build/$block/6_abstract/${block}_$corner.lib "timing view of $block"]
+  global sram_masters build_dir
+  foreach view [timing_views $corner $sram_masters $blocks $build_dir] {
+    read_liberty $view
   }
 }
 
 proc read_layout {level path} {
-  global kit sram_masters
+  global kit sram_masters build_dir
   need_file $path layout
   if {[file extension $path] eq ".odb"} {
     read_db $path
@@ -80,7 +79,7 @@ proc read_layout {level path} {
     read_lef $kit/sg13g2_sram/lef/$macro.lef
   }
   if {$level eq "borage_ppu"} {
-    read_lef [need_file [setting LANE_LEF build/ppu_lane/6_abstract/ppu_lane.lef] "lane abstract"]
+    read_lef [need_file [setting LANE_LEF $build_dir/ppu_lane/6_abstract/ppu_lane.lef] "lane abstract"]
   }
   read_def $path
 }
@@ -89,7 +88,8 @@ proc read_layout {level path} {
 # Without a SPEF the wires are estimated from the placement, and the check
 # says so.
 proc load_level {level corner mode} {
-  set layout [setting LAYOUT build/$level/5_3_place.odb]
+  global build_dir
+  set layout [setting LAYOUT $build_dir/$level/5_3_place.odb]
   puts "layout: $layout"
   read_libraries $corner [expr {$level eq "borage_ppu" ? "ppu_lane" : ""}]
   read_layout $level $layout
@@ -111,8 +111,9 @@ proc load_level {level corner mode} {
 # Both levels flat
 # Each lane instance gets the lane's own netlist and SPEF.
 proc load_flat {corner mode} {
-  set top_netlist [need_file [setting TOP_NETLIST build/signoff/borage_ppu/layout/final.v] "top netlist"]
-  set lane_netlist [need_file [setting LANE_NETLIST build/signoff/ppu_lane/layout/final.v] "lane netlist"]
+  global signoff_suffix
+  set top_netlist [need_file [setting TOP_NETLIST build/signoff/borage_ppu$signoff_suffix/layout/final.v] "top netlist"]
+  set lane_netlist [need_file [setting LANE_NETLIST build/signoff/ppu_lane$signoff_suffix/layout/final.v] "lane netlist"]
   set top_spef [need_file [setting TOP_SPEF [spef_of borage_ppu $corner]] "top parasitics"]
   set lane_spef [need_file [setting LANE_SPEF [spef_of ppu_lane $corner]] "lane parasitics"]
   puts "netlists: $top_netlist $lane_netlist"
@@ -175,7 +176,8 @@ proc require_parasitics {} {
 
 # The flat check takes signoff's extraction of each level by default.
 proc spef_of {level corner} {
-  set pattern build/signoff/$level/parasitics/$corner*.spef
+  global signoff_suffix
+  set pattern build/signoff/$level$signoff_suffix/parasitics/$corner*.spef
   set found [glob -nocomplain $pattern]
   return [expr {[llength $found] == 1 ? [lindex $found 0] : $pattern}]
 }

@@ -7,7 +7,7 @@ set mode [setting MODE func]
 set corner [setting CORNER slow]
 load_flat $corner $mode
 
-set reports [setting REPORTS build/checks/flat_timing]
+set reports [setting REPORTS $build_dir/checks/flat_timing]
 file mkdir $reports
 set report $reports/${mode}_$corner.rpt
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $report

@@ -6,8 +6,8 @@ source scripts/checks/common.tcl
 
 set corner [setting CORNER slow]
 set side [setting SIDE netlist]
-set views [setting VIEWS build/handoff]
-set output [setting OUTPUT build/handoff/compare/${side}_$corner.txt]
+set views [setting VIEWS $build_dir/handoff]
+set output [setting OUTPUT $build_dir/handoff/compare/${side}_$corner.txt]
 file mkdir [file dirname $output]
 puts "$side at the $corner corner"
 
@@ -48,7 +48,7 @@ switch $side {
     link_design borage_ppu_model
   }
   blocks {
-    read_liberty [need_file build/ppu_lane/6_abstract/ppu_lane_$corner.lib "lane timing view"]
+    read_liberty [need_file $build_dir/ppu_lane/6_abstract/ppu_lane_$corner.lib "lane timing view"]
     set top_only [file dirname $output]/borage_ppu_top.v
     set input [open $netlist]
     set file [open $top_only w]

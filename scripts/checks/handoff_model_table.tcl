@@ -6,7 +6,7 @@
 lassign $argv folder table
 set interfaces {adc events apb control resets scan}
 set sides {model netlist blocks}
-set corners {slow fast}
+set corners {slow typ fast}
 
 proc stop {message} {
   puts "FAIL $message"

@@ -5,21 +5,18 @@ set check_name handoff_sdc
 source scripts/checks/common.tcl
 
 set mode [setting MODE func]
-set sdc [need_file [setting SDC build/handoff/borage_ppu.$mode.sdc] constraints]
-set netlist [need_file [setting NETLIST build/borage_ppu/final.v] "top netlist"]
-set spef [need_file [setting SPEF build/borage_ppu/final.spef] parasitics]
+set sdc [need_file [setting SDC $build_dir/handoff/borage_ppu.$mode.sdc] constraints]
+set netlist [need_file [setting NETLIST $build_dir/borage_ppu/final.v] "top netlist"]
+set spef [need_file [setting SPEF $build_dir/borage_ppu/final.spef] parasitics]
 set figures [setting FIGURES ""]
 set reference [setting REFERENCE ""]
 puts "constraints: $sdc"
 
 # The netlist with the lanes' and SRAMs' views, at both corners
+source flow/views.tcl
 set_mode $mode
 foreach corner {slow fast} {
-  set cell_view [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-  set sram_view [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-  set views [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib \
-    $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$sram_view.lib \
-    [need_file build/ppu_lane/6_abstract/ppu_lane_$corner.lib "lane timing view"]]
+  set views [timing_views $corner RM_IHPSG13_2P_512x32_c2_bm_bist ppu_lane $build_dir]
   foreach file $views {
     read_liberty $file
   }

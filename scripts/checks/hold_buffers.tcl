@@ -5,7 +5,7 @@ source scripts/checks/common.tcl
 
 set limit_pct 10.0
 set level [setting LEVEL ppu_lane]
-set layout [setting LAYOUT build/$level/5_3_place.odb]
+set layout [setting LAYOUT $build_dir/$level/5_3_place.odb]
 puts "layout: $layout"
 read_layout $level $layout
 set block [ord::get_db_block]
@@ -16,7 +16,7 @@ set dbu [$block getDbUnitsPerMicron]
 # that the flow places for hold by other means are named, one a line, in
 # the level's hold_cells.txt.
 set named {}
-set list_file [setting HOLD_LIST build/$level/hold_cells.txt]
+set list_file [setting HOLD_LIST $build_dir/$level/hold_cells.txt]
 if {[file exists $list_file]} {
   set input [open $list_file]
   foreach line [split [read $input] \n] {

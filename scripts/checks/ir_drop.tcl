@@ -7,8 +7,8 @@ source scripts/checks/common.tcl
 set limit_pct 1.5
 set supply 1.2
 set level [setting LEVEL ppu_lane]
-set layout [setting LAYOUT build/$level/5_3_place.odb]
-set results [setting RESULTS build/checks/ir_drop]
+set layout [setting LAYOUT $build_dir/$level/5_3_place.odb]
+set results [setting RESULTS $build_dir/checks/ir_drop]
 file mkdir $results
 puts "layout: $layout"
 
@@ -39,7 +39,7 @@ foreach clock [lmap c [all_clocks] {get_name $c}] {
 # Power
 # The workload's power of each instance where signoff's power run has left
 # it, else the timer's with every input switching 0.2 times a clk_core cycle.
-set table [setting POWER_TABLE build/signoff/$level/power/instances.tsv]
+set table [setting POWER_TABLE build/signoff/$level$signoff_suffix/power/instances.tsv]
 set lanes [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "ppu_lane" ? $inst : [continue]}}]
 if {[file exists $table]} {
   set names {}

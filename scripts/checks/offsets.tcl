@@ -181,7 +181,7 @@ if {[dict size $paths] != [dict size $traced]} {
 }
 
 # Data for the listing
-set layout [setting LAYOUT build/$level/5_3_place.odb]
+set layout [setting LAYOUT $build_dir/$level/5_3_place.odb]
 set spef [setting SPEF {estimated from the placement}]
 set data [setting DATA ""]
 if {$data ne ""} {
@@ -220,7 +220,7 @@ if {$data ne ""} {
 }
 
 # Listing
-set listing [setting LISTING [expr {$corner eq "slow" ? "build/$level/offsets.txt" : "build/$level/offsets_$corner.txt"}]]
+set listing [setting LISTING [expr {$corner eq "slow" ? "$build_dir/$level/offsets.txt" : "$build_dir/$level/offsets_$corner.txt"}]]
 file mkdir [file dirname $listing]
 set output [open $listing w]
 puts $output "Offset listing of $level, $corner corner, mode func"

@@ -5,9 +5,9 @@ source scripts/checks/common.tcl
 
 set level [setting LEVEL ppu_lane]
 if {$level eq "ppu_lane"} {
-  set layout [setting LAYOUT build/ppu_lane/2_floorplan.odb]
+  set layout [setting LAYOUT $build_dir/ppu_lane/2_floorplan.odb]
 } else {
-  set layout [setting LAYOUT build/borage_ppu/5_3_place.odb]
+  set layout [setting LAYOUT $build_dir/borage_ppu/5_3_place.odb]
 }
 puts "layout: $layout"
 read_layout $level $layout

@@ -1,0 +1,29 @@
+# Speed grade g115: clk_core at 8.696 ns (115 MHz)
+design = "designs/ppu_lane.json"
+
+[files]
+synth = "build/ppu_lane/1_synth.v"
+def = "build/ppu_lane/final.def"
+gds = "build/ppu_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ppu_lane.func.sdc"]
+vars = { SPEED_GRADE = "g115" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ppu_lane.shift.sdc"]
+vars = { SPEED_GRADE = "g115" }
+
+# Lane pins on clk_core: 60% of the period is the top's
+[[timing.port]]
+name = ["rst_core_n", "rst_adc_n", "ctl_*", "cfg_*", "tpl_write", "tpl_read", "tpl_addr*", "tpl_wdata*", "evt_ready"]
+modes = ["func"]
+input_ns = [0.0, 5.22]
+
+[[timing.port]]
+name = ["tpl_rdata*", "evt_valid", "evt_key*", "evt_data*", "wm_*", "stat_*"]
+modes = ["func"]
+output_ns = [0.0, 5.22]
+
