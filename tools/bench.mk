@@ -1,7 +1,7 @@
 # Testbench runs in Poppy, one poppy sim call a run; bench-NAME runs one of them
 
-BENCH_OUT ?= build/bench
-BENCH_PERIOD_NS ?= 8.696
+BENCH_OUT ?= $(BUILD)/bench
+BENCH_PERIOD_NS ?= $(CORE_PERIOD)
 BENCH_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 BENCH_SRAMS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist

@@ -19,9 +19,9 @@ sim_run = mkdir -p $(dir $(4)); \
   grep -q '^$(5) PASS' $(4) && test $$status -eq 0 || \
   { grep -q '^$(5) FAIL' $(4) || echo "$(5) FAIL: the simulator exited with $$status, see $(4)"; exit 1; }
 
-SCAN_CHECK = build/scan_check
-SCAN_LANE_NETLIST ?= build/ppu_lane/final.v
-SCAN_TOP_NETLIST ?= build/borage_ppu/final.v
+SCAN_CHECK = $(BUILD)/scan_check
+SCAN_LANE_NETLIST ?= $(BUILD)/ppu_lane/final.v
+SCAN_TOP_NETLIST ?= $(BUILD)/borage_ppu/final.v
 SCAN_BENCH = scripts/scan_shift/scan_shift_tb.sv
 SCAN_LANE_FILES = $(call sim_models,$(ppu_lane_MACROS)) $(SCAN_BENCH)
 SCAN_TOP_FILES = -DLEVEL_TOP $(call sim_models,$(ppu_lane_MACROS) $(borage_ppu_MACROS)) $(SCAN_BENCH)
@@ -30,11 +30,11 @@ SCAN_TOP_FILES = -DLEVEL_TOP $(call sim_models,$(ppu_lane_MACROS) $(borage_ppu_M
 scan-check: scan-check-lane scan-check-top
 
 scan-check-lane: $(SCAN_LANE_NETLIST)
-	@lengths=$$(tclsh scripts/scan_shift/lengths.tcl build/ppu_lane/scan_chains.txt) || exit 1; \
+	@lengths=$$(tclsh scripts/scan_shift/lengths.tcl $(BUILD)/ppu_lane/scan_chains.txt) || exit 1; \
 	$(call sim_run,scan_shift_tb,$(SCAN_LANE_FILES) $(SCAN_LANE_NETLIST),$$lengths +output_latch,$(SCAN_CHECK)/ppu_lane.log,SCAN SHIFT)
 
 scan-check-top: $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST)
-	@lengths=$$(tclsh scripts/scan_shift/lengths.tcl build/ppu_lane/scan_chains.txt build/borage_ppu/scan_chains.txt 4) \
+	@lengths=$$(tclsh scripts/scan_shift/lengths.tcl $(BUILD)/ppu_lane/scan_chains.txt $(BUILD)/borage_ppu/scan_chains.txt 4) \
 	  || exit 1; \
 	$(call sim_run,scan_shift_tb,$(SCAN_TOP_FILES) $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST),$$lengths,$(SCAN_CHECK)/borage_ppu.log,SCAN SHIFT)
 
@@ -43,11 +43,11 @@ scan-check-top: $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST)
 # pattern shows the fault. In the second, chain 3 closes a loop from cell
 # 100 to cell 299 and comes out 200 cells short.
 scan-check-selftest: $(SCAN_LANE_NETLIST)
-	@lengths=$$(tclsh scripts/scan_shift/lengths.tcl build/ppu_lane/scan_chains.txt) || exit 1; \
+	@lengths=$$(tclsh scripts/scan_shift/lengths.tcl $(BUILD)/ppu_lane/scan_chains.txt) || exit 1; \
 	for fault in "crossed 2:10 5:10 2" "loop 3:100 3:300 1"; do \
 	  set -- $$fault; \
 	  bad=$(SCAN_CHECK)/bad/ppu_lane_$$1; \
-	  tclsh scripts/scan_shift/swap_scan_inputs.tcl $(SCAN_LANE_NETLIST) build/ppu_lane/scan_chains.txt $$bad.v $$2 $$3 \
+	  tclsh scripts/scan_shift/swap_scan_inputs.tcl $(SCAN_LANE_NETLIST) $(BUILD)/ppu_lane/scan_chains.txt $$bad.v $$2 $$3 \
 	    || exit 1; \
 	  ( $(call sim_run,scan_shift_tb,$(SCAN_LANE_FILES) $$bad.v,$$lengths +output_latch,$$bad.log,SCAN SHIFT) ) \
 	    > /dev/null 2>&1 && { echo "scan selftest: the $$1 netlist passed"; exit 1; }; \
@@ -56,9 +56,9 @@ scan-check-selftest: $(SCAN_LANE_NETLIST)
 	  echo "scan selftest: the $$1 netlist fails $$4 of 8 chains, as it must"; \
 	done
 
-XPROP = build/xprop
-XPROP_LANE_NETLIST ?= build/ppu_lane/final.v
-XPROP_TOP_NETLIST ?= build/borage_ppu/final.v
+XPROP = $(BUILD)/xprop
+XPROP_LANE_NETLIST ?= $(BUILD)/ppu_lane/final.v
+XPROP_TOP_NETLIST ?= $(BUILD)/borage_ppu/final.v
 XPROP_LANE_FILES = $(call sim_models,$(ppu_lane_MACROS)) scripts/xprop/xprop_lane_tb.sv
 XPROP_TOP_FILES = $(call sim_models,$(ppu_lane_MACROS) $(borage_ppu_MACROS)) scripts/xprop/xprop_top_tb.sv
 

@@ -9,7 +9,7 @@ set_thread_count $::env(SYNTH_THREADS)
 
 # Libraries
 # The cells come first since the first library sets the units.
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(CELL_LIB)
 foreach lib $::env(MACRO_LIBS) {
   read_liberty $lib
 }

@@ -4,15 +4,16 @@
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 CHECK_SHELL ?= laypnr -exit -no_splash -threads 4
-CHECKS = build/checks
+BUILD ?= build
+CHECKS = $(BUILD)/checks
 CASES = tests/cases
 
 # $(call check_layout,LEVEL): the routed layout, else the latest stage
-check_layout = $(firstword $(wildcard build/$(1)/final.odb build/$(1)/final.def) $(lastword $(sort $(wildcard build/$(1)/[0-9]_*.odb))))
+check_layout = $(firstword $(wildcard $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def) $(lastword $(sort $(wildcard $(BUILD)/$(1)/[0-9]_*.odb))))
 
 # $(call check_spef,LEVEL[,CORNER]): signoff's extraction at the corner (slow
 # by default), for a routed layout only
-check_spef = $(if $(filter build/$(1)/final.%,$(call check_layout,$(1))),$(firstword $(wildcard build/signoff/$(1)/parasitics/$(or $(2),slow)*.spef)))
+check_spef = $(if $(filter $(BUILD)/$(1)/final.%,$(call check_layout,$(1))),$(firstword $(wildcard build/signoff/$(1)$(SIGNOFF_SUFFIX)/parasitics/$(or $(2),slow)*.spef)))
 
 # $(call run_check,LOG,SCRIPT,SETTINGS): prints the figures and failures, and
 # fails where the check fails or cannot run
@@ -80,7 +81,7 @@ check-ir-drop-%:
 
 check-outline: check-outline-ppu_lane check-outline-borage_ppu
 check-outline-ppu_lane:
-	$(call run_check,outline_ppu_lane,scripts/checks/outline.tcl,LEVEL=ppu_lane LAYOUT=build/ppu_lane/2_floorplan.odb)
+	$(call run_check,outline_ppu_lane,scripts/checks/outline.tcl,LEVEL=ppu_lane LAYOUT=$(BUILD)/ppu_lane/2_floorplan.odb)
 check-outline-borage_ppu:
 	$(call run_check,outline_borage_ppu,scripts/checks/outline.tcl,LEVEL=borage_ppu LAYOUT=$(call check_layout,borage_ppu))
 
@@ -97,7 +98,7 @@ CLOCK_CASE = SCOPE=level LEVEL=ppu_lane LAYOUT=$(CASES)/checks_clocks/lane.def S
 
 # Two of them need the placed lane and one the routed lane, which the
 # Makefile builds.
-check-faults: build/ppu_lane/5_3_place.odb build/ppu_lane/final.odb
+check-faults: $(BUILD)/ppu_lane/5_3_place.odb $(BUILD)/ppu_lane/final.odb
 	$(call expect_failure,flat_timing,scripts/checks/flat_timing.tcl,TOP_NETLIST=$(FLAT_CASE)/top.v LANE_NETLIST=$(FLAT_CASE)/lane.v \
 	  TOP_SPEF=$(FLAT_CASE)/top.spef LANE_SPEF=$(FLAT_CASE)/lane.spef TOP_SDC=$(FLAT_CASE)/top.sdc LANE_SDC=$(FLAT_CASE)/lane.sdc \
 	  REPORTS=$(CHECKS)/faults/flat_timing,setup slack)
@@ -109,7 +110,7 @@ check-faults: build/ppu_lane/5_3_place.odb build/ppu_lane/final.odb
 	$(call expect_failure,outline_lane,scripts/checks/outline.tcl,LEVEL=ppu_lane LAYOUT=$(CASES)/checks_outline/lane.def,the lane starts at)
 	$(call expect_failure,outline_top,scripts/checks/outline.tcl,LEVEL=borage_ppu LAYOUT=$(CASES)/checks_outline/top.def \
 	  LANE_LEF=$(CASES)/checks_outline/ppu_lane.lef,the channel between u_lane1 and u_lane2)
-	$(call expect_failure,insertion_no_tree,scripts/checks/insertion.tcl,SCOPE=level LEVEL=ppu_lane LAYOUT=build/ppu_lane/5_3_place.odb,clk_core has no clock tree)
+	$(call expect_failure,insertion_no_tree,scripts/checks/insertion.tcl,SCOPE=level LEVEL=ppu_lane LAYOUT=$(BUILD)/ppu_lane/5_3_place.odb,clk_core has no clock tree)
 	@env PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) OUTPUT=$(CHECKS)/faults/lane_tree.odb \
 	  $(CHECK_SHELL) $(CASES)/checks_ir_drop/tree.tcl > $(CHECKS)/faults/lane_tree.log 2>&1
 	$(call expect_failure,ir_drop,scripts/checks/ir_drop.tcl,LEVEL=ppu_lane LAYOUT=$(CHECKS)/faults/lane_tree.odb \

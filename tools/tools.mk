@@ -11,23 +11,24 @@ EQUIV = eqcheck
 # $(call synthesize,LEVEL[,FOLDER,RTL]): the level's RTL into build/LEVEL,
 # or other RTL, such as an ECO's patched copy, into another folder
 define synthesize
-env LEVEL=$(1) LEVEL_DIR=$(or $(2),build/$(1)) SYNTH_THREADS=$(SYNTH_THREADS) PARAMETERS="$($(1)_PARAMETERS)" \
+env LEVEL=$(1) LEVEL_DIR=$(or $(2),$(BUILD)/$(1)) SYNTH_THREADS=$(SYNTH_THREADS) PARAMETERS="$($(1)_PARAMETERS)" \
+  CELL_LIB=$(CELL_LIB) \
   RTL_FILES="$(or $(3),$($(1)_RTL))" SDC=$($(1)_SDC) BLACK_BOXES="$($(1)_BLOCKS)" \
   MACRO_LIBS="$(call macro_views,$(1),lib)" MACRO_LEFS="$(call macro_views,$(1),lef)" \
-  $(SYNTH) tools/synth.tcl > $(or $(2),build/$(1))/1_synth.log 2>&1 || { tail -20 $(or $(2),build/$(1))/1_synth.log; exit 1; }
+  $(SYNTH) tools/synth.tcl > $(or $(2),$(BUILD)/$(1))/1_synth.log 2>&1 || { tail -20 $(or $(2),$(BUILD)/$(1))/1_synth.log; exit 1; }
 endef
 
 # $(call stage,LEVEL,SCRIPT,INPUT,NAME[,MORE_ENV])
 define stage
-env LEVEL=$(1) LEVEL_DIR=build/$(1) MACROS="$($(1)_MACROS)" BLOCKS="$($(1)_BLOCKS)" \
+env LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) MACROS="$($(1)_MACROS)" BLOCKS="$($(1)_BLOCKS)" \
   SDC=$($(1)_SDC) FLOW_HOME=$(FLOW_HOME) PNR_OPTIONS=tools/pnr_options.tcl $(if $(3),STAGE_IN=$(3)) $(5) \
-  $(PNR) $(2) > build/$(1)/$(4).log 2>&1 || { tail -20 build/$(1)/$(4).log; exit 1; }
+  $(PNR) $(2) > $(BUILD)/$(1)/$(4).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(4).log; exit 1; }
 endef
 
 # $(call image,LEVEL,DEF,PNG[,MORE_ENV])
 define image
-env QT_QPA_PLATFORM=offscreen LEVEL=$(1) LEVEL_DIR=build/$(1) MACROS="$($(1)_MACROS)" BLOCKS="$($(1)_BLOCKS)" \
-  DEF=$(2) IMAGE=$(3) $(4) $(IMAGE) flow/image.tcl > build/$(1)/image.log 2>&1 || { tail -20 build/$(1)/image.log; exit 1; }
+env QT_QPA_PLATFORM=offscreen LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) MACROS="$($(1)_MACROS)" BLOCKS="$($(1)_BLOCKS)" \
+  DEF=$(2) IMAGE=$(3) $(4) $(IMAGE) flow/image.tcl > $(BUILD)/$(1)/image.log 2>&1 || { tail -20 $(BUILD)/$(1)/image.log; exit 1; }
 endef
 
 # $(call constraints_matched,LOG) fails where the constraints that a stage read
@@ -41,8 +42,8 @@ endef
 # runs in the real build folder with its inputs one folder below. Scan
 # outputs come off both designs, since the chains are the flow's, and
 # scan_en is held low.
-EQUIV_CELLS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-equiv_dir = $(realpath build)/$(1)/equiv
+EQUIV_CELLS = $(CELL_LIB)
+equiv_dir = $(realpath $(BUILD))/$(1)/equiv
 
 # An awk program that turns an output of the netlist's top module into a wire
 drop_port = NR == 1 { header = 1 } \
@@ -59,7 +60,7 @@ $(SYNTH) ref --top $(1) $(foreach lib,$(EQUIV_CELLS) $(call macro_views,$(1),lib
   --findings $(call equiv_dir,$(1))/in/ref.findings -o $(call equiv_dir,$(1))/in/ref.v $($(1)_RTL) \
   > $(call equiv_dir,$(1))/ref.log 2>&1 || { tail -5 $(call equiv_dir,$(1))/ref.log; exit 1; }
 awk -v port=scan_out '$(drop_port)' $(2) > $(call equiv_dir,$(1))/in/net.v
-cp -r build/$(1)/synth_stages $(call equiv_dir,$(1))/in/st
+cp -r $(BUILD)/$(1)/synth_stages $(call equiv_dir,$(1))/in/st
 { echo "input_paths:"; \
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
