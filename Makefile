@@ -421,3 +421,14 @@ $(FLOW_AGAINST): $(foreach level,ppu_lane borage_ppu,$(BUILD)/$(level)/view_own_
 	python3 scripts/flow_against_signoff.py --output $@ $(FLOW_AGAINST_BEFORE) \
 	  $(foreach level,ppu_lane borage_ppu,--level $(level) $(BUILD)/$(level)/view_own_report.txt \
 	    $(BUILD)/$(level)/view_signoff_report.txt build/signoff/$(level)$(SIGNOFF_SUFFIX)/report.json)
+
+# Worst setup paths by class on a level's latest database
+# $(BUILD)/LEVEL/path_classes_STAGE.txt, for instance
+# make GRADE=g125 build/g125/ppu_lane/path_classes_7_1_global_route.txt
+define path_classes_rule
+$(BUILD)/$(1)/path_classes_%.txt: $(BUILD)/$(1)/%.odb scripts/path_classes.tcl
+	$$(call stage,$(1),scripts/path_classes.tcl,$$<,path_classes_$$*,MODES=func OUTPUT=$$@ \
+	  $$(if $$(filter final,$$*),SPEF=$(BUILD)/$(1)/final.spef))
+	@head -12 $$@
+endef
+$(foreach level,ppu_lane borage_ppu,$(eval $(call path_classes_rule,$(level))))
