@@ -411,9 +411,9 @@ include .ci/steps.mk
 FLOW_AGAINST = $(BUILD)/flow_against_signoff.rst
 .PHONY: flow-against-signoff
 flow-against-signoff: $(FLOW_AGAINST)
-$(BUILD)/%/view_own_report.txt: $(BUILD)/%/final.odb flow/view_report.tcl flow/views.tcl
+$(BUILD)/%/view_own_report.txt: $(BUILD)/%/final.odb flow/view_report.tcl flow/views.tcl flow/parasitics.tcl
 	$(call stage,$*,flow/view_report.tcl,$<,view_own,MODES="func shift" REPORT_NAME=view_own)
-$(BUILD)/%/view_signoff_report.txt: $(BUILD)/%/final.odb flow/view_report.tcl flow/views.tcl
+$(BUILD)/%/view_signoff_report.txt: $(BUILD)/%/final.odb flow/view_report.tcl flow/views.tcl flow/parasitics.tcl
 	$(call stage,$*,flow/view_report.tcl,$<,view_signoff,MODES="func shift" REPORT_NAME=view_signoff \
 	  SIGNOFF_PARASITICS=build/signoff/$*$(SIGNOFF_SUFFIX)/parasitics)
 $(FLOW_AGAINST): $(foreach level,ppu_lane borage_ppu,$(BUILD)/$(level)/view_own_report.txt $(BUILD)/$(level)/view_signoff_report.txt) \

@@ -17,6 +17,7 @@ foreach corner {slow fast} {
     read_liberty $file
   }
   define_scene ${mode}_$corner -mode $mode -liberty $views
+  lappend scenes ${mode}_$corner
 }
 
 # The wires are read ahead of the constraints, because the port budgets of

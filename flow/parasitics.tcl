@@ -25,10 +25,15 @@ proc scaled_spef {spef corner} {
   return $path
 }
 
-# Setup takes the slow corner's loads and hold the fast corner's, in every
-# scene. Setup at the fast corner and hold at the slow one are thereby
-# judged a little harder than in sign-off.
+# Each scene is timed on its own corner's wires, as sign-off times each
+# corner on its own extraction. Reading the fast wires for every early path
+# made the capture clock of a slow-corner setup check early, and the flow
+# read setup and hold up to 0.2 ns worse than sign-off.
 proc read_corner_parasitics {spef} {
-  read_spef -max [scaled_spef $spef slow]
-  read_spef -min [scaled_spef $spef fast]
+  global scenes
+  set slow [scaled_spef $spef slow]
+  set fast [scaled_spef $spef fast]
+  foreach scene $scenes {
+    read_spef -corner $scene [expr {[string match *_slow $scene] ? $slow : $fast}]
+  }
 }

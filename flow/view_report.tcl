@@ -6,11 +6,13 @@ source flow/open.tcl
 source flow/report.tcl
 source flow/parasitics.tcl
 
-# Sign-off extracts each corner with its own RC, slow for setup, fast for hold.
+# Sign-off extracts each corner with its own RC.
 set signoff_parasitics [expr {[info exists ::env(SIGNOFF_PARASITICS)] ? $::env(SIGNOFF_PARASITICS) : ""}]
 if {$signoff_parasitics ne ""} {
-  read_spef -max [lindex [glob $signoff_parasitics/slow_*.spef] 0]
-  read_spef -min [lindex [glob $signoff_parasitics/fast_*.spef] 0]
+  foreach scene $scenes {
+    set corner [expr {[string match *_slow $scene] ? "slow" : "fast"}]
+    read_spef -corner $scene [lindex [glob $signoff_parasitics/${corner}_*.spef] 0]
+  }
 } else {
   read_corner_parasitics $level_dir/final.spef
 }

@@ -25,6 +25,7 @@ foreach corner {slow fast} {
     link_design borage_ppu
   }
   define_scene ${mode}_$corner -mode $mode -liberty $views
+  lappend scenes ${mode}_$corner
 }
 source flow/parasitics.tcl
 read_corner_parasitics $spef
