@@ -239,8 +239,14 @@ $(LANE)/6_abstract/ppu_lane.view.sdc: $(ppu_lane_SDC)
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(LANE)/6_abstract/ppu_lane_%.lib: $(LANE)/final.odb $(LANE)/6_abstract/ppu_lane.view.sdc flow/abstract.tcl flow/parasitics.tcl
-	$(call stage,ppu_lane,flow/abstract.tcl,$<,6_abstract_$*,CORNER=$* SDC=$(LANE)/6_abstract/ppu_lane.view.sdc)
+# The views follow the routed lane's content, not its date, so that a
+# finish stage that writes the same layout again leaves the top alone.
+$(LANE)/sums/views.sum: $(LANE)/final.odb $(LANE)/6_abstract/ppu_lane.view.sdc FORCE
+	$(call sums,,$(LANE)/final.def $(LANE)/final.spef $(LANE)/6_abstract/ppu_lane.view.sdc flow/abstract.tcl \
+	  flow/parasitics.tcl flow/views.tcl)
+
+$(LANE)/6_abstract/ppu_lane_%.lib: $(LANE)/sums/views.sum
+	$(call stage,ppu_lane,flow/abstract.tcl,$(LANE)/final.odb,6_abstract_$*,CORNER=$* SDC=$(LANE)/6_abstract/ppu_lane.view.sdc)
 
 $(LANE)/6_abstract/ppu_lane.lef: $(LANE)/6_abstract/ppu_lane_slow.lib ;
 
