@@ -8,7 +8,7 @@ source flow/open.tcl
 source flow/parasitics.tcl
 
 set scene [expr {[info exists ::env(SCENE)] ? $::env(SCENE) : "func_slow"}]
-set count [expr {[info exists ::env(PATHS)] ? $::env(PATHS) : 400}]
+set count [expr {[info exists ::env(PATHS)] ? $::env(PATHS) : 3000}]
 set output $::env(OUTPUT)
 
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
@@ -29,6 +29,12 @@ proc path_class {start end start_clock end_clock} {
   if {$start_clock ne $end_clock} {
     return crossing
   }
+  if {[string match *u_history.*u_macro* $start]} {
+    return history_read
+  }
+  if {[string match *u_history.*u_macro* $end]} {
+    return history_write
+  }
   if {[string match *u_history.* $start] || [string match *u_history.* $end]} {
     return history_rmw
   }
@@ -41,8 +47,20 @@ proc path_class {start end start_clock end_clock} {
   if {[string match *u_template.u_sram.u_macro* $start]} {
     return template_read
   }
+  if {[string match *u_template.u_sram.u_macro* $end]} {
+    return template_write
+  }
+  if {[string match *u_event_buffer.*u_macro* $start]} {
+    return event_read
+  }
+  if {[string match *u_event_buffer.*u_macro* $end]} {
+    return event_write
+  }
   if {[string match *u_event_buffer.* $start] || [string match *u_event_buffer.* $end]} {
     return event_buffer
+  }
+  if {[string match *u_apb.u_core.rdata* $end]} {
+    return apb_read
   }
   if {$end_cell ne "" && [string match sg13g2_*gcp* [get_property $end_cell ref_name]]} {
     return clock_gate
