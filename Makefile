@@ -36,7 +36,7 @@ ppu_lane_BLOCKS =
 ppu_lane_KIND = lane
 ppu_lane_PARAMETERS = MAC_COLUMNS=$(MAC_COLUMNS)
 ppu_lane_CLOCKS = clk_core adc_clk test_clk
-ppu_lane_ROUTED = 7_2_route
+ppu_lane_ROUTED = 7_3_route_repair
 
 borage_ppu_RTL ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 borage_ppu_SDC ?= constraints/borage_ppu.func.sdc
@@ -115,11 +115,11 @@ early: $(LANE)/5_3_place.def $(TOP)/5_3_place.def
 # A sum file is rewritten only when the content of its inputs changes, so
 # that make sees a new date only then. $(call sums,,INPUTS,SECTIONS,SETTINGS)
 # also takes the named sections of a settings file, whose section headers
-# are its only comment lines.
+# are the comment lines of one or two words.
 define sums
 	@mkdir -p $(@D)
 	@{ sha256sum $(2); echo "MAC_COLUMNS=$(MAC_COLUMNS)"; \
-	   $(if $(4),awk -v want='$(3)' '/^# /{on = index(want, substr($$0, 3)) > 0} on' $(4);) } > $@.new
+	   $(if $(4),awk -v want='$(3)' '/^# [A-Z][a-z]*( [a-z]+)?$$/{on = index(want, substr($$0, 3)) > 0} on' $(4);) } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 endef
 

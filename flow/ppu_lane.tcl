@@ -65,6 +65,10 @@ set antenna_margin 10
 set route_slew_margin 0
 set route_cap_margin 0
 set route_setup_margin 0.0
+# Hold is repaired again on the routed wires. Repaired only at the tree
+# stage, fast-corner hold came out at 0.04 to 0.05 ns in sign-off, and flat
+# timing reads the lane's hold about 0.013 ns worse than the lane alone.
+set route_hold_margin 0.1
 set route_max_wire_length 0
 set repair_dont_use {}
 

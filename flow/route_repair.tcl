@@ -26,9 +26,9 @@ repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 
 # SRAM inputs on long nets get a buffer beside them, one for each net. The
 # load decides, because the timer holds some of these nets constant and
-# reports no slew on them.
+# reports no slew on them. A level without a load limit buffers none.
 set sram_nets {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [expr {[info exists sram_input_load] ? [[ord::get_db_block] getInsts] : {}}] {
   if {![regexp "^$sram_cells\$" [[$inst getMaster] getName]]} {
     continue
   }
