@@ -161,3 +161,36 @@ those as a VDD and VSS pair every 200 um, VDD centered 50 um and VSS 150 um abov
 200 um from the level's origin. The lane is thus analyzed with its own origin on the pitch, which
 matches none of its four places exactly but gives the same three or four feeds along each strap.
 scripts/power_sources.py writes the feed points from the placed DEF into signoff/LEVEL.sources.toml.
+
+Speed grade g125
+----------------
+
+The 125 MHz grade runs clk_core at 8.0 ns and keeps every other clock, the outline, the pins and the
+SRAMs. The budgets above that derive from the clk_core period are derived again below. The setup
+uncertainty stays at 0.26 ns, which is 3.25% of the shorter period.
+
+.. table:: Budgets that follow the clk_core period
+
+   ============================================= ============= ============= ==========================
+   budget                                        g115          g125          rule
+   ============================================= ============= ============= ==========================
+   clk_core period                               8.696 ns      8.0 ns
+   lane pin paths on clk_core, the top's share   5.22 ns       4.8 ns        60% of the period
+   lane pin paths on clk_core, the lane's share  3.48 ns       3.2 ns        the rest, uncertainty in
+   crossings, resets, scan pins in mode func     8.0 ns        7.5 ns        under one clk_core period
+   ``ctl_*`` inputs of the top                   3.9 ns        3.9 ns        the chip's share, fixed
+   SRAM clock lead                               0.9 ns        0.9 ns        SRAM input hold, see below
+   ============================================= ============= ============= ==========================
+
+At 8.0 ns the lane keeps 3.2 ns of each pin path, from which the setup uncertainty and a flop's setup
+time leave about 2.6 ns, still 1.6 ns more than its longest pin wire. The top's longest pin path,
+about 2.8 ns derated, fits its 4.8 ns with 2.0 ns left for the difference between trunk branches.
+The ``ctl_*`` budget at the top's north edge is the chip's share and does not move with the grade.
+
+The SRAM clock lead is set by the SRAMs' input hold at the slow corner (1.08 ns on DIN and BM) less
+the launching flop's clock to output, and neither depends on the period. It does cost the paths into
+the SRAMs 0.9 ns of setup, so we checked them at 8.0 ns on the routed lane of the grade: the worst
+write into a history SRAM has 2.3 ns to spare and the worst read out of one 1.6 ns, against 0.6 ns
+on the lane's worst path (a product in the MAC column). A shorter lead would move slack from the reads
+to the writes and gain nothing, so the lead stays 0.9 ns. The top's event SRAMs keep their 0.9 ns
+clk_core lead and no ro_clk lead, for the reason given under insertion.

@@ -53,12 +53,30 @@ global_route -end_incremental
 
 set bottom [lindex [split $signal_layers -] 0]
 set top [lindex [split $signal_layers -] 1]
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-  -output_drc $level_dir/7_3_route_drc.rpt -verbose 1
-check_antennas -report_file $level_dir/7_3_antennas.rpt
+proc route_changes {} {
+  global bottom top level_dir rules
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+    -output_drc $level_dir/7_3_route_drc.rpt -verbose 1
+  check_antennas -report_file $level_dir/7_3_antennas.rpt
+  extract_parasitics -ext_model_file $rules -lef_res
+  write_spef $level_dir/7_3_routed.spef
+  read_corner_parasitics $level_dir/7_3_routed.spef
+}
+route_changes
 
-extract_parasitics -ext_model_file $rules -lef_res
-write_spef $level_dir/7_3_routed.spef
-read_corner_parasitics $level_dir/7_3_routed.spef
+# A second round where the routes of the first left setup under its margin.
+# On the top of commit a8f47ce a template write-data net into a lane was
+# repaired to 0.47 ns, and its new route gave back 0.3 ns of it.
+set worst [tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -max -corner $scene}]]
+if {$worst < $route_setup_margin - 0.05} {
+  puts "route repair: second round at $worst ns"
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $route_setup_margin -max_utilization $repair_max_utilization
+  repair_timing -hold -hold_margin $route_hold_margin -max_utilization $repair_max_utilization
+  detailed_placement
+  global_route -end_incremental
+  route_changes
+}
+
 stage_report 7_3_route_repair
 save_stage 7_3_route_repair
