@@ -25,3 +25,4 @@ make_signoff_3,borage_ppu,sign-off,0.753,0,0.120,0,0,441166,26110,264b282,make_s
 handoff_2,borage_ppu,hand-off,,,,,,,,264b282,handoff_2.rst
 flow_timer_1,both,report,,,,,,,,a8f47ce,flow_timer_1.rst
 rate_loss_2,borage_ppu,bench,,,,,,,,5b68216,rate_loss_2.rst
+lane_signoff_5,ppu_lane,sign-off,0.702,0,0.110,0,0,474426,25894,c7aa89c,lane_signoff_5.rst

@@ -16,16 +16,16 @@ borage_ppu,timed_endpoints,18107
 borage_ppu,wire_length_um,4.69899e+06
 ppu_lane,bench_loss_pct,34.99
 ppu_lane,bench_pulse_rate_kps,4422
-ppu_lane,cell_area_um2,474012
+ppu_lane,cell_area_um2,474426
 ppu_lane,core_area_um2,1.22136e+06
 ppu_lane,die_area_um2,1.23934e+06
-ppu_lane,excepted_endpoints,82
+ppu_lane,excepted_endpoints,80
 ppu_lane,exceptions,19
-ppu_lane,hold_slack_ns,0.089596
+ppu_lane,hold_slack_ns,0.110287
 ppu_lane,max_delays_ns,8
 ppu_lane,period_ns,8.696
-ppu_lane,power_mw,18.3657
-ppu_lane,setup_slack_ns,0.624406
-ppu_lane,synth_cells,21115
-ppu_lane,timed_endpoints,19233
-ppu_lane,wire_length_um,1.2711e+06
+ppu_lane,power_mw,18.6684
+ppu_lane,setup_slack_ns,0.702103
+ppu_lane,synth_cells,21083
+ppu_lane,timed_endpoints,19232
+ppu_lane,wire_length_um,1.21586e+06
