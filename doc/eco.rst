@@ -24,6 +24,15 @@ The edits stand in ``eco/borage_ppu.eco``. We run
 own sign-off configuration, into ``build/eco/signoff_CHECKS``. ``make eco-signoff`` runs that
 configuration whole, which is the run that an ECO needs before it is released.
 
+On the build that make wrote, ``make eco`` runs the ECO stage and its GDS alone. A new checkout
+beside a kept build is another matter. The lane's timing views and GDS depend on
+``flow/abstract.tcl``, ``flow/parasitics.tcl``, ``flow/gds.py`` and the lane's constraints by date
+and not through a sum file, so the checkout makes them look stale, and make would write the lane's
+views again and then synthesize, place and route the top anew. Before such a run we bring the sum
+files up to date, read the plan with ``make -n`` and every sum file marked old (``-o``), and, once
+those inputs are seen unchanged since the views were written, pass ``-o`` for the lane's four views,
+its view constraints and its GDS (``top_eco_2``).
+
 The repairs of an ECO read sign-off's extraction of the frozen top, ``build/signoff/borage_ppu/
 parasitics``, so that they see the slack that sign-off reports. The stage refuses it unless the
 ``report.json`` beside it records the frozen DEF with its current SHA-256, since wires of another
@@ -116,6 +125,14 @@ logic. Under logic only sizes, buffers, inverter pairs, cloned gates and swaps o
 which covers a timing ECO. A functional ECO takes ``logic`` out of the list and names its new cells
 under ``except``, with the reason. The check ``frozen`` also reports how many cells were added,
 removed, resized and moved and how many nets were routed again.
+
+The stage has been signed off whole once, on the release layout of the top. With the change file
+of commit c14513e (``repair hold 0.15``), the whole run of this configuration said SIGNOFF PASS with
+30 checks passing, ``frozen``, ``drc`` and ``lvs`` among them (run ``top_eco_2``). The repair added
+496 hold buffers and took the top's worst hold at the fast corner from +0.120 ns to +0.163 ns, for
+3 ps of setup at the slow corner. Timed flat, hold stays at +0.077 ns inside the lanes, which an ECO
+of the top cannot reach. The first run, ``top_eco_1``, was made on a layout from before closure and
+checked slack, electrical, placement, antenna and DRC only.
 
 The lane has no ECO stage of its own yet. A change inside ``ppu_lane`` would also need new lane views
 and the lane's GDS at the top.

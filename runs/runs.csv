@@ -23,3 +23,4 @@ lane_signoff_4,ppu_lane,sign-off,0.624,0,0.090,0,0,474012,25930,9f9e4fd,top_sign
 top_signoff_4,borage_ppu,sign-off,0.753,0,0.120,0,0,441166,26110,9f9e4fd,top_signoff_4.rst
 make_signoff_3,borage_ppu,sign-off,0.753,0,0.120,0,0,441166,26110,264b282,make_signoff_3.rst
 handoff_2,borage_ppu,hand-off,,,,,,,,264b282,handoff_2.rst
+top_eco_2,borage_ppu,eco,0.750,0,0.163,0,0,446266,26607,c14513e,top_eco_2.rst

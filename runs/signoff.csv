@@ -14,6 +14,21 @@ borage_ppu,setup_slack_ns,0.753291
 borage_ppu,synth_cells,16962
 borage_ppu,timed_endpoints,18107
 borage_ppu,wire_length_um,4.69899e+06
+borage_ppu-eco,bench_loss_pct,34.99
+borage_ppu-eco,bench_pulse_rate_kps,4422
+borage_ppu-eco,cell_area_um2,446266
+borage_ppu-eco,core_area_um2,6.72989e+06
+borage_ppu-eco,die_area_um2,6.77201e+06
+borage_ppu-eco,excepted_endpoints,304
+borage_ppu-eco,exceptions,48
+borage_ppu-eco,hold_slack_ns,0.163322
+borage_ppu-eco,max_delays_ns,28
+borage_ppu-eco,period_ns,8.696
+borage_ppu-eco,power_mw,101.344
+borage_ppu-eco,setup_slack_ns,0.750259
+borage_ppu-eco,synth_cells,16962
+borage_ppu-eco,timed_endpoints,18107
+borage_ppu-eco,wire_length_um,4.70668e+06
 ppu_lane,bench_loss_pct,34.99
 ppu_lane,bench_pulse_rate_kps,4422
 ppu_lane,cell_area_um2,474012
