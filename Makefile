@@ -268,6 +268,17 @@ build/notes/clocks_%.tsv: $(NOTES_NETLISTS) scripts/clock_arrivals.tcl scripts/c
 doc/generated/clocks.rst: $(CLOCK_SCENES:%=build/notes/clocks_%.tsv) scripts/clock_table.py runs/runs.csv
 	python3 scripts/clock_table.py --run "$(NOTES_RUN)" --output $@ $(filter %.tsv,$^)
 
+# Scan capture
+# Not a sign-off mode. Both levels flat on sign-off's netlists and
+# extraction, with the shift constraints and scan_en low, at both corners and
+# once at the clk_core period. Paths and classes in build/checks/scan_capture_*.log.
+.PHONY: scan-capture
+scan-capture: $(NOTES_NETLISTS)
+	$(call run_check,scan_capture_domains,scripts/scan_capture.tcl,PHASE=domains)
+	$(call run_check,scan_capture_slow,scripts/scan_capture.tcl,CORNER=slow)
+	$(call run_check,scan_capture_fast,scripts/scan_capture.tcl,CORNER=fast)
+	$(call run_check,scan_capture_slow_8.696,scripts/scan_capture.tcl,CORNER=slow PERIOD=8.696)
+
 # Engineering changes
 # An ECO edits the frozen routed top with the edits of eco/borage_ppu.eco
 # and writes 9_eco.odb beside it, so every earlier stage stays as make built
