@@ -238,14 +238,104 @@ allows (own checks on the layouts of ``top_signoff_4``).
 Chain 0 runs adc_clk then clk_core inside each lane. A full load takes 2,618 shift cycles, or
 104.7 us at the signed-off shift clock of 25 MHz. To shift, the chip holds ``test_mode`` and
 ``scan_en`` at 1, keeps the four resets high and clocks ``test_clk``. The functional clocks may keep
-running, since the clock multiplexers ignore them. The multiplexers are plain sg13g2_mux2_2 cells, so
-a change of ``test_mode`` can cut a clock pulse short at every root. It should change only while the
+running, since the clock multiplexers ignore them. The multiplexers are plain two-input cells
+(sg13g2_mux2_2, and sg13g2_mux2_1 at the lane's ``clk_core`` root after the flow's sizing), so a change
+of ``test_mode`` can cut a clock pulse short at every root. It should change only while the
 clocks are stopped or the block is held in reset. In normal operation ``test_mode`` and ``scan_en``
 are 0.
 
 The clock gates take ``scan_en`` on their test enable, and the SRAMs' BIST inputs are tied
 inactive, so the SRAMs are not tested through the chains. A shift through every chain of the routed
 netlists passed at both levels (own checks on the layouts of ``top_signoff_4``).
+
+Capture
+-------
+
+A capture cycle keeps ``test_mode`` at 1 and sets ``scan_en`` to 0. Every clock root still takes
+``test_clk``, so all four functional domains of both levels run on one clock, every scan flop takes D,
+and each clock gate follows its own enable. One rising edge of ``test_clk`` captures every domain at
+once. The four resets stay high through load, capture and unload, as in shift.
+
+Capture is not a sign-off mode. We timed it once on the release layouts (run ``scan_capture_1``, by
+``make scan-capture``), with both levels flat on sign-off's netlists and extraction and 5% OCV. The
+run takes the shift constraints with ``scan_en`` held at 0 and the resets at 1, and leaves out the
+SCD pins and the chain ports, which carry nothing while ``scan_en`` is low. Every class met setup and
+hold at the shift clock of 40 ns at both corners. The crossings between domains, which mode func
+bounds to 8 ns with no hold check, become ordinary single-cycle paths on ``test_clk``. They meet hold
+as well, so the chip needs no mask or exception for them.
+
+.. table:: Capture at 40 ns, worst slack in ns by class of endpoint (scan_capture_1)
+
+   ============================== ========= ========= ========= ================================================
+   endpoints                      setup     hold      hold      worst hold path
+                                  slow      slow      fast
+   ============================== ========= ========= ========= ================================================
+   registers within one domain    +30.907   +0.306    +0.099    a lane's onset queue into the fit's count
+   history SRAM inputs            +32.784   +0.232    +0.077    the fit's write data into history SRAM 0
+   template SRAM inputs           +31.950   +0.490    +0.151    the fit's template read address
+   event SRAM inputs              +35.062   +0.280    +0.111    the buffer's write data on port A
+   clock-gate enables             +32.062   +0.918    +0.320    the onset divider's gate
+   adc_clk to clk_core            +36.976   +0.371    +0.121    timestamp mark acknowledge
+   clk_core to adc_clk            +36.300   +1.008    +0.376    sample FIFO read pointer
+   clk_core to ro_clk             +35.046   +0.704    +0.239    event buffer write pointer
+   ro_clk to clk_core             +36.586   +0.843    +0.283    event buffer read pointer
+   pclk to clk_core               +34.698   +1.422    +0.381    APB write data, held for the core
+   clk_core to pclk               +35.659   +0.663    +0.305    APB read data
+   inputs, shift budgets          +10.847   +0.213    +0.087    ``apb_addr[3]``
+   outputs, shift budgets         +15.346   +1.224    +0.396    ``evt_data``
+   ============================== ========= ========= ========= ================================================
+
+The paths inside the block also meet at the ``clk_core`` period. At 8.696 ns with 3% uncertainty at
+the slow corner, the worst register path is the one that binds mode func (+0.542 ns, the APB core's
+idle status into its read data), the SRAM inputs keep +1.585 ns, the clock-gate enables +1.697 ns and the
+crossings +4.333 ns (``scan_capture_1``). Launch-on-capture patterns can therefore run at 115 MHz
+inside the block, provided that they neither launch from an input nor capture at an output, whose
+budgets hold for 40 ns only. The pulse width and slew of ``test_clk`` were checked at 40 ns only.
+
+Both sign-off modes hold ``scan_en`` constant, so its net is timed in neither, and the flow's repairs
+left it as long strings of small buffers and inverter pairs. From the block's pin it reaches the scan
+flops 0.28 ns to 21.16 ns later at the slow corner. Counted from a rising edge of ``test_clk`` at the
+pin, ``scan_en`` must therefore change no earlier than 3.8 ns after that edge, or the flops nearest
+the pin see the change before the edge itself reaches them, and no later than 20.0 ns after it, or
+the farthest flops miss the next edge 40 ns later. At the fast corner the window is 1.7 ns to 32.2 ns (``scan_capture_1``). A change on the
+falling edge of ``test_clk`` fits with only 0.06 ns to spare at the slow corner, so the chip should
+switch ``scan_en`` about 10 ns after a rising edge, or leave out one ``test_clk`` pulse around each
+change.
+
+.. table:: What capture patterns must mask or hold
+
+   ======================= =========================================================================
+   item                    behaviour in capture and what the patterns need
+   ======================= =========================================================================
+   14 SRAMs                Clocked by ``test_clk`` with no bypass and no test logic. Their enables
+                           come from the logic, which the chains set at random while they shift, so
+                           the SRAMs read and write on shift cycles and hold unknown data after a
+                           load. The 1,076 registers that take read data within one cycle capture X
+                           and must be masked, unless the memories are modelled: 448 behind the
+                           history SRAMs (the fit's sample operands), 500 behind the template SRAMs
+                           (tap operands, reciprocal, shift and the template read-back) and 128
+                           behind the event SRAMs (``ppu_stream_out``). Logic that is observed only
+                           at the SRAMs' 996 input pins is not tested by a single capture.
+   raw resets              Each of the five reset synchronizers has two flops that the raw resets
+                           clear directly, so ``core_rst_n``, ``adc_rst_n``, ``ro_rst_n`` and
+                           ``presetn`` must stay at 1.
+   synchronized resets     ``test_mode`` holds every synchronized reset inactive, so no other flop's
+                           reset pin moves. The reset nets and reset pins cannot be tested stuck at
+                           1, and the synchronizers' last stages are seen only through the chains.
+   synchronizers           Every synchronizer (two to four stages) is a plain shift register on one
+                           clock, timed above, and needs no mask. No chain ends on a first stage.
+   clock gates             244 latch-based gates (61 a lane) on sg13g2_slgcp_1 follow their enables,
+                           with the test enable at 0, and the pattern generator must model them so.
+   flops                   All 20,930 flops are scan flops on a chain (4,342 a lane and 3,562 at the
+                           top), so none is left unreplaced. Fourteen have a constant D and capture
+                           that constant: the reset synchronizers' first stages,
+                           ``u_reset.core_running``, and each lane's ``u_capture.live_q`` and
+                           ``u_fit.norm_second``.
+   lock-up latches         The 43 sg13g2_dllrq_1 latches feed only SCD pins and play no part in
+                           capture.
+   ``test_mode``           Held at 1 from the first shift to the last, since a change can cut a clock
+                           pulse short at every root.
+   ======================= =========================================================================
 
 Power
 =====
@@ -394,16 +484,21 @@ still hold, although each one is within its limit.
                                                                          The path runs inside each lane into
                                                                          history SRAM 0, and its margin rests
                                                                          on the SRAMs' -55 C views.
-   clock multiplexers             sg13g2_mux2_2 at every                 A change of ``test_mode`` can cut a
-                                  root                                   clock pulse short (see `Scan`_).
+   clock multiplexers             a plain sg13g2_mux2                    A change of ``test_mode`` can cut a
+                                  cell at every root                     clock pulse short (see `Scan`_).
+   ``scan_en`` net                untimed, 21.16 ns       none           ``scan_en`` must change 3.8 ns to
+                                  from the pin to the                    20.0 ns after a rising edge of
+                                  farthest scan flop                     ``test_clk`` (see `Capture`_).
+                                  (``scan_capture_1``)
    ============================== ======================= ============== =========================================
 
 What was not run
 ----------------
 
-* The capture cycle of a scan test (``test_mode`` at 1 and ``scan_en`` at 0) is not a timed mode, no
-  test patterns were generated, and the equivalence proofs hold ``scan_en`` at 0. The shift
-  simulation runs without cell delays.
+* The capture cycle of a scan test (``test_mode`` at 1 and ``scan_en`` at 0) is no sign-off mode. It
+  was timed once, flat at the slow and fast corners (``scan_capture_1``), but no test patterns were
+  generated, no fault coverage was counted, and the equivalence proofs hold ``scan_en`` at 0. The
+  shift simulation runs without cell delays.
 * The typical timing model was not compared with the netlists, only the slow and fast ones
   (``handoff_2``).
 * Power and IR drop were computed at the typical corner only, from zero-delay activity. No dynamic

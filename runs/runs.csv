@@ -24,3 +24,4 @@ top_signoff_4,borage_ppu,sign-off,0.753,0,0.120,0,0,441166,26110,9f9e4fd,top_sig
 make_signoff_3,borage_ppu,sign-off,0.753,0,0.120,0,0,441166,26110,264b282,make_signoff_3.rst
 handoff_2,borage_ppu,hand-off,,,,,,,,264b282,handoff_2.rst
 top_eco_2,borage_ppu,eco,0.750,0,0.163,0,0,446266,26607,c14513e,top_eco_2.rst
+scan_capture_1,borage_ppu,scan capture,10.847,0,0.077,,,,,96eb8eb,scan_capture_1.rst
