@@ -98,6 +98,8 @@ set route_max_wire_length 1000
 set repair_dont_use {sg13g2_buf_1}
 set sram_input_load 0.06
 set sram_input_buffer sg13g2_buf_4
+set block_input_slew 0.5
+set block_input_buffer sg13g2_buf_4
 
 # Finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

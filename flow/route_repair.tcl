@@ -46,6 +46,31 @@ dict for {net pins} $sram_nets {
 }
 puts "sram inputs: [dict size $sram_nets] nets buffered"
 
+# Block inputs
+# The lane is signed off with a sg13g2_buf_4 at each input. Where the top's
+# long wires reach a lane pin with a slower edge, the lane's model charges
+# it in setup time: 0.46 ns at a template data pin with a 0.79 ns edge. Such
+# pins get a buffer of their own beside them.
+set block_pins {}
+foreach inst [expr {[info exists block_input_slew] ? [[ord::get_db_block] getInsts] : {}}] {
+  if {[[$inst getMaster] getName] ni $::env(BLOCKS)} {
+    continue
+  }
+  foreach pin [get_pins -quiet [$inst getName]/*] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin is_clock]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $block_input_slew} {
+      lappend block_pins $pin
+    }
+  }
+}
+foreach pin $block_pins {
+  insert_buffer -buffer_cell $block_input_buffer -load_pins $pin -buffer_name block_input -net_name block_input
+}
+puts "block inputs: [llength $block_pins] pins buffered"
+
 repair_timing -setup -setup_margin $route_setup_margin -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $route_hold_margin -max_utilization $repair_max_utilization
 detailed_placement
