@@ -36,5 +36,9 @@ empty = [layout.cell(index).name for index in top.each_child_cell() if layout.ce
 if empty:
     raise RuntimeError("cells without a layout: " + " ".join(sorted(empty)))
 
-layout.write(output)
+# Without timestamps the same layout streams to the same bytes, so that a
+# level rebuilt unchanged keeps the GDS that its sign-off run read.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(output, save)
 print(f"wrote {output}: top cell {top.name}, {len(used) - 1} cells below it")
