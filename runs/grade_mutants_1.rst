@@ -1,8 +1,8 @@
 Mutant caught only at one clock alignment, at the 125 MHz grade
 ===============================================================
 
-The first whole run of ``ppu_lane-g125`` (commit 6b1e4b4 layouts, design description of commit
-5b68216) failed one check::
+The first whole run of ``ppu_lane-g125``, on the lane that the flow of commit c481c4c builds, failed
+one check::
 
     FAIL  mutants      1 of 2 items passed, 1364 s
           fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent)

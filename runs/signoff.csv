@@ -44,3 +44,18 @@ ppu_lane,setup_slack_ns,0.702103
 ppu_lane,synth_cells,21083
 ppu_lane,timed_endpoints,19232
 ppu_lane,wire_length_um,1.21586e+06
+ppu_lane-g125,bench_loss_pct,34.99
+ppu_lane-g125,bench_pulse_rate_kps,4806
+ppu_lane-g125,cell_area_um2,478965
+ppu_lane-g125,core_area_um2,1.22136e+06
+ppu_lane-g125,die_area_um2,1.23934e+06
+ppu_lane-g125,excepted_endpoints,82
+ppu_lane-g125,exceptions,19
+ppu_lane-g125,hold_slack_ns,0.098018
+ppu_lane-g125,max_delays_ns,7.5
+ppu_lane-g125,period_ns,8
+ppu_lane-g125,power_mw,20.4658
+ppu_lane-g125,setup_slack_ns,0.673643
+ppu_lane-g125,synth_cells,21222
+ppu_lane-g125,timed_endpoints,19233
+ppu_lane-g125,wire_length_um,1.24427e+06
