@@ -98,7 +98,6 @@
       "+test=rate",
       "+test=pileup",
       "+test=resets_core",
-      "+test=resets_port",
       "+test=resets_port +seed=10",
       "+test=order",
       "+test=backpressure",

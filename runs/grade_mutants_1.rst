@@ -31,9 +31,14 @@ The mutant's own bench binary was run at several periods and seeds (``+signoff_m
    ============== ============================== ===================
 
 The testbench is held fixed, and the bench already moves the clocks' start phases with ``+seed``
-so that crossings see other alignments. The grade's design descriptions therefore list
-``test=resets_port`` a second time, with ``+seed=10``. That run passes on the unchanged RTL in 3.4 s
-and adds a second ADC-reset alignment at 8.0 ns. The release grade keeps its eleven runs.
+so that crossings see other alignments. The top's design description for the grade therefore lists
+``test=resets_port`` a second time, with ``+seed=10``. Sign-off allows a bench at most twelve runs,
+and the lane's list already has twelve, so the lane's grade runs ``test=resets_port`` with
+``+seed=10`` in place of the default seed. That run passes on the unchanged RTL in 3.4 s. The release
+grade keeps its runs as they were.
+
+A second whole run with the added run caught mutant 12 (25 of 30 and the control draw passed) but
+failed the design check, ``bench/runs: 13 runs (at most 12)``, which led to the swap above.
 
 Not done: no search for other survivors that depend on the clock ratio, beyond what the grade's
 whole runs draw.
