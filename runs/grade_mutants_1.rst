@@ -37,7 +37,7 @@ and the lane's list already has twelve, so the lane's grade runs ``test=resets_p
 ``+seed=10`` in place of the default seed. That run passes on the unchanged RTL in 3.4 s. The release
 grade keeps its runs as they were.
 
-A second whole run with the added run caught mutant 12 (25 of 30 and the control draw passed) but
+A second whole run with the added run caught mutant 12 (both draws passed) but
 failed the design check, ``bench/runs: 13 runs (at most 12)``, which led to the swap above.
 
 Not done: no search for other survivors that depend on the clock ratio, beyond what the grade's

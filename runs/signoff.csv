@@ -1,19 +1,19 @@
 name,figure,value
 borage_ppu,bench_loss_pct,34.99
 borage_ppu,bench_pulse_rate_kps,4422
-borage_ppu,cell_area_um2,441166
+borage_ppu,cell_area_um2,461322
 borage_ppu,core_area_um2,6.72989e+06
 borage_ppu,die_area_um2,6.77201e+06
 borage_ppu,excepted_endpoints,304
 borage_ppu,exceptions,48
-borage_ppu,hold_slack_ns,0.120176
+borage_ppu,hold_slack_ns,0.09024
 borage_ppu,max_delays_ns,28
 borage_ppu,period_ns,8.696
-borage_ppu,power_mw,101.337
-borage_ppu,setup_slack_ns,0.753291
-borage_ppu,synth_cells,16962
+borage_ppu,power_mw,102.8
+borage_ppu,setup_slack_ns,0.299986
+borage_ppu,synth_cells,17328
 borage_ppu,timed_endpoints,18107
-borage_ppu,wire_length_um,4.69899e+06
+borage_ppu,wire_length_um,4.57792e+06
 borage_ppu-eco,bench_loss_pct,34.99
 borage_ppu-eco,bench_pulse_rate_kps,4422
 borage_ppu-eco,cell_area_um2,446266
