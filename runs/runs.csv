@@ -25,7 +25,8 @@ make_signoff_3,borage_ppu,sign-off,0.753,0,0.120,0,0,441166,26110,264b282,make_s
 handoff_2,borage_ppu,hand-off,,,,,,,,264b282,handoff_2.rst
 flow_timer_1,both,report,,,,,,,,a8f47ce,flow_timer_1.rst
 rate_loss_2,borage_ppu,bench,,,,,,,,5b68216,rate_loss_2.rst
-lane_signoff_5,ppu_lane,sign-off,0.702,0,0.110,0,0,474426,25894,c7aa89c,lane_signoff_5.rst
+lane_signoff_5,ppu_lane,sign-off,0.702,0,0.110,0,0,474426,25894,c481c4c,top_signoff_5.rst
 top_eco_2,borage_ppu,eco,0.750,0,0.163,0,0,446266,26607,c14513e,top_eco_2.rst
 scan_capture_1,borage_ppu,scan capture,10.847,0,0.077,,,,,96eb8eb,scan_capture_1.rst
 grade_mutants_1,ppu_lane,mutants,,,,,,,,e7c1c1e,grade_mutants_1.rst
+top_signoff_5,borage_ppu,sign-off,0.300,0,0.090,0,0,461322,27403,c481c4c,top_signoff_5.rst
