@@ -6,15 +6,19 @@ Borage-PPU is the four-lane pile-up recovery pulse processor of the X-ray fluore
 in IHP SG13G2 with ``clk_core`` at 115 MHz. The chip places one hard block, ``borage_ppu``. It holds
 the lane partition ``ppu_lane`` four times and two event SRAMs of its own, 14 SRAMs in all, and is
 fed by the chip's TopMetal2 power straps. What the block does at its ports is specified in
-*Borage-PPU interface*.
+*Borage-PPU interface*. The block also comes in a 125 MHz grade, whose notes follow in their own
+section.
 
-Both levels are signed off. The whole sign-off runs ``lane_signoff_4`` and ``top_signoff_4`` said
-SIGNOFF PASS on the layouts that the flow of commit c67901a builds, and the project's own checks
-(*Checks outside sign-off*) passed on the same layouts with the extraction of those runs. Every
-figure below names the run of the table of runs (``runs/runs.csv``) that made it, or says that it
-comes from the own checks on the layouts of ``top_signoff_4``. The tables under ``doc/generated``
-are written by ``make notes-tables`` from the layouts and extraction of the latest sign-off run of
-the top in the table of runs, so a new run is recorded there first.
+Both levels are signed off. The whole sign-off runs ``lane_signoff_5`` and ``top_signoff_5`` said
+SIGNOFF PASS on the layouts that the flow of commit c481c4c builds, and the project's own checks
+(*Checks outside sign-off*) passed on the same layouts with the extraction of those runs. These
+layouts replace those of release 1.0. The RTL, outline, pins, SRAMs and grid are unchanged, but the
+flow now times on sign-off's views with each corner on its own extraction (``flow_timer_1``), so its
+repairs differ, and so does every figure of the routed layouts. Every figure below names the run of
+the table of runs (``runs/runs.csv``) that made it, or says that it comes from the own checks on the
+layouts of ``top_signoff_5``. The tables under ``doc/generated`` are written by
+``make notes-tables`` from the layouts and extraction of the latest sign-off run of the top in the
+table of runs, so a new run is recorded there first.
 
 Outline
 =======
@@ -23,7 +27,7 @@ The block is a rectangle twice as tall as wide, with its origin at the lower lef
 lanes are stacked along the west edge, lane 0 at the north, and the two event SRAMs sit side by side
 in the south band. The top's own logic lies in the east strip and in a logic band above the SRAMs.
 
-.. table:: Outline and hard objects (top_signoff_4)
+.. table:: Outline and hard objects (top_signoff_5)
 
    ======================== ========================== ======================= =====================
    object                   lower left corner (um)     size (um)               orientation
@@ -78,24 +82,25 @@ views at -55 C.
 
 .. include:: generated/clocks.rst
 
-The mean arrivals of the five taps lie within 0.072 ns of each other at the slow corner, and the
-lanes' registers within 0.045 ns of the top mean (*Borage-PPU clock offset listing*, own checks on
-the layouts of ``top_signoff_4``). The SRAM clock pins are the earliest sinks of ``clk_core`` by
-design. Their clocks are aimed 0.9 ns ahead of the registers of their level, which gives the SRAM
-reads time and covers the SRAMs' input hold. On the routed trees the clock pins of the lane's three
-SRAMs lead by 0.79 to 0.83 ns, and the write ports of the two event SRAMs by 0.73 and 0.92 ns (same
-listing). The event SRAMs' read ports take ``ro_clk`` without a lead, because they count among the
-event port's registers. Every ``clk_core`` sink must lie within 5.0 ns of the pin (*Borage-PPU
-specification*, Clock trees and offsets), and the latest is 3.316 ns at the slow corner
-(``top_signoff_4``).
+The mean arrivals of the five taps lie within 0.186 ns of each other at the slow corner, and the
+lanes' registers within 0.101 ns of the top mean (*Borage-PPU clock offset listing*, own checks on
+the layouts of ``top_signoff_5``). The north margin's tap is the latest, 0.109 ns after the top mean
+on average and up to 0.246 ns for the APB core's registers. The SRAM clock pins are the earliest
+sinks of ``clk_core`` by design. Their clocks are aimed 0.9 ns ahead of the registers of their
+level, which gives the SRAM reads time and covers the SRAMs' input hold. On the routed trees the
+clock pins of the lane's three SRAMs lead by 0.83 to 0.84 ns, and the write ports of the two event
+SRAMs by 0.79 and 0.95 ns (same listing). The event SRAMs' read ports take ``ro_clk`` without a
+lead, because they count among the event port's registers. Every ``clk_core`` sink must lie within
+5.0 ns of the pin (*Borage-PPU specification*, Clock trees and offsets), and the latest is 3.364 ns
+at the slow corner (``top_signoff_5``).
 
 The clocks are timed in two ways, and the chip's trees must follow them.
 
 * ``clk_core`` and ``pclk`` are timed from the top mean, as for a block inside a balanced chip
   clock. The chip's tree must reach the block's pin earlier than the chip's own registers by the top
   mean of each corner, so that the top's registers and the chip's registers that drive ``ctl_*`` and
-  the APB see the same edge. At the slow corner that is 3.025 ns for ``clk_core`` and 1.378 ns for
-  ``pclk`` (``top_signoff_4``). Any difference is taken from the port budgets below.
+  the APB see the same edge. At the slow corner that is 2.958 ns for ``clk_core`` and 1.478 ns for
+  ``pclk`` (``top_signoff_5``). Any difference is taken from the port budgets below.
 * ``adc_clk`` and ``ro_clk`` are timed from the clock at the block's pin, because the ADC forwards its
   clock with the samples and the serializer sources ``ro_clk``. The chip must not balance them. It
   must deliver each clock and its data to the block's pins within the budgets below, and the block's
@@ -151,28 +156,35 @@ it is free of glitches.
    the four resets                              static     held high
    ============================================ ========== ================= ============= ==============
 
-With these budgets the top met setup by +0.753 ns and hold by +0.120 ns over both modes and all
-three corners (``top_signoff_4``), and the lane met setup by +0.624 ns and hold by +0.090 ns with
-its own constraints (``lane_signoff_4``). The two levels timed flat met setup by +0.543 ns and hold
-by +0.077 ns at the slow and fast corners (own checks on the layouts of ``top_signoff_4``). The
-worst flat hold path lies inside each lane, from the fit's write data into history SRAM 0 at the
-fast corner, in both modes.
+With these budgets the top met setup by +0.300 ns and hold by +0.090 ns over both modes and all
+three corners (``top_signoff_5``), and the lane met setup by +0.702 ns and hold by +0.110 ns with
+its own constraints (``lane_signoff_5``). The two levels timed flat met setup by +0.299 ns and hold
+by +0.074 ns at the slow and fast corners (own checks on the layouts of ``top_signoff_5``).
+
+The top's worst setup path is a recovery check in mode func at the slow corner. The core reset
+leaves its synchronizer (``u_reset.u_core_sync``) and reaches a counter snapshot register
+(``u_counters.snapshot[91]``) with +0.300 ns to spare, and +0.299 ns when timed flat. The worst hold
+path of mode func is also the top's own, from the event buffer's read pointer into the read address
+of the high event SRAM at the fast corner (+0.090 ns alone, +0.091 ns flat). Timed flat in mode
+shift, the worst hold is an APB input, ``apb_wdata[6]`` into its holding register at the slow corner
+(+0.074 ns), because the flat session counts the port budgets from the mean of all registers rather
+than the top's own.
 
 .. table:: Worst slack in ns by mode and corner, with sign-off's extraction and 5% OCV
 
    ====== ======= ============== ============= ============== ============= ============ ============
    mode   corner  lane setup     lane hold     top setup      top hold      flat setup   flat hold
    ====== ======= ============== ============= ============== ============= ============ ============
-   func   slow    +0.624         +0.255        +0.753         +0.293        +0.543       +0.232
-   func   typical +1.610         +0.181        +2.070         +0.184        not run      not run
-   func   fast    +2.170         +0.093        +2.801         +0.120        +2.735       +0.077
-   shift  slow    +0.952         +0.255        +10.691        +0.293        +10.847      +0.213
-   shift  typical +1.174         +0.159        +13.872        +0.184        not run      not run
-   shift  fast    +1.296         +0.090        +15.616        +0.120        +15.633      +0.077
+   func   slow    +0.702         +0.330        +0.300         +0.267        +0.299       +0.267
+   func   typical +1.653         +0.212        +2.105         +0.164        not run      not run
+   func   fast    +2.170         +0.123        +2.732         +0.090        +2.699       +0.091
+   shift  slow    +0.710         +0.299        +11.918        +0.267        +11.650      +0.074
+   shift  typical +1.015         +0.192        +14.548        +0.164        not run      not run
+   shift  fast    +1.197         +0.110        +16.023        +0.090        +16.128      +0.078
    ====== ======= ============== ============= ============== ============= ============ ============
 
-The lane's columns come from ``lane_signoff_4``, the top's from ``top_signoff_4`` and the flat
-columns from the own checks on the layouts of ``top_signoff_4``.
+The lane's columns come from ``lane_signoff_5``, the top's from ``top_signoff_5`` and the flat
+columns from the own checks on the layouts of ``top_signoff_5``.
 
 Resets
 ======
@@ -212,7 +224,7 @@ and then the top's own segment, and leaves at ``scan_out[k]``, which the chain's
 Lock-up latches (sg13g2_dllrq_1) stand at every change of clock domain or ``clk_core`` trunk tap and
 at each lane's scan outputs. A latch passes its bit half a period later and adds no shift cycle.
 
-.. table:: Scan chains (layouts of top_signoff_4)
+.. table:: Scan chains (layouts of top_signoff_5)
 
    ===== ============== ============= ============= ================ ===================
    chain flops a lane   top segment   flops in all  lock-up latches  top's domains
@@ -224,16 +236,17 @@ at each lane's scan outputs. A latch passes its bit half a period later and adds
    3     543            445           2,617         5                clk_core
    4     543            445           2,617         5                clk_core
    5     543            446           2,618         4                clk_core
-   6     542            450           2,618         5                clk_core
-   7     543            440           2,612         4                clk_core
+   6     542            445           2,613         5                clk_core
+   7     543            445           2,617         4                clk_core
    ===== ============== ============= ============= ================ ===================
 
 Each lane holds nine lock-up latches, one at each scan output and one where chain 0 passes from
 adc_clk to clk_core. The top holds seven, three where chain 0 changes domain and one at each of
 four changes of ``clk_core`` tap. Where no latch stands, the capturing flop is clocked at most
-0.117 ns after the launching one at the top and 0.104 ns in the lane at the slow corner, and
-0.093 ns and 0.081 ns at the fast corner, against the 0.3 ns that *Borage-PPU specification*, Test,
-allows (own checks on the layouts of ``top_signoff_4``).
+0.234 ns after the launching one at the top and 0.079 ns in the lane at the slow corner, and
+0.074 ns and 0.045 ns at the fast corner, against the 0.3 ns that *Borage-PPU specification*, Test,
+allows (own checks on the layouts of ``top_signoff_5``). The top's latest link is into a counter
+snapshot register on chain 2.
 
 Chain 0 runs adc_clk then clk_core inside each lane. A full load takes 2,618 shift cycles, or
 104.7 us at the signed-off shift clock of 25 MHz. To shift, the chip holds ``test_mode`` and
@@ -246,7 +259,7 @@ are 0.
 
 The clock gates take ``scan_en`` on their test enable, and the SRAMs' BIST inputs are tied
 inactive, so the SRAMs are not tested through the chains. A shift through every chain of the routed
-netlists passed at both levels (own checks on the layouts of ``top_signoff_4``).
+netlists passed at both levels (own checks on the layouts of ``top_signoff_5``).
 
 Capture
 -------
@@ -256,15 +269,17 @@ A capture cycle keeps ``test_mode`` at 1 and sets ``scan_en`` to 0. Every clock 
 and each clock gate follows its own enable. One rising edge of ``test_clk`` captures every domain at
 once. The four resets stay high through load, capture and unload, as in shift.
 
-Capture is not a sign-off mode. We timed it once on the release layouts (run ``scan_capture_1``, by
-``make scan-capture``), with both levels flat on sign-off's netlists and extraction and 5% OCV. The
-run takes the shift constraints with ``scan_en`` held at 0 and the resets at 1, and leaves out the
-SCD pins and the chain ports, which carry nothing while ``scan_en`` is low. Every class met setup and
-hold at the shift clock of 40 ns at both corners. The crossings between domains, which mode func
-bounds to 8 ns with no hold check, become ordinary single-cycle paths on ``test_clk``. They meet hold
-as well, so the chip needs no mask or exception for them.
+Capture is not a sign-off mode. We timed it once on the layouts of release 1.0 (run
+``scan_capture_1``, by ``make scan-capture``), with both levels flat on sign-off's netlists and
+extraction and 5% OCV. It has not been repeated on the layouts of ``top_signoff_5``, so every
+figure of this section describes release 1.0. The run takes the shift constraints with ``scan_en``
+held at 0 and the resets at 1, and leaves out the SCD pins and the chain ports, which carry nothing
+while ``scan_en`` is low. Every class met setup and hold at the shift clock of 40 ns at both
+corners. The crossings between domains, which mode func bounds to 8 ns with no hold check, become
+ordinary single-cycle paths on ``test_clk``. They meet hold as well, so the chip needs no mask or
+exception for them.
 
-.. table:: Capture at 40 ns, worst slack in ns by class of endpoint (scan_capture_1)
+.. table:: Capture at 40 ns, worst slack in ns by class of endpoint (scan_capture_1, release 1.0)
 
    ============================== ========= ========= ========= ================================================
    endpoints                      setup     hold      hold      worst hold path
@@ -286,21 +301,22 @@ as well, so the chip needs no mask or exception for them.
    ============================== ========= ========= ========= ================================================
 
 The paths inside the block also meet at the ``clk_core`` period. At 8.696 ns with 3% uncertainty at
-the slow corner, the worst register path is the one that binds mode func (+0.542 ns, the APB core's
-idle status into its read data), the SRAM inputs keep +1.585 ns, the clock-gate enables +1.697 ns and the
-crossings +4.333 ns (``scan_capture_1``). Launch-on-capture patterns can therefore run at 115 MHz
+the slow corner, the worst register path is the one that bound mode func on those layouts
+(+0.542 ns, the APB core's idle status into its read data), the SRAM inputs keep +1.585 ns, the
+clock-gate enables +1.697 ns and the crossings +4.333 ns (``scan_capture_1``). Launch-on-capture patterns can therefore run at 115 MHz
 inside the block, provided that they neither launch from an input nor capture at an output, whose
 budgets hold for 40 ns only. The pulse width and slew of ``test_clk`` were checked at 40 ns only.
 
 Both sign-off modes hold ``scan_en`` constant, so its net is timed in neither, and the flow's repairs
-left it as long strings of small buffers and inverter pairs. From the block's pin it reaches the scan
-flops 0.28 ns to 21.16 ns later at the slow corner. Counted from a rising edge of ``test_clk`` at the
+left it as long strings of small buffers and inverter pairs. On the layouts of release 1.0 it reached
+the scan flops 0.28 ns to 21.16 ns after the block's pin at the slow corner. Counted from a rising edge of ``test_clk`` at the
 pin, ``scan_en`` must therefore change no earlier than 3.8 ns after that edge, or the flops nearest
 the pin see the change before the edge itself reaches them, and no later than 20.0 ns after it, or
-the farthest flops miss the next edge 40 ns later. At the fast corner the window is 1.7 ns to 32.2 ns (``scan_capture_1``). A change on the
-falling edge of ``test_clk`` fits with only 0.06 ns to spare at the slow corner, so the chip should
-switch ``scan_en`` about 10 ns after a rising edge, or leave out one ``test_clk`` pulse around each
-change.
+the farthest flops miss the next edge 40 ns later. At the fast corner the window is 1.7 ns to
+32.2 ns (``scan_capture_1``). A change on the falling edge of ``test_clk`` fits with only 0.06 ns to
+spare at the slow corner, so the chip should switch ``scan_en`` about 10 ns after a rising edge, or
+leave out one ``test_clk`` pulse around each change. The window was not measured on the layouts of
+``top_signoff_5``.
 
 .. table:: What capture patterns must mask or hold
 
@@ -366,15 +382,15 @@ comes on top of these figures and is the chip's to budget.
    ===================================== ============== ======== ======== ============================
    analysis                              level          VDD      VSS      run
    ===================================== ============== ======== ======== ============================
-   sign-off, chip straps at one position ``ppu_lane``   0.044%   0.032%   ``lane_signoff_4``
-   sign-off, chip straps at one position ``borage_ppu`` 0.082%   0.067%   ``top_signoff_4``
-   own check, worst of eight positions   ``ppu_lane``   0.274%   0.161%   own checks on the layouts
-                                                                          of ``top_signoff_4``
-   own check, worst of eight positions   ``borage_ppu`` 0.302%   0.229%   own checks on the layouts
-                                                                          of ``top_signoff_4``
+   sign-off, chip straps at one position ``ppu_lane``   0.035%   0.032%   ``lane_signoff_5``
+   sign-off, chip straps at one position ``borage_ppu`` 0.086%   0.055%   ``top_signoff_5``
+   own check, worst of eight positions   ``ppu_lane``   0.272%   0.159%   own checks on the layouts
+                                                                          of ``top_signoff_5``
+   own check, worst of eight positions   ``borage_ppu`` 0.363%   0.197%   own checks on the layouts
+                                                                          of ``top_signoff_5``
    ===================================== ============== ======== ======== ============================
 
-The worst case of the two levels together is thus 0.58% of VDD (6.9 mV) against the 3% of the
+The worst case of the two levels together is thus 0.64% of VDD (7.6 mV) against the 3% of the
 specification.
 
 Power at the workload
@@ -387,20 +403,20 @@ no cell delays, so glitch power is left out. The lane's own run takes its activi
 in that workload, and the top counts each of its four lanes with that figure. The total therefore
 stands for four saturated lanes.
 
-.. table:: Power at the workload, 1.2 V, 25 C (lane_signoff_4 and top_signoff_4)
+.. table:: Power at the workload, 1.2 V, 25 C (lane_signoff_5 and top_signoff_5)
 
    ============================================== ==============
    part                                           power (mW)
    ============================================== ==============
-   four lanes, 18.37 mW each                      73.46
-   top, clock tree                                10.52
+   four lanes, 18.67 mW each                      74.67
+   top, clock tree                                10.82
    top, registers                                 16.24
-   top, other logic                               0.57
+   top, other logic                               0.52
    event SRAMs                                    0.55
-   whole block                                    101.34
+   whole block                                    102.80
    ============================================== ==============
 
-That is about 84 mA from VDD. The standard cells leak 6.5 uW at the top and 6.3 uW in each lane
+That is about 86 mA from VDD. The standard cells leak 7.0 uW at the top and 6.3 uW in each lane
 at 25 C.
 
 Hand-off views
@@ -408,11 +424,11 @@ Hand-off views
 
 ``make handoff`` writes the views below into ``build/handoff/``, and ``make handoff-views`` copies the
 abstract, the timing models and the constraints into ``views/``, where they are kept with the
-sources. In ``top_signoff_4`` sign-off found those six files equal to the ones built from its
+sources. In ``top_signoff_5`` sign-off found those six files equal to the ones built from its
 layouts. The GDS is compared with the routed DEFs of both levels before it is taken. The
 written constraints were read back with the routed netlist, and all 444 figures of mode func and
 446 of mode shift equal those of the project's constraints (own checks on the layouts of
-``top_signoff_4``). The abstract has the 233 signal pins of `Pins`_, and the 26 VDD and 27 VSS
+``top_signoff_5``). The abstract has the 233 signal pins of `Pins`_, and the 26 VDD and 27 VSS
 straps of `Supply hookup`_ are its supply pins.
 
 .. table:: Hand-off views
@@ -438,18 +454,21 @@ straps of `Supply hookup`_ are its supply pins.
 
 The offset listing gives the nominal arrival of each clock at each level and every clock pin more
 than 0.2 ns from it, with the worst setup or hold path through that register or SRAM, at the slow
-and fast corners. The lane lists 5 pins and the top 2, all of them SRAM clock pins. The largest
-offset is that of the low event SRAM's write clock, 0.920 ns early at the slow corner against the
-limit of 1.2 ns (own checks on the layouts of ``top_signoff_4``).
+and fast corners. The lane lists 5 pins, all of them SRAM clock pins. The top lists 45, the write
+clocks of its two event SRAMs and 43 registers of the north margin's tap, mostly in the APB core,
+that run 0.203 to 0.246 ns late. The largest offset is that of the low event SRAM's write clock,
+0.952 ns early at the slow corner against the limit of 1.2 ns (own checks on the layouts of
+``top_signoff_5``).
 
 What the timing model leaves out
 --------------------------------
 
-The timing model was compared with the routed netlists of both levels on the release layouts
-(``handoff_2``). The worst port of each interface agreed within 22 ps (the control strobes at the
-slow corner), the event port within 12 ps and the ADC buses within 1 ps. The model's input checks already carry the block's 5% derates, so the chip's derate should
-apply to cell delays and not to the model's checks. The model leaves out the following, and the
-chip must cover them in other ways.
+The timing model was compared with the routed netlists of both levels at the slow, typical and fast
+corners (own checks on the layouts of ``top_signoff_5``). The event port agreed within 37 ps
+(``evt_ready`` in setup at the slow corner), the control strobes within 35 ps, the APB, reset and
+scan ports within 11 ps and the ADC buses within 1 ps. The model's input checks already carry the
+block's 5% derates, so the chip's derate should apply to cell delays and not to the model's checks.
+The model leaves out the following, and the chip must cover them in other ways.
 
 * Mode shift. The model is written in mode func, so ``test_clk``, ``test_mode`` and ``scan_en`` have
   no arcs. Scan shift must be timed at the chip on the netlist with the shift constraints.
@@ -466,9 +485,9 @@ chip must cover them in other ways.
 Open items
 ==========
 
-Nothing is open at either level. ``lane_signoff_4`` and ``top_signoff_4`` said SIGNOFF PASS, every
+Nothing is open at either level. ``lane_signoff_5`` and ``top_signoff_5`` said SIGNOFF PASS, every
 own check passed on their layouts, and the project's pending list is empty. The weaknesses below
-still hold, although each one is within its limit.
+hold on these layouts, although each one is within its limit.
 
 .. table:: Known weaknesses
 
@@ -476,41 +495,52 @@ still hold, although each one is within its limit.
    item                           figure                  limit          effect for the chip
    ============================== ======================= ============== =========================================
    lane mutants in control logic  14 of 20 caught (70%,   70%            None at the ports. The lane's testbench
-                                  ``lane_signoff_4``)                    leaves six control mutants alive, so one
+                                  ``lane_signoff_5``)                    leaves six control mutants alive, so one
                                                                          more survivor would fail the lane's
                                                                          sign-off. The top's bench catches 15 of
-                                                                         20 (``top_signoff_4``).
-   hold at the fast corner        +0.077 ns flat          0 ns           None while the kit's SRAM views hold.
-                                                                         The path runs inside each lane into
-                                                                         history SRAM 0, and its margin rests
-                                                                         on the SRAMs' -55 C views.
+                                                                         20 (``top_signoff_5``).
+   hold at the fast corner        +0.091 ns flat in       0 ns           None while the kit's SRAM views hold.
+                                  mode func                              The path runs at the top from the event
+                                                                         buffer's read pointer into the high
+                                                                         event SRAM's read address, and its
+                                                                         margin rests on the SRAMs' -55 C views.
+   long reset net in the flow     read about 0.17 ns      none           None at the ports. The flow read the
+                                  lighter than sign-off                  top's worst setup path, the core reset's
+                                  (``top_signoff_5``)                    recovery check into a counter snapshot
+                                                                         register, at +0.47 ns, where sign-off
+                                                                         reads +0.300 ns.
    clock multiplexers             a plain sg13g2_mux2                    A change of ``test_mode`` can cut a
                                   cell at every root                     clock pulse short (see `Scan`_).
    ``scan_en`` net                untimed, 21.16 ns       none           ``scan_en`` must change 3.8 ns to
                                   from the pin to the                    20.0 ns after a rising edge of
                                   farthest scan flop                     ``test_clk`` (see `Capture`_).
-                                  (``scan_capture_1``)
+                                  (``scan_capture_1``,
+                                  release 1.0 layout)
+   ECO and scan capture records   ``top_eco_2`` and                      The top's hold ECO and the timing of the
+                                  ``scan_capture_1`` on                  capture cycle, the ``scan_en`` window
+                                  the release 1.0 layout                 included, were not repeated on these
+                                                                         layouts, so their figures describe
+                                                                         release 1.0.
    ============================== ======================= ============== =========================================
 
 What was not run
 ----------------
 
 * The capture cycle of a scan test (``test_mode`` at 1 and ``scan_en`` at 0) is no sign-off mode. It
-  was timed once, flat at the slow and fast corners (``scan_capture_1``), but no test patterns were
-  generated, no fault coverage was counted, and the equivalence proofs hold ``scan_en`` at 0. The
-  shift simulation runs without cell delays.
-* The typical timing model was not compared with the netlists, only the slow and fast ones
-  (``handoff_2``).
+  was timed once, flat at the slow and fast corners on the layouts of release 1.0
+  (``scan_capture_1``), and not on these. No test patterns were generated, no fault coverage was
+  counted, and the equivalence proofs hold ``scan_en`` at 0. The shift simulation runs without cell
+  delays.
 * Power and IR drop were computed at the typical corner only, from zero-delay activity. No dynamic
   drop, current density or drop in the chip's straps and the SRAMs' own grids was analyzed.
 * Sign-off's DRC does not check density, and it treats the lanes and the kit's SRAMs as black boxes
-  at the top. The lane passed DRC and LVS in its own run (``lane_signoff_4``), and the SRAMs are
+  at the top. The lane passed DRC and LVS in its own run (``lane_signoff_5``), and the SRAMs are
   the kit's.
 * Flat timing was run at the slow and fast corners only.
 * Every figure at the fast corner rests on the kit's SRAM views at -55 C, not -40 C.
-* The whole runs ``lane_signoff_4`` and ``top_signoff_4`` were plain ones. The release bars were
-  applied in ``make_signoff_3``, the clean-checkout rebuild of release 1.0, which reproduced these
-  layouts bit for bit and passed at both levels.
+* The whole runs ``lane_signoff_5`` and ``top_signoff_5`` were plain ones. The release bars were
+  applied only in ``make_signoff_3``, the clean-checkout rebuild of release 1.0, and the table of
+  runs holds no clean-checkout run with the release bars on these layouts.
 
 Refreshing the figures
 ======================

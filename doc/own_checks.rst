@@ -39,26 +39,27 @@ Results
 =======
 
 The figures below come from ``make checks scan-check xprop-check`` on the layouts of commit
-c67901a, with the extraction of the whole sign-off runs recorded in ``runs/`` as ``top_signoff_4``.
+c481c4c, with the extraction of the whole sign-off runs recorded in ``runs/`` as ``lane_signoff_5``
+and ``top_signoff_5``.
 
 .. table:: Results on the routed levels
 
    ======================= =================================================== ======
    check                   figure                                              result
    ======================= =================================================== ======
-   flat timing             setup +0.543 ns (func slow), +2.735 ns (func fast); pass
-                           hold +0.232 ns (func slow), +0.077 ns (func fast),
-                           +0.213 ns (shift slow), +0.077 ns (shift fast)
-   clk_core insertion      3.316 ns                                            pass
-   port clocks             adc_clk 1.903 ns; spread ADC 0.274 ns, event        pass
-                           0.384 ns, APB 0.215 ns
-   scheduled offsets       lane 0.825 ns (5 listed), top 0.920 ns (2 listed)   pass
-   hold buffers            lane 0.54%, top 2.23%                               pass
-   scan chain clocks       lane 0.104 ns slow, 0.081 ns fast; top 0.117 ns     pass
-                           slow, 0.093 ns fast
+   flat timing             setup +0.299 ns (func slow), +2.699 ns (func fast); pass
+                           hold +0.267 ns (func slow), +0.091 ns (func fast),
+                           +0.074 ns (shift slow), +0.078 ns (shift fast)
+   clk_core insertion      3.364 ns                                            pass
+   port clocks             adc_clk 1.854 ns; spread ADC 0.205 ns, event        pass
+                           0.264 ns, APB 0.182 ns
+   scheduled offsets       lane 0.840 ns (5 listed), top 0.952 ns (45 listed)  pass
+   hold buffers            lane 0.87%, top 0.83%                               pass
+   scan chain clocks       lane 0.079 ns slow, 0.045 ns fast; top 0.234 ns     pass
+                           slow, 0.074 ns fast
    outline                 lane 51.5% at the floorplan; aspect 2.002, channels pass
                            59.64 um
-   IR drop                 lane 0.27% VDD, 0.16% VSS; top 0.30%, 0.23%         pass
+   IR drop                 lane 0.27% VDD, 0.16% VSS; top 0.36%, 0.20%         pass
    scan shift              8 chains at each level, longest 543 and 2,618 flops pass
    four-state after reset  both levels, RTL and routed netlists                pass
    ======================= =================================================== ======
@@ -206,6 +207,8 @@ the fast one, lie inside one tap, in ``u_counters`` and ``u_apb.u_core``. The tr
 each tap to 0.15 ns on its placement estimates, but after routing some long tree nets arrive later
 than estimated: ``clkbuf_5_4_0_core_tap_north_x`` drives 0.46 pF, and the branch below it reads
 0.6 ns later than at the tree stage. Hold in mode shift is met on every link, in sign-off and flat.
+On the layouts of ``top_signoff_5`` both levels pass, and the top's latest link, 0.234 ns at the
+slow corner, again lies in ``u_counters``, into a snapshot register on chain 2.
 
 ``tests/cases/checks_chain_clocks/late_flop.tcl`` copies the routed lane and puts two delay cells and
 a buffer ahead of the clock pin of flop 100 of chain 3. At the slow corner that flop is then clocked
