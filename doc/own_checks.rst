@@ -12,7 +12,9 @@ unannotated net or a clock without a tree.
 
 ``make checks`` runs them all on the latest layout of each level, and ``make check-faults`` runs each
 one on a bad input and requires it to fail with the expected message. Logs and the files that the
-checks write go to ``build/checks``.
+checks write go to ``build/checks``. ``make GRADE=g125 checks`` runs the same checks on the layouts
+of the 125 MHz grade in ``build/g125`` with that grade's sign-off extraction, and writes to
+``build/g125/checks``.
 
 .. table:: Checks and their limits
 
