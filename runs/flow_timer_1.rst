@@ -70,7 +70,9 @@ which errs on the safe side.
 
 The first and second columns come from the flow's final report of the release build and a first
 run of the comparison; the third and fourth from ``make BUILD=... flow-against-signoff`` on a copy
-of the release build. The comparison is a report only. It changes no layout.
+of the release build. The comparison is a report only. It changes no layout. Its script stops with ``FAIL REPORT: 2 of 4
+scenes`` and exit status 1 when a report lacks scenes, which was tried once on a copy of the lane's
+report cut after two scenes.
 
 Consequences
 ------------
