@@ -30,3 +30,4 @@ top_eco_2,borage_ppu,eco,0.750,0,0.163,0,0,446266,26607,c14513e,top_eco_2.rst
 scan_capture_1,borage_ppu,scan capture,10.847,0,0.077,,,,,96eb8eb,scan_capture_1.rst
 grade_mutants_1,ppu_lane,mutants,,,,,,,,e7c1c1e,grade_mutants_1.rst
 top_signoff_5,borage_ppu,sign-off,0.300,0,0.090,0,0,461322,27403,c481c4c,top_signoff_5.rst
+grade_mutants_2,borage_ppu,mutants,,,,,,,,e7c1c1e,grade_mutants_2.rst

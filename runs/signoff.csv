@@ -29,6 +29,21 @@ borage_ppu-eco,setup_slack_ns,0.750259
 borage_ppu-eco,synth_cells,16962
 borage_ppu-eco,timed_endpoints,18107
 borage_ppu-eco,wire_length_um,4.70668e+06
+borage_ppu-g125,bench_loss_pct,34.99
+borage_ppu-g125,bench_pulse_rate_kps,4806
+borage_ppu-g125,cell_area_um2,468710
+borage_ppu-g125,core_area_um2,6.72989e+06
+borage_ppu-g125,die_area_um2,6.77201e+06
+borage_ppu-g125,excepted_endpoints,304
+borage_ppu-g125,exceptions,48
+borage_ppu-g125,hold_slack_ns,0.111845
+borage_ppu-g125,max_delays_ns,27.5
+borage_ppu-g125,period_ns,8
+borage_ppu-g125,power_mw,111.912
+borage_ppu-g125,setup_slack_ns,0.317904
+borage_ppu-g125,synth_cells,16902
+borage_ppu-g125,timed_endpoints,18107
+borage_ppu-g125,wire_length_um,5.18017e+06
 ppu_lane,bench_loss_pct,34.99
 ppu_lane,bench_pulse_rate_kps,4422
 ppu_lane,cell_area_um2,474426
