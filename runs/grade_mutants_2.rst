@@ -1,7 +1,7 @@
 Top mutant that the held testbench cannot reach at 8.0 ns
 =========================================================
 
-The whole run of ``borage_ppu-g125`` (commit e7c1c1e on the top that the flow of commit c481c4c
+The whole run of ``borage_ppu-g125`` (commit 3012464, on the top that the flow of commit c481c4c
 builds) passed every check but one::
 
     FAIL  mutants      1 of 2 items passed, 1202 s

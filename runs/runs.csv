@@ -30,4 +30,6 @@ top_eco_2,borage_ppu,eco,0.750,0,0.163,0,0,446266,26607,c14513e,top_eco_2.rst
 scan_capture_1,borage_ppu,scan capture,10.847,0,0.077,,,,,96eb8eb,scan_capture_1.rst
 grade_mutants_1,ppu_lane,mutants,,,,,,,,e7c1c1e,grade_mutants_1.rst
 top_signoff_5,borage_ppu,sign-off,0.300,0,0.090,0,0,461322,27403,c481c4c,top_signoff_5.rst
-grade_mutants_2,borage_ppu,mutants,,,,,,,,e7c1c1e,grade_mutants_2.rst
+grade_mutants_2,borage_ppu,mutants,,,,,,,,3012464,grade_mutants_2.rst
+lane_g125_signoff_1,ppu_lane-g125,sign-off,0.674,0,0.098,0,0,478965,26311,8c4a4de,grade_signoff_1.rst
+top_g125_signoff_1,borage_ppu-g125,sign-off,0.318,0,0.112,0,0,468710,28295,3012464,grade_signoff_1.rst
