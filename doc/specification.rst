@@ -14,7 +14,8 @@ the APB3 port through which the templates are loaded.
 The design has two levels. The lane partition ``ppu_lane`` is hardened once and placed four times as
 ``u_lane0`` (north) to ``u_lane3``. The top ``borage_ppu`` holds the lanes, its own logic and the two
 event SRAMs. Both levels run ``clk_core`` at 115 MHz in IHP SG13G2 and are signed off at the slow
-corner (1.08 V, 125 C) with 5% OCV, and for hold also at the fast corner (1.32 V, -40 C). The kit's
+corner (1.08 V, 125 C) with 5% OCV, and for hold also at the fast corner (1.32 V, -40 C). A second
+speed grade runs ``clk_core`` at 125 MHz from the same RTL and floorplan (`Speed grades`_). The kit's
 fast SRAM views are characterized at -55 C, so every SRAM figure at the fast corner rests on that
 view and is marked as such.
 
@@ -477,6 +478,66 @@ with its worst path at the slow and fast corners in the *Borage-PPU clock offset
 generated from the routed levels.
 
 .. include:: budgets.rst
+
+Speed grades
+============
+
+The block comes in two speed grades built from the same RTL, outline, pins, SRAMs and power grid.
+Only the clk_core period differs, together with the budgets that derive from it (`Speed grade g125`_
+under Timing budgets). The release grade g115 runs clk_core at 8.696 ns
+(115 MHz), and g125 at 8.0 ns (125 MHz), where a lane fits 4,806 k pulses/s against 4,422 k. The
+other clocks, the 0.26 ns setup uncertainty on clk_core and every other target are the same in both.
+``make GRADE=g125`` builds the faster grade in ``build/g125`` and signs it off as ``ppu_lane-g125``
+and ``borage_ppu-g125``. The constraints take the grade from ``SPEED_GRADE``, which the build and
+sign-off's mode variables set.
+
+.. table:: Worst slack over both modes, in ns, with sign-off's extraction and 5% OCV
+
+   ====== ======== =========== =========== =========== ===========
+   level  corner   g115 setup  g115 hold   g125 setup  g125 hold
+   ====== ======== =========== =========== =========== ===========
+   lane   slow     +0.702      +0.299      +0.674      +0.266
+   lane   typical  +1.015      +0.192      +1.147      +0.168
+   lane   fast     +1.197      +0.110      +1.275      +0.098
+   top    slow     +0.300      +0.267      +0.318      +0.363
+   top    typical  +2.105      +0.164      +1.828      +0.217
+   top    fast     +2.732      +0.090      +2.395      +0.112
+   flat   slow     +0.299      +0.074      +0.325      +0.105
+   flat   fast     +2.699      +0.078      +2.395      +0.049
+   ====== ======== =========== =========== =========== ===========
+
+The g115 columns come from ``lane_signoff_5`` and ``top_signoff_5``, the g125 columns from
+``lane_g125_signoff_1`` and ``top_g125_signoff_1`` (record ``grade_signoff_1``), and the flat rows
+from the own checks on the same layouts, which were run at the slow and fast corners only.
+
+The faster grade is limited by three classes of path, all about 0.5 ns from the period once the
+flow's route repair has worked on them (``make GRADE=g125 build/g125/LEVEL/path_classes_final.txt``
+on the routed levels, the flow's timer on its own extraction):
+
+* in the lane, the one-cycle product of each MAC column, from the tap operand register to the
+  product register (+0.59 ns), then the onset queue's age compare (+0.72 ns) and the lane's pin
+  paths (+0.74 ns);
+* at the top, the pin paths out of the lanes into the top's registers (``stat_index`` into the strobe
+  logic, +0.49 ns) and the APB read multiplexer, which gathers registers from the whole east strip
+  (+0.50 ns);
+* the core reset's recovery into the top's counter registers, which the flow reads about 0.17 ns
+  more optimistically than sign-off.
+
+The history SRAM loop does not limit either grade. At 8.0 ns the worst history read has 1.61 ns to
+spare, the worst write 2.32 ns, and the four-product accumulate 1.27 ns. None of these classes needed
+a change of RTL, SRAM placement or clock schedule, so the RTL stays frozen and the SRAM leads stay at
+0.9 ns in both grades. A faster grade would first meet the MAC column's one-cycle product, which has
+0.59 ns left at 8.0 ns, and the top's pin paths and read multiplexer, about 0.5 ns. It has not been
+tried.
+
+The top of grade g125 is not signed off. Every timing, physical and electrical target of the grade
+is met at both levels, and so is every own check, but the top's bench catches 25 of the 30 drawn
+mutants against the 26 asked. One of them, an inverted push in the lane's event FIFO, shows only
+when an event leaves the FIFO in the cycle that another is pushed. The testbench runs ``ro_clk`` at
+16 ns, exactly two clk_core periods at 8.0 ns, so no run of it meets that cycle, while at 8.696 ns
+the phases walk and ``test=order`` catches it (``grade_mutants_2``). The lane of the grade is signed
+off. The grade's routed layouts pass setup and hold flat down to a clk_core period of 7.70 ns
+(``grade_signoff_1``).
 
 Test
 ====
