@@ -6,8 +6,8 @@ Borage-PPU is the four-lane pile-up recovery pulse processor of the X-ray fluore
 in IHP SG13G2 with ``clk_core`` at 115 MHz. The chip places one hard block, ``borage_ppu``. It holds
 the lane partition ``ppu_lane`` four times and two event SRAMs of its own, 14 SRAMs in all, and is
 fed by the chip's TopMetal2 power straps. What the block does at its ports is specified in
-*Borage-PPU interface*. The block also comes in a 125 MHz grade, whose notes follow in their own
-section.
+*Borage-PPU interface*. The block also comes in a 125 MHz grade, whose notes follow in `Speed grade
+g125`_.
 
 Both levels are signed off. The whole sign-off runs ``lane_signoff_5`` and ``top_signoff_5`` said
 SIGNOFF PASS on the layouts that the flow of commit c481c4c builds, and the project's own checks
@@ -482,11 +482,62 @@ The model leaves out the following, and the chip must cover them in other ways.
   pessimistic in setup and 73 ps optimistic in hold at the slow corner.
 * Power and noise, and every path inside the block.
 
+Speed grade g125
+================
+
+The block also comes in a 125 MHz grade, g125, with ``clk_core`` at 8.0 ns. It is built from the same
+RTL, outline, pins, SRAMs and grid, so the outline, pin listing, power hookup, resets and scan chains
+above hold for it unchanged. Its constraints are the same files read with ``SPEED_GRADE=g125``, and
+its views are in ``views/g125``. The lane of the grade is signed off (``lane_g125_signoff_1``). The
+top is not: every timing, physical and electrical check passed, and so did every own check, but its
+testbench catches 25 of the 30 drawn mutants against the 26 asked (``grade_mutants_2``), so the
+chip should take this grade only with that item open. The figures below come from
+``grade_signoff_1`` and the own checks on its layouts, with the release grade's beside them.
+
+.. table:: What differs between the grades
+
+   ============================================ ==================== ====================
+   figure                                       g115                 g125
+   ============================================ ==================== ====================
+   ``clk_core`` period                          8.696 ns             8.0 ns
+   pulse rate per lane                          4,422 k pulses/s     4,806 k pulses/s
+   bound on resets, crossings, scan pins (func) 8.0 ns               7.5 ns
+   ``ctl_*`` input budget                       3.9 ns               3.9 ns
+   top mean of ``clk_core``, slow corner        2.958 ns             3.037 ns
+   top mean of ``pclk``, slow corner            1.478 ns             1.109 ns
+   latest ``clk_core`` sink                     3.364 ns             3.291 ns
+   ``adc_clk`` at the port registers            1.854 ns             1.923 ns
+   port spread, ADC / events / APB              0.205 / 0.264 /      0.230 / 0.377 /
+                                                0.182 ns             0.133 ns
+   largest offset, lane / top                   0.840 / 0.952 ns     0.839 / 0.877 ns
+   worst setup, lane / top / flat               +0.702 / +0.300 /    +0.674 / +0.318 /
+                                                +0.299 ns            +0.325 ns
+   worst hold, lane / top / flat                +0.110 / +0.090 /    +0.098 / +0.112 /
+                                                +0.074 ns            +0.049 ns
+   hold buffers, lane / top                     0.87% / 0.83%        1.12% / 1.44%
+   IR drop, sign-off, lane / top                0.035% / 0.086%      0.049% / 0.088%
+   power at the workload, one lane              18.67 mW             20.47 mW
+   power at the workload, whole block           102.80 mW            111.91 mW
+   timing model against the netlists            37 ps                67 ps
+   ============================================ ==================== ====================
+
+The chip's tree must reach the block's ``clk_core`` pin earlier than its own registers by the top
+mean of the grade, as for the release grade. Every port budget of `Port budgets`_ is the same in
+both grades, since none of them counts in ``clk_core`` periods except the ``ctl_*`` strobes, whose
+3.9 ns is the chip's share. Inside the block the lane's pin paths give the top 60% of the period,
+4.8 ns at 8.0 ns. The flat hold of +0.049 ns in mode shift at the fast corner is the path from
+``apb_addr[4]`` into its holding register, whose budget counts from the mean arrival of ``test_clk``.
+The clock offsets of the grade are listed in ``doc/offsets_g125.rst``, generated from its layouts.
+The timing model's largest difference from the netlists is 67 ps, on ``ctl_ts_reset`` in setup at the
+slow corner, and the other interfaces agree within 22 ps. The grade's routed layouts pass setup and
+hold flat down to a ``clk_core`` period of 7.70 ns.
+
 Open items
 ==========
 
-Nothing is open at either level. ``lane_signoff_5`` and ``top_signoff_5`` said SIGNOFF PASS, every
-own check passed on their layouts, and the project's pending list is empty. The weaknesses below
+Nothing is open at either level of the release grade. ``lane_signoff_5`` and ``top_signoff_5`` said
+SIGNOFF PASS and every own check passed on their layouts. The project's pending list holds one item,
+the mutant bar of the 125 MHz grade's top (`Speed grade g125`_). The weaknesses below
 hold on these layouts, although each one is within its limit.
 
 .. table:: Known weaknesses
