@@ -25,13 +25,13 @@ own sign-off configuration, into ``build/eco/signoff_CHECKS``. ``make eco-signof
 configuration whole, which is the run that an ECO needs before it is released.
 
 On the build that make wrote, ``make eco`` runs the ECO stage and its GDS alone. A new checkout
-beside a kept build is another matter. The lane's timing views and GDS depend on
-``flow/abstract.tcl``, ``flow/parasitics.tcl``, ``flow/gds.py`` and the lane's constraints by date
-and not through a sum file, so the checkout makes them look stale, and make would write the lane's
-views again and then synthesize, place and route the top anew. Before such a run we bring the sum
-files up to date, read the plan with ``make -n`` and every sum file marked old (``-o``), and, once
-those inputs are seen unchanged since the views were written, pass ``-o`` for the lane's four views,
-its view constraints and its GDS (``top_eco_2``).
+beside a kept build is another matter. The lane's timing views now follow the content of the routed
+lane through a sum file, but the lane's GDS and its view constraints still follow the dates of
+``flow/gds.py`` and the lane's constraints, so a checkout makes them look stale. Make then streams the
+GDS again, which gives the same bytes since the stream has no timestamps, and writes the top's GDS
+again. For the run of ``top_eco_2``, made before these changes, the sum files were brought up to
+date, the plan read with ``make -n`` and every sum file marked old (``-o``), and ``-o`` passed for the
+lane's four views, its view constraints and its GDS once those inputs were seen unchanged.
 
 The repairs of an ECO read sign-off's extraction of the frozen top, ``build/signoff/borage_ppu/
 parasitics``, so that they see the slack that sign-off reports. The stage refuses it unless the
