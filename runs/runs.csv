@@ -34,3 +34,5 @@ grade_mutants_2,borage_ppu,mutants,,,,,,,,3012464,grade_mutants_2.rst
 lane_g125_signoff_1,ppu_lane-g125,sign-off,0.674,0,0.098,0,0,478965,26311,8c4a4de,grade_signoff_1.rst
 top_g125_signoff_1,borage_ppu-g125,sign-off,0.318,0,0.112,0,0,468710,28295,3012464,grade_signoff_1.rst
 grade_trial_1,both,global route,,,,,,,,5b68216,grade_trial_1.rst
+make_signoff_4,borage_ppu,sign-off,0.300,0,0.090,0,0,461322,27403,2c62ef0,make_signoff_4.rst
+make_signoff_5,borage_ppu-g125,sign-off,0.318,0,0.112,0,0,468710,28295,2c62ef0,make_signoff_4.rst
