@@ -590,8 +590,9 @@ What was not run
 * Flat timing was run at the slow and fast corners only.
 * Every figure at the fast corner rests on the kit's SRAM views at -55 C, not -40 C.
 * The whole runs ``lane_signoff_5`` and ``top_signoff_5`` were plain ones. The release bars were
-  applied only in ``make_signoff_3``, the clean-checkout rebuild of release 1.0, and the table of
-  runs holds no clean-checkout run with the release bars on these layouts.
+  applied in ``make_signoff_4``, the clean-checkout rebuild of release 1.1, which gave the same
+  layouts byte for byte and passed at both levels. The 125 MHz grade's clean-checkout run
+  (``make_signoff_5``) was a plain one, since its top has an item open.
 
 Refreshing the figures
 ======================
