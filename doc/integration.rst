@@ -269,54 +269,70 @@ A capture cycle keeps ``test_mode`` at 1 and sets ``scan_en`` to 0. Every clock 
 and each clock gate follows its own enable. One rising edge of ``test_clk`` captures every domain at
 once. The four resets stay high through load, capture and unload, as in shift.
 
-Capture is not a sign-off mode. We timed it once on the layouts of release 1.0 (run
-``scan_capture_1``, by ``make scan-capture``), with both levels flat on sign-off's netlists and
-extraction and 5% OCV. It has not been repeated on the layouts of ``top_signoff_5``, so every
-figure of this section describes release 1.0. The run takes the shift constraints with ``scan_en``
-held at 0 and the resets at 1, and leaves out the SCD pins and the chain ports, which carry nothing
-while ``scan_en`` is low. Every class met setup and hold at the shift clock of 40 ns at both
-corners. The crossings between domains, which mode func bounds to 8 ns with no hold check, become
-ordinary single-cycle paths on ``test_clk``. They meet hold as well, so the chip needs no mask or
-exception for them.
+Capture is not a sign-off mode. We timed it with ``make scan-capture`` on the layouts of
+``top_signoff_5`` (run ``scan_capture_2``), with both levels flat on sign-off's netlists and
+extraction and 5% OCV. The run takes the shift constraints with ``scan_en`` held at 0 and the resets
+at 1, and leaves out the SCD pins and the chain ports, which carry nothing while ``scan_en`` is low.
+Every class met setup and hold at the shift clock of 40 ns at both corners. The crossings between
+domains, which mode func bounds to 8 ns with no hold check, become ordinary single-cycle paths on
+``test_clk``. They meet hold as well, so the chip needs no mask or exception for them.
 
-.. table:: Capture at 40 ns, worst slack in ns by class of endpoint (scan_capture_1, release 1.0)
+.. table:: Capture at 40 ns, worst slack in ns by class of endpoint (scan_capture_2)
 
    ============================== ========= ========= ========= ================================================
    endpoints                      setup     hold      hold      worst hold path
-                                  slow      slow      fast
+                                  slow      slow      fast      at the fast corner
    ============================== ========= ========= ========= ================================================
-   registers within one domain    +30.907   +0.306    +0.099    a lane's onset queue into the fit's count
-   history SRAM inputs            +32.784   +0.232    +0.077    the fit's write data into history SRAM 0
-   template SRAM inputs           +31.950   +0.490    +0.151    the fit's template read address
-   event SRAM inputs              +35.062   +0.280    +0.111    the buffer's write data on port A
-   clock-gate enables             +32.062   +0.918    +0.320    the onset divider's gate
-   adc_clk to clk_core            +36.976   +0.371    +0.121    timestamp mark acknowledge
-   clk_core to adc_clk            +36.300   +1.008    +0.376    sample FIFO read pointer
-   clk_core to ro_clk             +35.046   +0.704    +0.239    event buffer write pointer
-   ro_clk to clk_core             +36.586   +0.843    +0.283    event buffer read pointer
-   pclk to clk_core               +34.698   +1.422    +0.381    APB write data, held for the core
-   clk_core to pclk               +35.659   +0.663    +0.305    APB read data
-   inputs, shift budgets          +10.847   +0.213    +0.087    ``apb_addr[3]``
-   outputs, shift budgets         +15.346   +1.224    +0.396    ``evt_data``
+   registers within one domain    +30.975   +0.257    +0.078    a lane's live status into the counters
+   history SRAM inputs            +32.105   +0.428    +0.145    the fit's read address into history SRAM 0
+   template SRAM inputs           +30.898   +0.816    +0.294    the fit's template read address
+   event SRAM inputs              +36.349   +0.267    +0.091    the buffer's read address on port B
+   clock-gate enables             +31.479   +0.762    +0.271    the onset divider's gate
+   adc_clk to clk_core            +37.115   +0.462    +0.166    timestamp mark acknowledge
+   clk_core to adc_clk            +36.887   +1.035    +0.343    timestamp mark request
+   clk_core to ro_clk             +36.243   +0.742    +0.222    event buffer write pointer
+   ro_clk to clk_core             +36.494   +0.446    +0.151    event buffer read pointer
+   pclk to clk_core               +36.070   +0.852    +0.215    APB write data, held for the core
+   clk_core to pclk               +35.529   +0.550    +0.274    the core's running flag, synchronized to pclk
+   inputs, shift budgets          +12.237   +0.074    +0.114    ``apb_wdata[6]``
+   outputs, shift budgets         +15.465   +1.070    +0.246    ``apb_rdata[15]``
    ============================== ========= ========= ========= ================================================
+
+At the slow corner four classes have another worst hold path: the fit's write data into history
+SRAM 1, the buffer's write data on port A, the sample FIFO's read pointer and ``evt_data[38]``. The
+worst hold of all is an input at the slow corner, ``apb_wdata[6]`` at +0.074 ns, and lane 0's live
+status into the counters at the fast corner, +0.078 ns. Both equal the flat hold of mode shift (own checks on the
+layouts of ``top_signoff_5``), so nothing that capture adds is tighter than the worst path of shift.
 
 The paths inside the block also meet at the ``clk_core`` period. At 8.696 ns with 3% uncertainty at
-the slow corner, the worst register path is the one that bound mode func on those layouts
-(+0.542 ns, the APB core's idle status into its read data), the SRAM inputs keep +1.585 ns, the
-clock-gate enables +1.697 ns and the crossings +4.333 ns (``scan_capture_1``). Launch-on-capture patterns can therefore run at 115 MHz
+the slow corner, the worst internal path is the APB core's template register into the write data of
+lane 3's template SRAM (+0.533 ns). The worst register path, the APB core's configuration write
+strobe into lane 3's onset threshold, keeps +0.610 ns, the clock-gate enables +1.114 ns and the
+crossings +5.164 ns (``scan_capture_2``). Launch-on-capture patterns can therefore run at 115 MHz
 inside the block, provided that they neither launch from an input nor capture at an output, whose
-budgets hold for 40 ns only. The pulse width and slew of ``test_clk`` were checked at 40 ns only.
+budgets hold for 40 ns only, and that ``scan_en`` changes between slower edges (below). The pulse
+width and slew of ``test_clk`` were checked at 40 ns only.
 
-Both sign-off modes hold ``scan_en`` constant, so its net is timed in neither, and the flow's repairs
-left it as long strings of small buffers and inverter pairs. On the layouts of release 1.0 it reached
-the scan flops 0.28 ns to 21.16 ns after the block's pin at the slow corner. Counted from a rising edge of ``test_clk`` at the
-pin, ``scan_en`` must therefore change no earlier than 3.8 ns after that edge, or the flops nearest
-the pin see the change before the edge itself reaches them, and no later than 20.0 ns after it, or
-the farthest flops miss the next edge 40 ns later. At the fast corner the window is 1.7 ns to
-32.2 ns (``scan_capture_1``). A change on the falling edge of ``test_clk`` fits with only 0.06 ns to
-spare at the slow corner, so the chip should switch ``scan_en`` about 10 ns after a rising edge, or
-leave out one ``test_clk`` pulse around each change. The window was not measured on the layouts of
-``top_signoff_5``.
+Both sign-off modes hold ``scan_en`` constant, so its net is timed in neither. The capture run times
+it from the block's pin, with each change counted from a rising edge of ``test_clk`` at the pin,
+before it holds it at 0. ``scan_en`` must change no earlier than 3.4 ns after that edge, or the flops
+nearest the pin see the change before the edge itself reaches them, and no later than 26.6 ns after
+it, or the farthest endpoint misses the next edge 40 ns later. These are the run's earliest and
+latest change at the slow corner (3.399 ns at a configuration register of the APB core and 26.692 ns
+at a clock gate in lane 2's fit), rounded inward. At the fast corner the window is 1.6 ns to 34.5 ns
+(1.565 ns and 34.561 ns, ``scan_capture_2``). A change on the falling edge of ``test_clk`` fits with
+6.69 ns to spare at the slow corner and 14.56 ns at the fast corner, so the chip can switch
+``scan_en`` there. The net's arrival at each flop and its buffering were not measured on these
+layouts.
+
+At the ``clk_core`` period the window is closed. The run at 8.696 ns puts the latest change at
+-3.673 ns, before the edge from which it is counted, while the earliest stays at 3.399 ns, so no
+time between two edges 8.696 ns apart suits every flop. With a spacing P between the edges, the
+paths stay as they are and only the period and its 3% setup uncertainty change, so the latest change
+is 26.692 - (40 - P) + (1.20 - 0.03 P) ns. That gives the run's -3.673 ns at P = 8.696 ns and
+reaches the earliest change of 3.399 ns at P = 16.0 ns. At-speed patterns must therefore leave at
+least 16.0 ns between the edges before and after each change of ``scan_en`` (a shift period, or a
+left-out ``test_clk`` pulse), and keep the 8.696 ns spacing for the launch and capture edges alone.
 
 .. table:: What capture patterns must mask or hold
 
@@ -352,6 +368,11 @@ leave out one ``test_clk`` pulse around each change. The window was not measured
    ``test_mode``           Held at 1 from the first shift to the last, since a change can cut a clock
                            pulse short at every root.
    ======================= =========================================================================
+
+The counts of SRAM read registers and input pins, clock gates, flops and latches in this table come
+from ``scan_capture_2``, and the split of the flops by level from the scan chains above. The run
+counts every register by cell (20,682 sg13g2_sdfrbpq_1, 248 sg13g2_sdfrbpq_2 and 43
+sg13g2_dllrq_1) and fails on any that is neither a scan flop nor a lock-up latch.
 
 Power
 =====
@@ -562,26 +583,23 @@ hold on these layouts, although each one is within its limit.
                                                                          reads +0.300 ns.
    clock multiplexers             a plain sg13g2_mux2                    A change of ``test_mode`` can cut a
                                   cell at every root                     clock pulse short (see `Scan`_).
-   ``scan_en`` net                untimed, 21.16 ns       none           ``scan_en`` must change 3.8 ns to
-                                  from the pin to the                    20.0 ns after a rising edge of
-                                  farthest scan flop                     ``test_clk`` (see `Capture`_).
-                                  (``scan_capture_1``,
-                                  release 1.0 layout)
-   ECO and scan capture records   ``top_eco_2`` and                      The top's hold ECO and the timing of the
-                                  ``scan_capture_1`` on                  capture cycle, the ``scan_en`` window
-                                  the release 1.0 layout                 included, were not repeated on these
-                                                                         layouts, so their figures describe
-                                                                         release 1.0.
+   ``scan_en`` net                untimed in sign-off,    none           ``scan_en`` must change 3.4 ns to
+                                  its window closed at                   26.6 ns after a rising edge of
+                                  8.696 ns                               ``test_clk``, and the edges around a
+                                  (``scan_capture_2``)                   change must lie at least 16.0 ns apart
+                                                                         (see `Capture`_).
+   ECO record                     ``top_eco_2`` on the                   The top's hold ECO stays on release
+                                  release 1.0 layout                     1.0.
    ============================== ======================= ============== =========================================
 
 What was not run
 ----------------
 
 * The capture cycle of a scan test (``test_mode`` at 1 and ``scan_en`` at 0) is no sign-off mode. It
-  was timed once, flat at the slow and fast corners on the layouts of release 1.0
-  (``scan_capture_1``), and not on these. No test patterns were generated, no fault coverage was
-  counted, and the equivalence proofs hold ``scan_en`` at 0. The shift simulation runs without cell
-  delays.
+  was timed flat at the slow and fast corners on these layouts (``scan_capture_2``), at the
+  ``clk_core`` period at the slow corner only, and not at the typical corner. No test patterns were
+  generated, no fault coverage was counted, and the equivalence proofs hold ``scan_en`` at 0. The
+  shift simulation runs without cell delays.
 * Power and IR drop were computed at the typical corner only, from zero-delay activity. No dynamic
   drop, current density or drop in the chip's straps and the SRAMs' own grids was analyzed.
 * Sign-off's DRC does not check density, and it treats the lanes and the kit's SRAMs as black boxes
