@@ -38,7 +38,8 @@ Findings
    R7   moderate  SRAM clocks only 0.6 ns early miss DIN and BM  SRAM clocks about 0.9 ns early at both levels, hold at slow and fast in sign-off        met
                   hold; the event SRAMs had no offset.           fast-corner shortfall met by counted buffers.  (top_signoff_4); leads aimed at 0.9 ns,
                                                                                                                 lane 0.79 to 0.83 ns, top clk_core 0.73
-                                                                                                                and 0.92 ns, ro_clk none; hold-buffer share
+                                                                                                                and 0.92 ns, ro_clk none; hold buffers
+                                                                                                                counted in their share
    R8   moderate  A strict "below" watermark test writes a       A head waits for a lower lane whose watermark  merge protocol model; bench runs         met
                   higher lane's tie first.                       equals its key.                                ``order`` (case ``ties``) and ``random``
    R9   moderate  Five columns cannot be fed from four samples a Four columns built, three accepted, five not   bench run ``workload`` (4,422 k          met

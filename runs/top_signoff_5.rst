@@ -15,16 +15,16 @@ pins, SRAMs and grid are those of release 1.0.
 
 .. table:: Worst slack by mode and corner (sign-off extraction, 5% OCV), against release 1.0
 
-   ====== ======= ================ ================ ================ ================
-   mode   corner  lane setup (ns)  lane hold (ns)   top setup (ns)   top hold (ns)
-   ====== ======= ================ ================ ================ ================
-   func   slow    +0.702 (+0.624)  +0.330 (+0.255)  +0.300 (+0.753)  +0.267 (+0.293)
-   func   typical +1.653 (+1.610)  +0.212 (+0.181)  +2.105 (+2.070)  +0.164 (+0.184)
-   func   fast    +2.170 (+2.170)  +0.123 (+0.093)  +2.732 (+2.801)  +0.090 (+0.120)
-   shift  slow    +0.710 (+0.952)  +0.299 (+0.255)  +11.918 (+10.691) +0.267 (+0.293)
-   shift  typical +1.015 (+1.174)  +0.192 (+0.159)  +14.548 (+13.872) +0.164 (+0.184)
-   shift  fast    +1.197 (+1.296)  +0.110 (+0.090)  +16.023 (+15.616) +0.090 (+0.120)
-   ====== ======= ================ ================ ================ ================
+   ====== ======= ================= ================= ================== =================
+   mode   corner  lane setup (ns)   lane hold (ns)    top setup (ns)     top hold (ns)
+   ====== ======= ================= ================= ================== =================
+   func   slow    +0.702 (+0.624)   +0.330 (+0.255)   +0.300 (+0.753)    +0.267 (+0.293)
+   func   typical +1.653 (+1.610)   +0.212 (+0.181)   +2.105 (+2.070)    +0.164 (+0.184)
+   func   fast    +2.170 (+2.170)   +0.123 (+0.093)   +2.732 (+2.801)    +0.090 (+0.120)
+   shift  slow    +0.710 (+0.952)   +0.299 (+0.255)   +11.918 (+10.691)  +0.267 (+0.293)
+   shift  typical +1.015 (+1.174)   +0.192 (+0.159)   +14.548 (+13.872)  +0.164 (+0.184)
+   shift  fast    +1.197 (+1.296)   +0.110 (+0.090)   +16.023 (+15.616)  +0.090 (+0.120)
+   ====== ======= ================= ================= ================== =================
 
 The lane gained setup in func and 0.02 to 0.03 ns of fast-corner hold. The top's worst setup path is
 now a recovery check, the core reset from its synchronizer into a counter snapshot register::
