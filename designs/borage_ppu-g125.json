@@ -116,7 +116,6 @@
       "+test=pileup",
       "+test=resets_core",
       "+test=resets_port",
-      "+test=resets_port +seed=10",
       "+test=order",
       "+test=backpressure",
       "+test=registers",

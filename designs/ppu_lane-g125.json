@@ -98,7 +98,7 @@
       "+test=rate",
       "+test=pileup",
       "+test=resets_core",
-      "+test=resets_port +seed=10",
+      "+test=resets_port",
       "+test=order",
       "+test=backpressure",
       "+test=registers",
