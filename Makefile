@@ -252,10 +252,12 @@ $(LANE)/6_abstract/ppu_lane.lef: $(LANE)/6_abstract/ppu_lane_slow.lib ;
 
 # Sign-off
 # Every level is rebuilt from its RTL to GDS, then each is judged, the lane
-# first, and the project's own checks run on the results. Every step runs
-# even when an earlier one fails, and the target fails if any did.
+# first, and the project's own checks run on the results. At the release
+# grade the ECO of eco/borage_ppu.eco is then built on the routed top, on the
+# top's sign-off extraction, and judged whole as borage_ppu-eco. Every step
+# runs even when an earlier one fails, and the target fails if any did.
 .PHONY: signoff
-# SIGNOFF_FLAGS=--release applies the release bars in both runs.
+# SIGNOFF_FLAGS=--release applies the release bars in every run.
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean-lane clean-top
@@ -263,6 +265,10 @@ signoff:
 	$(MAKE) lane-final top-final handoff || echo build >> $(BUILD)/signoff.failed
 	signoff run signoff/ppu_lane.toml -D grade=$(GRADE) $(SIGNOFF_FLAGS) || echo ppu_lane >> $(BUILD)/signoff.failed
 	signoff run signoff/borage_ppu.toml -D grade=$(GRADE) $(SIGNOFF_FLAGS) || echo borage_ppu >> $(BUILD)/signoff.failed
+ifeq ($(GRADE),g115)
+	rm -rf $(ECO)
+	$(MAKE) eco-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || echo borage_ppu-eco >> $(BUILD)/signoff.failed
+endif
 	$(MAKE) -k checks scan-check xprop-check || echo checks >> $(BUILD)/signoff.failed
 	$(MAKE) -k $(OFFSET_DOC) handoff-compare || echo listing >> $(BUILD)/signoff.failed
 	@! test -e $(BUILD)/signoff.failed || { echo "sign-off failed: $$(tr '\n' ' ' < $(BUILD)/signoff.failed)"; exit 1; }
@@ -352,7 +358,7 @@ $(ECO)/1_synth.v: $(ECO)/design.json $(TOP)/1_synth.v
 	$(if $(ECO_RTL_PATCHES),$(call synthesize,borage_ppu,$(ECO),$(patsubst rtl/%,$(ECO)/src/rtl/%,$(borage_ppu_RTL))),cp $(TOP)/1_synth.v $@)
 
 eco-signoff: eco
-	signoff run signoff/borage_ppu.eco.toml
+	signoff run signoff/borage_ppu.eco.toml $(SIGNOFF_FLAGS)
 
 eco-check: eco
 	signoff run signoff/borage_ppu.eco.toml --only $(ECO_CHECKS) -j 4 --out $(ECO)/signoff_$(subst $(comma),_,$(ECO_CHECKS))
