@@ -75,6 +75,14 @@ Findings
                                                                                                                 (top_signoff_2)
    R22  low       1.5 ns lane insertion is short for five tree   Lane budget 2 ns, late offsets under 1.0 ns.   flat clk_core insertion 3.32 ns (limit   met
                   levels across 1,420 um.                                                                       5.0 ns); no late offset (top_signoff_4)
+   R23  moderate  The testbench ran adc_clk, ro_clk and pclk at  Each of the three clocks runs off its period   bench runs ``backpressure`` (readout     met
+                  exact multiples of clk_core at 8.0 ns, so      by a fixed frequency offset (250, 2,000 and    paced at the engine's rate),
+                  every crossing saw a few fixed phases for a    300 ppm), ``evt_ready`` drops on random        ``resets_port`` (64 short ADC resets,
+                  whole run: mutant 8 of the top's draw, a push  cycles, and runs aim at each phase-dependent   readout reset after a taken word) and
+                  inverted in lane 0's event FIFO, lived at 8.0  mutant: a readout paced at the engine's rate,  ``resets_core`` (store cuts at eight
+                  ns, and the lane's pointer synchronizer mutant ADC resets at every sample FIFO pointer value, pclk phases); mutants of all four
+                  was caught only with one seed. The design was  store cuts at eight pclk phases, a readout     configurations (``bench_drift_1``)
+                  not at fault.                                  reset right after a taken word.
    ==== ========= ============================================== ============================================== ======================================== =======
 
 Second reading

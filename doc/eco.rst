@@ -13,7 +13,7 @@ it. Every earlier stage keeps its own database.
 Running an ECO
 ==============
 
-The edits stand in ``eco/borage_ppu.eco``. We run
+The edits stand in ``eco/borage_ppu.eco``. The stage and its checks run with
 
 .. code-block:: sh
 
@@ -23,6 +23,11 @@ The edits stand in ``eco/borage_ppu.eco``. We run
 ``make eco-check`` runs the checks in ``ECO_CHECKS`` (``slack,electrical`` by default) on the ECO's
 own sign-off configuration, into ``build/eco/signoff_CHECKS``. ``make eco-signoff`` runs that
 configuration whole, which is the run that an ECO needs before it is released.
+
+``make signoff`` at the release grade includes the ECO: after the top's whole sign-off it clears
+``build/eco``, builds the ECO on the routed top with the extraction that run wrote, and runs ``make
+eco-signoff`` with the same ``SIGNOFF_FLAGS``, so the target rebuilds every level to GDS with its
+ECO and signs each off. The 125 MHz grade has no ECO. The release 1.2 run is ``top_eco_3``.
 
 On the build that make wrote, ``make eco`` runs the ECO stage and its GDS alone. A new checkout
 beside a kept build is another matter. The lane's timing views now follow the content of the routed

@@ -37,3 +37,4 @@ grade_trial_1,both,global route,,,,,,,,5b68216,grade_trial_1.rst
 make_signoff_4,borage_ppu,sign-off,0.300,0,0.090,0,0,461322,27403,2c62ef0,make_signoff_4.rst
 make_signoff_5,borage_ppu-g125,sign-off,0.318,0,0.112,0,0,468710,28295,2c62ef0,make_signoff_4.rst
 scan_capture_2,borage_ppu,scan capture,12.237,0,0.074,,,,,48c9564,scan_capture_2.rst
+bench_drift_1,both,mutants,,,,,,,,bbf4b8e,bench_drift_1.rst
