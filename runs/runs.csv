@@ -38,3 +38,8 @@ make_signoff_4,borage_ppu,sign-off,0.300,0,0.090,0,0,461322,27403,2c62ef0,make_s
 make_signoff_5,borage_ppu-g125,sign-off,0.318,0,0.112,0,0,468710,28295,2c62ef0,make_signoff_4.rst
 scan_capture_2,borage_ppu,scan capture,12.237,0,0.074,,,,,48c9564,scan_capture_2.rst
 bench_drift_1,both,mutants,,,,,,,,bbf4b8e,bench_drift_1.rst
+lane_signoff_6,ppu_lane,sign-off,0.702,0,0.110,0,0,474426,25894,c24e6cd,make_signoff_6.rst
+top_signoff_6,borage_ppu,sign-off,0.300,0,0.090,0,0,461322,27403,c24e6cd,make_signoff_6.rst
+lane_g125_signoff_2,ppu_lane-g125,sign-off,0.674,0,0.098,0,0,478965,26311,c24e6cd,make_signoff_6.rst
+top_g125_signoff_2,borage_ppu-g125,sign-off,0.318,0,0.112,0,0,468710,28295,c24e6cd,make_signoff_6.rst
+top_eco_3,borage_ppu-eco,sign-off,0.294,0,0.164,0,0,465738,,c24e6cd,top_eco_3.rst
