@@ -530,14 +530,17 @@ a change of RTL, SRAM placement or clock schedule, so the RTL stays frozen and t
 0.59 ns left at 8.0 ns, and the top's pin paths and read multiplexer, about 0.5 ns. It has not been
 tried.
 
-The top of grade g125 is not signed off. Every timing, physical and electrical target of the grade
-is met at both levels, and so is every own check, but the top's bench catches 25 of the 30 drawn
-mutants against the 26 asked. One of them, an inverted push in the lane's event FIFO, shows only
-when an event leaves the FIFO in the cycle that another is pushed. The testbench runs ``ro_clk`` at
-16 ns, exactly two clk_core periods at 8.0 ns, so no run of it meets that cycle, while at 8.696 ns
-the phases walk and ``test=order`` catches it (``grade_mutants_2``). The lane of the grade is signed
-off. The grade's routed layouts pass setup and hold flat down to a clk_core period of 7.70 ns
-(``grade_signoff_1``).
+Both grades are signed off from release 1.2 on: a clean checkout of the release commit gave SIGNOFF
+PASS for ``ppu_lane``, ``borage_ppu``, ``ppu_lane-g125``, ``borage_ppu-g125`` and the ECO of the release
+grade, ``borage_ppu-eco``, with the release bars (``make_signoff_6`` and ``make_signoff_7``). Up to
+release 1.1 the top of grade g125 missed the mutant bar by one: the testbench ran ``ro_clk`` at 16 ns,
+exactly two clk_core periods at 8.0 ns, and no run met the cycle in which an event leaves the lane's
+event FIFO as another is pushed (``grade_mutants_2``). The testbench now runs every asynchronous clock
+off its nominal period, so that its phase against clk_core walks in every run, and paces the readout
+at the engine's rate in ``test=backpressure``, which catches that mutant at both grades
+(``bench_drift_1``; *Borage-PPU design review*, finding R23). The layouts, RTL, constraints and flow of
+release 1.1 are unchanged, and its routed layouts pass setup and hold flat down to a clk_core period
+of 7.70 ns (``grade_signoff_1``).
 
 Test
 ====

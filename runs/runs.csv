@@ -43,3 +43,5 @@ top_signoff_6,borage_ppu,sign-off,0.300,0,0.090,0,0,461322,27403,c24e6cd,make_si
 lane_g125_signoff_2,ppu_lane-g125,sign-off,0.674,0,0.098,0,0,478965,26311,c24e6cd,make_signoff_6.rst
 top_g125_signoff_2,borage_ppu-g125,sign-off,0.318,0,0.112,0,0,468710,28295,c24e6cd,make_signoff_6.rst
 top_eco_3,borage_ppu-eco,sign-off,0.294,0,0.164,0,0,465738,,c24e6cd,top_eco_3.rst
+make_signoff_6,borage_ppu,sign-off,0.300,0,0.090,0,0,461322,27403,58321f5,make_signoff_6.rst
+make_signoff_7,borage_ppu-g125,sign-off,0.318,0,0.112,0,0,468710,28295,58321f5,make_signoff_6.rst

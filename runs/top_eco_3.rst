@@ -48,7 +48,7 @@ left no violation, DRC ran all 862 rules of the deck without a marker, and LVS a
    static IR drop, VDD / VSS        0.086% / 0.055%  0.086% / 0.055%
    ================================ ================ ================
 
-The ECO raised the top's fast-corner hold from +0.090 ns, the event SRAM's read address from the
+The ECO raised the top's fast-corner hold in mode func from +0.090 ns, the event SRAM's read address from the
 buffer's fetch pointer, to +0.165 ns, for 385 added cells and 1.0% of the top's standard-cell area.
 Setup lost 6 ps, on the same recovery path of the core reset into a counter snapshot register. This
 run's ``--record`` wrote the ECO's figures into ``runs/signoff.csv`` in place of those of
