@@ -109,4 +109,5 @@ Both targets ended with exit status 0 and the checkout was clean afterwards, so 
 the table above, byte for byte. Every own check passed in both grades with release 1.1's figures,
 for example flat setup and hold +0.299 and +0.074 ns at 8.696 ns and +0.325 and +0.049 ns at 8.0 ns,
 ``clk_core`` insertion 3.364 and 3.291 ns, and the largest offsets 0.952 and 0.877 ns at the top.
-CI from a fresh clone of the release commit is in the README (Make targets).
+CI from a fresh clone of 58321f5 with an empty HOME: "11 passed, 0 failed" in 802 s alone, and in
+1,221 s beside the two release runs at the lowest priority.
