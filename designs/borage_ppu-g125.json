@@ -23,6 +23,7 @@
     "rtl/ppu_sram_template.sv",
     "rtl/ppu_template.sv",
     "rtl/ppu_lane.sv",
+    "rtl/ppu_revision.sv",
     "rtl/ppu_apb_core.sv",
     "rtl/ppu_apb.sv",
     "rtl/ppu_counters.sv",

@@ -57,6 +57,7 @@
   "bench": {
     "top": "ppu_lane_bench",
     "files": [
+      "rtl/ppu_revision.sv",
       "rtl/ppu_apb_core.sv",
       "rtl/ppu_apb.sv",
       "rtl/ppu_counters.sv",

@@ -91,6 +91,7 @@ module ppu_apb_core (
   logic        writable;
   logic        error;
   logic [31:0] read_value;
+  logic [7:0]  revision;
 
   // Request edge
   // The synchronizer and the edge register leave reset high, so a request
@@ -131,6 +132,11 @@ module ppu_apb_core (
       idle_q <= lane_idle;
     end
   end
+
+  // Metal revision
+  ppu_revision u_revision (
+    .revision (revision)
+  );
 
   // Decode
   assign global_region = command_addr[11:8] == 4'h0;
@@ -176,6 +182,7 @@ module ppu_apb_core (
         6'h04: read_value = snapshot[20];
         6'h05: read_value = snapshot[21];
         6'h06: read_value = merged_marks;
+        6'h07: read_value = 32'(revision);
         6'h08: begin
           writable   = 1'b1;
           read_value = 32'(template_address);
