@@ -111,12 +111,15 @@ read-only register, ends with ``apb_slverr`` high, changes nothing and reads 0.
    ============= ==================== ====== ============ ==========================================================
    0x000         ID                   RO     0x42505055   identification
    0x004         STATUS               RO     --           [3:0] lane idle, [7:4] lane ADC side in reset, [8] readout
-                                                          in reset, [9] event buffer empty, [10] event buffer full
+                                                          in reset, [9] event buffer empty, [10] event buffer full,
+                                                          other bits 0
    0x008         PERIOD               RW     0            snapshot period in clk_core cycles, 0 for none
    0x00C         SNAP_COUNT           RO     0            snapshots taken
    0x010         REAL_TIME            RO     0            snapshot of cycles with ``ctl_run`` high
    0x014         DROPPED              RO     0            snapshot of events dropped at the buffer
    0x018         MERGED_MARKS         RO     0            timestamp resets merged into one crossing (live count)
+   0x01C         REVISION             RO     0            [7:0] metal revision (0 in revision A), read from cells
+                                                          that a metal-only change can rewire
    0x020         TPL_ADDR             RW     0            [7:0] word address, [9:8] lane, [10] broadcast (writes)
    0x024         TPL_WDATA_LO         RW     0            template word bits 31:0
    0x028         TPL_WDATA_HI         RW     0            [15:0] template word bits 47:32; a write stores the word
@@ -154,6 +157,14 @@ SRAM access is done, so a following read of TPL_RDATA returns the new word.
 A template access is accepted only while the target lane is idle, which STATUS shows: ``ctl_run`` low
 and the lane's onset queue, fit engine and event FIFO empty. Otherwise it ends with ``apb_slverr`` high,
 changes nothing and leaves TPL_ADDR as it was. A broadcast needs all four lanes idle.
+
+Metal revision
+--------------
+
+REVISION tells software which metal revision of the chip it talks to. Each of its bits is wired to
+one of a pair of tie cells, a tie-low and a tie-high cell side by side, so a change of the metal
+layers alone can give the bit either value. The register is a constant and needs no reset.
+Revision A reads 0, and revision B reads 1 (see `Revision B`_).
 
 Where requests meet
 ===================
@@ -206,3 +217,42 @@ transfer while the logic behind it is in reset.
    ro_rst_n      ``evt_valid`` low; events in the buffer and merged meanwhile are dropped and counted
    presetn       ``apb_ready`` and ``apb_slverr`` low; registers keep their values
    ============= ===================================================================================
+
+Revision B
+==========
+
+Revision B is a change of the metal layers of the top alone, made on spare cells that revision A
+placed. It adds a drop flag at STATUS[11] and rewires bit 0 of REVISION to its tie-high cell, so
+REVISION reads 1. Everything else is as in revision A above.
+
+.. table:: STATUS in revision B
+
+   ======== ===================================================================================
+   bits     meaning
+   ======== ===================================================================================
+   10:0     as in revision A
+   11       drop flag: events were dropped at the buffer since PERIOD was last written or the
+            core was last reset
+   31:12    0
+   ======== ===================================================================================
+
+The flag lets software see a drop without waiting for the next DROPPED snapshot. It is set in every
+clk_core cycle in which DROPPED counts dropped events, which are the events held in the buffer when
+``ro_rst_n`` is asserted and those that the merge delivers while the readout is in reset. The events
+held in the buffer are counted once the reset has crossed into clk_core and the write side has
+waited eight cycles for the last read pointer, so the flag rises on the twelfth rising edge of
+clk_core after ``ro_rst_n`` falls, or one edge later where the fall meets a synchronizer's setup
+window. A readout reset with the buffer empty and nothing merged during it drops nothing and leaves
+the flag as it was.
+
+Once set, the flag stays set through snapshots, reads of STATUS, further readout resets and
+``presetn``. Only a write to PERIOD, which also restarts the period and clears the counters, and a
+core reset clear it. A drop in the clk_core cycle in which a PERIOD write clears the counters is
+discarded by the flag, as DROPPED discards it. The flag therefore reads 1 when, and only when,
+DROPPED has counted a drop since the last PERIOD write or core reset, whether or not a snapshot has
+shown it yet.
+
+For example, with PERIOD = 1000, a readout reset with 40 events in the buffer sets the flag, and the
+next DROPPED snapshot reads 40 (more if the merge delivered events during the reset). The flag still
+reads 1 after that snapshot and after every later one, until PERIOD is written again. With
+PERIOD = 0 no snapshot is taken, and the flag alone shows the drop.
