@@ -55,12 +55,34 @@ set max_fanout 8
 set setup_margin 0.0
 set repair_max_utilization 95
 
+# A spare group holds what a small fix usually needs, on a grid whose
+# points lie at most about 150 um from any cell of the area.
+set spare_mix {
+  nand2 sg13g2_nand2_1 2
+  nor2 sg13g2_nor2_1 2
+  inv sg13g2_inv_1 2
+  aoi21 sg13g2_a21oi_1 1
+  oai21 sg13g2_o21ai_1 1
+  mux2 sg13g2_mux2_1 1
+  xor2 sg13g2_xor2_1 1
+  buf sg13g2_buf_2 1
+  flop sg13g2_dfrbpq_1 1
+  tiehi sg13g2_tiehi 1
+  tielo sg13g2_tielo 3
+}
+set spare_pitch 210.0
+set spare_reach 140.0
+set spare_macro_clearance 40.0
+set spare_area strips
+
 # Clock tree
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 80
 set cts_buffer_distance 200
+# Spare flops join a leaf of this clock's tree once it is built.
+set spare_clock clk_core
 set clock_port_names {clk_core adc_clk ro_clk pclk test_clk}
 set port_clock_buffer sg13g2_buf_8
 set sram_clock_pins {A_CLK B_CLK}
@@ -103,3 +125,9 @@ set block_input_buffer sg13g2_buf_4
 
 # Finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Metal changes
+# The routes of a metal-only change keep below Metal5, so that Metal5,
+# TopMetal1, TopMetal2 and the vias to them stay as the base layout has them.
+set metal_eco_layers Metal1-Metal4
+set metal_eco_held_layers {Metal5 TopMetal1 TopMetal2}

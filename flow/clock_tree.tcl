@@ -51,6 +51,93 @@ foreach port $clock_port_names {
     -buffer_name ${port}_port -net_name ${port}_port
 }
 
+# Spare flops
+# They take no part in the tree, since a branch of their own would run to
+# each group. Each joins the nearest ungated leaf of the registers' clock
+# that is under the fanout limit, so that a fix that uses one finds it
+# clocked like the registers around it.
+proc register_clock_root {port} {
+  global block
+  set net [[$block findBTerm $port] getNet]
+  foreach step {port buffer} {
+    foreach iterm [$net getITerms] {
+      if {[string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "A0"} {
+        return [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[lindex $loads 0] getInst] findITerm X]
+    set net [$net getNet]
+  }
+  return [[$block findBTerm $port] getNet]
+}
+
+proc under_root {net root} {
+  for {set step 0} {$step < 40} {incr step} {
+    if {$net eq $root} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_g*_flop_* [$inst getName]]} {
+    lappend spare_flops $inst
+  }
+}
+if {[llength $spare_flops]} {
+  set root [register_clock_root $spare_clock]
+  set leaves {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set sinks [llength [$net getITerms]]
+    incr sinks -1
+    set clocks 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        incr clocks
+      }
+    }
+    if {$clocks > 0 && $sinks < $max_fanout && [under_root $net $root]} {
+      lassign [[$driver getInst] getLocation] x y
+      lappend leaves [list $net $x $y $sinks]
+    }
+  }
+  foreach flop $spare_flops {
+    lassign [$flop getLocation] fx fy
+    set best -1
+    set best_distance 1e18
+    for {set k 0} {$k < [llength $leaves]} {incr k} {
+      lassign [lindex $leaves $k] net x y sinks
+      set distance [expr {abs(double($x) - $fx) + abs(double($y) - $fy)}]
+      if {$sinks < $max_fanout && $distance < $best_distance} {
+        set best $k
+        set best_distance $distance
+      }
+    }
+    if {$best < 0} {
+      error "no leaf of [$root getName] has room for [$flop getName]"
+    }
+    lassign [lindex $leaves $best] net x y sinks
+    [$flop findITerm CLK] connect $net
+    lset leaves $best 3 [expr {$sinks + 1}]
+    puts [format "spare flop %s on %s, %.0f um from its driver" [$flop getName] [$net getName] [expr {$best_distance / $dbu}]]
+  }
+}
+
 # Constraints again, now with the port budgets at the tree's arrival
 # The tree is built in mode func alone, because in shift test_clk drives
 # both domains and the builder would balance the adc_clk tree against

@@ -7,6 +7,7 @@ set_routing_layers -signal $signal_layers
 
 # Timing-driven placement from the first one
 global_placement -incremental -timing_driven {*}$place_options -density $place_density
+source flow/revision_cells.tcl
 estimate_parasitics -placement
 
 # Port buffers
@@ -27,6 +28,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
 detailed_placement
 improve_placement
+source flow/spares.tcl
 check_placement -verbose
 estimate_parasitics -placement
 source flow/checks.tcl
