@@ -35,6 +35,8 @@ of the 125 MHz grade in ``build/g125`` with that grade's sign-off extraction, an
                                                                             ``borage_ppu_die_aspect``,
                                                                             ``borage_ppu_lane_channel_max_um``
    IR drop              ir_drop.tcl        1.5% a rail and level            ``LEVEL_ir_drop_VDD_pct``, ``_VSS_``
+   spare cells          spares.tcl         150 um to the nearest group      ``LEVEL_spare_worst_distance_um``,
+                                                                            ``_spare_area_pct``, ``_revision``
    ==================== ================== ================================ ====================================
 
 Results
@@ -250,6 +252,45 @@ The bad input gives history SRAM 0 of the lane a power of 2 W. On the placed lan
 built by ``tests/cases/checks_ir_drop/tree.tcl`` it drops 10.9% of VDD. The resistance of the chip's
 straps and bumps, the SRAMs' own grids and current density are left out.
 
+Spare cells
+===========
+
+The flow places groups of spare cells at both levels after the first timing-driven placement, on a
+grid over the lane's core and over the top's strip east of the lanes and band south of them. A group
+``spare_gNN`` holds the cells of the level's ``spare_mix`` setting, named ``spare_gNN_KIND_K`` with K
+counted from 0. ``spares.tcl`` finds the groups in a level's layout and checks each against the mix.
+A group that lacks a cell, or holds an extra one, one of an unknown kind or one of another master,
+is incomplete and fails.
+
+A spare cell is unused while it keeps the connections that the flow gave it. The inputs of the
+gates and the flop's D are on the group's own tie-low nets, the flop's RESET_B is on its tie-high
+net, and every output is open. Each tie cell drives a net named after it (``spare_g00_tielo_0_out``)
+that reaches no pin outside its group. The flop's CLK is on clk_core, either on the port net, as
+at placement, or on a net that a chain of buffers or inverters drives from it, as after the tree
+stage. Any other connection makes the cell used, and the check lists it with its pins and nets.
+Used cells are counted (``LEVEL_spare_cells_used``, ``LEVEL_spare_groups_untouched``) but do not
+fail the check.
+
+The spare area is given as a share of the standard-cell area, counted as for the hold buffers with
+tap cells left out as well. ``LEVEL_logic_area_um2`` is the standard-cell area without the spares,
+so that figures of placed logic can be quoted without them.
+
+A group's place is the mean of its cells' centres. Every placed standard cell in the gridded area,
+other than the spares, must have its centre within 150 um of the place of a complete group, the
+limit of the spare-cell plan in *Borage-PPU specification*. At the top the lane channels and the
+west and north margins lie outside the plan, so the furthest cell of the whole top is reported
+apart, without a limit (``borage_ppu_spare_worst_distance_all_um``).
+
+At the top the check also reads REVISION from the revision cells. Each of its eight bits has a
+tie-low cell ``u_revision.g_bit[i].u_low`` and a tie-high cell ``u_revision.g_bit[i].u_high``, and
+the bit takes the value of the cell whose net has load pins. Revision A loads every tie-low net and
+reads 0. A metal change that moves bit 0's loads onto its tie-high net reads 1. A missing revision
+cell, or a bit with loads on both of its nets or on neither, fails the check.
+
+``tests/cases/checks_spares/drop_group.tcl`` copies the placed lane without the group nearest the
+middle of its core (``spare_g12``, 16 cells and their 4 tie nets). A cell beside the missing group
+is then 189.3 um from the nearest complete one, and the check fails.
+
 Hand-off views
 ==============
 
@@ -299,6 +340,7 @@ Bad inputs
    checks_outline                 outline         lane at 5.4%, an 80 um channel
    (placed lane, no tree)         insertion       clk_core has no clock tree yet
    checks_ir_drop                 IR drop         VDD drops 10.9%
+   checks_spares                  spare cells     a cell 189.3 um from the nearest complete group
    handoff                        hand-off GDS    history SRAM 1 of the lane is not in the GDS
    (hand-off SDC, no reference)   hand-off SDC    hold at the slow corner -1.436 ns, not +0.172 ns
    (top's fast corner run left    offset listing  borage_ppu has no fast corner
