@@ -1,4 +1,5 @@
-# Simulator command lines of the scan shift and four-state checks, included by the Makefile
+# Simulator command lines of the scan shift and four-state checks, and the spare-cell check, included
+# by the Makefile
 
 SIM = poppy sim
 SIM_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -95,3 +96,22 @@ xprop-selftest:
 	grep -q '^xprop: stat_index unknown' $(XPROP_BAD)/ppu_lane.log \
 	  || { echo "xprop selftest: stat_index was not found unknown"; exit 1; }
 	@echo "xprop selftest: without the reset of index_q, stat_index is found unknown, as it must be"
+
+# Spare cells and the revision cells of each level, and a placed lane that
+# has lost the spare group nearest the middle of its core
+SPARE_LEVELS = ppu_lane borage_ppu
+SPARE_FAULT = $(CHECKS)/faults/lane_spares
+
+.PHONY: check-spares check-spare-faults $(addprefix check-spares-,$(SPARE_LEVELS))
+checks: check-spares
+check-spares: $(addprefix check-spares-,$(SPARE_LEVELS))
+$(addprefix check-spares-,$(SPARE_LEVELS)): check-spares-%:
+	$(call run_check,spares_$*,scripts/checks/spares.tcl,LEVEL=$* LAYOUT=$(call check_layout,$*))
+
+check-faults: check-spare-faults
+check-spare-faults: $(BUILD)/ppu_lane/5_3_place.odb
+	@mkdir -p $(CHECKS)/faults
+	@env PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) LAYOUT=$< OUTPUT=$(SPARE_FAULT).odb \
+	  $(CHECK_SHELL) $(CASES)/checks_spares/drop_group.tcl > $(SPARE_FAULT).log 2>&1 \
+	  || { tail -5 $(SPARE_FAULT).log; exit 1; }
+	$(call expect_failure,spares,scripts/checks/spares.tcl,LEVEL=ppu_lane LAYOUT=$(SPARE_FAULT).odb,the nearest complete spare group is)
