@@ -142,7 +142,7 @@ $(BUILD)/$(1)/sums/global_place.sum: FORCE
 $(BUILD)/$(1)/sums/scan_stitch.sum: FORCE
 	$$(call sums,,$$($(1)_COMMON) flow/scan_stitch.tcl flow/core_taps.tcl flow/checks.tcl,Scan,flow/$(1).tcl)
 $(BUILD)/$(1)/sums/place.sum: FORCE
-	$$(call sums,,$$($(1)_COMMON) flow/place.tcl flow/checks.tcl,Placement Routing,flow/$(1).tcl)
+	$$(call sums,,$$($(1)_COMMON) flow/place.tcl flow/spares.tcl flow/revision_cells.tcl flow/checks.tcl,Placement Routing,flow/$(1).tcl)
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/sums/synth.sum $$(call macro_views,$(1),lib) $$(call macro_views,$(1),lef)
 	$$(call synthesize,$(1))
@@ -269,6 +269,8 @@ ifeq ($(GRADE),g115)
 	rm -rf $(ECO)
 	$(MAKE) eco-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || echo borage_ppu-eco >> $(BUILD)/signoff.failed
 endif
+	rm -rf $(REVB)
+	$(MAKE) revb-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || echo borage_ppu-revb >> $(BUILD)/signoff.failed
 	$(MAKE) -k checks scan-check xprop-check || echo checks >> $(BUILD)/signoff.failed
 	$(MAKE) -k $(OFFSET_DOC) handoff-compare || echo listing >> $(BUILD)/signoff.failed
 	@! test -e $(BUILD)/signoff.failed || { echo "sign-off failed: $$(tr '\n' ' ' < $(BUILD)/signoff.failed)"; exit 1; }
@@ -317,7 +319,7 @@ scan-capture: $(NOTES_NETLISTS)
 # testbench in build/eco/src, which the ECO's own sign-off reads.
 ECO = build/eco
 ECO_CHANGES = eco/borage_ppu.eco
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_PATCHES = $(filter-out eco/revision_b%,$(sort $(wildcard eco/*.patch)))
 ECO_RTL_PATCHES = $(if $(ECO_PATCHES),$(shell grep -l '^+++ b/rtl/' $(ECO_PATCHES)))
 ECO_PARASITICS ?= build/signoff/borage_ppu/parasitics
 ECO_CHECKS ?= slack,electrical
@@ -362,6 +364,55 @@ eco-signoff: eco
 
 eco-check: eco
 	signoff run signoff/borage_ppu.eco.toml --only $(ECO_CHECKS) -j 4 --out $(ECO)/signoff_$(subst $(comma),_,$(ECO_CHECKS))
+
+# Revision B
+# A metal-only change of the top on its revision A layout, which is the
+# hold ECO's at the release grade and the routed top at the other. The
+# change file is written from that layout, and its edits rewire spare and
+# revision cells only. The changed nets route below Metal5, nets with
+# wires above give way last, and the stage stops if a shape of the masks
+# that it must keep moved. The patches eco/revision_b*.patch give its RTL
+# and testbench.
+REVB = $(BUILD)/revision_b
+REVB_START = $(if $(filter g115,$(GRADE)),$(TOP)/9_eco,$(TOP)/final)
+REVB_PATCHES = $(sort $(wildcard eco/revision_b*.patch))
+REVB_DESIGN = $(if $(filter g115,$(GRADE)),design.json,designs/borage_ppu-g125.json)
+
+.PHONY: revb revb-signoff
+revb: $(TOP)/10_revb.gds $(TOP)/10_revb.odb $(REVB)/1_synth.v $(REVB)/design.json
+
+$(REVB)/revision_b.eco: $(REVB_START).def flow/revision_b.py
+	@mkdir -p $(@D)
+	python3 flow/revision_b.py --def $< --output $@
+
+$(TOP)/10_revb.odb: $(REVB_START).odb $(REVB)/revision_b.eco flow/metal_eco.tcl flow/metal_shapes.tcl flow/report.tcl \
+  flow/parasitics.tcl flow/borage_ppu.tcl
+	$(call stage,borage_ppu,flow/metal_eco.tcl,$<,10_revb,MODES="func shift" ECO_CHANGES=$(REVB)/revision_b.eco)
+	@grep -E '^eco: ' $(TOP)/10_revb.log | grep -v 'keeps its wires\|loses its wires\|has no wires'
+	@cat $(TOP)/10_revb_report.txt
+
+$(TOP)/10_revb.def $(TOP)/10_revb.v $(TOP)/10_revb.spef: $(TOP)/10_revb.odb ;
+
+$(TOP)/10_revb.gds: $(TOP)/10_revb.def flow/gds.py $(call macro_views,borage_ppu,lef) $(LANE)/final.gds
+	$(KLAYOUT) -r flow/gds.py -rd design=$< -rd layer_map=$(LAYER_MAP) -rd output=$@ \
+	  -rd lefs="$(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(call macro_views,borage_ppu,lef)" \
+	  -rd layouts="$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(borage_ppu_MACROS),$(KIT)/sg13g2_sram/gds/$(m).gds) \
+	    $(LANE)/final.gds" > $(TOP)/10_revb_gds.log 2>&1 || { tail -5 $(TOP)/10_revb_gds.log; exit 1; }
+	@tail -1 $(TOP)/10_revb_gds.log
+
+$(REVB)/sums/source.sum: FORCE
+	$(call sums,,$(borage_ppu_RTL) $(wildcard tb/*.sv) $(REVB_DESIGN) $(REVB_PATCHES))
+
+$(REVB)/design.json: $(REVB)/sums/source.sum
+	rm -rf $(REVB)/src && mkdir -p $(REVB)/src && cp -r rtl tb $(REVB)/src
+	for patch in $(REVB_PATCHES); do patch -s -d $(REVB)/src -p1 < $$patch || exit 1; done
+	sed -e 's#"rtl/#"$(REVB)/src/rtl/#' -e 's#"tb/#"$(REVB)/src/tb/#' $(REVB_DESIGN) > $@
+
+$(REVB)/1_synth.v: $(REVB)/design.json
+	$(call synthesize,borage_ppu,$(REVB),$(patsubst rtl/%,$(REVB)/src/rtl/%,$(borage_ppu_RTL)))
+
+revb-signoff: revb
+	signoff run signoff/borage_ppu.revb.toml -D grade=$(GRADE) $(SIGNOFF_FLAGS)
 
 # Bad inputs of the ECO stage: a change file that names a missing
 # instance, and a sign-off run that read another layout of the top

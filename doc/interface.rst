@@ -240,17 +240,18 @@ The flag lets software see a drop without waiting for the next DROPPED snapshot.
 clk_core cycle in which DROPPED counts dropped events, which are the events held in the buffer when
 ``ro_rst_n`` is asserted and those that the merge delivers while the readout is in reset. The events
 held in the buffer are counted once the reset has crossed into clk_core and the write side has
-waited eight cycles for the last read pointer, so the flag rises on the twelfth rising edge of
-clk_core after ``ro_rst_n`` falls, or one edge later where the fall meets a synchronizer's setup
-window. A readout reset with the buffer empty and nothing merged during it drops nothing and leaves
+waited eight cycles for the last read pointer. The drops of a cycle are registered once before
+they reach the flag, so the flag rises on the thirteenth rising edge of clk_core after ``ro_rst_n``
+falls, or one edge later where the fall meets a synchronizer's setup window. A readout reset with the buffer empty and nothing merged during it drops nothing and leaves
 the flag as it was.
 
 Once set, the flag stays set through snapshots, reads of STATUS, further readout resets and
 ``presetn``. Only a write to PERIOD, which also restarts the period and clears the counters, and a
-core reset clear it. A drop in the clk_core cycle in which a PERIOD write clears the counters is
-discarded by the flag, as DROPPED discards it. The flag therefore reads 1 when, and only when,
-DROPPED has counted a drop since the last PERIOD write or core reset, whether or not a snapshot has
-shown it yet.
+core reset clear it. A drop that reaches the flag on the edge on which a PERIOD write clears the
+counters is discarded. Because the flag sees a drop one cycle after DROPPED does, a drop that
+DROPPED discards in the cycle of the PERIOD write still sets the flag. Apart from that cycle, the
+flag reads 1 when, and only when, DROPPED has counted a drop since the last PERIOD write or core
+reset, whether or not a snapshot has shown it yet.
 
 For example, with PERIOD = 1000, a readout reset with 40 events in the buffer sets the flag, and the
 next DROPPED snapshot reads 40 (more if the merge delivered events during the reset). The flag still
