@@ -559,6 +559,93 @@ the scan output would then read a synchronizer in functional mode. Clock gates a
 on sg13g2_slgcp_1, with ``scan_en`` on SCE. The SRAMs' BIST inputs are tied inactive, and their delay
 pins are tied high.
 
+Spare cells
+===========
+
+Both levels carry spare cells from revision A on, so that a fix found after the masks are made can
+be made in the metal layers alone (*Engineering changes*). The spares stand in groups, and each
+group holds what a small fix usually needs.
+
+.. table:: Cells of a spare group
+
+   ================= ===== =================================================================
+   cell              count also serves as
+   ================= ===== =================================================================
+   sg13g2_nand2_1    2
+   sg13g2_nor2_1     2
+   sg13g2_inv_1      2
+   sg13g2_a21oi_1    1     a third NAND2, with B1 left low
+   sg13g2_o21ai_1    1     a third NOR2, with B1 taken high
+   sg13g2_mux2_1     1     an AND2 or an OR2 with one input tied
+   sg13g2_xor2_1     1     a third inverter, with one input taken high
+   sg13g2_buf_2      1     a repeater on a long new net
+   sg13g2_dfrbpq_1   1
+   sg13g2_tiehi      1     a constant 1 for the fix
+   sg13g2_tielo      3     constants 0 for the fix
+   ================= ===== =================================================================
+
+A group is 16 cells and 177.8 um2. Every gate input and the flop's D are tied to the group's
+tie-low cells, eight pins at most on each because of the fanout limit of the kit's Liberty, and
+the flop's RESET_B to the tie-high cell. Outputs are left open. A fix disconnects a pin from its
+tie net and connects it to the logic it needs.
+
+The groups stand on a grid of 210 um over the lane's whole core, and over the top's east strip and
+south band. A grid point under a macro or its halo moves to the nearest row that is at least 30 um
+long, and where a stretch of row is still more than 140 um from every group, one more group goes
+there. The report of ``make check-spares`` (*Borage-PPU own checks*, Spare cells) measures the worst
+distance from the centre of any placed standard cell to the centre of the nearest complete group,
+and fails above 150 um.
+
+.. table:: Spare cells of revision A, from ``make check-spares`` on the final layouts
+
+   ============== ====== ======== ========== ================ ================ ======================
+   level          grade  groups   area (um2) share of cells   worst distance   whole level
+   ============== ====== ======== ========== ================ ================ ======================
+   ``ppu_lane``   g115   36       6,401      1.33%            140.3 um         140.3 um
+   ``ppu_lane``   g125   36       6,401      1.32%            140.5 um         140.5 um
+   ``borage_ppu`` g115   29       5,157      1.12%            136.1 um         1,733.8 um
+   ``borage_ppu`` g125   29       5,157      1.09%            137.1 um         1,734.7 um
+   ============== ====== ======== ========== ================ ================ ======================
+
+The share is of the level's standard-cell area with the spares, fill, antenna and tap cells aside.
+The worst distance is over the area that the grid covers, the last column over every placed cell.
+
+At the top the grid covers only the east strip and the south band, where the top's logic lies. The
+lane channels and the west and north margins hold port buffers, clock-tree buffers and scan-link
+repeaters, up to 1,735 um from a group. A fix that reaches one of them needs a longer new net.
+
+The groups are placed once the logic is legal, in free sites near their points while every other
+cell is held, so the logic stays where placement put it. When they went in before legalization,
+they displaced logic in the east strip and left global routing a few tracks short at its edges.
+They are then in place before the clock tree, the repairs on the routes and the hold ECO. Every spare but the flop
+is dont_touch, so no repair sizes, moves away or removes it. The flop is left free, because the tree
+builder refuses a dont_touch sink, and no repair reaches it since its D is constant and its Q open.
+
+Each spare flop takes no part in the tree builder's work, since a branch of its own would run to
+every group. Once the tree is built, the flop joins the nearest ungated leaf of the registers'
+clk_core tree that drives fewer than eight sinks, so a fix that uses one finds it clocked like the
+registers around it, with no change of the clock tree. In shift mode it takes test_clk through the
+clock mux like every register. The spare flops
+are not scan flops and stand in no chain, since they are placed after the chains are stitched. A fix
+that uses one therefore adds a register that scan can neither load nor observe, and the logic around
+it is tested only by functional patterns. The chains, their lengths and the scan flush are unchanged
+by a fix.
+
+Spare cells count in sign-off's cell and area figures, in the placement reports' standard-cell area
+and in the standard-cell area by which the hold-buffer check divides. They are never counted as hold
+buffers, which the repair names ``holdN``. The spare-cell report gives the standard-cell area without
+them.
+
+Metal revision
+--------------
+
+REVISION (*Borage-PPU interface*, Registers) reads the metal revision. Each of its eight bits has a
+tie-low and a tie-high cell side by side in the APB's register logic, and the read multiplexer takes
+the bit from one of them. Revision A wires every bit to its tie-low cell, so REVISION reads 0. The
+cells are instantiated in the RTL (``ppu_revision``), so synthesis keeps the read path as logic that
+reads them, and the flow marks the pairs and their nets dont_touch. A metal-only change moves a
+bit's load pins onto the other cell's net. Revision B does so for bit 0.
+
 Size
 ====
 
@@ -601,5 +688,8 @@ reason. Coverage of the frozen RTL is part of CI.
    ======== ============================================== ==========================================
    commit   change                                         reason
    ======== ============================================== ==========================================
-   none
+   e1cb48e  REVISION register at 0x01C, read from eight    Neither the register map nor ID follows
+            tie-cell pairs (``ppu_revision``), 0 in        the metal, so software cannot tell one
+            revision A                                     metal revision from another (*Borage-PPU
+                                                           design review*, finding R25)
    ======== ============================================== ==========================================
