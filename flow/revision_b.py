@@ -94,6 +94,7 @@ def unescape(name):
 
 
 HELD = ("Metal5", "TopMetal1", "TopMetal2", "Via4", "TopVia1", "TopVia2")
+MAX_FANOUT = 8
 
 
 def read_def(path):
@@ -178,10 +179,13 @@ def main():
             points = [places[i] for i, _ in nets[name] if i in places]
             distance = min(math.dist(point, centre) for point in points) if points else 1e9
             held = bool(layers[name] & set(HELD))
-            key = (held, distance)
+            full = len(nets[name]) - 1 >= MAX_FANOUT
+            key = (full, held, distance)
             if best is None or key < best[0]:
                 best = (key, name, driver)
-        (held, distance), name, driver = best
+        (full, held, distance), name, driver = best
+        if full:
+            notes.append("# %s: every copy drives %d loads already" % (signal[4:], MAX_FANOUT))
         if held:
             notes.append("# %s: every copy has wires on %s" % (signal[4:], " ".join(sorted(layers[name] & set(HELD)))))
         if driver is None:
