@@ -114,10 +114,8 @@ RTL (check ``rtl``), and runs the patched testbench.
 
 A metal-only change edits no cell. It rewires existing cells with ``connect`` and ``disconnect`` only,
 and its frozen table adds ``base_layers`` to the kept items, so that every cell must stay where it
-was. The top holds no spare cells, so such a change can only use logic that is already placed.
-Because the router may also move neighbouring wires, a metal-only ECO that must keep some masks
-lists them in the ``layers`` of its frozen table, and sign-off then shows whether the route kept
-them.
+was. Such a change uses the spare cells that revision A placed in both levels (`Metal-only
+changes`_).
 
 Sign-off of an ECO
 ==================
@@ -141,3 +139,52 @@ checked slack, electrical, placement, antenna and DRC only.
 
 The lane has no ECO stage of its own yet. A change inside ``ppu_lane`` would also need new lane views
 and the lane's GDS at the top.
+
+
+Metal-only changes
+==================
+
+From revision A on, both levels hold spare-cell groups, and the top holds the REVISION cells
+(*Borage-PPU specification*, Spare cells). A fix found after the masks are made is then made in
+metal alone, on the revision's final layout. Revision B is the first such change. It makes
+STATUS[11] a sticky flag of events dropped at the buffer and sets REVISION to 1 (*Borage-PPU
+interface*, Revision B).
+
+.. code-block:: sh
+
+   make revb                   # build/borage_ppu/10_revb.def, .odb, .v, .spef and .gds
+   make revb-signoff           # its whole sign-off, signoff/borage_ppu.revb.toml
+   make GRADE=g125 revb        # the same change on the faster grade
+
+The change starts from the release grade's layout after its hold ECO (``9_eco``) and from the
+faster grade's routed top (``final``). ``flow/revision_b.py`` writes its change file from that
+layout. The logic of the fix is a fixed list of gates on named register pins, and the layout decides
+which spare cell takes each gate: the nearest group, to the gate's inputs or to a named register,
+with a free cell that can do the gate's function. An AOI21 serves as a NAND2 with B1 left low, an
+OAI21 as a NOR2 with B1 taken high, and an XOR2 as an inverter. Where a register's output is also
+carried by buffers, the gate reads the copy nearest to it whose wires stay below Metal5. The drops
+of a cycle are registered in a spare flop near the event buffer before they travel 3.5 mm up the
+east strip to the flag, through the groups' buffers, so that path starts from a register.
+
+``flow/metal_eco.tcl`` applies the change file. It takes ``net``, ``connect`` and ``disconnect``
+only, lifts the dont_touch mark of a spare or revision cell for its own edit and puts it back, and
+stops if any cell's master, place or orientation changed. A net that only gained pins keeps its
+wires, and every other net whose pins changed loses them. The new and rewired nets are routed on
+Metal1 to Metal4, nets with wires on Metal5 and above are routed first and give way last, and every
+other net keeps below Metal5. The stage then compares every shape on Metal5, TopMetal1, TopMetal2
+and the vias to them with the start, stops if a shape of ``metal_eco_kept_layers`` (TopMetal2 and
+TopVia2) moved, and counts the others.
+
+The RTL and testbench of the change are the patches ``eco/revision_b_rtl.patch`` and
+``eco/revision_b_tb.patch``. Make applies them to a copy in ``build/revision_b/src`` and synthesizes
+that copy into ``build/revision_b/1_synth.v``, which sign-off compares with the changed netlist.
+The change's ``[frozen]`` table keeps ``base_layers`` (the same cells in the same places, fill
+too) with the ports, pins, outline and clock tree, and lists TopVia2 and TopMetal2 under ``layers``.
+
+Metal5 and TopMetal1 are not held. Three ways of routing the change were tried on the 125 MHz
+layout. Routed in place with only its own nets kept below Metal5, the router moved 4,731 shapes of
+other nets on Metal5 and TopMetal1 and added 6,399. Routed in a copy of the layout in which every
+net with wires on those layers was special wiring, which the router cannot move, it left 24 to 56
+violations around the spare cells' pins, whose clean-up in the whole layout moved several hundred
+to 2,000 shapes. Routed in place with those nets routed first and giving way last, it moved the
+fewest (REVB_MOVED). The router has no way to hold a net's wires fixed while it routes beside them.

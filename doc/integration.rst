@@ -554,6 +554,36 @@ The timing model's largest difference from the netlists is 67 ps, on ``ctl_ts_re
 slow corner, and the other interfaces agree within 22 ps. The grade's routed layouts pass setup and
 hold flat down to a ``clk_core`` period of 7.70 ns.
 
+Revisions and spare cells
+=========================
+
+The block comes in metal revisions on one set of base layers. Revision A is the base, and revision B
+is a change of the top's metal alone on it, which makes an event dropped at the buffer visible without
+periodic snapshots. REVISION (0x01C) tells software which revision it runs on.
+
+.. table:: Metal revisions
+
+   ========== ======== ==============================================================================
+   revision   REVISION what it changes
+   ========== ======== ==============================================================================
+   A          0        base layers and metal of both levels, with the spare cells and REVISION
+   B          1        STATUS[11] becomes a sticky flag of events dropped at the buffer, set by every
+                       drop and cleared by a write to PERIOD and by a core reset
+                       (*Borage-PPU interface*, Revision B); the lane is revision A's
+   ========== ======== ==============================================================================
+
+Revision B changes the top's masks from Metal1 to TopMetal1 with their vias, and keeps the base
+layers, TopVia2 and TopMetal2 of revision A. Its new wires keep below Metal5, but the router moved a
+few hundred shapes of other nets on Metal5 and TopMetal1 to make room (*Engineering changes*,
+Metal-only changes). The lane's layout and the block's pins are those of revision A. Software that must work on
+both reads REVISION first, and takes STATUS[11] as meaningful only when REVISION is 1 or more. On
+revision A, STATUS[11] reads 0.
+
+Every level keeps spare-cell groups for the next fix (*Borage-PPU specification*, Spare cells): 36 in
+each lane and 29 at the top, of which revision B uses 33 gates and flops and four tie-high cells in eleven groups of the top's
+east strip and south band at 125 MHz, and leaves 18 groups untouched. ``make check-spares`` lists the
+groups of a layout, which spares are used and the worst distance from a cell to a whole group.
+
 Open items
 ==========
 
