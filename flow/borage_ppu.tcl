@@ -127,7 +127,8 @@ set block_input_buffer sg13g2_buf_4
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Metal changes
-# The routes of a metal-only change keep below Metal5, so that Metal5,
-# TopMetal1, TopMetal2 and the vias to them stay as the base layout has them.
+# The changed nets route below Metal5. Nets with wires on Metal5 and above
+# give way last, and TopMetal2 with its vias must stay as it was.
 set metal_eco_layers Metal1-Metal4
 set metal_eco_held_layers {Metal5 TopMetal1 TopMetal2}
+set metal_eco_kept_layers {TopMetal2}
