@@ -38,8 +38,9 @@ ci-lane-equiv: lane-equiv
 	@mkdir -p $(CI)
 	@touch $(CI)/lane-equiv.passed
 
-# Constraints of both levels against their limits, on the legalized lane and the top's netlist
-ci-lane-early: $(LANE)/5_3_place.def
+# Constraints of both levels against their limits, on the lane once its tree is built and on the
+# top's netlist. The lane's spare flops have no clock until they join a leaf of the tree.
+ci-lane-early: $(LANE)/6_cts.def
 	@mkdir -p $(CI)
 	signoff run signoff/ppu_lane.toml --early $<
 	@touch $(CI)/lane-early.passed
