@@ -187,4 +187,4 @@ other nets on Metal5 and TopMetal1 and added 6,399. Routed in a copy of the layo
 net with wires on those layers was special wiring, which the router cannot move, it left 24 to 56
 violations around the spare cells' pins, whose clean-up in the whole layout moved several hundred
 to 2,000 shapes. Routed in place with those nets routed first and giving way last, it moved the
-fewest (REVB_MOVED). The router has no way to hold a net's wires fixed while it routes beside them.
+fewest: 509 shapes removed and 670 added at g115, 332 and 412 at g125, of about 140,000. The router has no way to hold a net's wires fixed while it routes beside them.

@@ -587,11 +587,12 @@ groups of a layout, which spares are used and the worst distance from a cell to 
 Open items
 ==========
 
-Nothing is open at either level of either grade, and the project's pending list is empty. The
-clean-checkout runs of release 1.2 said SIGNOFF PASS with the release bars for both levels of both
-grades and for the release grade's ECO (``make_signoff_6``, ``make_signoff_7``, ``top_eco_3``), and
-every own check passed on their layouts. The weaknesses below hold on these layouts, although each
-one is within its limit.
+Release 1.2 is the signed-off release. Revision A's layouts of both grades, with the spare cells and
+REVISION, passed their whole sign-off runs at the lane, and at the top every check but one slew of the
+release grade, which its hold ECO repairs, and the view comparison, which ran before the new views
+were committed. Revision B is built at both grades and misses setup into ``rdata[11]`` and the slew
+limit on a few long spare-cell wires. The pending list of the project gives each open item with its
+figure. The weaknesses below hold on the release 1.2 layouts, although each one is within its limit.
 
 .. table:: Known weaknesses
 

@@ -45,3 +45,11 @@ top_g125_signoff_2,borage_ppu-g125,sign-off,0.318,0,0.112,0,0,468710,28295,c24e6
 top_eco_3,borage_ppu-eco,sign-off,0.294,0,0.164,0,0,465738,,c24e6cd,top_eco_3.rst
 make_signoff_6,borage_ppu,sign-off,0.300,0,0.090,0,0,461322,27403,58321f5,make_signoff_6.rst
 make_signoff_7,borage_ppu-g125,sign-off,0.318,0,0.112,0,0,468710,28295,58321f5,make_signoff_6.rst
+lane_signoff_7,ppu_lane,sign-off,0.740,0,0.131,0,0,480462,26404,0716dde,spares_1.rst
+lane_g125_signoff_3,ppu_lane-g125,sign-off,0.586,0,0.122,0,0,484762,26978,0716dde,spares_1.rst
+top_signoff_7,borage_ppu,sign-off,0.270,0,0.094,0,0,462850,28126,0716dde,spares_1.rst
+top_g125_signoff_3,borage_ppu-g125,sign-off,0.553,0,0.045,0,0,472669,28142,0716dde,spares_1.rst
+top_eco_4,borage_ppu-eco,sign-off,0.251,0,0.158,0,0,466562,28476,e369b4d,spares_1.rst
+top_revb_g125_1,borage_ppu-revb-g125,sign-off,-2.563,-2.563,0.045,0,0,472669,28142,0716dde,revision_b_1.rst
+top_revb_1,borage_ppu-revb,sign-off,-1.478,-2.578,0.158,0,0,466562,28476,e369b4d,revision_b_1.rst
+top_revb_g125_2,borage_ppu-revb-g125,sign-off,-2.578,-2.578,0.045,0,0,472669,28142,e369b4d,revision_b_1.rst
