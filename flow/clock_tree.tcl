@@ -298,6 +298,12 @@ foreach item $early_buffers {
   }
   puts [format "sram clock: %s %.3f ns from the nominal arrival, %d delay cells" $inst_name $offset $added]
 }
+
+# Scan links that the tree made late get lock-up latches (flow/scan_late.tcl)
+if {[info exists scan_late_limit]} {
+  source flow/scan_late.tcl
+  scan_late_lockups $scan_late_limit
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -1,0 +1,118 @@
+# Lock-up latches for scan links that the clock tree makes late
+#
+# Within one clock domain a chain needs no latch as long as no flop is
+# clocked more than scan_late_limit after the flop that shifts into it
+# (Borage-PPU specification, Test). Stitching comes before the tree, so the
+# arrivals are known only here. Each link launched by a flop is timed on the
+# placement's wires with the tree built, and a link whose capturing flop is
+# clocked later than its launching flop by more than the limit gets a lock-up
+# latch on the launching flop's clock net (or the net above it where that net
+# has no room under the fanout limit), placed beside the capturing flop. The
+# latches are named scan_late_lockup_N, apart from the stitching's latches at
+# changes of domain, since these stay inside one clock and are timed as such
+# in every mode. The links and the latches are listed in LEVEL/6_cts_lockups.txt.
+
+proc scan_late_driver {iterm} {
+  # The flop that launches into a scan input, through buffers, delay cells
+  # and inverters; empty where a latch, a port or a block pin drives it
+  for {set steps 0} {$steps < 32} {incr steps} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf_|inv_|dlygate)} $master]} {
+      set iterm [$inst findITerm A]
+      continue
+    }
+    if {[$inst findITerm SCD] ne "NULL" && [[$driver getMTerm] getName] eq "Q"} {
+      return $inst
+    }
+    return ""
+  }
+  return ""
+}
+
+proc scan_late_clock_net {flop} {
+  # The launching flop's clock net, or the first net above it with room
+  global max_fanout
+  set net [[$flop findITerm CLK] getNet]
+  for {set steps 0} {$steps < 8 && $net ne "NULL"} {incr steps} {
+    if {[llength [$net getITerms]] - 1 < $max_fanout} {
+      return $net
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  error "scan_late: no clock net with room above [$flop getName]"
+}
+
+proc scan_late_lockups {limit} {
+  global level_dir
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set latch_master [$db findMaster $::lockup_cell]
+  set tie_master [$db findMaster sg13g2_tiehi]
+  estimate_parasitics -placement
+
+  set links {}
+  foreach inst [$block getInsts] {
+    set scan_in [$inst findITerm SCD]
+    if {$scan_in eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set launch [scan_late_driver $scan_in]
+    if {$launch eq ""} {
+      continue
+    }
+    set late [expr {[get_property [get_pins [$inst getName]/CLK] arrival_max_rise] \
+      - [get_property [get_pins [$launch getName]/CLK] arrival_max_rise]}]
+    if {$late > $limit} {
+      lappend links [list $late $launch $inst]
+    }
+  }
+
+  set report [open $level_dir/6_cts_lockups.txt w]
+  puts $report "Scan links clocked more than $limit ns late once the tree is built (slow corner, placement wires)"
+  set count 0
+  foreach link [lsort -real -decreasing -index 0 $links] {
+    lassign $link late launch capture
+    set scan_in [$capture findITerm SCD]
+    set data [$scan_in getNet]
+    set latch [odb::dbInst_create $block $latch_master "scan_late_lockup_$count"]
+    set tie [odb::dbInst_create $block $tie_master "scan_late_lockup_tie_$count"]
+    set tie_net [odb::dbNet_create $block "scan_late_lockup_tie_${count}_hi"]
+    set latch_net [odb::dbNet_create $block "scan_late_lockup_${count}_q"]
+    set clock [scan_late_clock_net $launch]
+    [$tie findITerm L_HI] connect $tie_net
+    [$latch findITerm RESET_B] connect $tie_net
+    [$latch findITerm D] connect $data
+    [$latch findITerm GATE_N] connect $clock
+    $scan_in disconnect
+    $scan_in connect $latch_net
+    [$latch findITerm Q] connect $latch_net
+    set box [$capture getBBox]
+    foreach cell [list $latch $tie] {
+      $cell setLocation [$box xMin] [$box yMin]
+      $cell setPlacementStatus PLACED
+    }
+    puts $report [format "%.3f ns  %s after %s: %s on %s" $late [$capture getName] [$launch getName] \
+      [$latch getName] [$clock getName]]
+    incr count
+  }
+  puts $report "$count lock-up latches added"
+  close $report
+  puts "scan_late: $count lock-up latches added for links over $limit ns"
+}
