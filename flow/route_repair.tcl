@@ -103,5 +103,63 @@ if {$worst < $route_setup_margin - 0.05} {
   route_changes
 }
 
+# Slew on the final routes
+# The routes above can lengthen a net that repair_design had met on the
+# first extraction. On the release grade's revision A top, the net from a
+# repair buffer to the input buffer beside a lane pin took 0.48 pF of route
+# behind an x2 buffer, 3.09 ns of slew at the slow corner against 2.51. Up
+# to three rounds repair such nets and route them again. Only the new
+# buffers are legalized, every other cell held where it is, so that no other
+# net's pins move; and a net over the limit that repair leaves as it was
+# (a detour that upsizing its driver cannot cure) loses its wires, so that
+# it is routed again from a new global route. Load misses are reported
+# only: the lane's 48 are SRAM pins whose limit the flow's SRAM views set
+# and sign-off does not judge.
+for {set round 1} {$round <= 3} {incr round} {
+  set slew_misses [sta::max_slew_violation_count]
+  puts "route repair: $slew_misses slew and [sta::max_capacitance_violation_count] load misses on the routes"
+  if {$slew_misses == 0} {
+    break
+  }
+  puts "route repair: slew round $round"
+  report_check_types -max_slew -violators > $level_dir/7_3_slew_round_$round.txt
+  set missed {}
+  set report [open $level_dir/7_3_slew_round_$round.txt]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^(\S+)\s.*VIOLATED} $line -> pin]} {
+      lappend missed [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
+    }
+  }
+  close $report
+  puts "route repair: [llength $missed] pins over the slew limit"
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    lappend held $inst [$inst getPlacementStatus]
+  }
+  global_route -start_incremental
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+  # A net that repair left as it was is routed again from its global route:
+  # its detour came from the order in which the earlier rounds routed.
+  foreach net [lsort -unique $missed] {
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  foreach {inst status} $held {
+    if {$status ne "NONE"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach {inst status} $held {
+    if {$status ne "NONE"} {
+      $inst setPlacementStatus $status
+    }
+  }
+  global_route -end_incremental
+  route_changes
+}
+puts "route repair: [sta::max_slew_violation_count] slew misses at the end"
+
 stage_report 7_3_route_repair
 save_stage 7_3_route_repair
