@@ -383,7 +383,7 @@ revb: $(TOP)/10_revb.gds $(TOP)/10_revb.odb $(REVB)/1_synth.v $(REVB)/design.jso
 
 $(REVB)/revision_b.eco: $(REVB_START).def flow/revision_b.py
 	@mkdir -p $(@D)
-	python3 flow/revision_b.py --def $< --output $@
+	python3 flow/revision_b.py --def $< --grade $(GRADE) --output $@
 
 $(TOP)/10_revb.odb: $(REVB_START).odb $(REVB)/revision_b.eco flow/metal_eco.tcl flow/metal_shapes.tcl flow/report.tcl \
   flow/parasitics.tcl flow/borage_ppu.tcl

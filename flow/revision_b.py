@@ -13,69 +13,77 @@ import re
 import sys
 
 # Design pins that the change reads or drives
-BUFFER = "u_event_buffer.dropped[{}]$_DFF_PP0_/Q"
+BUFFER = "u_event_buffer.dropped[{}]$_DFF_PP0_"
 CORE = "u_apb.u_core."
 ADDRESS = CORE + "command_addr[{}]$_DFFE_PP_/Q"
-READ_DATA = CORE + "rdata[11]$_DFFE_PP_/D"
+WRITE = CORE + "command_write$_DFFE_PP_/Q"
+STATE_HIGH = CORE + "state[1]$_DFFE_PP0P_/Q"
 PERIOD_WRITE = CORE + "period_write$_DFF_PP0_/Q"
 CORE_RESET = CORE + "period_write$_DFF_PP0_/RESET_B"
 REVISION_LOW = CORE + "u_revision.low[0]"
 REVISION_HIGH = CORE + "u_revision.high[0]"
+
+# Where the flag enters the read data, for each grade's netlist
+# Bit 11 of the read data register takes the read multiplexer's output
+# through the register's hold gate. A read of STATUS with the flag set holds
+# one input of the multiplexer's last gates at 0, one with slack to spare:
+#   g115: rdata[11]/D = (nand4 | other half) while loading, and the nand4's C
+#         input (+2.50 ns at the slow corner) held low sets the bit;
+#   g125: rdata[11]/D = (nand3 branch | or2 of two nand4) while loading,
+#         and the first nand4's A input (+1.84 ns) held low sets the bit.
+# That input matters only in a cycle that loads the register, which for a
+# STATUS read is the cycle in state EXECUTE (state[1] low); a load in
+# TEMPLATE_WAIT (state[1] high) writes 0, so the condition carries state[1].
+# The address word 0x01 of the global region (command_addr[11:2] = 1) is
+# taken from decoder nets that the read multiplexer already has, so that the
+# condition is a few gates in one group. Each is named by its driver's pin,
+# with what it reads (aN for command_addr[N]), and whether it is the term
+# itself (pos) or its complement (neg):
+#   g115: _15594_/Y = !(a2 & !a3 & !a4 & !a5), rebuffer14466/X =
+#         !(!a8 & !a9 & !a10 & !a11), rebuffer4069/X = !(!a6 & !a7);
+#   g125: remap13054/Y = !(!a4 & !a5 & ... & !a11), _15120_/Y = a2 & !a3.
+# Their slack in revision A is +1.0 to +4.5 ns at the slow corner, so the
+# load that the change adds costs no path its margin.
+READ = {
+    "g115": {"input": "_16274_/C", "neg": ["_15594_/Y", "rebuffer14466/X", "rebuffer4069/X"], "pos": []},
+    "g125": {"input": "_16253_/A", "neg": ["remap13054/Y"], "pos": ["_15120_/Y"]},
+}
 
 
 def pin(path):
     return "pin:" + path
 
 
-# Gates: name, function, inputs, and optionally the place to look for a group,
-# as x and y in um or an instance to stand near. Inputs are design pins or
-# other gates' names. The drops are registered once near the event buffer,
-# since the path up the strip to the flag is 3.5 mm long.
-STRIP_X = 1737.6
+# Gates: name, function, inputs, and the place to look for a group: an
+# anchor named in ANCHORS, or by default the middle of the gate's inputs.
+# Inputs are design pins or other gates' names.
 GATES = [
-    # Any event dropped in this cycle: DROPPED's increment is not zero
-    ("drop01", "nor2", [pin(BUFFER.format(0)), pin(BUFFER.format(1))]),
-    ("drop23", "nor2", [pin(BUFFER.format(2)), pin(BUFFER.format(3))]),
-    ("drop45", "nor2", [pin(BUFFER.format(4)), pin(BUFFER.format(5))]),
-    ("drop67", "nor2", [pin(BUFFER.format(6)), pin(BUFFER.format(7))]),
-    ("drop89", "nor2", [pin(BUFFER.format(8)), pin(BUFFER.format(9))]),
+    # Any event dropped in this cycle (DROPPED's increment not zero): each
+    # pair of bits where copies of the two come nearest ("pair"), which is at
+    # the counters' adders or at the registers themselves
+    ("drop01", "nor2", [pin(BUFFER.format(0) + "/Q"), pin(BUFFER.format(1) + "/Q")], "pair"),
+    ("drop23", "nor2", [pin(BUFFER.format(2) + "/Q"), pin(BUFFER.format(3) + "/Q")], "pair"),
+    ("drop45", "nor2", [pin(BUFFER.format(4) + "/Q"), pin(BUFFER.format(5) + "/Q")], "pair"),
+    ("drop67", "nor2", [pin(BUFFER.format(6) + "/Q"), pin(BUFFER.format(7) + "/Q")], "pair"),
+    ("drop89", "nor2", [pin(BUFFER.format(8) + "/Q"), pin(BUFFER.format(9) + "/Q")], "pair"),
     ("drop03", "nand2", ["drop01", "drop23"]),
     ("drop47", "nand2", ["drop45", "drop67"]),
     ("none07", "nor2", ["drop03", "drop47"]),
     ("dropped", "nand2", ["none07", "drop89"]),
     ("dropping", "flop", ["dropped", pin(CORE_RESET)]),
 
-    # Up the east strip to the APB
-    ("dropped_1", "buf", ["dropping"], (STRIP_X, 700.0)),
-    ("dropped_2", "buf", ["dropped_1"], (STRIP_X, 1300.0)),
-    ("dropped_3", "buf", ["dropped_2"], (STRIP_X, 1900.0)),
-    ("dropped_4", "buf", ["dropped_3"], (STRIP_X, 2500.0)),
-    ("dropped_5", "buf", ["dropped_4"], (STRIP_X, 3100.0)),
+    # Sticky flag beside the PERIOD write strobe, cleared by it and by the
+    # core reset; the registered drops come up the strip through buffers
+    # ("strip" gates are made by strip_buffers below)
+    ("held", "nor2", ["flag", "strip"], "apb"),
+    ("flag_next", "nor2", ["held", pin(PERIOD_WRITE)], "apb"),
+    ("flag", "flop", ["flag_next", pin(CORE_RESET)], "apb"),
+    ("flag_low", "inv", ["flag"], "apb"),
 
-    # Sticky flag, cleared by the PERIOD write strobe and the core reset
-    ("held", "nor2", ["flag", "dropped_5"]),
-    ("flag_next", "nor2", ["held", pin(PERIOD_WRITE)]),
-    ("flag", "flop", ["flag_next", pin(CORE_RESET)]),
-    ("flag_low", "inv", ["flag"]),
-
-    # STATUS read in EXECUTE: address word 0x01, no write, state 2'b01
-    ("zero_11_10", "nor2", [pin(ADDRESS.format(11)), pin(ADDRESS.format(10))]),
-    ("zero_9_8", "nor2", [pin(ADDRESS.format(9)), pin(ADDRESS.format(8))]),
-    ("zero_7_6", "nor2", [pin(ADDRESS.format(7)), pin(ADDRESS.format(6))]),
-    ("zero_5_4", "nor2", [pin(ADDRESS.format(5)), pin(ADDRESS.format(4))]),
-    ("zero_3_write", "nor2", [pin(ADDRESS.format(3)), pin(CORE + "command_write$_DFFE_PP_/Q")]),
-    ("flag_idle", "nor2", [pin(CORE + "state[1]$_DFFE_PP0P_/Q"), "flag_low"]),
-    ("word_execute", "nand2", [pin(ADDRESS.format(2)), pin(CORE + "state[0]$_DFFE_PP0P_/Q")]),
-    ("high_zero", "nand2", ["zero_11_10", "zero_9_8"]),
-    ("middle_zero", "nand2", ["zero_7_6", "zero_5_4"]),
-    ("low_flag", "nand2", ["zero_3_write", "flag_idle"]),
-    ("upper", "nor2", ["high_zero", "middle_zero"]),
-    ("lower", "nor2", ["low_flag", "word_execute"]),
-
-    # The flag into the read data register's bit 11
-    ("read_low", "aoi21", ["upper", "lower", pin(READ_DATA)], READ_DATA.rsplit("/", 1)[0]),
-    ("read_data", "inv", ["read_low"], READ_DATA.rsplit("/", 1)[0]),
 ]
+
+# Drops travel at most this far between buffers up the strip (um)
+STRIP_STEP = 550.0
 
 # Spare cells that can do each function: kind, input pins in order, output
 # pin, and pins to tie high instead of low
@@ -86,6 +94,9 @@ CELLS = {
     "buf": [("buf", ["A"], "X", [])],
     "aoi21": [("aoi21", ["A1", "A2", "B1"], "Y", [])],
     "flop": [("flop", ["D", "RESET_B"], "Q", [])],
+    # held low while S is high (A1 on its tie-low), or while S is low (A0)
+    "mux_low": [("mux2", ["A0", "S"], "X", [])],
+    "mux_pass": [("mux2", ["A1", "S"], "X", [])],
 }
 
 
@@ -95,6 +106,9 @@ def unescape(name):
 
 HELD = ("Metal5", "TopMetal1", "TopMetal2", "Via4", "TopVia1", "TopVia2")
 MAX_FANOUT = 8
+# A copy with wires on the upper masks is taken only where it is this much
+# nearer (um) than one without
+HELD_DETOUR = 100.0
 
 
 def read_def(path):
@@ -138,26 +152,54 @@ def read_def(path):
 
 
 def copies(net, nets, masters, pin_index):
-    """Nets that carry the same signal: from the root above any buffers that
-    drive this net, every net that buffers drive, each with a pin on it."""
+    """Nets that carry the same signal: from the root above any buffers or
+    inverter pairs that drive this net, every net that buffers or inverter
+    pairs drive, each with the pin that drives it."""
+    def kind(instance):
+        master = masters.get(instance, "")
+        return "buf" if master.startswith("sg13g2_buf_") else "inv" if master.startswith("sg13g2_inv_") else None
+
+    def driver(name):
+        found = [(i, p) for i, p in nets[name] if p in ("X", "Y") and kind(i)]
+        return found[0] if found else (None, None)
+
     for _ in range(50):
-        drivers = [i for i, p in nets[net] if p == "X" and masters.get(i, "").startswith("sg13g2_buf_")]
-        if not drivers or (drivers[0], "A") not in pin_index:
+        instance, _pin = driver(net)
+        if instance is None or (instance, "A") not in pin_index:
             break
-        net = pin_index[(drivers[0], "A")]
-    found = [(net, None)]
-    for current, _ in found:
+        above = pin_index[(instance, "A")]
+        if kind(instance) == "buf":
+            net = above
+            continue
+        second, _pin = driver(above)
+        if second is None or kind(second) != "inv" or (second, "A") not in pin_index:
+            break
+        net = pin_index[(second, "A")]
+    found = [(net, None, 0)]
+    seen = {net}
+    for current, _, parity in found:
         for instance, pin_name in nets[current]:
-            if pin_name == "A" and masters.get(instance, "").startswith("sg13g2_buf_"):
-                output = pin_index.get((instance, "X"))
-                if output and output not in [name for name, _ in found]:
-                    found.append((output, instance + "/X"))
-    return found
+            if pin_name != "A" or not kind(instance):
+                continue
+            output = pin_index.get((instance, "X" if kind(instance) == "buf" else "Y"))
+            if output and output not in seen:
+                seen.add(output)
+                found.append((output, instance + ("/X" if kind(instance) == "buf" else "/Y"),
+                              parity ^ (kind(instance) == "inv")))
+    return [(name, drive) for name, drive, parity in found if parity == 0]
+
+
+def centre_of(points):
+    points = sorted(points)
+    xs = sorted(x for x, _ in points)
+    ys = sorted(y for _, y in points)
+    return (xs[len(xs) // 2], ys[len(ys) // 2])
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True, help="the revision A layout of the top")
+    parser.add_argument("--grade", required=True, choices=sorted(READ))
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
     places, masters, nets, layers = read_def(arguments.layout)
@@ -165,37 +207,39 @@ def main():
     for name, pins in nets.items():
         for pin in pins:
             pin_index[pin] = name
+    notes = []
+
+    def net_of(path):
+        instance, pin_name = path.rsplit("/", 1)
+        if (instance, pin_name) not in pin_index:
+            sys.exit("revision_b: no net on " + path)
+        return pin_index[(instance, pin_name)]
 
     def tap(signal, centre):
-        """A pin on the copy of a signal nearest the gate whose wires keep off the held masks."""
-        instance, pin_name = signal[4:].rsplit("/", 1)
-        if (instance, pin_name) not in pin_index:
-            sys.exit("revision_b: no net on " + signal[4:])
-        net = pin_index[(instance, pin_name)]
-        if signal[4:] == READ_DATA:
-            return signal
+        """A pin on the copy of a signal nearest the gate, with room under
+        the fanout limit, and keeping off nets with wires on the upper masks
+        where another copy is within HELD_DETOUR."""
+        net = net_of(signal[4:])
         best = None
         for name, driver in copies(net, nets, masters, pin_index):
             points = [places[i] for i, _ in nets[name] if i in places]
             distance = min(math.dist(point, centre) for point in points) if points else 1e9
             held = bool(layers[name] & set(HELD))
             full = len(nets[name]) - 1 >= MAX_FANOUT
-            key = (full, held, distance)
+            key = (full, distance + (HELD_DETOUR if held else 0.0))
             if best is None or key < best[0]:
-                best = (key, name, driver)
-        (full, held, distance), name, driver = best
+                best = (key, name, driver, held)
+        (full, _), name, driver, held = best
         if full:
             notes.append("# %s: every copy drives %d loads already" % (signal[4:], MAX_FANOUT))
         if held:
-            notes.append("# %s: every copy has wires on %s" % (signal[4:], " ".join(sorted(layers[name] & set(HELD)))))
+            notes.append("# %s: the copy taken has wires on %s" % (signal[4:], " ".join(sorted(layers[name] & set(HELD)))))
         if driver is None:
-            root = [i + "/" + p for i, p in nets[name] if (i, p) == (instance, pin_name)]
-            driver = root[0] if root else [i + "/" + p for i, p in nets[name]][0]
+            return signal
         return "pin:" + driver
 
-    notes = []
     groups = {}
-    for name, place in places.items():
+    for name in places:
         match = re.match(r"(spare_g\d+)_(\w+?)_(\d+)$", name)
         if match:
             groups.setdefault(match.group(1), {}).setdefault(match.group(2), []).append(name)
@@ -206,30 +250,57 @@ def main():
         points = [places[name] for kind in cells.values() for name in kind]
         centres[group] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
+    # Anchors: where the drop bits meet (their loads, buffers and scan
+    # inputs left out), the APB core's command registers, and the read
+    # multiplexer's gate
+    read = READ[arguments.grade]
+    read_input = read["input"]
+    read_instance = read_input.rsplit("/", 1)[0]
+    decoders = [path.rsplit("/", 1)[0] for path in read["neg"] + read["pos"]]
+    for instance in [read_instance] + decoders:
+        if instance not in places:
+            sys.exit("revision_b: no instance " + instance)
+    drop_loads = []
+    for bit in range(10):
+        for name, _ in copies(net_of(BUFFER.format(bit) + "/Q"), nets, masters, pin_index):
+            drop_loads += [places[i] for i, p in nets[name]
+                           if i in places and p not in ("SCD", "Q", "X", "Y")
+                           and not masters.get(i, "").startswith(("sg13g2_buf_", "sg13g2_inv_"))]
+    command = [ADDRESS.format(bit) for bit in range(2, 12)] + [WRITE, PERIOD_WRITE]
+    for path in command:
+        if path.rsplit("/", 1)[0] not in places:
+            sys.exit("revision_b: no instance " + path)
+    anchors = {
+        "drops": centre_of(drop_loads),
+        "apb": centre_of([places[path.rsplit("/", 1)[0]] for path in command]),
+        "read": places[read_instance],
+        "decode": centre_of([places[instance] for instance in decoders]),
+    }
+
+    def nearest_pair(signals):
+        """The middle of the nearest two pins on copies of two signals, a copy
+        with wires on the upper masks counting HELD_DETOUR further."""
+        options = []
+        for signal in signals:
+            points = []
+            for name, _ in copies(net_of(signal[4:]), nets, masters, pin_index):
+                if len(nets[name]) - 1 >= MAX_FANOUT:
+                    continue
+                extra = HELD_DETOUR / 2 if layers[name] & set(HELD) else 0.0
+                points += [(places[i], extra) for i, _ in nets[name] if i in places]
+            if not points:
+                sys.exit("revision_b: no copy of %s with room" % signal[4:])
+            options.append(points)
+        (a, extra_a), (b, extra_b) = min(((p, q) for p in options[0] for q in options[1]),
+                                        key=lambda pair: math.dist(pair[0][0], pair[1][0]) + pair[0][1] + pair[1][1])
+        return ((a[0] + b[0]) / 2, (a[1] + b[1]) / 2)
+
     taken = set()
     placed = {}
-    lines = ["# Revision B, metal-only, written by flow/revision_b.py from " + arguments.layout, ""]
-    lines += ["net revb_" + gate[0] for gate in GATES]
-    for gate in GATES:
-        name, function, inputs = gate[:3]
-        sources = []
-        for signal in inputs:
-            if signal.startswith("pin:") and signal.endswith("/RESET_B"):
-                continue
-            if signal.startswith("pin:"):
-                instance = signal[4:].rsplit("/", 1)[0]
-                if instance not in places:
-                    sys.exit("revision_b: no instance " + instance)
-                sources.append(places[instance])
-            elif signal in placed:
-                sources.append(placed[signal])
-        if len(gate) > 3:
-            target = places[gate[3]] if isinstance(gate[3], str) else gate[3]
-        elif sources:
-            target = (sum(x for x, _ in sources) / len(sources), sum(y for _, y in sources) / len(sources))
-        else:
-            sys.exit("revision_b: gate %s has no placed input" % name)
+    names = []
+    edits = []
 
+    def build(name, function, inputs, target):
         choice = None
         for group in sorted(groups, key=lambda g: math.dist(centres[g], target)):
             for kind, pins, output, high in CELLS[function]:
@@ -244,38 +315,114 @@ def main():
         group, cell, pins, output, high = choice
         taken.add(cell)
         placed[name] = centres[group]
-
-        lines.append("")
-        lines.append("# %s = %s(%s) in %s" % (name, function, ", ".join(inputs), cell))
-        lines.append("connect %s/%s revb_%s" % (cell, output, name))
+        names.append(name)
+        edits.append("")
+        edits.append("# %s = %s(%s) in %s" % (name, function, ", ".join(inputs), cell))
+        edits.append("connect %s/%s revb_%s" % (cell, output, name))
         for pin_name, signal in zip(pins, inputs):
-            lines.append("disconnect %s/%s" % (cell, pin_name))
-            if signal.startswith("pin:"):
+            edits.append("disconnect %s/%s" % (cell, pin_name))
+            if signal == "read_input_old":
+                signal = "pin:" + read_input
+            elif signal.startswith("exact:"):
+                signal = "pin:" + signal[6:]
+            elif signal.startswith("pin:"):
                 signal = tap(signal, centres[group])
             else:
-                signal = "revb_" + signal
-            lines.append("connect %s/%s %s" % (cell, pin_name, signal))
+                signal = "revb_" + aliases.get(signal, signal)
+            edits.append("connect %s/%s %s" % (cell, pin_name, signal))
         for pin_name in high:
-            lines.append("disconnect %s/%s" % (cell, pin_name))
-            lines.append("connect %s/%s %s_tiehi_0_out" % (cell, pin_name, group))
+            edits.append("disconnect %s/%s" % (cell, pin_name))
+            edits.append("connect %s/%s %s_tiehi_0_out" % (cell, pin_name, group))
 
-    # The read data register takes the new bit
-    lines += ["", "# Read data bit 11", "disconnect " + READ_DATA, "connect %s revb_read_data" % READ_DATA]
+    aliases = {}
+    for gate in GATES:
+        name, function, inputs = gate[:3]
+        if len(gate) > 3 and gate[3] == "pair":
+            target = nearest_pair(inputs)
+        elif len(gate) > 3:
+            target = anchors[gate[3]]
+        else:
+            sources = []
+            for signal in inputs:
+                if signal.startswith(("pin:", "exact:")) and not signal.endswith("/RESET_B"):
+                    sources.append(places[signal.split(":", 1)[1].rsplit("/", 1)[0]])
+                elif signal in placed:
+                    sources.append(placed[signal])
+            if not sources:
+                sys.exit("revision_b: gate %s has no placed input" % name)
+            target = (sum(x for x, _ in sources) / len(sources), sum(y for _, y in sources) / len(sources))
+        build(name, function, inputs, target)
+
+        # The registered drops go up the strip through buffers no further
+        # apart than STRIP_STEP
+        if name == "dropping":
+            start, end = placed["dropping"], anchors["apb"]
+            steps = max(1, math.ceil(math.dist(start, end) / STRIP_STEP))
+            previous = "dropping"
+            for step in range(1, steps):
+                point = (start[0] + (end[0] - start[0]) * step / steps, start[1] + (end[1] - start[1]) * step / steps)
+                build("strip_%d" % step, "buf", [previous], point)
+                previous = "strip_%d" % step
+            aliases["strip"] = previous
+
+    # STATUS read with the flag set: the decoder nets, no write, state[1]
+    # low and the flag, as one AND of NOR2 and NAND2 gates near the
+    # decoders: pairs of complements go into a NOR2, pairs of terms into a
+    # NAND2, and an inverter where one of each is left. The last gate gives
+    # the condition or its complement, and the multiplexer input is held low
+    # accordingly.
+    negative = ["pin:" + WRITE] + ["exact:" + path for path in read["neg"][:1]] + ["pin:" + STATE_HIGH, "flag_low"] \
+        + ["exact:" + path for path in read["neg"][1:]]
+    positive = ["exact:" + path for path in read["pos"]]
+    count = 0
+    while len(negative) + len(positive) > 1:
+        count += 1
+        name = "status_%d" % count
+        if len(negative) >= 2:
+            build(name, "nor2", negative[:2], anchors["decode"])
+            negative = negative[2:]
+            positive.append(name)
+        elif len(positive) >= 2:
+            build(name, "nand2", positive[:2], anchors["decode"])
+            positive = positive[2:]
+            negative.append(name)
+        else:
+            build(name, "inv", negative, anchors["decode"])
+            negative = []
+            positive.append(name)
+    # The condition goes to the multiplexer through buffers no further apart
+    # than STRIP_STEP, the first beside the last gate
+    final = (positive + negative)[0]
+    start, end = placed[final], anchors["read"]
+    steps = max(1, math.ceil(math.dist(start, end) / STRIP_STEP))
+    previous = final
+    for step in range(steps):
+        point = (start[0] + (end[0] - start[0]) * step / steps, start[1] + (end[1] - start[1]) * step / steps)
+        build("status_flag_%d" % (step + 1), "buf", [previous], point)
+        previous = "status_flag_%d" % (step + 1)
+    build("read_input", "mux_low" if positive else "mux_pass", ["read_input_old", previous], anchors["read"])
+
+    # The read multiplexer's input takes the held copy
+    edits += ["", "# The read multiplexer input " + read_input, "disconnect " + read_input,
+              "connect %s revb_read_input" % read_input]
 
     # REVISION bit 0 moves to its tie-high cell
     loads = [(instance, pin_name) for instance, pin_name in nets.get(REVISION_LOW, []) if not instance.endswith(".u_low")]
     if not loads or REVISION_HIGH not in nets:
         sys.exit("revision_b: cannot find the loads of " + REVISION_LOW)
-    lines += ["", "# REVISION[0] reads its tie-high cell"]
+    edits += ["", "# REVISION[0] reads its tie-high cell"]
     for instance, pin_name in loads:
-        lines.append("disconnect %s/%s" % (instance, pin_name))
-        lines.append("connect %s/%s %s" % (instance, pin_name, REVISION_HIGH))
+        edits.append("disconnect %s/%s" % (instance, pin_name))
+        edits.append("connect %s/%s %s" % (instance, pin_name, REVISION_HIGH))
 
-    lines[1:1] = notes
+    lines = ["# Revision B, metal-only, written by flow/revision_b.py from " + arguments.layout]
+    lines += notes
+    lines += ["# anchor %s at %.1f %.1f" % (key, x, y) for key, (x, y) in sorted(anchors.items())]
+    lines += [""] + ["net revb_" + name for name in names] + edits
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("revision_b: %d gates in %d spare groups, written to %s" % (
-        len(GATES), len({c.rsplit("_", 2)[0] for c in taken}), arguments.output))
+        len(names), len({c.rsplit("_", 2)[0] for c in taken}), arguments.output))
 
 
 if __name__ == "__main__":
