@@ -119,3 +119,36 @@ check-faults: $(BUILD)/ppu_lane/5_3_place.odb $(BUILD)/ppu_lane/final.odb
 	  $(CHECK_SHELL) $(CASES)/checks_chain_clocks/late_flop.tcl > $(CHECKS)/faults/lane_late.log 2>&1
 	$(call expect_failure,chain_clocks,scripts/checks/chain_clocks.tcl,LEVEL=ppu_lane CORNER=slow \
 	  LAYOUT=$(CHECKS)/faults/lane_late.odb,chain 3 flop 100 is clocked)
+
+# Revision B of the top (make revb-checks, after its sign-off run): both
+# levels flat at each mode and corner, insertion and the top's scan chain
+# clocks on revision B's sign-off extraction, the top's hold buffers and
+# spare cells on its layout, and the scan shift through its netlist. Logs
+# are named revb_*.
+REVB_SIGNOFF = build/signoff/borage_ppu-revb$(SIGNOFF_SUFFIX)
+REVB_LAYOUT = $(BUILD)/borage_ppu/10_revb.odb
+revb_spef = $(firstword $(wildcard $(REVB_SIGNOFF)/parasitics/$(1)*.spef) $(REVB_SIGNOFF)/parasitics/$(1).spef)
+
+.PHONY: revb-checks
+revb-checks: $(addprefix revb-check-flat-timing-,$(FLAT_RUNS)) revb-check-insertion revb-check-hold-buffers \
+  $(addprefix revb-check-chain-clocks-,slow fast) revb-check-spares
+	$(MAKE) scan-check-top SCAN_TOP_NETLIST=$(REVB_SIGNOFF)/layout/final.v SCAN_CHECK=$(BUILD)/scan_check_revb
+
+revb-check-flat-timing-%:
+	$(call run_check,revb_flat_timing_$*,scripts/checks/flat_timing.tcl,MODE=$(word 1,$(subst -, ,$*)) \
+	  CORNER=$(word 2,$(subst -, ,$*)) TOP_NETLIST=$(REVB_SIGNOFF)/layout/final.v \
+	  TOP_SPEF=$(call revb_spef,$(word 2,$(subst -, ,$*))) REPORTS=$(CHECKS)/revb_flat_timing)
+
+revb-check-insertion:
+	$(call run_check,revb_insertion,scripts/checks/insertion.tcl,SCOPE=flat TOP_NETLIST=$(REVB_SIGNOFF)/layout/final.v \
+	  TOP_SPEF=$(call revb_spef,slow))
+
+revb-check-hold-buffers:
+	$(call run_check,revb_hold_buffers,scripts/checks/hold_buffers.tcl,LEVEL=borage_ppu LAYOUT=$(REVB_LAYOUT))
+
+revb-check-chain-clocks-%:
+	$(call run_check,revb_chain_clocks_$*,scripts/checks/chain_clocks.tcl,LEVEL=borage_ppu CORNER=$* \
+	  LAYOUT=$(REVB_LAYOUT) SPEF=$(call revb_spef,$*))
+
+revb-check-spares:
+	$(call run_check,revb_spares,scripts/checks/spares.tcl,LEVEL=borage_ppu LAYOUT=$(REVB_LAYOUT))
