@@ -254,7 +254,10 @@ $(LANE)/6_abstract/ppu_lane.lef: $(LANE)/6_abstract/ppu_lane_slow.lib ;
 # Every level is rebuilt from its RTL to GDS, then each is judged, the lane
 # first, and the project's own checks run on the results. At the release
 # grade the ECO of eco/borage_ppu.eco is then built on the routed top, on the
-# top's sign-off extraction, and judged whole as borage_ppu-eco. Every step
+# top's sign-off extraction, and judged whole as borage_ppu-eco. Revision B
+# is then built on the release grade's ECO layout (the faster grade's routed
+# top), judged whole as borage_ppu-revb, and given the own checks that apply
+# to a metal-only change of the top (revb-checks). Every step
 # runs even when an earlier one fails, and the target fails if any did.
 .PHONY: signoff
 # SIGNOFF_FLAGS=--release applies the release bars in every run.
@@ -271,6 +274,7 @@ ifeq ($(GRADE),g115)
 endif
 	rm -rf $(REVB)
 	$(MAKE) revb-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || echo borage_ppu-revb >> $(BUILD)/signoff.failed
+	$(MAKE) -k revb-checks || echo checks-revb >> $(BUILD)/signoff.failed
 	$(MAKE) -k checks scan-check xprop-check || echo checks >> $(BUILD)/signoff.failed
 	$(MAKE) -k $(OFFSET_DOC) handoff-compare || echo listing >> $(BUILD)/signoff.failed
 	@! test -e $(BUILD)/signoff.failed || { echo "sign-off failed: $$(tr '\n' ' ' < $(BUILD)/signoff.failed)"; exit 1; }
