@@ -555,10 +555,12 @@ decides this. At the top, clk_core reaches the registers from five trunk taps. T
 tap are chained together, with a lock-up latch beside the launching flop at each change of tap, and
 since placement still moves some flops into another tap's reach, the taps are matched closely
 enough (see `Clock trees and offsets`_) that a link between taps stays within 0.3 ns. Within a tap's
-reach the tree's leaves can still spread by more than that: once the top's tree is built, every link
-whose capturing flop is clocked more than 0.25 ns after its launching flop (slow corner, placement
-wires, 0.05 ns kept for the routes) gets a lock-up latch on the launching flop's clock, beside the
-capturing flop (``flow/scan_late.tcl``, listed in ``6_cts_lockups.txt``). These latches stay inside
+reach the tree's leaves can still spread by more than that: every link whose capturing flop is
+clocked more than 0.25 ns after its launching flop at the slow corner gets a lock-up latch on the
+launching flop's clock, beside the capturing flop, once when the top's tree is built (placement
+wires) and again on the routed top's extraction before the last repairs, since the routes moved
+some links by 0.13 ns (``flow/scan_late.tcl``, listed in ``6_cts_lockups.txt`` and
+``7_3_lockups.txt``). These latches stay inside
 clk_core and are timed in every mode like any other register. No chain ends on a synchronizer stage, since
 the scan output would then read a synchronizer in functional mode. Clock gates are ``ppu_clock_gate``
 on sg13g2_slgcp_1, with ``scan_en`` on SCE. The SRAMs' BIST inputs are tied inactive, and their delay

@@ -47,9 +47,9 @@ set lockup_cell sg13g2_dllrq_1
 set domain_order {adc_clk ro_clk pclk clk_core}
 set scan_after_block ppu_lane
 set scan_tap_domain clk_core
-# Once the tree is built, a link clocked more than this late (ns, slow corner,
-# placement wires) gets a lock-up latch (flow/scan_late.tcl): 0.05 ns under
-# the specification's 0.3 ns, for the change from placement to routed wires.
+# A scan link clocked more than this late (ns, slow corner) gets a lock-up
+# latch (flow/scan_late.tcl), once the tree is built and again on the routed
+# wires: 0.05 ns under the specification's 0.3 ns, for the last repairs.
 set scan_late_limit 0.25
 
 # Placement

@@ -302,7 +302,7 @@ foreach item $early_buffers {
 # Scan links that the tree made late get lock-up latches (flow/scan_late.tcl)
 if {[info exists scan_late_limit]} {
   source flow/scan_late.tcl
-  scan_late_lockups $scan_late_limit
+  scan_late_lockups $scan_late_limit scan_late_lockup 6_cts_lockups.txt 1
 }
 detailed_placement
 estimate_parasitics -placement

@@ -21,6 +21,13 @@ read_corner_parasitics $level_dir/7_3_routed.spef
 # 0.6 ns, so SRAM inputs are buffered by hand. Cells that the repairs add or
 # resize are routed again at the end.
 global_route -start_incremental
+
+# Scan links that the routes made late get lock-up latches (flow/scan_late.tcl)
+if {[info exists scan_late_limit]} {
+  source flow/scan_late.tcl
+  scan_late_lockups $scan_late_limit scan_route_lockup 7_3_lockups.txt 0
+}
+
 set_dont_use $repair_dont_use
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 

@@ -1,16 +1,19 @@
 # Lock-up latches for scan links that the clock tree makes late
 #
 # Within one clock domain a chain needs no latch as long as no flop is
-# clocked more than scan_late_limit after the flop that shifts into it
-# (Borage-PPU specification, Test). Stitching comes before the tree, so the
-# arrivals are known only here. Each link launched by a flop is timed on the
-# placement's wires with the tree built, and a link whose capturing flop is
-# clocked later than its launching flop by more than the limit gets a lock-up
-# latch on the launching flop's clock net (or the net above it where that net
-# has no room under the fanout limit), placed beside the capturing flop. The
-# latches are named scan_late_lockup_N, apart from the stitching's latches at
-# changes of domain, since these stay inside one clock and are timed as such
-# in every mode. The links and the latches are listed in LEVEL/6_cts_lockups.txt.
+# clocked more than 0.3 ns after the flop that shifts into it (Borage-PPU
+# specification, Test). Stitching comes before the tree, so the arrivals are
+# known only later. Each link launched by a flop is timed at the slow corner,
+# and a link whose capturing flop is clocked later than its launching flop by
+# more than the limit gets a lock-up latch on the launching flop's clock net
+# (or the net above it where that net has no room under the fanout limit),
+# placed beside the capturing flop. It runs twice: once the tree is built, on
+# the placement's wires, and again on the routed top's extraction before the
+# repair on routed wires, since the routes moved some links by 0.13 ns. The
+# latches are named by the stage (scan_late_lockup_N, scan_route_lockup_N),
+# apart from the stitching's latches at changes of domain, since these stay
+# inside one clock and are timed as such in every mode. The links and the
+# latches are listed in LEVEL/6_cts_lockups.txt and LEVEL/7_3_lockups.txt.
 
 proc scan_late_driver {iterm} {
   # The flop that launches into a scan input, through buffers, delay cells
@@ -59,13 +62,18 @@ proc scan_late_clock_net {flop} {
   error "scan_late: no clock net with room above [$flop getName]"
 }
 
-proc scan_late_lockups {limit} {
+# prefix names the latches and report the list in LEVEL; with estimate
+# set, the wires are estimated from the placement, and otherwise the
+# parasitics already read are used.
+proc scan_late_lockups {limit prefix report_name estimate} {
   global level_dir
   set block [ord::get_db_block]
   set db [ord::get_db]
   set latch_master [$db findMaster $::lockup_cell]
   set tie_master [$db findMaster sg13g2_tiehi]
-  estimate_parasitics -placement
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
 
   set links {}
   foreach inst [$block getInsts] {
@@ -84,17 +92,17 @@ proc scan_late_lockups {limit} {
     }
   }
 
-  set report [open $level_dir/6_cts_lockups.txt w]
-  puts $report "Scan links clocked more than $limit ns late once the tree is built (slow corner, placement wires)"
+  set report [open $level_dir/$report_name w]
+  puts $report "Scan links clocked more than $limit ns late (slow corner, [expr {$estimate ? "placement wires" : "extracted wires"}])"
   set count 0
   foreach link [lsort -real -decreasing -index 0 $links] {
     lassign $link late launch capture
     set scan_in [$capture findITerm SCD]
     set data [$scan_in getNet]
-    set latch [odb::dbInst_create $block $latch_master "scan_late_lockup_$count"]
-    set tie [odb::dbInst_create $block $tie_master "scan_late_lockup_tie_$count"]
-    set tie_net [odb::dbNet_create $block "scan_late_lockup_tie_${count}_hi"]
-    set latch_net [odb::dbNet_create $block "scan_late_lockup_${count}_q"]
+    set latch [odb::dbInst_create $block $latch_master "${prefix}_$count"]
+    set tie [odb::dbInst_create $block $tie_master "${prefix}_tie_$count"]
+    set tie_net [odb::dbNet_create $block "${prefix}_tie_${count}_hi"]
+    set latch_net [odb::dbNet_create $block "${prefix}_${count}_q"]
     set clock [scan_late_clock_net $launch]
     [$tie findITerm L_HI] connect $tie_net
     [$latch findITerm RESET_B] connect $tie_net
@@ -114,5 +122,5 @@ proc scan_late_lockups {limit} {
   }
   puts $report "$count lock-up latches added"
   close $report
-  puts "scan_late: $count lock-up latches added for links over $limit ns"
+  puts "scan_late: $count lock-up latches added for links over $limit ns ($prefix)"
 }
