@@ -257,7 +257,8 @@ $(LANE)/6_abstract/ppu_lane.lef: $(LANE)/6_abstract/ppu_lane_slow.lib ;
 # top's sign-off extraction, and judged whole as borage_ppu-eco. Revision B
 # is then built on the release grade's ECO layout (the faster grade's routed
 # top), judged whole as borage_ppu-revb, and given the own checks that apply
-# to a metal-only change of the top (revb-checks). Every step
+# to a metal-only change of the top (revb-checks). The flat own checks judge
+# the release grade's ECO layout, that grade's revision A. Every step
 # runs even when an earlier one fails, and the target fails if any did.
 .PHONY: signoff
 # SIGNOFF_FLAGS=--release applies the release bars in every run.
@@ -275,7 +276,8 @@ endif
 	rm -rf $(REVB)
 	$(MAKE) revb-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || echo borage_ppu-revb >> $(BUILD)/signoff.failed
 	$(MAKE) -k revb-checks || echo checks-revb >> $(BUILD)/signoff.failed
-	$(MAKE) -k checks scan-check xprop-check || echo checks >> $(BUILD)/signoff.failed
+	$(MAKE) -k checks scan-check xprop-check $(if $(filter g115,$(GRADE)),TOP_RUN=borage_ppu-eco) \
+	  || echo checks >> $(BUILD)/signoff.failed
 	$(MAKE) -k $(OFFSET_DOC) handoff-compare || echo listing >> $(BUILD)/signoff.failed
 	@! test -e $(BUILD)/signoff.failed || { echo "sign-off failed: $$(tr '\n' ' ' < $(BUILD)/signoff.failed)"; exit 1; }
 

@@ -86,7 +86,11 @@ Flat timing
 The top's netlist is linked with the lane's netlist under ``u_lane0`` to ``u_lane3``, and each level's
 SPEF is read, the lane's once for each instance with ``read_spef -path``. By default these are the
 final netlists and the extraction of each level's sign-off run (``build/signoff/LEVEL/layout/final.v``
-and ``parasitics/CORNER*.spef``). The check fails when any driver with a load lacks parasitics. Outputs
+and ``parasitics/CORNER*.spef``). ``TOP_RUN`` names another sign-off run of the top: ``make signoff``
+at the release grade sets it to ``borage_ppu-eco``, since the layout after the hold ECO is that grade's
+revision A, and ``make revb-checks`` reads revision B's run. On the release grade's layout before the
+ECO, flat hold in mode shift at the slow corner reads -0.011 ns, from ``apb_wdata[23]`` into its
+holding register, which the ECO's delay cell repairs. The check fails when any driver with a load lacks parasitics. Outputs
 that drive nothing, such as the SRAMs' unused read ports, have none to extract and are counted apart. Clocks are
 propagated, and the top's constraints of the mode are read as committed. The lane's constraints are
 then read again inside each lane instance for their exceptions alone, since clocks, derates and

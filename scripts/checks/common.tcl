@@ -112,9 +112,12 @@ proc load_level {level corner mode} {
 # Each lane instance gets the lane's own netlist and SPEF.
 proc load_flat {corner mode} {
   global signoff_suffix
-  set top_netlist [need_file [setting TOP_NETLIST build/signoff/borage_ppu$signoff_suffix/layout/final.v] "top netlist"]
+  # TOP_RUN names the top's sign-off run: at the release grade the layout
+  # after the hold ECO (borage_ppu-eco) is the grade's revision A.
+  set top_run [setting TOP_RUN borage_ppu$signoff_suffix]
+  set top_netlist [need_file [setting TOP_NETLIST build/signoff/$top_run/layout/final.v] "top netlist"]
   set lane_netlist [need_file [setting LANE_NETLIST build/signoff/ppu_lane$signoff_suffix/layout/final.v] "lane netlist"]
-  set top_spef [need_file [setting TOP_SPEF [spef_of borage_ppu $corner]] "top parasitics"]
+  set top_spef [need_file [setting TOP_SPEF [run_spef $top_run $corner]] "top parasitics"]
   set lane_spef [need_file [setting LANE_SPEF [spef_of ppu_lane $corner]] "lane parasitics"]
   puts "netlists: $top_netlist $lane_netlist"
   puts "parasitics: $top_spef $lane_spef"
@@ -177,7 +180,11 @@ proc require_parasitics {} {
 # The flat check takes signoff's extraction of each level by default.
 proc spef_of {level corner} {
   global signoff_suffix
-  set pattern build/signoff/$level$signoff_suffix/parasitics/$corner*.spef
+  return [run_spef $level$signoff_suffix $corner]
+}
+
+proc run_spef {run corner} {
+  set pattern build/signoff/$run/parasitics/$corner*.spef
   set found [glob -nocomplain $pattern]
   return [expr {[llength $found] == 1 ? [lindex $found 0] : $pattern}]
 }
