@@ -170,13 +170,13 @@ $(BUILD)/$(1)/5_3_place.odb: $(BUILD)/$(1)/5_2_scan_stitch.odb $(BUILD)/$(1)/sum
 	@cat $(BUILD)/$(1)/place_report.txt
 
 $(BUILD)/$(1)/sums/clock_tree.sum: FORCE
-	$$(call sums,,$$($(1)_COMMON) $$($(1)_MODE_SDCS) flow/clock_tree.tcl flow/report.tcl tools/pnr_options.tcl $$($(1)_TRUNK),Clock tree,flow/$(1).tcl)
+	$$(call sums,,$$($(1)_COMMON) $$($(1)_MODE_SDCS) flow/clock_tree.tcl flow/scan_late.tcl flow/report.tcl tools/pnr_options.tcl $$($(1)_TRUNK),Clock tree Scan,flow/$(1).tcl)
 $(BUILD)/$(1)/sums/global_route.sum: FORCE
 	$$(call sums,,$$($(1)_COMMON) $$($(1)_MODE_SDCS) flow/global_route.tcl flow/report.tcl,Clock tree Routing Global route,flow/$(1).tcl)
 $(BUILD)/$(1)/sums/route.sum: FORCE
 	$$(call sums,,$$($(1)_COMMON) flow/detail_route.tcl,Routing,flow/$(1).tcl)
 $(BUILD)/$(1)/sums/route_repair.sum: FORCE
-	$$(call sums,,$$($(1)_COMMON) $$($(1)_MODE_SDCS) flow/route_repair.tcl flow/report.tcl flow/parasitics.tcl,Routing Global route,flow/$(1).tcl)
+	$$(call sums,,$$($(1)_COMMON) $$($(1)_MODE_SDCS) flow/route_repair.tcl flow/scan_late.tcl flow/report.tcl flow/parasitics.tcl,Routing Global route Scan,flow/$(1).tcl)
 $(BUILD)/$(1)/sums/finish.sum: FORCE
 	$$(call sums,,$$($(1)_COMMON) $$($(1)_MODE_SDCS) flow/finish.tcl flow/report.tcl flow/parasitics.tcl,Finish,flow/$(1).tcl)
 

@@ -556,8 +556,9 @@ tap are chained together, with a lock-up latch beside the launching flop at each
 since placement still moves some flops into another tap's reach, the taps are matched closely
 enough (see `Clock trees and offsets`_) that a link between taps stays within 0.3 ns. Within a tap's
 reach the tree's leaves can still spread by more than that: every link whose capturing flop is
-clocked more than 0.25 ns after its launching flop at the slow corner gets a lock-up latch on the
-launching flop's clock, beside the capturing flop, once when the top's tree is built (placement
+clocked more than 0.25 ns after its launching flop at the slow corner gets a lock-up latch beside the
+capturing flop, clocked from the nearest leaf of the same clock that has room under the fanout limit
+and is no later than the launching flop's clock plus 0.05 ns, once when the top's tree is built (placement
 wires) and again on the routed top's extraction before the last repairs, since the routes moved
 some links by 0.13 ns (``flow/scan_late.tcl``, listed in ``6_cts_lockups.txt`` and
 ``7_3_lockups.txt``). These latches stay inside

@@ -5,9 +5,13 @@
 # specification, Test). Stitching comes before the tree, so the arrivals are
 # known only later. Each link launched by a flop is timed at the slow corner,
 # and a link whose capturing flop is clocked later than its launching flop by
-# more than the limit gets a lock-up latch on the launching flop's clock net
-# (or the net above it where that net has no room under the fanout limit),
-# placed beside the capturing flop. It runs twice: once the tree is built, on
+# more than the limit gets a lock-up latch beside the capturing flop, on the
+# clock leaf nearest to it that has room under the fanout limit and a clock
+# no later than the launching flop's plus 0.05 ns, so that the clock's branch
+# to the latch stays short. A latch on the launching flop's own leaf, beside
+# the capturing flop, put 0.38 ns of slew on its clock pin at the typical
+# corner, against sign-off's 0.15 ns; placed beside the launching flop, the
+# 125 MHz top's detailed route left an open. It runs twice: once the tree is built, on
 # the placement's wires, and again on the routed top's extraction before the
 # repair on routed wires, since the routes moved some links by 0.13 ns. The
 # latches are named by the stage (scan_late_lockup_N, scan_route_lockup_N),
@@ -41,25 +45,65 @@ proc scan_late_driver {iterm} {
   return ""
 }
 
-proc scan_late_clock_net {flop} {
-  # The launching flop's clock net, or the first net above it with room
+proc scan_late_clock_net {launch capture} {
+  # The clock net for a latch beside the capturing flop: among the leaves
+  # under the launching flop's root (through buffers) with room under the
+  # fanout limit and a clock no later than the launching flop's plus 0.05 ns,
+  # the one whose driver is nearest the capturing flop, so that the branch to
+  # the latch stays short and the latch still closes before the launching
+  # flop's next bit arrives.
   global max_fanout
-  set net [[$flop findITerm CLK] getNet]
-  for {set steps 0} {$steps < 8 && $net ne "NULL"} {incr steps} {
-    if {[llength [$net getITerms]] - 1 < $max_fanout} {
-      return $net
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+  set net [[$launch findITerm CLK] getNet]
+  set latest [expr {[get_property [get_pins [$launch getName]/CLK] arrival_max_rise] + 0.05}]
+  set root $net
+  for {set steps 0} {$steps < 64} {incr steps} {
+    set driver [$root getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
       break
     }
-    set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL"} {
-      break
-    }
-    set net [$input getNet]
+    set root [[[$driver getInst] findITerm A] getNet]
   }
-  error "scan_late: no clock net with room above [$flop getName]"
+  lassign [$capture getLocation] fx fy
+  set best NULL
+  set best_distance 1e18
+  set queue [list $root]
+  while {[llength $queue]} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set sinks 0
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set below [[$inst findITerm X] getNet]
+        if {$below ne "NULL"} {
+          lappend queue $below
+        }
+      } elseif {[[$iterm getMTerm] getName] in {CLK GATE_N}} {
+        incr sinks
+      }
+    }
+    set driver [$current getFirstOutput]
+    if {$sinks == 0 || $driver eq "NULL" || [llength [$current getITerms]] - 1 >= $max_fanout} {
+      continue
+    }
+    set arrival [get_property [get_pins [[$driver getInst] getName]/X] arrival_max_rise]
+    if {$arrival > $latest} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs(double($x) - $fx) + abs(double($y) - $fy)}]
+    if {$distance < $best_distance} {
+      set best $current
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "scan_late: no clock leaf with room and an early enough clock for a latch beside [$capture getName]"
+  }
+  return $best
 }
 
 # prefix names the latches and report the list in LEVEL; with estimate
@@ -103,7 +147,7 @@ proc scan_late_lockups {limit prefix report_name estimate} {
     set tie [odb::dbInst_create $block $tie_master "${prefix}_tie_$count"]
     set tie_net [odb::dbNet_create $block "${prefix}_tie_${count}_hi"]
     set latch_net [odb::dbNet_create $block "${prefix}_${count}_q"]
-    set clock [scan_late_clock_net $launch]
+    set clock [scan_late_clock_net $launch $capture]
     [$tie findITerm L_HI] connect $tie_net
     [$latch findITerm RESET_B] connect $tie_net
     [$latch findITerm D] connect $data
