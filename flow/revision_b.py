@@ -8,6 +8,7 @@ gate: the nearest group with a free cell that can do the gate's function.
 """
 
 import argparse
+import itertools
 import math
 import re
 import sys
@@ -67,6 +68,7 @@ GATES = [
     ("drop45", "nor2", [pin(BUFFER.format(4) + "/Q"), pin(BUFFER.format(5) + "/Q")], "pair"),
     ("drop67", "nor2", [pin(BUFFER.format(6) + "/Q"), pin(BUFFER.format(7) + "/Q")], "pair"),
     ("drop89", "nor2", [pin(BUFFER.format(8) + "/Q"), pin(BUFFER.format(9) + "/Q")], "pair"),
+    # The next three gates' inputs are paired by place (see main)
     ("drop03", "nand2", ["drop01", "drop23"]),
     ("drop47", "nand2", ["drop45", "drop67"]),
     ("none07", "nor2", ["drop03", "drop47"]),
@@ -336,8 +338,28 @@ def main():
             edits.append("connect %s/%s %s_tiehi_0_out" % (cell, pin_name, group))
 
     aliases = {}
+    override = {}
     for gate in GATES:
         name, function, inputs = gate[:3]
+        # The five pair gates of the drops are combined nearest first: the
+        # two pairs of them that lie closest, then the one left over, so
+        # that no x1 gate of the tree drives a wire across the band twice.
+        if name == "drop03":
+            firsts = ["drop01", "drop23", "drop45", "drop67", "drop89"]
+            best = None
+            for a, b, c, d in itertools.permutations(firsts, 4):
+                if a > b or c > d or a > c:
+                    continue
+                odd = [x for x in firsts if x not in (a, b, c, d)][0]
+                middle_1 = [(placed[a][i] + placed[b][i]) / 2 for i in (0, 1)]
+                middle_2 = [(placed[c][i] + placed[d][i]) / 2 for i in (0, 1)]
+                middle = [(middle_1[i] + middle_2[i]) / 2 for i in (0, 1)]
+                cost = math.dist(placed[a], placed[b]) + math.dist(placed[c], placed[d]) \
+                    + math.dist(middle_1, middle_2) + math.dist(middle, placed[odd])
+                if best is None or cost < best[0]:
+                    best = (cost, [a, b], [c, d], odd)
+            override = {"drop03": best[1], "drop47": best[2], "dropped": ["none07", best[3]]}
+        inputs = override.get(name, inputs)
         if len(gate) > 3 and gate[3] == "pair":
             target = nearest_pair(inputs)
         elif len(gate) > 3:
