@@ -159,12 +159,37 @@ interface*, Revision B).
 The change starts from the release grade's layout after its hold ECO (``9_eco``) and from the
 faster grade's routed top (``final``). ``flow/revision_b.py`` writes its change file from that
 layout. The logic of the fix is a fixed list of gates on named register pins, and the layout decides
-which spare cell takes each gate: the nearest group, to the gate's inputs or to a named register,
-with a free cell that can do the gate's function. An AOI21 serves as a NAND2 with B1 left low, an
-OAI21 as a NOR2 with B1 taken high, and an XOR2 as an inverter. Where a register's output is also
-carried by buffers, the gate reads the copy nearest to it whose wires stay below Metal5. The drops
-of a cycle are registered in a spare flop near the event buffer before they travel 3.5 mm up the
-east strip to the flag, through the groups' buffers, so that path starts from a register.
+which spare cell takes each gate: the nearest group, to the gate's inputs or to a named place, with a
+free cell that can do the gate's function. An AOI21 serves as a NAND2 with B1 left low, an OAI21 as
+a NOR2 with B1 taken high, and an XOR2 as an inverter. Where a signal is also carried by buffers or
+inverter pairs, the gate reads the copy nearest to it that has room under the fanout limit of 8, and
+a copy with wires on Metal5 or above only where it is 100 um nearer than any other.
+
+The fix has three parts:
+
+* **Drops.** DROPPED's ten increment bits are ORed where copies of each pair of bits come nearest
+  (at the counters' adders or at the registers), registered in a spare flop, and carried up the east
+  strip through the groups' buffers, no more than 550 um apart, to the flag.
+* **Flag.** A spare flop beside the PERIOD write strobe holds the flag: set by a registered drop,
+  cleared by the strobe and by the core reset.
+* **Read.** Bit 11 of the read data register loads the read multiplexer's output through the
+  register's hold gate. During a STATUS read with the flag set, one input of the multiplexer's last
+  gates is held at 0 by a spare MUX2 whose other input is its own tie-low, which sets the bit. The
+  input is one with slack to spare (+2.50 ns at g115, +1.84 ns at g125 in revision A), named for each
+  grade's netlist in the script, since the two grades' netlists differ; the condition (address word
+  0x01 of the global region, no write, ``state[1]`` low, flag set) is an AND of decoder nets that
+  the multiplexer already has, five or six gates in one group near the APB core, and reaches the
+  MUX2 through buffers. Holding the input low matters only in a cycle that loads the register, and
+  for a STATUS read that is the cycle in state EXECUTE, which ``state[1]`` low tells from the
+  load in TEMPLATE_WAIT.
+
+The first build put the flag's read logic in series with bit 11's own multiplexer output, whose
+path had 0.79 ns to spare, and tapped ``state[1]`` on a weak flop 1 mm away: it missed setup by 1.5
+and 2.5 ns (``top_revb_1``, ``top_revb_g125_2``), and two gates of the drop OR, placed by the
+registers' spread, drove wires over the slew limit. The second build of the condition, ten address
+bits decoded from their registers in spare gates across three groups, still missed by 0.94 and 2.04
+ns on the hops between groups (1.0 to 1.7 ns each on x1 gates). The decoder nets and the single
+group took the condition to +0.50 and +0.49 ns in the flow's timer.
 
 ``flow/metal_eco.tcl`` applies the change file. It takes ``net``, ``connect`` and ``disconnect``
 only, lifts the dont_touch mark of a spare or revision cell for its own edit and puts it back, and
@@ -187,4 +212,6 @@ other nets on Metal5 and TopMetal1 and added 6,399. Routed in a copy of the layo
 net with wires on those layers was special wiring, which the router cannot move, it left 24 to 56
 violations around the spare cells' pins, whose clean-up in the whole layout moved several hundred
 to 2,000 shapes. Routed in place with those nets routed first and giving way last, it moved the
-fewest: 509 shapes removed and 670 added at g115, 332 and 412 at g125, of about 140,000. The router has no way to hold a net's wires fixed while it routes beside them.
+fewest: 509 shapes removed and 670 added at g115, 332 and 412 at g125, of about 140,000, with the
+first version of the change; with the change of ``revision_b_2``, which taps fewer and nearer nets,
+198 and 352 at g115 and 128 and 183 at g125. The router has no way to hold a net's wires fixed while it routes beside them.

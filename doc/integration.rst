@@ -246,7 +246,10 @@ four changes of ``clk_core`` tap. Where no latch stands, the capturing flop is c
 0.234 ns after the launching one at the top and 0.079 ns in the lane at the slow corner, and
 0.074 ns and 0.045 ns at the fast corner, against the 0.3 ns that *Borage-PPU specification*, Test,
 allows (own checks on the layouts of ``top_signoff_5``). The top's latest link is into a counter
-snapshot register on chain 2.
+snapshot register on chain 2. The table is the release grade's. The 125 MHz top holds 28 more
+latches inside ``clk_core``, on links that its tree clocked more than 0.25 ns late
+(*Borage-PPU specification*, Test): 18 added once the tree was built and 10 on the routed wires
+(``runs/layout_fixes_1.rst``); they add no shift cycle either.
 
 Chain 0 runs adc_clk then clk_core inside each lane. A full load takes 2,618 shift cycles, or
 104.7 us at the signed-off shift clock of 25 MHz. To shift, the chip holds ``test_mode`` and
@@ -363,8 +366,8 @@ left-out ``test_clk`` pulse), and keep the 8.696 ns spacing for the launch and c
                            that constant: the reset synchronizers' first stages,
                            ``u_reset.core_running``, and each lane's ``u_capture.live_q`` and
                            ``u_fit.norm_second``.
-   lock-up latches         The 43 sg13g2_dllrq_1 latches feed only SCD pins and play no part in
-                           capture.
+   lock-up latches         The 43 sg13g2_dllrq_1 latches (71 at 125 MHz) feed only SCD pins and
+                           play no part in capture.
    ``test_mode``           Held at 1 from the first shift to the last, since a change can cut a clock
                            pulse short at every root.
    ======================= =========================================================================
@@ -577,11 +580,14 @@ layers, TopVia2 and TopMetal2 of revision A. Its new wires keep below Metal5, bu
 few hundred shapes of other nets on Metal5 and TopMetal1 to make room (*Engineering changes*,
 Metal-only changes). The lane's layout and the block's pins are those of revision A. Software that must work on
 both reads REVISION first, and takes STATUS[11] as meaningful only when REVISION is 1 or more. On
-revision A, STATUS[11] reads 0.
+revision A, STATUS[11] reads 0. In revision B a drop sets STATUS[11] two clk_core cycles after the
+event buffer's register of DROPPED's increment takes it (one register for the drops, one for the
+flag).
 
 Every level keeps spare-cell groups for the next fix (*Borage-PPU specification*, Spare cells): 36 in
-each lane and 29 at the top, of which revision B uses 33 gates and flops and four tie-high cells in eleven groups of the top's
-east strip and south band at 125 MHz, and leaves 18 groups untouched. ``make check-spares`` lists the
+each lane and 29 at the top. Revision B uses 26 spare gates and flops and two tie-high cells in 11
+groups at 115 MHz, and 25 and one in 10 groups at 125 MHz, all in the top's east strip and south
+band, and leaves 18 and 19 groups untouched; every lane group is free. ``make check-spares`` lists the
 groups of a layout, which spares are used and the worst distance from a cell to a whole group.
 
 Open items

@@ -53,3 +53,6 @@ top_eco_4,borage_ppu-eco,sign-off,0.251,0,0.158,0,0,466562,28476,e369b4d,spares_
 top_revb_g125_1,borage_ppu-revb-g125,sign-off,-2.563,-2.563,0.045,0,0,472669,28142,0716dde,revision_b_1.rst
 top_revb_1,borage_ppu-revb,sign-off,-1.478,-2.578,0.158,0,0,466562,28476,e369b4d,revision_b_1.rst
 top_revb_g125_2,borage_ppu-revb-g125,sign-off,-2.578,-2.578,0.045,0,0,472669,28142,e369b4d,revision_b_1.rst
+top_signoff_8,borage_ppu,sign-off,0.274,0,0.094,0,0,463113,28141,4049746,layout_fixes_1.rst
+top_eco_5,borage_ppu-eco,sign-off,0.282,0,0.166,0,0,466782,28489,eedd2a2,revision_b_2.rst
+top_revb_2,borage_ppu-revb,sign-off,0.264,0,0.166,0,0,466782,28489,eedd2a2,revision_b_2.rst

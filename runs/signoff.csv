@@ -1,7 +1,7 @@
 name,figure,value
 borage_ppu,bench_loss_pct,34.99
 borage_ppu,bench_pulse_rate_kps,4422
-borage_ppu,cell_area_um2,462850
+borage_ppu,cell_area_um2,463113
 borage_ppu,core_area_um2,6.72989e+06
 borage_ppu,die_area_um2,6.77201e+06
 borage_ppu,excepted_endpoints,308
@@ -9,26 +9,26 @@ borage_ppu,exceptions,48
 borage_ppu,hold_slack_ns,0.093761
 borage_ppu,max_delays_ns,28
 borage_ppu,period_ns,8.696
-borage_ppu,power_mw,104.246
-borage_ppu,setup_slack_ns,0.269758
+borage_ppu,power_mw,104.247
+borage_ppu,setup_slack_ns,0.274159
 borage_ppu,synth_cells,16905
 borage_ppu,timed_endpoints,18109
-borage_ppu,wire_length_um,4.95739e+06
+borage_ppu,wire_length_um,4.9534e+06
 borage_ppu-eco,bench_loss_pct,34.99
 borage_ppu-eco,bench_pulse_rate_kps,4422
-borage_ppu-eco,cell_area_um2,466562
+borage_ppu-eco,cell_area_um2,466782
 borage_ppu-eco,core_area_um2,6.72989e+06
 borage_ppu-eco,die_area_um2,6.77201e+06
-borage_ppu-eco,excepted_endpoints,310
+borage_ppu-eco,excepted_endpoints,308
 borage_ppu-eco,exceptions,48
-borage_ppu-eco,hold_slack_ns,0.158135
+borage_ppu-eco,hold_slack_ns,0.166105
 borage_ppu-eco,max_delays_ns,28
 borage_ppu-eco,period_ns,8.696
-borage_ppu-eco,power_mw,104.254
-borage_ppu-eco,setup_slack_ns,0.250644
+borage_ppu-eco,power_mw,104.255
+borage_ppu-eco,setup_slack_ns,0.281949
 borage_ppu-eco,synth_cells,16905
-borage_ppu-eco,timed_endpoints,18110
-borage_ppu-eco,wire_length_um,4.96446e+06
+borage_ppu-eco,timed_endpoints,18109
+borage_ppu-eco,wire_length_um,4.96199e+06
 borage_ppu-g125,bench_loss_pct,34.99
 borage_ppu-g125,bench_pulse_rate_kps,4806
 borage_ppu-g125,cell_area_um2,472669
@@ -46,19 +46,19 @@ borage_ppu-g125,timed_endpoints,18110
 borage_ppu-g125,wire_length_um,4.81419e+06
 borage_ppu-revb,bench_loss_pct,34.99
 borage_ppu-revb,bench_pulse_rate_kps,4422
-borage_ppu-revb,cell_area_um2,466562
+borage_ppu-revb,cell_area_um2,466782
 borage_ppu-revb,core_area_um2,6.72989e+06
 borage_ppu-revb,die_area_um2,6.77201e+06
-borage_ppu-revb,excepted_endpoints,310
+borage_ppu-revb,excepted_endpoints,308
 borage_ppu-revb,exceptions,48
-borage_ppu-revb,hold_slack_ns,0.157705
+borage_ppu-revb,hold_slack_ns,0.166105
 borage_ppu-revb,max_delays_ns,28
 borage_ppu-revb,period_ns,8.696
-borage_ppu-revb,power_mw,104.264
-borage_ppu-revb,setup_slack_ns,-1.47775
+borage_ppu-revb,power_mw,104.259
+borage_ppu-revb,setup_slack_ns,0.263942
 borage_ppu-revb,synth_cells,17291
-borage_ppu-revb,timed_endpoints,18116
-borage_ppu-revb,wire_length_um,4.98119e+06
+borage_ppu-revb,timed_endpoints,18115
+borage_ppu-revb,wire_length_um,4.97098e+06
 borage_ppu-revb-g125,bench_loss_pct,34.99
 borage_ppu-revb-g125,bench_pulse_rate_kps,4806
 borage_ppu-revb-g125,cell_area_um2,472669
