@@ -168,5 +168,61 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "route repair: [sta::max_slew_violation_count] slew misses at the end"
 
+# Antennas on the final routes
+# Antenna repair runs at global route, where a spare cell's tie net, which is
+# dont_touch, cannot take a diode. On the 125 MHz top a tie net routed up to
+# Metal4 broke the rule (ratio 948 against 200). Up to three rounds: nets
+# that break it on the final routes lose their mark while diodes go in, and
+# the changes are routed once more (the first round's routes left another
+# net over the rule).
+for {set round 1} {$round <= 3} {incr round} {
+  set broken {}
+  set input [open $level_dir/7_3_antennas.rpt]
+  set current ""
+  while {[gets $input line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> name]} {
+      set current $name
+    } elseif {[string match *VIOLATED* $line] && $current ne "" && $current ni $broken} {
+      lappend broken $current
+    }
+  }
+  close $input
+  puts "route repair: [llength $broken] nets break an antenna rule"
+  if {[llength $broken] == 0} {
+    break
+  }
+  puts "route repair: antenna round $round"
+  set marked {}
+  foreach name $broken {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend marked $net
+    }
+  }
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    lappend held $inst [$inst getPlacementStatus]
+  }
+  global_route -start_incremental
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  foreach {inst status} $held {
+    if {$status ne "NONE"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach {inst status} $held {
+    if {$status ne "NONE"} {
+      $inst setPlacementStatus $status
+    }
+  }
+  foreach net $marked {
+    $net setDoNotTouch 1
+  }
+  global_route -end_incremental
+  route_changes
+}
+
 stage_report 7_3_route_repair
 save_stage 7_3_route_repair

@@ -5,13 +5,14 @@
 # specification, Test). Stitching comes before the tree, so the arrivals are
 # known only later. Each link launched by a flop is timed at the slow corner,
 # and a link whose capturing flop is clocked later than its launching flop by
-# more than the limit gets a lock-up latch beside the capturing flop, on the
-# clock leaf nearest to it that has room under the fanout limit and a clock
-# no later than the launching flop's plus 0.05 ns, so that the clock's branch
-# to the latch stays short. A latch on the launching flop's own leaf, beside
-# the capturing flop, put 0.38 ns of slew on its clock pin at the typical
-# corner, against sign-off's 0.15 ns; placed beside the launching flop, the
-# 125 MHz top's detailed route left an open. It runs twice: once the tree is built, on
+# more than the limit gets a lock-up latch on the clock leaf nearest the
+# capturing flop that has room under the fanout limit and a clock no later
+# than the launching flop's plus 0.05 ns, placed beside that leaf's driver,
+# so that the clock's branch to the latch stays short. A latch beside the
+# capturing flop on the launching flop's own leaf put 0.38 ns of slew on its
+# clock pin at the typical corner, against sign-off's 0.15 ns, and 0.17 ns on
+# a nearby leaf; placed beside the launching flop, the 125 MHz top's detailed
+# route left an open. It runs twice: once the tree is built, on
 # the placement's wires, and again on the routed top's extraction before the
 # repair on routed wires, since the routes moved some links by 0.13 ns. The
 # latches are named by the stage (scan_late_lockup_N, scan_route_lockup_N),
@@ -155,7 +156,9 @@ proc scan_late_lockups {limit prefix report_name estimate} {
     $scan_in disconnect
     $scan_in connect $latch_net
     [$latch findITerm Q] connect $latch_net
-    set box [$capture getBBox]
+    # Beside the clock leaf's driver, so that the clock's branch to it is
+    # short: the data ahead of and behind the latch has half a period.
+    set box [[[$clock getFirstOutput] getInst] getBBox]
     foreach cell [list $latch $tie] {
       $cell setLocation [$box xMin] [$box yMin]
       $cell setPlacementStatus PLACED
