@@ -85,10 +85,10 @@ global_route -end_incremental
 
 set bottom [lindex [split $signal_layers -] 0]
 set top [lindex [split $signal_layers -] 1]
-proc route_changes {} {
+proc route_changes {{options {}}} {
   global bottom top level_dir rules
   detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-    -output_drc $level_dir/7_3_route_drc.rpt -verbose 1
+    -output_drc $level_dir/7_3_route_drc.rpt -verbose 1 {*}$options
   check_antennas -report_file $level_dir/7_3_antennas.rpt
   extract_parasitics -ext_model_file $rules -lef_res
   write_spef $level_dir/7_3_routed.spef
@@ -175,6 +175,7 @@ puts "route repair: [sta::max_slew_violation_count] slew misses at the end"
 # that break it on the final routes lose their mark while diodes go in, and
 # the changes are routed once more (the first round's routes left another
 # net over the rule).
+set handled {}
 for {set round 1} {$round <= 3} {incr round} {
   set broken {}
   set input [open $level_dir/7_3_antennas.rpt]
@@ -205,9 +206,80 @@ for {set round 1} {$round <= 3} {incr round} {
     lappend held $inst [$inst getPlacementStatus]
   }
   global_route -start_incremental
+  # A net into a block pin whose metal inside the block already breaks the
+  # rule on its own (the 125 MHz lane's tpl_wdata[7] has 49.8 um2 of Metal3
+  # on a 0.21 um2 gate) is cured only by a diffusion that the pin's own
+  # layer reaches, and the repair looks for rows beside the pin, which a
+  # lane edge has none of. The block input buffer that the repair above put
+  # on such a pin, which the legalization had taken 130 um away because
+  # the sites beside the pin belong to a unit's region, moves into the row
+  # site nearest the pin and joins that region; a pin driven otherwise, or
+  # still over the rule after that, gets a diode there. These nets are routed first, on their guides' layers, so
+  # that the pin reaches the buffer or diode below Metal4. (A diode alone,
+  # routed with the rest, was reached through a Metal4 jog at the pin.)
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster $antenna_cell]
+  set first {}
+  set moved {}
+  foreach name $broken {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set px [expr {([$box xMin] + [$box xMax]) / 2}]
+      set py [expr {([$box yMin] + [$box yMax]) / 2}]
+      set driver [$net getFirstOutput]
+      set cell NULL
+      if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $block_input_buffer \
+        && [llength [$net getITerms]] == 2 && ![dict exists $handled $name]} {
+        set cell [$driver getInst]
+        dict set moved $cell 1
+      } else {
+        set cell [odb::dbInst_create $block $diode_master "antenna_pin_${round}_[llength $held]"]
+        [$cell findITerm A] connect $net
+        lappend held $cell NONE
+      }
+      set width [[$cell getMaster] getWidth]
+      set nearest {}
+      foreach row [$block getRows] {
+        set rb [$row getBBox]
+        set dx [expr {max([$rb xMin] - $px, $px - [$rb xMax], 0)}]
+        set dy [expr {max([$rb yMin] - $py, $py - [$rb yMax], 0)}]
+        set distance [expr {$dx + $dy}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+          set x [expr {min(max($px, [$rb xMin]), [$rb xMax] - $width)}]
+          set nearest [list $distance $x [$rb yMin] [$row getOrient]]
+        }
+      }
+      lassign $nearest distance x y orient
+      $cell setOrient $orient
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      # The legalization keeps a unit's region for its own cells, so the
+      # cell joins the region that holds the site (the APB's, beside the
+      # first lane's template pins).
+      set joined 0
+      foreach region [$block getRegions] {
+        foreach boundary [$region getBoundaries] {
+          if {!$joined && $x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
+            $region addInst $cell
+            set joined 1
+          }
+        }
+      }
+      lappend first $name
+      dict set handled $name 1
+      puts "route repair: [$cell getName] ([[$cell getMaster] getName]) beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
   repair_antennas $antenna_cell -ratio_margin $antenna_margin
   foreach {inst status} $held {
-    if {$status ne "NONE"} {
+    if {$status ne "NONE" && ![dict exists $moved $inst]} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -221,7 +293,7 @@ for {set round 1} {$round <= 3} {incr round} {
     $net setDoNotTouch 1
   }
   global_route -end_incremental
-  route_changes
+  route_changes [expr {[llength $first] ? [list -first_nets $first] : {}}]
 }
 
 stage_report 7_3_route_repair
