@@ -30,9 +30,9 @@ REVISION_HIGH = CORE + "u_revision.high[0]"
 # one input of the multiplexer's last gates at 0, one with slack to spare:
 #   g115: rdata[11]/D = (nand4 | other half) while loading, and the nand4's C
 #         input (+2.50 ns at the slow corner) held low sets the bit;
-#   g125: rdata[11]/D = (or2 of a nand2b branch and a nand3) while
-#         loading, and the and2 ahead of the nand3 has an A input (+1.70 ns)
-#         that held low sets the bit.
+#   g125: rdata[11]/D = (or2 of two halves) while loading, and one half
+#         is a nand4 whose C input (+2.09 ns at the slow corner) held low
+#         sets the bit.
 # That input matters only in a cycle that loads the register, which for a
 # STATUS read is the cycle in state EXECUTE (state[1] low); a load in
 # TEMPLATE_WAIT (state[1] high) writes 0, so the condition carries state[1].
@@ -48,7 +48,7 @@ REVISION_HIGH = CORE + "u_revision.high[0]"
 # load that the change adds costs no path its margin.
 READ = {
     "g115": {"input": "_16274_/C", "neg": ["_15594_/Y", "rebuffer14466/X", "rebuffer4069/X"], "pos": []},
-    "g125": {"input": "remap13910/A", "neg": ["remap13054/Y"], "pos": ["_15120_/Y"]},
+    "g125": {"input": "remap15456/C", "neg": ["remap13054/Y"], "pos": ["_15120_/Y"]},
 }
 
 
