@@ -87,6 +87,11 @@ GATES = [
 
 # Drops travel at most this far between buffers up the strip (um)
 STRIP_STEP = 550.0
+# A spare gate drives another at most this far (um); further, its output
+# goes through spare buffers no further apart than STRIP_STEP, the first
+# beside it. An x1 NOR2 over 620 um gave 2.9 ns of edge at the slow corner,
+# against 2.5 ns.
+GATE_REACH = 450.0
 
 # Spare cells that can do each function: kind, input pins in order, output
 # pin, and pins to tie high instead of low
@@ -300,6 +305,7 @@ def main():
 
     taken = set()
     placed = {}
+    functions = {}
     names = []
     edits = []
 
@@ -318,7 +324,26 @@ def main():
         group, cell, pins, output, high = choice
         taken.add(cell)
         placed[name] = centres[group]
+        functions[name] = function
         names.append(name)
+        # Inputs from spare gates beyond GATE_REACH come through buffers
+        inputs = list(inputs)
+        for index, signal in enumerate(inputs):
+            source = aliases.get(signal, signal)
+            if source not in placed or functions.get(source) in ("buf", "flop"):
+                continue
+            start, end = placed[source], centres[group]
+            distance = math.dist(start, end)
+            if distance <= GATE_REACH:
+                continue
+            steps = math.ceil(distance / STRIP_STEP)
+            previous = source
+            for step in range(steps):
+                point = (start[0] + (end[0] - start[0]) * step / steps, start[1] + (end[1] - start[1]) * step / steps)
+                hop = "%s_hop_%d" % (source, step + 1)
+                build(hop, "buf", [previous], point)
+                previous = hop
+            inputs[index] = previous
         edits.append("")
         edits.append("# %s = %s(%s) in %s" % (name, function, ", ".join(inputs), cell))
         edits.append("connect %s/%s revb_%s" % (cell, output, name))
