@@ -56,3 +56,7 @@ top_revb_g125_2,borage_ppu-revb-g125,sign-off,-2.578,-2.578,0.045,0,0,472669,281
 top_signoff_8,borage_ppu,sign-off,0.274,0,0.094,0,0,463113,28141,4049746,layout_fixes_1.rst
 top_eco_5,borage_ppu-eco,sign-off,0.282,0,0.166,0,0,466782,28489,eedd2a2,revision_b_2.rst
 top_revb_2,borage_ppu-revb,sign-off,0.264,0,0.166,0,0,466782,28489,eedd2a2,revision_b_2.rst
+lane_g125_signoff_4,ppu_lane-g125,sign-off,0.586,0,0.122,0,0,484762,26978,5df116e,revision_b_3.rst
+top_g125_signoff_5,borage_ppu-g125,sign-off,0.353,0,0.053,0,0,448052,26492,5df116e,layout_fixes_2.rst
+top_revb_g125_3,borage_ppu-revb-g125,sign-off,0.351,0,0.053,0,0,448052,26492,a14f2b0,revision_b_3.rst
+g125_checks_1,both,own checks,0.347,0,0.053,,,,,5df116e,layout_fixes_2.rst

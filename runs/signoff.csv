@@ -31,19 +31,19 @@ borage_ppu-eco,timed_endpoints,18109
 borage_ppu-eco,wire_length_um,4.96199e+06
 borage_ppu-g125,bench_loss_pct,34.99
 borage_ppu-g125,bench_pulse_rate_kps,4806
-borage_ppu-g125,cell_area_um2,472669
+borage_ppu-g125,cell_area_um2,448052
 borage_ppu-g125,core_area_um2,6.72989e+06
 borage_ppu-g125,die_area_um2,6.77201e+06
-borage_ppu-g125,excepted_endpoints,310
+borage_ppu-g125,excepted_endpoints,304
 borage_ppu-g125,exceptions,48
-borage_ppu-g125,hold_slack_ns,0.044804
+borage_ppu-g125,hold_slack_ns,0.052766
 borage_ppu-g125,max_delays_ns,27.5
 borage_ppu-g125,period_ns,8
-borage_ppu-g125,power_mw,113.346
-borage_ppu-g125,setup_slack_ns,0.553474
+borage_ppu-g125,power_mw,113.349
+borage_ppu-g125,setup_slack_ns,0.353092
 borage_ppu-g125,synth_cells,16825
-borage_ppu-g125,timed_endpoints,18110
-borage_ppu-g125,wire_length_um,4.81419e+06
+borage_ppu-g125,timed_endpoints,18143
+borage_ppu-g125,wire_length_um,4.70603e+06
 borage_ppu-revb,bench_loss_pct,34.99
 borage_ppu-revb,bench_pulse_rate_kps,4422
 borage_ppu-revb,cell_area_um2,466782
@@ -61,19 +61,19 @@ borage_ppu-revb,timed_endpoints,18115
 borage_ppu-revb,wire_length_um,4.97098e+06
 borage_ppu-revb-g125,bench_loss_pct,34.99
 borage_ppu-revb-g125,bench_pulse_rate_kps,4806
-borage_ppu-revb-g125,cell_area_um2,472669
+borage_ppu-revb-g125,cell_area_um2,448052
 borage_ppu-revb-g125,core_area_um2,6.72989e+06
 borage_ppu-revb-g125,die_area_um2,6.77201e+06
-borage_ppu-revb-g125,excepted_endpoints,310
+borage_ppu-revb-g125,excepted_endpoints,304
 borage_ppu-revb-g125,exceptions,48
-borage_ppu-revb-g125,hold_slack_ns,0.044668
+borage_ppu-revb-g125,hold_slack_ns,0.052766
 borage_ppu-revb-g125,max_delays_ns,27.5
 borage_ppu-revb-g125,period_ns,8
-borage_ppu-revb-g125,power_mw,113.358
-borage_ppu-revb-g125,setup_slack_ns,-2.57824
+borage_ppu-revb-g125,power_mw,113.355
+borage_ppu-revb-g125,setup_slack_ns,0.351018
 borage_ppu-revb-g125,synth_cells,17247
-borage_ppu-revb-g125,timed_endpoints,18116
-borage_ppu-revb-g125,wire_length_um,4.83002e+06
+borage_ppu-revb-g125,timed_endpoints,18149
+borage_ppu-revb-g125,wire_length_um,4.71501e+06
 ppu_lane,bench_loss_pct,34.99
 ppu_lane,bench_pulse_rate_kps,4422
 ppu_lane,cell_area_um2,480462
