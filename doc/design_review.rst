@@ -85,16 +85,20 @@ Findings
                   not at fault.                                  reset right after a taken word.
    R24  moderate  Neither level held a spare cell, so a          Spare groups of 16 cells (NAND2, NOR2, INV,    ``make check-spares`` on every final     met    
                   functional fix found after the masks are made  AOI21, OAI21, MUX2, XOR2, BUF, a reset flop,   layout (worst distance to a group under
-                  needed every mask again: a metal-only change   ties) on a 210 um grid over the lane's core    150 um); revision B built from them
-                  can only use logic that is already placed.     and the top's east strip and south band.       (``spares_1``, ``revision_b_1``)
+                  needed every mask again: a metal-only change   ties) on a 210 um grid over the lane's core    150 um) and on revision B (the spares
+                  can only use logic that is already placed.     and the top's east strip and south band.       it used), both grades; revision B built
+                                                                                                                from them (``spares_1``,
+                                                                                                                ``revision_b_2``, ``revision_b_3``)
    R25  low       Software could not tell one metal revision     REVISION at 0x01C from eight tie-cell pairs    bench run ``registers`` of both          met    
                   from another: ID is a constant and nothing in  that a metal-only change can rewire; 0 in      revisions; the spare-cell report reads
-                  the register map follows the metal.            revision A, 1 in revision B.                   REVISION from each layout
-   R26  moderate  With PERIOD at its reset value 0 no snapshot   Revision B: STATUS[11] is a sticky flag, set   bench run ``resets_port`` of revision B  open   
+                  the register map follows the metal.            revision A, 1 in revision B.                   REVISION from each layout (0 on
+                                                                                                                revision A, 1 on revision B)
+   R26  moderate  With PERIOD at its reset value 0 no snapshot   Revision B: STATUS[11] is a sticky flag, set   bench run ``resets_port`` of revision B  met    
                   is taken, so an event dropped at the buffer    by every dropped event, cleared by a PERIOD    (flag at PERIOD 0, 4000 and 1000, set,
                   showed nowhere: DROPPED is a snapshot and      write and a core reset, made in metal on       held, cleared by both, never set without
-                  STATUS[10] shows the buffer full only while    revision A's spares.                           a drop); ``top_revb_1`` and
-                  it is full.                                                                                   ``top_revb_g125_1``
+                  STATUS[10] shows the buffer full only while    revision A's spares.                           a drop); whole runs ``top_revb_2`` and
+                  it is full.                                                                                   ``top_revb_g125_3``, and the release
+                                                                                                                runs of both grades
    ==== ========= ============================================== ============================================== ======================================== =======
 
 Second reading

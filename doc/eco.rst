@@ -106,7 +106,7 @@ A functional ECO changes the RTL or the testbench through a patch in ``eco/``, i
 ``build/eco/design.json``, the design description with its RTL and testbench paths pointed at the
 copy. When a patch touches the RTL, the copy is synthesized into ``build/eco/1_synth.v``, and
 otherwise the frozen synthesis is copied there, since timing edits change no function. No tool
-computes the netlist edits from the RTL. We write them into the change file with ``net``, ``add``,
+computes the netlist edits from the RTL. They go into the change file with ``net``, ``add``,
 ``connect``, ``disconnect`` and ``remove``, taking the changed logic from the new synthesis.
 
 Sign-off then compares the ECO's netlist with the new synthesis (check ``equiv``) and with the patched
@@ -169,13 +169,15 @@ The fix has three parts:
 
 * **Drops.** DROPPED's ten increment bits are ORed where copies of each pair of bits come nearest
   (at the counters' adders or at the registers), registered in a spare flop, and carried up the east
-  strip through the groups' buffers, no more than 550 um apart, to the flag.
+  strip through the groups' buffers, no more than 550 um apart, to the flag. A spare gate whose load
+  lies more than 450 um away reaches it through the groups' buffers as well, the first beside the
+  gate: an x1 NOR2 over 617 um gave a 2.97 ns edge at the slow corner, against 2.51 ns.
 * **Flag.** A spare flop beside the PERIOD write strobe holds the flag: set by a registered drop,
   cleared by the strobe and by the core reset.
 * **Read.** Bit 11 of the read data register loads the read multiplexer's output through the
   register's hold gate. During a STATUS read with the flag set, one input of the multiplexer's last
   gates is held at 0 by a spare MUX2 whose other input is its own tie-low, which sets the bit. The
-  input is one with slack to spare (+2.50 ns at g115, +1.84 ns at g125 in revision A), named for each
+  input is one with slack to spare (+2.50 ns at g115, +2.09 ns at g125 in revision A), named for each
   grade's netlist in the script, since the two grades' netlists differ; the condition (address word
   0x01 of the global region, no write, ``state[1]`` low, flag set) is an AND of decoder nets that
   the multiplexer already has, five or six gates in one group near the APB core, and reaches the
@@ -189,7 +191,10 @@ and 2.5 ns (``top_revb_1``, ``top_revb_g125_2``), and two gates of the drop OR, 
 registers' spread, drove wires over the slew limit. The second build of the condition, ten address
 bits decoded from their registers in spare gates across three groups, still missed by 0.94 and 2.04
 ns on the hops between groups (1.0 to 1.7 ns each on x1 gates). The decoder nets and the single
-group took the condition to +0.50 and +0.49 ns in the flow's timer.
+group took the condition to +0.50 and +0.49 ns in the flow's timer. When the 125 MHz top was laid
+out again, its multiplexer input and decoder nets were found again in the new netlist, by the
+function of each net of ``command_addr[11:2]`` and the slack of each input of the multiplexer's last
+gates (``runs/revision_b_3.rst``); the two grades' netlists differ, and so would a next layout's.
 
 ``flow/metal_eco.tcl`` applies the change file. It takes ``net``, ``connect`` and ``disconnect``
 only, lifts the dont_touch mark of a spare or revision cell for its own edit and puts it back, and
@@ -214,4 +219,51 @@ violations around the spare cells' pins, whose clean-up in the whole layout move
 to 2,000 shapes. Routed in place with those nets routed first and giving way last, it moved the
 fewest: 509 shapes removed and 670 added at g115, 332 and 412 at g125, of about 140,000, with the
 first version of the change; with the change of ``revision_b_2``, which taps fewer and nearer nets,
-198 and 352 at g115 and 128 and 183 at g125. The router has no way to hold a net's wires fixed while it routes beside them.
+198 and 352 at g115 and, on the 125 MHz top's new layout, 25 and 72. The router has no way to hold
+a net's wires fixed while it routes beside them. The item stands in the pending list.
+
+Revision B signed off
+---------------------
+
+.. table:: Revision B at each grade
+
+   ===================================== ============================== ==============================
+   figure                                g115 (on the ECO layout)       g125 (on the routed top)
+   ===================================== ============================== ==============================
+   spare cells used                      26 gates and flops, 2          29 gates and flops, 1
+                                         tie-high cells, 11 groups      tie-high cell, 14 groups
+   spare groups left whole               18 of 29                       15 of 29
+   nets rerouted (sign-off's count)      617                            454
+   upper shapes removed / added          198 / 352                      25 / 72
+   setup / hold, whole top               +0.264 / +0.166 ns             +0.351 / +0.053 ns
+   into ``rdata[11]`` through the MUX2   +1.591 ns (flow, slow)         +1.389 ns (flow, slow)
+   whole run with ``--record``           ``top_revb_2``                 ``top_revb_g125_3``
+   ===================================== ============================== ==============================
+
+Both whole runs said SIGNOFF PASS, with ``frozen`` on ``base_layers``, ``equiv`` against the patched
+synthesis, ``rtl``, the patched testbench and its mutants, every mode and corner, DRC, LVS and
+antennas. ``make signoff`` builds and signs off revision B at each grade after revision A, and runs
+the own checks that apply to a change of the top's metal on it (``make revb-checks``: flat timing
+with the lanes, insertion, hold buffers, scan chain clocks, spare cells and scan shift).
+
+The next metal-only change
+--------------------------
+
+A next fix starts from the layout that the masks were made from: revision B's ``10_revb`` of each
+grade. It follows the same steps:
+
+1. The fix as patches to ``rtl/`` and ``tb/`` in ``eco/``, applied after revision B's, with REVISION
+   set to 2 (bit 1 moved to its tie-high cell and bit 0 back to its tie-low cell), and a testbench run
+   that fails on revision B.
+2. A change file of ``net``, ``connect`` and ``disconnect`` lines on spare and revision cells only,
+   written by a script like ``flow/revision_b.py`` that names the design pins it reads and lets the
+   layout choose the spare cells: the nearest free cell that can do each gate, inputs from the nearest
+   copy of a signal, and buffers where a gate's load is more than 450 um away. ``make check-spares``
+   on the revision B layout lists the cells still free in each group.
+3. ``flow/metal_eco.tcl`` on that layout, a sign-off configuration like
+   ``signoff/borage_ppu.revb.toml`` whose ``[frozen]`` start is revision B's DEF, a whole run with
+   ``--record``, and the own checks of ``make revb-checks`` on the result.
+
+Its limits are those of revision B: the router may move other nets' shapes on Metal5 and TopMetal1
+(see above), the cells near the APB core and along the east strip are partly used, and a signal in
+the lane channels or the margins is up to 1,735 um from a group.

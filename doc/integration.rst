@@ -246,10 +246,12 @@ four changes of ``clk_core`` tap. Where no latch stands, the capturing flop is c
 0.234 ns after the launching one at the top and 0.079 ns in the lane at the slow corner, and
 0.074 ns and 0.045 ns at the fast corner, against the 0.3 ns that *Borage-PPU specification*, Test,
 allows (own checks on the layouts of ``top_signoff_5``). The top's latest link is into a counter
-snapshot register on chain 2. The table is the release grade's. The 125 MHz top holds 28 more
+snapshot register on chain 2. The table is the release grade's. The 125 MHz top holds 18 more
 latches inside ``clk_core``, on links that its tree clocked more than 0.25 ns late
-(*Borage-PPU specification*, Test): 18 added once the tree was built and 10 on the routed wires
-(``runs/layout_fixes_1.rst``); they add no shift cycle either.
+(*Borage-PPU specification*, Test), added once the tree was built, each clocked from the nearest leaf
+of the tree whose clock is early enough and placed beside that leaf's driver; on the routed wires no
+link was over 0.25 ns, and where no latch stands the 125 MHz top's latest link is 0.137 ns at the
+slow corner (``runs/layout_fixes_2.rst``). These latches add no shift cycle either.
 
 Chain 0 runs adc_clk then clk_core inside each lane. A full load takes 2,618 shift cycles, or
 104.7 us at the signed-off shift clock of 25 MHz. To shift, the chip holds ``test_mode`` and
@@ -272,7 +274,7 @@ A capture cycle keeps ``test_mode`` at 1 and sets ``scan_en`` to 0. Every clock 
 and each clock gate follows its own enable. One rising edge of ``test_clk`` captures every domain at
 once. The four resets stay high through load, capture and unload, as in shift.
 
-Capture is not a sign-off mode. We timed it with ``make scan-capture`` on the layouts of
+Capture is not a sign-off mode. It was timed with ``make scan-capture`` on the layouts of
 ``top_signoff_5`` (run ``scan_capture_2``), with both levels flat on sign-off's netlists and
 extraction and 5% OCV. The run takes the shift constraints with ``scan_en`` held at 0 and the resets
 at 1, and leaves out the SCD pins and the chain ports, which carry nothing while ``scan_en`` is low.
@@ -366,7 +368,7 @@ left-out ``test_clk`` pulse), and keep the 8.696 ns spacing for the launch and c
                            that constant: the reset synchronizers' first stages,
                            ``u_reset.core_running``, and each lane's ``u_capture.live_q`` and
                            ``u_fit.norm_second``.
-   lock-up latches         The 43 sg13g2_dllrq_1 latches (71 at 125 MHz) feed only SCD pins and
+   lock-up latches         The 43 sg13g2_dllrq_1 latches (61 at 125 MHz) feed only SCD pins and
                            play no part in capture.
    ``test_mode``           Held at 1 from the first shift to the last, since a change can cut a clock
                            pulse short at every root.
@@ -576,9 +578,9 @@ periodic snapshots. REVISION (0x01C) tells software which revision it runs on.
    ========== ======== ==============================================================================
 
 Revision B changes the top's masks from Metal1 to TopMetal1 with their vias, and keeps the base
-layers, TopVia2 and TopMetal2 of revision A. Its new wires keep below Metal5, but the router moved a
-few hundred shapes of other nets on Metal5 and TopMetal1 to make room (*Engineering changes*,
-Metal-only changes). The lane's layout and the block's pins are those of revision A. Software that must work on
+layers, TopVia2 and TopMetal2 of revision A. Its new wires keep below Metal5, but the router moved
+other nets' shapes on Metal5 and TopMetal1 to make room: 198 removed and 352 added at 115 MHz, 25
+and 72 at 125 MHz, of about 140,000 (*Engineering changes*, Metal-only changes). The lane's layout and the block's pins are those of revision A. Software that must work on
 both reads REVISION first, and takes STATUS[11] as meaningful only when REVISION is 1 or more. On
 revision A, STATUS[11] reads 0. In revision B a drop sets STATUS[11] two clk_core cycles after the
 event buffer's register of DROPPED's increment takes it (one register for the drops, one for the
@@ -586,19 +588,21 @@ flag).
 
 Every level keeps spare-cell groups for the next fix (*Borage-PPU specification*, Spare cells): 36 in
 each lane and 29 at the top. Revision B uses 26 spare gates and flops and two tie-high cells in 11
-groups at 115 MHz, and 25 and one in 10 groups at 125 MHz, all in the top's east strip and south
-band, and leaves 18 and 19 groups untouched; every lane group is free. ``make check-spares`` lists the
+groups at 115 MHz, and 29 and one in 14 groups at 125 MHz, all in the top's east strip and south
+band, and leaves 18 and 15 groups untouched; every lane group is free. Near the APB core and along
+the east strip, where revision B took its cells, a next fix of the top finds fewer free cells, and
+may need a longer net to a whole group. ``make check-spares`` lists the
 groups of a layout, which spares are used and the worst distance from a cell to a whole group.
 
 Open items
 ==========
 
-Release 1.2 is the signed-off release. Revision A's layouts of both grades, with the spare cells and
-REVISION, passed their whole sign-off runs at the lane, and at the top every check but one slew of the
-release grade, which its hold ECO repairs, and the view comparison, which ran before the new views
-were committed. Revision B is built at both grades and misses setup into ``rdata[11]`` and the slew
-limit on a few long spare-cell wires. The pending list of the project gives each open item with its
-figure. The weaknesses below hold on the release 1.2 layouts, although each one is within its limit.
+Release 1.3 is the signed-off release: revision A of both grades (the release grade's top with its
+hold ECO) and revision B of both grades passed their whole sign-off runs with the release bars, and
+every own check, from a clean checkout (``make_signoff_10``, ``make_signoff_11``). One item stays in
+the project's pending list: revision B does not hold Metal5 and TopMetal1, since the router moves
+other nets' wires on those layers to make room for the change's (see `Revisions and spare cells`_).
+The weaknesses below hold on the release 1.3 layouts, although each one is within its limit.
 
 .. table:: Known weaknesses
 
@@ -615,11 +619,11 @@ figure. The weaknesses below hold on the release 1.2 layouts, although each one 
                                   seeds; missed at 10% to                crossings are caught only at some clock
                                   25% of other seeds                     alignments; the runs aimed at them catch
                                   (``bench_drift_1``)                    them at most, not all, seeds.
-   hold at the fast corner        +0.091 ns flat in       0 ns           None while the kit's SRAM views hold.
-                                  mode func                              The path runs at the top from the event
-                                                                         buffer's read pointer into the high
-                                                                         event SRAM's read address, and its
-                                                                         margin rests on the SRAMs' -55 C views.
+   hold, flat                     +0.018 ns at g115 in    0 ns           None while the kit's views hold. The
+                                  mode shift, slow                       thinnest margins are in mode shift at the
+                                  corner; +0.053 ns at                   release grade and at the fast corner at
+                                  g125, fast corner                      125 MHz; every figure at the fast corner
+                                  (release runs)                         rests on the SRAMs' -55 C views.
    long reset net in the flow     read about 0.17 ns      none           None at the ports. The flow read the
                                   lighter than sign-off                  top's worst setup path, the core reset's
                                   (``top_signoff_5``)                    recovery check into a counter snapshot
@@ -632,9 +636,13 @@ figure. The weaknesses below hold on the release 1.2 layouts, although each one 
                                   8.696 ns                               ``test_clk``, and the edges around a
                                   (``scan_capture_2``)                   change must lie at least 16.0 ns apart
                                                                          (see `Capture`_).
-   ECO hold repair                ``top_eco_3``, on the                  The hold ECO is part of ``make signoff``
-                                  release 1.2 layout                     at the release grade; the 125 MHz grade
+   ECO hold repair                ``top_eco_5``, on the                  The hold ECO is part of ``make signoff``
+                                  release 1.3 layout                     at the release grade; the 125 MHz grade
                                                                          has no ECO.
+   revision B's upper masks       198 / 352 shapes        held           Revision B's mask set includes Metal5
+                                  removed / added on      (pending)      and TopMetal1 as well as Metal1 to
+                                  Metal5 and TopMetal1                   Metal4 and the vias up to TopVia1;
+                                  (g115), 25 / 72 (g125)                 TopVia2 and TopMetal2 are held.
    ============================== ======================= ============== =========================================
 
 What was not run
@@ -652,12 +660,16 @@ What was not run
   the kit's.
 * Flat timing was run at the slow and fast corners only.
 * Every figure at the fast corner rests on the kit's SRAM views at -55 C, not -40 C.
-* The release bars were applied in the clean-checkout runs of release 1.2 (``make_signoff_6`` at
-  8.696 ns with the ECO, ``make_signoff_7`` at 8.0 ns), which rebuilt the layouts of release 1.1 byte
-  for byte. The whole runs with ``--record`` (``lane_signoff_6``, ``top_signoff_6``,
-  ``lane_g125_signoff_2``, ``top_g125_signoff_2``, ``top_eco_3``) ran on the same layouts without
-  them, since sign-off takes the two only in separate runs.
-* The ECO is not part of the own checks, which time the top without it.
+* The release bars were applied in the clean-checkout runs of release 1.3 (``make_signoff_10`` at
+  8.696 ns with the ECO and revision B, ``make_signoff_11`` at 8.0 ns with revision B), which rebuilt
+  the layouts of the whole runs with ``--record`` byte for byte. Those runs (``lane_signoff_7``,
+  ``top_signoff_8``, ``top_eco_5``, ``top_revb_2``, ``lane_g125_signoff_3``, ``top_g125_signoff_5``,
+  ``top_revb_g125_3``) ran without the release bars, since sign-off takes the two only in separate
+  runs. With the release bars, sign-off leaves the kit's extra DRC rules out on a level of over 10,000
+  cells; they ran in the whole runs with ``--record``.
+* At the release grade the flat own checks time the top with its hold ECO. The hold-buffer count and
+  the spare report of revision A read the routed top without it; revision B's read its own layout,
+  which holds the ECO's buffers (2.13% of the top's area).
 
 Refreshing the figures
 ======================

@@ -238,7 +238,7 @@ customer's fit and from the detector, not from the implementation.
   4.1 M pulses/s with Poisson arrivals about a third of the pulses merge, so the onset rate stays
   below the engine's rate and the queue does not fill.
 
-We count loss against the pulses put in, because a pulse without an event of its own is lost to the
+Loss counts against the pulses put in, because a pulse without an event of its own is lost to the
 user whatever the cause, and a merged pulse also raises the amplitude of the event that it joins. With
 all four lanes at 4.1 M pulses/s (run ``rate_loss_1``, testbench run ``test=rate``) 34.99% of the
 pulses leave no event. None of them was lost in a full or aged queue, so each gave no onset of its
@@ -461,7 +461,7 @@ rest, and a tap that would be late hangs one branch stage earlier first. The tap
 about 0.1 ns in the tree stage and within 0.08 ns after routing. The adc_clk trunk mirrors this in
 the west margin with a shallow tree.
 
-We learned the reasons for this shape from the routed layouts. With three taps and one unbuffered
+The reasons for this shape came from the routed layouts. With three taps and one unbuffered
 wire from the root to each branch, registers in the north margin and in the middle channel hung on a
 tap in another channel, and their tree was routed round a lane, up to 2.8 mm more than its estimate.
 A 1.8 mm trunk wire was also priced by the tree stage on lower layers than the router gave it, so the
@@ -611,8 +611,8 @@ and fails above 150 um.
    ============== ====== ======== ========== ================ ================ ======================
    ``ppu_lane``   g115   36       6,401      1.33%            140.3 um         140.3 um
    ``ppu_lane``   g125   36       6,401      1.32%            140.5 um         140.5 um
-   ``borage_ppu`` g115   29       5,157      1.12%            136.1 um         1,733.8 um
-   ``borage_ppu`` g125   29       5,157      1.09%            137.1 um         1,734.7 um
+   ``borage_ppu`` g115   29       5,157      1.11%            136.1 um         1,733.8 um
+   ``borage_ppu`` g125   29       5,157      1.15%            137.1 um         1,735.3 um
    ============== ====== ======== ========== ================ ================ ======================
 
 The share is of the level's standard-cell area with the spares, fill, antenna and tap cells aside.

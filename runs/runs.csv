@@ -60,3 +60,7 @@ lane_g125_signoff_4,ppu_lane-g125,sign-off,0.586,0,0.122,0,0,484762,26978,5df116
 top_g125_signoff_5,borage_ppu-g125,sign-off,0.353,0,0.053,0,0,448052,26492,5df116e,layout_fixes_2.rst
 top_revb_g125_3,borage_ppu-revb-g125,sign-off,0.351,0,0.053,0,0,448052,26492,a14f2b0,revision_b_3.rst
 g125_checks_1,both,own checks,0.347,0,0.053,,,,,5df116e,layout_fixes_2.rst
+make_signoff_8,borage_ppu,sign-off,0.274,0,0.094,0,0,463113,28141,993f5be,make_signoff_10.rst
+make_signoff_9,borage_ppu-g125,sign-off,0.353,0,0.053,0,0,448052,26492,993f5be,make_signoff_10.rst
+make_signoff_10,borage_ppu,sign-off,0.274,0,0.094,0,0,463113,28141,f49a9eb,make_signoff_10.rst
+make_signoff_11,borage_ppu-g125,sign-off,0.353,0,0.053,0,0,448052,26492,f49a9eb,make_signoff_10.rst
