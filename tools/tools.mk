@@ -37,13 +37,16 @@ define constraints_matched
 ! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing|is left out)' $(1) || { echo "$(1): a constraint matches nothing"; exit 1; }
 endef
 
-# $(call equivalence,LEVEL,NETLIST) proves a placed netlist equal to the RTL
+# $(call equivalence,LEVEL,NETLIST[,FOLDER,RTL,STAGES]) proves a placed or
+# routed netlist equal to the level's RTL, or to other RTL such as a patched
+# copy, with the inner stages of the synthesis that made the netlist's cells.
+# It works in build/FOLDER/equiv (FOLDER defaults to the level).
 # The checker refuses paths through a link and inputs in its own folder, so it
 # runs in the real build folder with its inputs one folder below. Scan
 # outputs come off both designs, since the chains are the flow's, and
 # scan_en is held low.
 EQUIV_CELLS = $(CELL_LIB)
-equiv_dir = $(realpath $(BUILD))/$(1)/equiv
+equiv_dir = $(realpath $(BUILD))/$(or $(3),$(1))/equiv
 
 # An awk program that turns an output of the netlist's top module into a wire
 drop_port = NR == 1 { header = 1 } \
@@ -54,13 +57,13 @@ drop_port = NR == 1 { header = 1 } \
   { print }
 
 define equivalence
-rm -rf $(call equiv_dir,$(1)) && mkdir -p $(call equiv_dir,$(1))/in
+rm -rf $(call equiv_dir,$(1),,$(3)) && mkdir -p $(call equiv_dir,$(1),,$(3))/in
 $(SYNTH) ref --top $(1) $(foreach lib,$(EQUIV_CELLS) $(call macro_views,$(1),lib),--lib $(lib)) \
   $(foreach parameter,$($(1)_PARAMETERS),-G $(parameter)) --remove-port scan_out \
-  --findings $(call equiv_dir,$(1))/in/ref.findings -o $(call equiv_dir,$(1))/in/ref.v $($(1)_RTL) \
-  > $(call equiv_dir,$(1))/ref.log 2>&1 || { tail -5 $(call equiv_dir,$(1))/ref.log; exit 1; }
-awk -v port=scan_out '$(drop_port)' $(2) > $(call equiv_dir,$(1))/in/net.v
-cp -r $(BUILD)/$(1)/synth_stages $(call equiv_dir,$(1))/in/st
+  --findings $(call equiv_dir,$(1),,$(3))/in/ref.findings -o $(call equiv_dir,$(1),,$(3))/in/ref.v $(or $(4),$($(1)_RTL)) \
+  > $(call equiv_dir,$(1),,$(3))/ref.log 2>&1 || { tail -5 $(call equiv_dir,$(1),,$(3))/ref.log; exit 1; }
+awk -v port=scan_out '$(drop_port)' $(2) > $(call equiv_dir,$(1),,$(3))/in/net.v
+cp -r $(or $(5),$(BUILD)/$(1)/synth_stages) $(call equiv_dir,$(1),,$(3))/in/st
 { echo "input_paths:"; \
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -76,8 +79,8 @@ cp -r $(BUILD)/$(1)/synth_stages $(call equiv_dir,$(1))/in/st
   echo "hints: ['in/st']"; \
   echo "threads: $(SYNTH_THREADS)"; \
   echo "budget_wall_s: 1800"; \
-  echo "report_json: 'report.json'"; } > $(call equiv_dir,$(1))/job.yaml
-cd $(call equiv_dir,$(1)) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }
-@tail -1 $(call equiv_dir,$(1))/eqcheck.log
+  echo "report_json: 'report.json'"; } > $(call equiv_dir,$(1),,$(3))/job.yaml
+cd $(call equiv_dir,$(1),,$(3)) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }
+@tail -1 $(call equiv_dir,$(1),,$(3))/eqcheck.log
 endef
 comma := ,
