@@ -1,5 +1,5 @@
 diff --git a/tb/borage_ppu_tb.sv b/tb/borage_ppu_tb.sv
-index 476619f..e8f82dd 100644
+index 9b0717f..f29be2d 100644
 --- a/tb/borage_ppu_tb.sv
 +++ b/tb/borage_ppu_tb.sv
 @@ -141,6 +141,25 @@ module borage_ppu_tb;
@@ -28,7 +28,7 @@ index 476619f..e8f82dd 100644
    // Reference event shapes of each pulse group kind, learnt from its first clean instance
    logic [63:0] kind_shape [int][$];
    longint      kind_spacing [int][$];
-@@ -405,6 +424,8 @@ module borage_ppu_tb;
+@@ -408,6 +427,8 @@ module borage_ppu_tb;
  
      task write_register(logic [11:0] address, logic [31:0] data);
        u_apb.write_expect(address, data, 0);
@@ -37,7 +37,7 @@ index 476619f..e8f82dd 100644
      endtask
  
      task read_register(logic [11:0] address, output logic [31:0] data);
-@@ -418,11 +439,24 @@ module borage_ppu_tb;
+@@ -421,11 +442,24 @@ module borage_ppu_tb;
        u_apb.read_expect(address, value, mask, 0);
      endtask
  
@@ -65,11 +65,10 @@ index 476619f..e8f82dd 100644
      endtask
  
      // Start-up
-@@ -1986,6 +2020,60 @@ module borage_ppu_tb;
-       wait_until_sample(start + 48 * 30 + 100);
+@@ -2096,6 +2130,41 @@ module borage_ppu_tb;
        wait_quiet(200);
        match_pulses("resets_port APB reset");
-+
+ 
 +      // Drop flag at a PERIOD of 4000: set by the readout resets above and held through the
 +      // traffic, the snapshots and presetn since, then cleared by a PERIOD write
 +      expect_drop_flag(1, "after the readout resets at PERIOD 4000");
@@ -104,8 +103,14 @@ index 476619f..e8f82dd 100644
 +      expect_drop_flag(1, "after a drop before a core reset at PERIOD 0");
 +      core_reset(500.0);
 +      expect_drop_flag(0, "after a core reset at PERIOD 0");
-+    endtask
 +
+       // presetn once the setup phase of a write was sampled, and a write driven through presetn,
+       // with the lanes idle so that template stores are taken
+       set_run(0);
+@@ -2115,6 +2184,25 @@ module borage_ppu_tb;
+       set_residual(1, lane_residual[1]);
+     endtask
+ 
 +    // A readout reset with a few events waiting in the buffer, which it drops
 +    task drop_at_readout();
 +      longint start;
@@ -123,9 +128,11 @@ index 476619f..e8f82dd 100644
 +      ro_rst_n = 1;
 +      wait_samples(60);
 +      match_pulses("resets_port drop flag");
-     endtask
- 
++    endtask
++
      // Every read-write register, read back
+     task read_writable(output logic [31:0] values [16]);
+       int index;
 diff --git a/tb/ppu_tb_pkg.sv b/tb/ppu_tb_pkg.sv
 index 7c2c941..7562965 100644
 --- a/tb/ppu_tb_pkg.sv

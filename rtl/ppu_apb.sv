@@ -1,9 +1,10 @@
-// APB3 slave on pclk. An access is carried into clk_core by a four-phase
+// APB3 slave on pclk. An access is captured on the edge that samples its
+// setup phase outside presetn and carried into clk_core by a four-phase
 // request and acknowledge, and apb_ready stays low until the acknowledge
-// returns. The request and the held command survive presetn, so an access in
-// flight is completed by the core side and then dropped, and no new request
-// is raised until the acknowledge has fallen. An access that begins while the
-// core is in reset ends with an error as soon as the reset copy is current.
+// returns. The captured command, its pending flag and the request survive
+// presetn, so an access that presetn cuts is still carried out once and its
+// answer dropped. An access that begins while the core is in reset ends with
+// an error as soon as the reset copy is current.
 module ppu_apb (
   input  logic              pclk,
   input  logic              rst_n,
@@ -55,7 +56,8 @@ module ppu_apb (
   } state_t;
 
   state_t      state;
-  logic [1:0]  settle;
+  logic [2:0]  settle;
+  logic        pending;
   logic        request;
   logic        acknowledge;
   logic        acknowledge_sync;
@@ -65,9 +67,13 @@ module ppu_apb (
   logic [31:0] core_rdata;
   logic        core_slverr;
   logic        begin_access;
+  logic        command_free;
+  logic        capture;
   logic        handshake_free;
-  logic        launch;
   logic        refuse;
+  logic        launch_pending;
+  logic        launch_captured;
+  logic        launch;
 
   // The acknowledge synchronizer keeps running through presetn, so the pclk
   // side never mistakes an acknowledge still in flight for a free handshake.
@@ -79,16 +85,42 @@ module ppu_apb (
   );
 
   // An access is also taken up in its access phase, for one whose setup
-  // fell while presetn was still being released.
-  assign begin_access   = state == IDLE && apb_sel && !(apb_enable && apb_ready);
+  // fell while presetn was still being released. One that meets a command
+  // left by an access that presetn cut waits in its access phase until that
+  // command has been acknowledged.
+  assign begin_access   = rst_n && state == IDLE && apb_sel && !(apb_enable && apb_ready);
+  assign command_free   = !pending && !request;
+  assign capture        = begin_access && command_free;
   assign handshake_free = !request && !acknowledge_sync;
-  assign launch         = (begin_access || state == WAITING) && handshake_free && core_hold_apb_n;
 
-  // The reset copy shows the core's state three cycles late, so an access
-  // that began right after a core reset must not be refused before then.
-  assign refuse = state == WAITING && settle == 2'd3 && !core_reset_apb_n;
+  // The reset copy shows the core's state three cycles late, so a command
+  // captured right after a core reset must not be refused before then.
+  assign refuse = settle[2] && !core_reset_apb_n;
 
-  // Request and held command, not reset by presetn
+  assign launch_pending  = pending && !refuse && handshake_free && core_hold_apb_n;
+  assign launch_captured = capture && handshake_free && core_hold_apb_n;
+  assign launch          = launch_pending || launch_captured;
+
+  // Held command
+  // It follows the bus while no command is pending or requested, so it is
+  // loaded on the capture edge and then stays until the core has answered.
+  always_ff @(posedge pclk) begin
+    if (apb_sel && command_free) begin
+      hold_addr  <= apb_addr;
+      hold_write <= apb_write;
+      hold_wdata <= apb_wdata;
+    end
+  end
+
+  // Pending command, its age and the request, not reset by presetn
+  // None of them has a reset, so the core reset at power-up clears them, the
+  // request through the held copy and the pending command by refusing it.
+  // The age shifts in ones so that it is known without a reset.
+  always_ff @(posedge pclk) begin
+    pending <= (capture && !launch_captured) || (pending && !launch_pending && !refuse);
+    settle  <= capture ? 3'b000 : {settle[1:0], 1'b1};
+  end
+
   always_ff @(posedge pclk) begin
     if (!core_hold_apb_n) begin
       request <= 1'b0;
@@ -99,19 +131,11 @@ module ppu_apb (
     end
   end
 
-  always_ff @(posedge pclk) begin
-    if (launch) begin
-      hold_addr  <= apb_addr;
-      hold_write <= apb_write;
-      hold_wdata <= apb_wdata;
-    end
-  end
-
   // Access sequence and response
+  // Only a command captured since presetn is answered.
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       state      <= IDLE;
-      settle     <= '0;
       apb_ready  <= 1'b0;
       apb_slverr <= 1'b0;
       apb_rdata  <= '0;
@@ -122,18 +146,15 @@ module ppu_apb (
         apb_ready  <= 1'b1;
         apb_slverr <= core_slverr;
         apb_rdata  <= core_rdata;
-      end else if ((state == BUSY && !core_hold_apb_n) || refuse) begin
+      end else if ((state == BUSY && !core_hold_apb_n) || (state == WAITING && refuse)) begin
         state      <= IDLE;
         apb_ready  <= 1'b1;
         apb_slverr <= 1'b1;
         apb_rdata  <= '0;
-      end else if (launch) begin
+      end else if (launch_captured || (state == WAITING && launch_pending)) begin
         state <= BUSY;
-      end else if (begin_access) begin
-        state  <= WAITING;
-        settle <= '0;
-      end else if (state == WAITING && settle != 2'd3) begin
-        settle <= settle + 1'b1;
+      end else if (capture) begin
+        state <= WAITING;
       end
     end
   end

@@ -1,8 +1,9 @@
 // Onset queue of 16 entries, kept in order with the head in entry 0.
 // An entry holds the onset sample, its count since mark and its phase, which
 // arrives from the divider a few cycles after the push. The head's age is
-// tested in every cycle, and an ADC reset drops the entries whose window is
-// not yet complete. Both drops are counted as lost by the caller.
+// tested in every cycle. An ADC reset drops the entries whose window is not
+// yet complete and settles the newest complete one at once, without waiting
+// for a sample. Both drops are counted as lost by the caller.
 module ppu_onset_queue (
   input  logic        clk,
   input  logic        rst_n,
@@ -40,7 +41,8 @@ module ppu_onset_queue (
 
   // An onset's window is W0 = o - 3 to o + 24. It is complete once the
   // detector has taken sample o + 24, and the dispatch rule also waits for
-  // o + 25, so we track each push over the 24 samples that follow it.
+  // o + 25 or an ADC reset, so each push is tracked over the 24 samples that
+  // follow it.
   localparam int RECENT = 24;
 
   // The head is dropped when (N - 1) - (o - 3) > 960, with N the next index
@@ -55,6 +57,7 @@ module ppu_onset_queue (
   logic [RECENT-1:0] recent_q;
   logic [4:0]        recent_count_q;
   logic              head_settled;
+  logic              settle_oldest;
 
   logic [37:0] age_q;
   logic        age_stale_q;
@@ -74,11 +77,17 @@ module ppu_onset_queue (
 
   // Recent pushes
   // Bit k of recent_q is set when the entry pushed k samples ago is still
-  // queued. Such entries are the newest ones, so the head has had all of its
-  // window taken once more entries are queued than recent_count_q counts.
+  // queued and unsettled. Such entries are the newest ones, so the head has
+  // had all of its window taken once more entries are queued than
+  // recent_count_q counts.
   assign head_settled = recent_count_q < 5'(DEPTH) && valid_q[recent_count_q[3:0]];
   assign purge_left   = |recent_q[RECENT-2:0];
   assign drop_tail    = purge && purge_left && !sample_done;
+
+  // Sample o + 25 may never come once the ADC side is in reset. The purge
+  // re-arms the detector, so no later onset can fall in the oldest entry's
+  // window, and that entry is settled when nothing is left to drop.
+  assign settle_oldest = purge && !purge_left && !sample_done && recent_q[RECENT-1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -89,11 +98,14 @@ module ppu_onset_queue (
         recent_q <= {recent_q[RECENT-2:0], push};
       end else if (drop_tail) begin
         recent_q[RECENT-2:0] <= recent_q[RECENT-2:0] & (recent_q[RECENT-2:0] - 1'b1);
+      end else if (settle_oldest) begin
+        recent_q[RECENT-1] <= 1'b0;
       end
       recent_count_q <= recent_count_q
                       + 5'(push)
                       - 5'(sample_done && recent_q[RECENT-1])
-                      - 5'(drop_tail);
+                      - 5'(drop_tail)
+                      - 5'(settle_oldest);
     end
   end
 
