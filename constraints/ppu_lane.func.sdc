@@ -1,8 +1,9 @@
 # ppu_lane, mode func
 
 # Speed grade
-# The build and sign-off set SPEED_GRADE. A grade gives the clk_core period, the lane's share of
-# a pin path (60% of the period) and the bound on crossings and resets, under one period.
+# The build and sign-off set SPEED_GRADE. A grade gives the clk_core period, the top's share of
+# a lane pin path (60% of the period, the lane's input and output delay) and the bound on
+# crossings and resets, under one period.
 set speed_grade [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : "g115"}]
 lassign [dict get {g115 {8.696 5.22 8.0} g125 {8.0 4.8 7.5}} $speed_grade] core_period core_budget core_bound
 
