@@ -257,7 +257,10 @@ $(LANE)/6_abstract/ppu_lane.lef: $(LANE)/6_abstract/ppu_lane_slow.lib ;
 # top's sign-off extraction, and judged whole as borage_ppu-eco. Revision B
 # is then built on the release grade's ECO layout (the faster grade's routed
 # top), judged whole as borage_ppu-revb, and given the own checks that apply
-# to a metal-only change of the top (revb-checks). The flat own checks judge
+# to a metal-only change of the top (revb-checks). The top's routed
+# netlists (revision A, the ECO's and revision B's) are each proved equal to
+# their RTL, since sign-off's rtl check rests the APB registers listed as
+# retimed on that proof. The flat own checks judge
 # the release grade's ECO layout, that grade's revision A. Every step
 # runs even when an earlier one fails, and the target fails if any did.
 .PHONY: signoff
@@ -269,12 +272,15 @@ signoff:
 	$(MAKE) lane-final top-final handoff || echo build >> $(BUILD)/signoff.failed
 	signoff run signoff/ppu_lane.toml -D grade=$(GRADE) $(SIGNOFF_FLAGS) || echo ppu_lane >> $(BUILD)/signoff.failed
 	signoff run signoff/borage_ppu.toml -D grade=$(GRADE) $(SIGNOFF_FLAGS) || echo borage_ppu >> $(BUILD)/signoff.failed
+	$(MAKE) top-final-equiv || echo borage_ppu-equiv >> $(BUILD)/signoff.failed
 ifeq ($(GRADE),g115)
 	rm -rf $(ECO)
 	$(MAKE) eco-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || echo borage_ppu-eco >> $(BUILD)/signoff.failed
+	$(MAKE) eco-equiv || echo borage_ppu-eco-equiv >> $(BUILD)/signoff.failed
 endif
 	rm -rf $(REVB)
 	$(MAKE) revb-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || echo borage_ppu-revb >> $(BUILD)/signoff.failed
+	$(MAKE) revb-equiv || echo borage_ppu-revb-equiv >> $(BUILD)/signoff.failed
 	$(MAKE) -k revb-checks || echo checks-revb >> $(BUILD)/signoff.failed
 	$(MAKE) -k checks scan-check xprop-check $(if $(filter g115,$(GRADE)),TOP_RUN=borage_ppu-eco) \
 	  || echo checks >> $(BUILD)/signoff.failed
@@ -368,6 +374,11 @@ $(ECO)/1_synth.v: $(ECO)/design.json $(TOP)/1_synth.v
 eco-signoff: eco
 	signoff run signoff/borage_ppu.eco.toml $(SIGNOFF_FLAGS)
 
+# The ECO's netlist against the RTL, which the ECO leaves as it is
+.PHONY: eco-equiv
+eco-equiv: eco
+	$(call equivalence,borage_ppu,$(TOP)/9_eco.v,eco)
+
 eco-check: eco
 	signoff run signoff/borage_ppu.eco.toml --only $(ECO_CHECKS) -j 4 --out $(ECO)/signoff_$(subst $(comma),_,$(ECO_CHECKS))
 
@@ -419,6 +430,11 @@ $(REVB)/1_synth.v: $(REVB)/design.json
 
 revb-signoff: revb
 	signoff run signoff/borage_ppu.revb.toml -D grade=$(GRADE) $(SIGNOFF_FLAGS)
+
+# Revision B's routed netlist against the patched RTL
+.PHONY: revb-equiv
+revb-equiv: revb
+	$(call equivalence,borage_ppu,$(TOP)/10_revb.v,revision_b,$(patsubst rtl/%,$(REVB)/src/rtl/%,$(borage_ppu_RTL)),$(REVB)/synth_stages)
 
 # Bad inputs of the ECO stage: a change file that names a missing
 # instance, and a sign-off run that read another layout of the top
