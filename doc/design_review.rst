@@ -122,6 +122,7 @@ Second reading
                   stale word when the cleared pointer crossed    both edges and blocks reads; pointer           with pointers away from 0) and
                   before the reset copy.                         synchronizers are two stages longer.           ``resets_port``
    S5   serious   presetn during a write cleared the held        Address, direction and data held in registers  bench run ``resets_port`` (presetn 15 ns met
-                  address and data, so the core side wrote the   that presetn does not reset, loaded only with  after the request)
-                  wrong register.                                request and acknowledge low.
+                  address and data, so the core side wrote the   that presetn does not reset, loaded only       after the request)
+                  wrong register.                                while no command is pending and the request
+                                                                 is low.
    ==== ========= ============================================== ============================================== ======================================== =======

@@ -200,15 +200,20 @@ exact behaviour, and the table sums it up for one reset asserted alone.
    ============== =========== ===========================================================================
    reset          released on effect at the ports
    ============== =========== ===========================================================================
-   ``core_rst_n`` clk_core    Samples are ignored and every counter and register is reset. APB accesses
-                              complete at once with ``apb_slverr``. A word already shown on ``evt_data``
-                              stays until it is taken. The sample index restarts at zero in all lanes.
-   ``adc_rst_n``  adc_clk     Samples are ignored. Events already complete still leave, and onsets
-                              whose window is incomplete are counted as lost. After the reset the first
+   ``core_rst_n`` clk_core    Samples are ignored and every counter and register is reset. An APB access
+                              ends with ``apb_slverr`` in the fifth pclk cycle of its access phase. A
+                              word can still reach ``evt_data`` on the first two or three rising edges
+                              of ``ro_clk`` after ``core_rst_n`` falls, and a word on ``evt_data`` stays
+                              until it is taken. The sample index restarts at zero in all lanes.
+   ``adc_rst_n``  adc_clk     Samples are ignored. Events already complete still leave, during the
+                              reset too, and onsets whose window is incomplete are counted as lost. After the reset the first
                               sample taken is the one of the third rising edge of ``adc_clk``.
-   ``ro_rst_n``   ro_clk      ``evt_valid`` is low. Events in the buffer, and those merged while the
-                              readout is in reset, are dropped and counted.
-   ``presetn``    pclk        ``apb_ready`` and ``apb_slverr`` are low. The registers keep their values.
+   ``ro_rst_n``   ro_clk      ``evt_valid`` is low. Events in the buffer, the words in the output stage
+                              among them, and those merged while the readout is in reset, are dropped and
+                              counted.
+   ``presetn``    pclk        ``apb_ready`` and ``apb_slverr`` are low and no access is taken. The
+                              registers keep their values, except that an access whose setup phase was
+                              sampled before presetn fell is still carried out once.
    ============== =========== ===========================================================================
 
 A core reset is also carried into the ADC side, so samples resume on the third rising edge of

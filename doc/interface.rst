@@ -58,17 +58,27 @@ one ``adc_clk`` edge.
 
 .. table:: Samples at the reset edges
 
-   ================================== ================================================================
-   edge                               samples
-   ================================== ================================================================
-   ``core_rst_n`` rises               the first sample taken is the one of the third rising edge of
-                                      ``adc_clk`` after the release (``adc_rst_n`` already high)
-   ``adc_rst_n`` rises                the first sample taken is the one of the third rising edge of
-                                      ``adc_clk`` after the release
-   ``adc_rst_n`` falls up to 7 ns     the samples of that edge and of the edge before it are dropped,
-   after a rising edge                the one of the edge before those may be, and every earlier sample
-                                      is processed
-   ================================== ================================================================
+   ===================================================== ================================================================
+   edge                                                  samples
+   ===================================================== ================================================================
+   ``core_rst_n`` rises                                  the first sample taken is the one of the third rising edge of
+                                                         ``adc_clk`` after the release (``adc_rst_n`` already high)
+   ``adc_rst_n`` rises                                   the first sample taken is the one of the third rising edge of
+                                                         ``adc_clk`` after the release
+   ``adc_rst_n`` falls up to 7 ns after a rising edge    the samples of that edge and of the edge before it are dropped,
+                                                         the one of the edge before those may be, and every earlier sample
+                                                         is processed
+   ``adc_rst_n`` falls over 7 ns after a rising edge     the sample of that edge is dropped, the one of the edge before it
+                                                         may be, and every earlier sample is processed
+   ===================================================== ================================================================
+
+Counted from the rising clk_core edge that samples a ``ctl_ts_reset`` pulse, the timestamp mark falls
+in all four lanes on the sample of the fourth rising ``adc_clk`` edge after the second clk_core edge.
+A further pulse is merged into that mark and counted in MERGED_MARKS when it is sampled no later
+than the first clk_core edge after the third of those ``adc_clk`` edges. Depending on the phase of
+``adc_clk``, that is the seventh to ninth clk_core edge after the first pulse at 115 MHz, and the
+eighth to tenth at 125 MHz. Where one of these edges meets a synchronizer's setup window, the point
+moves one edge later.
 
 Event stream
 ============
@@ -85,8 +95,8 @@ timestamps and, between lanes, through the common sample index.
    bits     field          meaning
    ======== ============== =============================================================================
    63:62    lane           0 to 3
-   61       unresolved     the largest residual magnitude over the window's samples before the next
-                           onset exceeded the lane's RESIDUAL_THRESHOLD
+   61       unresolved     the largest residual magnitude over the window's samples with an index below
+                           the next queued onset's sample exceeded the lane's RESIDUAL_THRESHOLD
    60       piled up       the next onset of this lane lies inside this event's 28-sample window
    59       saturated      the amplitude was clipped to 16 bits
    58       lost           onsets were lost in this lane since its previous event
@@ -111,8 +121,12 @@ read-only register, ends with ``apb_slverr`` high, changes nothing and reads 0.
    ============= ==================== ====== ============ ==========================================================
    0x000         ID                   RO     0x42505055   identification
    0x004         STATUS               RO     --           [3:0] lane idle, [7:4] lane ADC side in reset, [8] readout
-                                                          in reset, [9] event buffer empty, [10] event buffer full,
-                                                          other bits 0
+                                                          in reset (from the second clk_core edge after ``ro_rst_n``
+                                                          falls to the second after the 18th rising ro_clk edge
+                                                          after it rises, 281 to 305 ns at the rated clocks), [9]
+                                                          event buffer empty, [10] event buffer full (its 512
+                                                          entries include the words in the output stage), other
+                                                          bits 0
    0x008         PERIOD               RW     0            snapshot period in clk_core cycles, 0 for none
    0x00C         SNAP_COUNT           RO     0            snapshots taken
    0x010         REAL_TIME            RO     0            snapshot of cycles with ``ctl_run`` high
@@ -120,15 +134,17 @@ read-only register, ends with ``apb_slverr`` high, changes nothing and reads 0.
    0x018         MERGED_MARKS         RO     0            timestamp resets merged into one crossing (live count)
    0x01C         REVISION             RO     0            [7:0] metal revision (0 in revision A), read from cells
                                                           that a metal-only change can rewire
-   0x020         TPL_ADDR             RW     0            [7:0] word address, [9:8] lane, [10] broadcast (writes)
+   0x020         TPL_ADDR             RW     0            [7:0] word address, which wraps from 255 to 0, [9:8] lane,
+                                                          [10] broadcast (writes)
    0x024         TPL_WDATA_LO         RW     0            template word bits 31:0
    0x028         TPL_WDATA_HI         RW     0            [15:0] template word bits 47:32; a write stores the word
-   0x02C         TPL_READ             WO     --           a write reads the word at TPL_ADDR
+   0x02C         TPL_READ             WO     --           a write reads the word at TPL_ADDR, a read returns 0
    0x030         TPL_RDATA_LO         RO     0            read word bits 31:0
    0x034         TPL_RDATA_HI         RO     0            [15:0] read word bits 47:32
-   0x100 + 0x40L ONSET_THRESHOLD      RW     400          lane L detector threshold, [15:0]
+   0x100 + 0x40L ONSET_THRESHOLD      RW     400          lane L detector threshold, [15:0], unsigned
    +0x04         HOLDOFF              RW     4            lane L hold-off in samples, [5:0]
-   +0x08         RESIDUAL_THRESHOLD   RW     300          lane L residual threshold, [15:0]
+   +0x08         RESIDUAL_THRESHOLD   RW     300          lane L residual threshold, [15:0], unsigned, against
+                                                          magnitudes up to 32,768
    +0x10         ONSETS               RO     0            lane L snapshot: onsets accepted, lost ones included
    +0x14         EVENTS               RO     0            lane L snapshot: events produced
    +0x18         LOST                 RO     0            lane L snapshot: onsets lost
@@ -137,13 +153,18 @@ read-only register, ends with ``apb_slverr`` high, changes nothing and reads 0.
                                                           onset queue not full
    ============= ==================== ====== ============ ==========================================================
 
+A write of ONSET_THRESHOLD, HOLDOFF or RESIDUAL_THRESHOLD counts for every sample that the lane
+processes, and every fit that it dispatches, after the access completes. Samples and fits in progress
+during the access may see either value, and a hold-off that is already running keeps its length.
+
 Counters and snapshots
 ----------------------
 
 All counters are 32 bits wide and wrap. With PERIOD = P above 0, every P clk_core cycles each snapshot
 takes its counter plus that cycle's increment, the counter restarts at zero and SNAP_COUNT increments.
 So with ``ctl_run`` held high and P = 1000, every REAL_TIME snapshot reads exactly 1000. Writing PERIOD
-restarts the period and clears the counters. With P = 0 no snapshot is taken.
+restarts the period and clears the counters behind the snapshot registers, while SNAP_COUNT and
+MERGED_MARKS go on. With P = 0 no snapshot is taken.
 
 Template load
 -------------
@@ -154,9 +175,12 @@ With the broadcast bit set the word goes to all four lanes. A write to TPL_READ 
 TPL_RDATA_LO and TPL_RDATA_HI and then increments the word address. The access completes only when the
 SRAM access is done, so a following read of TPL_RDATA returns the new word.
 
-A template access is accepted only while the target lane is idle, which STATUS shows: ``ctl_run`` low
-and the lane's onset queue, fit engine and event FIFO empty. Otherwise it ends with ``apb_slverr`` high,
-changes nothing and leaves TPL_ADDR as it was. A broadcast needs all four lanes idle.
+Template accesses are the writes of TPL_WDATA_HI and TPL_READ, whereas TPL_ADDR and TPL_WDATA_LO can
+be written at any time. A template access is accepted only while the target lane is idle, which STATUS
+shows: ``ctl_run`` low and the lane's onset queue, fit engine and event FIFO empty. Otherwise it ends
+with ``apb_slverr`` high, changes nothing and leaves TPL_ADDR as it was. A broadcast store needs all
+four lanes idle. A write to TPL_READ ignores the broadcast bit: it reads the lane in [9:8] and needs
+only that lane idle.
 
 Metal revision
 --------------
@@ -179,13 +203,21 @@ Where requests meet
                                                     and is written in a later free cycle
    new sample into the row that port A reads        the write waits one cycle
    equal keys in two lanes                          the lower lane's event leaves first
-   APB access while the core is in reset            completes at once with PSLVERR, changes nothing, reads 0
+   APB access while the core is in reset            ends with PSLVERR in the fifth pclk cycle of its access phase,
+                                                    changes nothing, reads 0
    APB access in the first cycle after core reset   runs normally
    core reset during an APB write                   the write either completed before the reset or did not happen;
                                                     the master sees PSLVERR only when it did not happen
-   presetn during an access                         the access completes on the clk_core side with the address and
-                                                    data the master gave; no other register changes
-   APB access in the first cycle after presetn      runs normally
+   presetn during an access whose setup phase was   the access completes once on the clk_core side with the address
+   sampled                                          and data the master gave; no other register changes
+   presetn before the pclk edge that samples an     the access does not happen
+   access's setup phase
+   APB access while ``presetn`` is asserted         not taken, changes nothing
+   APB access in the first cycle after presetn      runs normally; one still driven on the bus when presetn is
+                                                    released is taken as a new access
+   APB access while an access that presetn cut is   waits in its access phase with ``apb_ready`` low until the cut
+   still being carried out                          access has been acknowledged, and is captured then; presetn
+                                                    before that capture leaves it undone
    counter increment in the snapshot cycle          included in the snapshot; the new period starts from zero
    timestamp reset while the last one is crossing   merged into it and counted in MERGED_MARKS
    ``evt_ready`` low with the buffer full           the merge stops, the lanes' FIFOs and engines stop, onsets that
@@ -194,7 +226,7 @@ Where requests meet
    ``ro_rst_n`` with events in the buffer           the buffer is emptied and its events, and those merged while the
                                                     readout is in reset, are counted in DROPPED
    ``adc_rst_n`` with onsets pending                onsets whose window is incomplete are lost and counted; complete
-                                                    ones are still fitted and leave in order
+                                                    ones are still fitted and leave in order during the reset
    ``ctl_run`` falls with onsets pending            every accepted onset is fitted and leaves in order; no new onset
                                                     is accepted
    ================================================ ==================================================================
@@ -210,12 +242,18 @@ transfer while the logic behind it is in reset.
    ============= ===================================================================================
    reset         seen at the ports
    ============= ===================================================================================
-   core_rst_n    samples ignored; a word already on ``evt_data`` stays until taken, then ``evt_valid``
-                 falls; APB completes at once with PSLVERR; all counters and registers reset
+   core_rst_n    samples ignored; a word can still reach ``evt_data`` on the first two rising ro_clk
+                 edges after ``core_rst_n`` falls, or on three where the fall meets a synchronizer's
+                 setup window, and a word on ``evt_data`` stays until it is taken, then ``evt_valid``
+                 falls; an APB access ends with PSLVERR in the fifth pclk cycle of its access phase; all
+                 counters and registers reset, and the template SRAMs keep their contents
    adc_rst_n     samples ignored; events already complete still leave; the four lanes' sample indexes
                  continue together after the reset
-   ro_rst_n      ``evt_valid`` low; events in the buffer and merged meanwhile are dropped and counted
-   presetn       ``apb_ready`` and ``apb_slverr`` low; registers keep their values
+   ro_rst_n      ``evt_valid`` low; events in the buffer, the words in the output stage among them, and
+                 those merged meanwhile are dropped and counted in DROPPED
+   presetn       ``apb_ready`` and ``apb_slverr`` low; no access is taken; registers keep their values,
+                 apart from an access whose setup phase was sampled before presetn fell, which is
+                 carried out once
    ============= ===================================================================================
 
 Revision B

@@ -90,7 +90,7 @@ this order:
 #. The detector's threshold test on the new sample (hit, see below).
 #. The quiet flag of the sample, which is low when hit is set or a pulse-active counter is running.
    A hit clears the quiet flags of all 16 samples in the delay line and starts the counter at 40
-   samples.
+   samples, so the 40 samples after a hit are not quiet.
 #. The sample enters a 16-sample delay line. The sample that leaves it, 16 samples old, updates the
    baseline only if its quiet flag is still set: B = B + ((x << 8) - B) >>> 6.
 
@@ -112,8 +112,13 @@ n-1 and n, so its sample is o = n-1 and its phase is
 
 computed by a 5-step restoring division. Each onset reloads the hold-off counter, which then counts down
 once per sample. An onset is accepted into the queue only with ``ctl_run`` high and ``ctl_veto`` low on
-the sample that raised it; others are discarded without being counted. An ADC reset re-arms the
-detector: the hold-off restarts at 4 samples and the next sample cannot raise an onset.
+the sample that raised it; others are discarded without being counted. The values of the two ports
+that count for a sample are those sampled on the sixth rising clk_core edge after the adc_clk edge that
+follows the one that took the sample. At both speed grades that is the eighth or ninth clk_core edge
+after the sample's own adc_clk edge, 63.5 to 72.2 ns after it at 115 MHz. It is one clk_core edge later
+where the following adc_clk edge meets a synchronizer's setup window, and up to four later over the
+first dozen samples after a reset, while the sample FIFO drains. An ADC reset re-arms the detector: the
+hold-off restarts at 4 samples and the next sample cannot raise an onset.
 
 Two pulses give two onsets only if the hit clears between their rises. Because d[n] spans two
 samples, the hit of a pulse of 1,200 to 3,500 counts at the threshold of 100 that the testbench uses
@@ -135,7 +140,8 @@ The ring keeps 1,024 samples, so a window is overwritten once the newest sample 
 queue therefore tests the age of its head in every cycle, also while the engine is blocked by
 back-pressure, and drops the head as lost once the newest index is more than 960 samples past W0. A
 queued onset can thus never be expanded against a wrapped index. An ADC reset drops every queued onset
-whose window is not complete, and counts them as lost.
+whose window is not complete, and counts them as lost. Because the reset re-arms the detector, an onset
+whose window is complete does not wait for the next sample and is fitted during the reset.
 
 Residual history
 ================
@@ -172,8 +178,8 @@ Three rules keep the loop correct, and the history protocol model checks them cy
 * A fit never starts before the previous pulse's last history write has been issued, so it reads the
   residual left by that pulse.
 * An onset is dispatched only when all 28 of its window samples are in the ring and the detector has
-  processed sample W0 + 28 and queued any onset it found. Every onset inside the window is then already
-  known to the residual check.
+  either processed sample W0 + 28 and queued any onset it found, or been re-armed by an ADC reset.
+  Every onset inside the window is then already known to the residual check.
 * New samples wait in an 8-entry staging buffer and are written by port B in cycles that the
   subtraction leaves free, never into the row that port A reads in the same cycle, because the macro
   has no collision handling.
@@ -199,8 +205,8 @@ The template SRAM (RM_IHPSG13_1P_256x48_c2_bm_bist) holds 32 phases of 8 words a
    ======= ============ ============ ============ ============
 
 Taps are 12-bit signed, with a unit pulse's peak near 2,047. Word 7 holds the normalization: the
-reciprocal R of the template's energy in bits 23:0 and the shift s in bits 28:24, chosen so that
-R / 2^s approximates 2,048 divided by the sum of the squared taps.
+reciprocal R of the template's energy, unsigned, in bits 23:0 and the shift s in bits 28:24, chosen so
+that R / 2^s approximates 2,048 divided by the sum of the squared taps.
 
 Arithmetic
 ----------
@@ -212,9 +218,9 @@ With r[k] the residual samples of the window and t[k] the taps, the engine compu
    saturated flag records a clip.
 #. The fitted pulse f[k] = (A t[k] + 1024) >>> 11.
 #. The new residual r'[k] = r[k] - f[k], saturated to 16 bits and written back.
-#. The residual check takes the largest magnitude of r'[k] over the window's samples before the next
-   queued onset (all 28 without one) and raises the unresolved flag when it exceeds the lane's residual
-   threshold.
+#. The residual check takes the largest magnitude of r'[k] over the window's samples with an index
+   below the next queued onset's sample (all 28 without one) and raises the unresolved flag when it
+   exceeds the lane's residual threshold.
 
 The piled-up flag marks an event whose window contains the next queued onset. Because the fit is the
 customer's full-window fit taken in time order, an earlier pulse's amplitude is biased by a later pulse
@@ -365,18 +371,22 @@ before a cleared pointer can arrive and no stale word is read.
    reset         effect
    ============= ========================================================================================
    core_rst_n    All clk_core logic of both levels, registers included. The sample FIFOs and the event
-                 buffer restart empty, samples are ignored and no new word reaches ``evt_data``. A word
-                 already shown on ``evt_data`` stays until it is taken. APB accesses complete at once
-                 with PSLVERR. The sample index restarts at zero in all lanes.
+                 buffer restart empty and samples are ignored. A word can still reach ``evt_data`` on the
+                 first two rising ro_clk edges after ``core_rst_n`` falls, or on three where the fall
+                 meets a synchronizer's setup window, and a word on ``evt_data`` stays until it is
+                 taken, then ``evt_valid`` falls. An APB access ends with PSLVERR in the fifth pclk
+                 cycle of its access phase. The sample index restarts at zero in all lanes.
    adc_rst_n     ADC capture and the FIFOs' write sides. Onsets whose window is incomplete are dropped
-                 and counted as lost, the hold-off is re-armed, idle lanes' watermarks become unbounded
-                 and the buffer drains. The four indexes are equalized before the reset ends.
+                 and counted as lost, and complete ones are fitted and leave during the reset. The
+                 hold-off is re-armed, idle lanes' watermarks become unbounded and the buffer drains.
+                 The four indexes are equalized before the reset ends.
    ro_rst_n      The buffer's read side and ``ppu_stream_out``, so ``evt_valid`` is low. Events in the
-                 buffer and those that the merge takes while the readout is in reset are counted as
-                 dropped.
-   presetn       The pclk side of ``ppu_apb``. An access in flight is abandoned after the clk_core side
-                 has completed it. Registers keep their values, and the held address and data of that
-                 access are not reset, so the completed access is the one the master issued.
+                 buffer, the words in ``ppu_stream_out`` among them, and those that the merge takes while
+                 the readout is in reset are counted as dropped.
+   presetn       The pclk side of ``ppu_apb``. An access whose setup phase was sampled before presetn
+                 fell is carried out once by the clk_core side and its answer dropped, and no access is
+                 taken while presetn is asserted. The held command, its pending flag and the request
+                 are not reset, so the completed access is the one the master issued.
    ============= ========================================================================================
 
 Floorplan
@@ -700,4 +710,13 @@ reason. Coverage of the frozen RTL is part of CI.
             tie-cell pairs (``ppu_revision``), 0 in        the metal, so software cannot tell one
             revision A                                     metal revision from another (*Borage-PPU
                                                            design review*, finding R25)
+   c4eb320  ``ppu_onset_queue``: an ADC reset settles the  Failing test: the event of an onset whose
+            queued onset whose window is complete, without window was complete stayed in its lane
+            waiting for a sample                           for as long as an ADC reset lasted
+                                                           (``resets_port``)
+   c4eb320  ``ppu_apb``: an access is captured on the      Failing tests: presetn after the setup
+            edge that samples its setup phase outside      phase was sampled lost a write, and a
+            presetn, with a pending flag that presetn does write driven through presetn was carried
+            not reset, and is answered only if captured    out, repeatedly for a template store
+            since presetn                                  (``resets_port``)
    ======== ============================================== ==========================================
