@@ -51,10 +51,15 @@ set scan_tap_domain clk_core
 # latch (flow/scan_late.tcl), once the tree is built and again on the routed
 # wires: 0.05 ns under the specification's 0.3 ns, for the last repairs.
 set scan_late_limit 0.25
+set scan_link_limit 0.3
+set scan_latch_reach 300.0
 
 # Placement
 set place_density 0.40
-set place_options {-routability_driven}
+# The strip and the west margin route within a few tracks of what detailed
+# routing can fill, so the placer swells cells until demand is 90% of the
+# routes' capacity rather than 100%.
+set place_options {-routability_driven -routability_target_rc_metric 0.9}
 set max_fanout 8
 set setup_margin 0.0
 set repair_max_utilization 95

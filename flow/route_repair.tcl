@@ -178,13 +178,19 @@ puts "route repair: [sta::max_slew_violation_count] slew misses at the end"
 set handled {}
 for {set round 1} {$round <= 3} {incr round} {
   set broken {}
+  set violated {}
   set input [open $level_dir/7_3_antennas.rpt]
   set current ""
+  set pin ""
   while {[gets $input line] >= 0} {
     if {[regexp {^Net: (\S+)} $line -> name]} {
       set current $name
-    } elseif {[string match *VIOLATED* $line] && $current ne "" && $current ni $broken} {
-      lappend broken $current
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line] && $current ne ""} {
+      if {$current ni $broken} {
+        lappend broken $current
+      }
+      dict lappend violated $current $pin
     }
   }
   close $input
@@ -221,6 +227,66 @@ for {set round 1} {$round <= 3} {incr round} {
   set diode_master [[ord::get_db] findMaster $antenna_cell]
   set first {}
   set moved {}
+
+  # An SRAM input pin carries 16 um2 of its own Metal2 on a 0.2 um2 gate.
+  # Where a tie net, buffered for its load, joins such pins and one still
+  # breaks the rule (the 125 MHz top's BIST address pins, 215 against 200
+  # with five diodes reached through Metal3), that pin takes a tie cell of
+  # its own in the row nearest it, whose diffusion protects it.
+  dict for {name pins} $violated {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set tie_master ""
+    set driver [$net getFirstOutput]
+    for {set steps 0} {$steps < 64 && $driver ne "NULL"} {incr steps} {
+      set master [[$driver getInst] getMaster]
+      if {[regexp {^sg13g2_tie(lo|hi)$} [$master getName]]} {
+        set tie_master $master
+        break
+      }
+      if {![string match sg13g2_buf_* [$master getName]]} {
+        break
+      }
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$tie_master eq ""} {
+      continue
+    }
+    foreach pin [lsort -unique $pins] {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || ![regexp "^$sram_cells\$" [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set index [llength $held]
+      set cell [odb::dbInst_create $block $tie_master "antenna_tie_${round}_$index"]
+      set tie_net [odb::dbNet_create $block "antenna_tie_${round}_${index}_net"]
+      $iterm disconnect
+      $iterm connect $tie_net
+      [$cell findITerm [expr {[$tie_master getName] eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]] connect $tie_net
+      lappend held $cell NONE
+      set box [$iterm getBBox]
+      set px [expr {([$box xMin] + [$box xMax]) / 2}]
+      set py [expr {([$box yMin] + [$box yMax]) / 2}]
+      set width [$tie_master getWidth]
+      set nearest {}
+      foreach row [$block getRows] {
+        set rb [$row getBBox]
+        set dx [expr {max([$rb xMin] - $px, $px - [$rb xMax], 0)}]
+        set dy [expr {max([$rb yMin] - $py, $py - [$rb yMax], 0)}]
+        if {$nearest eq "" || $dx + $dy < [lindex $nearest 0]} {
+          set nearest [list [expr {$dx + $dy}] [expr {min(max($px, [$rb xMin]), [$rb xMax] - $width)}] [$rb yMin] [$row getOrient]]
+        }
+      }
+      lassign $nearest distance x y orient
+      $cell setOrient $orient
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      lappend first [$tie_net getName]
+      puts "route repair: [$cell getName] ([$tie_master getName]) ties $pin on its own"
+    }
+  }
   foreach name $broken {
     set net [$block findNet $name]
     if {$net eq "NULL"} {

@@ -19,6 +19,12 @@
 # apart from the stitching's latches at changes of domain, since these stay
 # inside one clock and are timed as such in every mode. The links and the
 # latches are listed in LEVEL/6_cts_lockups.txt and LEVEL/7_3_lockups.txt.
+#
+# A leaf is taken only if its driver lies within scan_latch_reach of the
+# capturing flop. A latch further away hangs a long wire on each side of
+# it, and one 2.6 mm from its flop in a channel left the 125 MHz top's
+# link 2.1 ns short. A link with no leaf in reach keeps no latch if it is
+# within the specification's 0.3 ns, and stops the stage otherwise.
 
 proc scan_late_driver {iterm} {
   # The flop that launches into a scan input, through buffers, delay cells
@@ -46,7 +52,7 @@ proc scan_late_driver {iterm} {
   return ""
 }
 
-proc scan_late_clock_net {launch capture} {
+proc scan_late_clock_net {launch capture reach} {
   # The clock net for a latch beside the capturing flop: among the leaves
   # under the launching flop's root (through buffers) with room under the
   # fanout limit and a clock no later than the launching flop's plus 0.05 ns,
@@ -96,13 +102,10 @@ proc scan_late_clock_net {launch capture} {
     }
     lassign [[$driver getInst] getLocation] x y
     set distance [expr {abs(double($x) - $fx) + abs(double($y) - $fy)}]
-    if {$distance < $best_distance} {
+    if {$distance <= $reach && $distance < $best_distance} {
       set best $current
       set best_distance $distance
     }
-  }
-  if {$best eq "NULL"} {
-    error "scan_late: no clock leaf with room and an early enough clock for a latch beside [$capture getName]"
   }
   return $best
 }
@@ -140,15 +143,24 @@ proc scan_late_lockups {limit prefix report_name estimate} {
   set report [open $level_dir/$report_name w]
   puts $report "Scan links clocked more than $limit ns late (slow corner, [expr {$estimate ? "placement wires" : "extracted wires"}])"
   set count 0
+  set reach [expr {$::scan_latch_reach * [$block getDbUnitsPerMicron]}]
   foreach link [lsort -real -decreasing -index 0 $links] {
     lassign $link late launch capture
+    set clock [scan_late_clock_net $launch $capture $reach]
+    if {$clock eq "NULL"} {
+      if {$late > $::scan_link_limit} {
+        error "scan_late: no clock leaf in reach with room and an early enough clock for a latch beside [$capture getName]"
+      }
+      puts $report [format "%.3f ns  %s after %s: no leaf within %.0f um, left without a latch" $late \
+        [$capture getName] [$launch getName] $::scan_latch_reach]
+      continue
+    }
     set scan_in [$capture findITerm SCD]
     set data [$scan_in getNet]
     set latch [odb::dbInst_create $block $latch_master "${prefix}_$count"]
     set tie [odb::dbInst_create $block $tie_master "${prefix}_tie_$count"]
     set tie_net [odb::dbNet_create $block "${prefix}_tie_${count}_hi"]
     set latch_net [odb::dbNet_create $block "${prefix}_${count}_q"]
-    set clock [scan_late_clock_net $launch $capture]
     [$tie findITerm L_HI] connect $tie_net
     [$latch findITerm RESET_B] connect $tie_net
     [$latch findITerm D] connect $data
