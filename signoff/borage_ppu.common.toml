@@ -21,12 +21,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones after the floorplan, and the chains are stitched by location after global placement"
 
-# The register-by-register comparison reads the next states of the APB's pclk registers and of the
-# core-reset copy into pclk as different from the RTL, while the proof of the routed netlist against
-# the RTL (make top-final-equiv) finds them equal at every output.
+# The register-by-register comparison reads the next states of these registers of the APB handshake
+# as different from the RTL, or cannot pair them once the others are set aside. make signoff proves
+# each routed netlist of the top (revision A, the ECO's and revision B's) equal to its RTL at every
+# output (top-final-equiv, eco-equiv, revb-equiv).
 [[retimed]]
-registers = ["u_apb.*", "u_reset.u_core_reset_to_apb.*"]
-reason = "register pairing differs on the pclk side of the APB handshake, which the routed netlist's equivalence proof covers"
+registers = ["u_apb.apb_rdata", "u_apb.apb_ready", "u_apb.apb_slverr", "u_apb.state"]
+reason = "response registers and state of the pclk side, cleared by the synchronized presetn; the routed netlists' equivalence proofs in make signoff cover them"
+
+[[retimed]]
+registers = ["u_apb.pending", "u_apb.request", "u_apb.settle", "u_apb.hold_addr", "u_apb.hold_write", "u_apb.hold_wdata"]
+reason = "the captured command, its pending flag, age and request, which presetn does not clear but whose next state reads its synchronized copy; the routed netlists' equivalence proofs in make signoff cover them"
+
+[[retimed]]
+registers = ["u_apb.u_acknowledge_sync.stage", "u_apb.u_core.u_request_sync.stage", "u_reset.u_core_reset_to_apb.stage"]
+reason = "the handshake's synchronizers, which run through presetn, and the core reset's copy into pclk; the routed netlists' equivalence proofs in make signoff cover them"
 
 [[allow]]
 what = "latch"
