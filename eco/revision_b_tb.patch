@@ -1,5 +1,5 @@
 diff --git a/tb/borage_ppu_tb.sv b/tb/borage_ppu_tb.sv
-index 9b0717f..f29be2d 100644
+index d09c4be..8cb141e 100644
 --- a/tb/borage_ppu_tb.sv
 +++ b/tb/borage_ppu_tb.sv
 @@ -141,6 +141,25 @@ module borage_ppu_tb;
@@ -107,8 +107,8 @@ index 9b0717f..f29be2d 100644
        // presetn once the setup phase of a write was sampled, and a write driven through presetn,
        // with the lanes idle so that template stores are taken
        set_run(0);
-@@ -2115,6 +2184,25 @@ module borage_ppu_tb;
-       set_residual(1, lane_residual[1]);
+@@ -2131,6 +2200,25 @@ module borage_ppu_tb;
+       set_residual(2, lane_residual[2]);
      endtask
  
 +    // A readout reset with a few events waiting in the buffer, which it drops

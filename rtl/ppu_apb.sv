@@ -1,10 +1,11 @@
 // APB3 slave on pclk. An access is captured on the edge that samples its
 // setup phase outside presetn and carried into clk_core by a four-phase
 // request and acknowledge, and apb_ready stays low until the acknowledge
-// returns. The captured command, its pending flag and the request survive
-// presetn, so an access that presetn cuts is still carried out once and its
-// answer dropped. An access that begins while the core is in reset ends with
-// an error as soon as the reset copy is current.
+// returns. Two commands can be held: the one in the handshake and one
+// captured behind a command that presetn cut. Both, their flags and the
+// request survive presetn, so a cut access is still carried out once and
+// its answer dropped. An access that begins while the core is in reset ends
+// with an error as soon as the reset copy is current.
 module ppu_apb (
   input  logic              pclk,
   input  logic              rst_n,
@@ -51,6 +52,7 @@ module ppu_apb (
 
   typedef enum logic [1:0] {
     IDLE,
+    QUEUED,
     WAITING,
     BUSY
   } state_t;
@@ -64,10 +66,20 @@ module ppu_apb (
   logic [11:2] hold_addr;
   logic        hold_write;
   logic [31:0] hold_wdata;
+  logic        next_valid;
+  logic [11:2] next_addr;
+  logic        next_write;
+  logic [31:0] next_wdata;
   logic [31:0] core_rdata;
   logic        core_slverr;
   logic        begin_access;
   logic        command_free;
+  logic        hold_free;
+  logic        hold_leaving;
+  logic        advance;
+  logic        next_free;
+  logic        capture_hold;
+  logic        capture_next;
   logic        capture;
   logic        handshake_free;
   logic        refuse;
@@ -85,12 +97,24 @@ module ppu_apb (
   );
 
   // An access is also taken up in its access phase, for one whose setup
-  // fell while presetn was still being released. One that meets a command
-  // left by an access that presetn cut waits in its access phase until that
-  // command has been acknowledged.
-  assign begin_access   = rst_n && state == IDLE && apb_sel && !(apb_enable && apb_ready);
-  assign command_free   = !pending && !request;
-  assign capture        = begin_access && command_free;
+  // fell while presetn was still being released, or one that found both
+  // held commands taken.
+  assign begin_access = rst_n && state == IDLE && apb_sel && !(apb_enable && apb_ready);
+
+  // Held commands
+  // The first feeds the handshake. The second takes an access that arrives
+  // while the first still holds a command that presetn cut, and moves up as
+  // soon as the first is free or its request falls.
+  assign command_free = !pending && !request;
+  assign hold_free    = command_free && !next_valid;
+  assign hold_leaving = request && (acknowledge_sync || !core_hold_apb_n);
+  assign advance      = next_valid && (command_free || hold_leaving) && !refuse;
+  assign next_free    = !next_valid || advance;
+
+  assign capture_hold = begin_access && hold_free;
+  assign capture_next = begin_access && !hold_free && next_free;
+  assign capture      = capture_hold || capture_next;
+
   assign handshake_free = !request && !acknowledge_sync;
 
   // The reset copy shows the core's state three cycles late, so a command
@@ -98,27 +122,39 @@ module ppu_apb (
   assign refuse = settle[2] && !core_reset_apb_n;
 
   assign launch_pending  = pending && !refuse && handshake_free && core_hold_apb_n;
-  assign launch_captured = capture && handshake_free && core_hold_apb_n;
+  assign launch_captured = capture_hold && handshake_free && core_hold_apb_n;
   assign launch          = launch_pending || launch_captured;
 
-  // Held command
-  // It follows the bus while no command is pending or requested, so it is
-  // loaded on the capture edge and then stays until the core has answered.
+  // The first follows the bus while both are free, so it is loaded on the
+  // capture edge and then stays until the core has answered.
   always_ff @(posedge pclk) begin
-    if (apb_sel && command_free) begin
+    if (advance) begin
+      hold_addr  <= next_addr;
+      hold_write <= next_write;
+      hold_wdata <= next_wdata;
+    end else if (apb_sel && hold_free) begin
       hold_addr  <= apb_addr;
       hold_write <= apb_write;
       hold_wdata <= apb_wdata;
     end
   end
 
-  // Pending command, its age and the request, not reset by presetn
-  // None of them has a reset, so the core reset at power-up clears them, the
-  // request through the held copy and the pending command by refusing it.
-  // The age shifts in ones so that it is known without a reset.
   always_ff @(posedge pclk) begin
-    pending <= (capture && !launch_captured) || (pending && !launch_pending && !refuse);
-    settle  <= capture ? 3'b000 : {settle[1:0], 1'b1};
+    if (apb_sel && next_free) begin
+      next_addr  <= apb_addr;
+      next_write <= apb_write;
+      next_wdata <= apb_wdata;
+    end
+  end
+
+  // Flags, age and request, not reset by presetn
+  // None of them has a reset, so the core reset at power-up clears them, the
+  // request through the held copy and the commands by refusing them. The
+  // age shifts in ones so that it is known without a reset.
+  always_ff @(posedge pclk) begin
+    pending    <= (capture_hold && !launch_captured) || advance || (pending && !launch_pending && !refuse);
+    next_valid <= capture_next || (next_valid && !advance && !refuse);
+    settle     <= capture ? 3'b000 : {settle[1:0], 1'b1};
   end
 
   always_ff @(posedge pclk) begin
@@ -132,7 +168,8 @@ module ppu_apb (
   end
 
   // Access sequence and response
-  // Only a command captured since presetn is answered.
+  // Only a command captured since presetn is answered, when it is the one
+  // that the acknowledge ends.
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       state      <= IDLE;
@@ -146,15 +183,17 @@ module ppu_apb (
         apb_ready  <= 1'b1;
         apb_slverr <= core_slverr;
         apb_rdata  <= core_rdata;
-      end else if ((state == BUSY && !core_hold_apb_n) || (state == WAITING && refuse)) begin
+      end else if ((state == BUSY && !core_hold_apb_n) || ((state == WAITING || state == QUEUED) && refuse)) begin
         state      <= IDLE;
         apb_ready  <= 1'b1;
         apb_slverr <= 1'b1;
         apb_rdata  <= '0;
       end else if (launch_captured || (state == WAITING && launch_pending)) begin
         state <= BUSY;
-      end else if (capture) begin
+      end else if (capture_hold || (state == QUEUED && advance)) begin
         state <= WAITING;
+      end else if (capture_next) begin
+        state <= QUEUED;
       end
     end
   end
