@@ -215,9 +215,12 @@ Where requests meet
    APB access while ``presetn`` is asserted         not taken, changes nothing
    APB access in the first cycle after presetn      runs normally; one still driven on the bus when presetn is
                                                     released is taken as a new access
-   APB access while an access that presetn cut is   waits in its access phase with ``apb_ready`` low until the cut
-   still being carried out                          access has been acknowledged, and is captured then; presetn
-                                                    before that capture leaves it undone
+   APB access while an access that presetn cut is   captured on the edge that samples its setup phase as the second
+   still being carried out                          held command, carried out after the cut access and answered;
+                                                    presetn during it is met as above
+   APB access while two accesses that presetn cut   its setup phase is sampled only once the older of them has been
+   are still held                                   acknowledged, so it waits in its access phase with
+                                                    ``apb_ready`` low; presetn before then leaves it undone
    counter increment in the snapshot cycle          included in the snapshot; the new period starts from zero
    timestamp reset while the last one is crossing   merged into it and counted in MERGED_MARKS
    ``evt_ready`` low with the buffer full           the merge stops, the lanes' FIFOs and engines stop, onsets that

@@ -385,8 +385,9 @@ before a cleared pointer can arrive and no stale word is read.
                  the readout is in reset are counted as dropped.
    presetn       The pclk side of ``ppu_apb``. An access whose setup phase was sampled before presetn
                  fell is carried out once by the clk_core side and its answer dropped, and no access is
-                 taken while presetn is asserted. The held command, its pending flag and the request
-                 are not reset, so the completed access is the one the master issued.
+                 taken while presetn is asserted. Two commands can be held, the one in the handshake
+                 and one captured behind a command that presetn cut. Both, their flags and the request
+                 are not reset, so each completed access is one that the master issued.
    ============= ========================================================================================
 
 Floorplan
@@ -719,4 +720,8 @@ reason. Coverage of the frozen RTL is part of CI.
             presetn, with a pending flag that presetn does write driven through presetn was carried
             not reset, and is answered only if captured    out, repeatedly for a template store
             since presetn                                  (``resets_port``)
+   b417522  ``ppu_apb``: a second held command, not reset  Failing test: presetn lost a write whose
+            by presetn, takes an access that arrives while setup phase was sampled while an access
+            a command that presetn cut is still held       that an earlier presetn cut was still
+                                                           being carried out (``resets_port``)
    ======== ============================================== ==========================================
