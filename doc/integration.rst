@@ -201,7 +201,9 @@ exact behaviour, and the table sums it up for one reset asserted alone.
    reset          released on effect at the ports
    ============== =========== ===========================================================================
    ``core_rst_n`` clk_core    Samples are ignored and every counter and register is reset. An APB access
-                              ends with ``apb_slverr`` in the fifth pclk cycle of its access phase. A
+                              ends with ``apb_slverr`` in the fifth pclk cycle of its access phase, or in
+                              the fourth, third or second when its setup phase is sampled on the first,
+                              second or third rising pclk edge after ``core_rst_n`` falls. A
                               word can still reach ``evt_data`` on the first two or three rising edges
                               of ``ro_clk`` after ``core_rst_n`` falls, and a word on ``evt_data`` stays
                               until it is taken. The sample index restarts at zero in all lanes.

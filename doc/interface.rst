@@ -80,6 +80,10 @@ than the first clk_core edge after the third of those ``adc_clk`` edges. Dependi
 eighth to tenth at 125 MHz. Where one of these edges meets a synchronizer's setup window, the point
 moves one edge later.
 
+A pulse sampled while STATUS[7:4] shows the ADC side in reset waits for its release. Its mark then
+falls on the sample of the tenth or eleventh rising ``adc_clk`` edge after ``adc_rst_n`` rises, or
+after ``core_rst_n`` rises.
+
 Event stream
 ============
 
@@ -204,7 +208,9 @@ Where requests meet
    new sample into the row that port A reads        the write waits one cycle
    equal keys in two lanes                          the lower lane's event leaves first
    APB access while the core is in reset            ends with PSLVERR in the fifth pclk cycle of its access phase,
-                                                    changes nothing, reads 0
+                                                    or in the fourth, third or second when its setup phase is
+                                                    sampled on the first, second or third rising pclk edge after
+                                                    ``core_rst_n`` falls; changes nothing, reads 0
    APB access in the first cycle after core reset   runs normally
    core reset during an APB write                   the write either completed before the reset or did not happen;
                                                     the master sees PSLVERR only when it did not happen
@@ -248,8 +254,10 @@ transfer while the logic behind it is in reset.
    core_rst_n    samples ignored; a word can still reach ``evt_data`` on the first two rising ro_clk
                  edges after ``core_rst_n`` falls, or on three where the fall meets a synchronizer's
                  setup window, and a word on ``evt_data`` stays until it is taken, then ``evt_valid``
-                 falls; an APB access ends with PSLVERR in the fifth pclk cycle of its access phase; all
-                 counters and registers reset, and the template SRAMs keep their contents
+                 falls; an APB access ends with PSLVERR in the fifth pclk cycle of its access phase, or in
+                 the fourth, third or second when its setup phase is sampled on the first, second or third
+                 rising pclk edge after ``core_rst_n`` falls; all counters and registers reset, and the
+                 template SRAMs keep their contents
    adc_rst_n     samples ignored; events already complete still leave; the four lanes' sample indexes
                  continue together after the reset
    ro_rst_n      ``evt_valid`` low; events in the buffer, the words in the output stage among them, and

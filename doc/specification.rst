@@ -375,7 +375,9 @@ before a cleared pointer can arrive and no stale word is read.
                  first two rising ro_clk edges after ``core_rst_n`` falls, or on three where the fall
                  meets a synchronizer's setup window, and a word on ``evt_data`` stays until it is
                  taken, then ``evt_valid`` falls. An APB access ends with PSLVERR in the fifth pclk
-                 cycle of its access phase. The sample index restarts at zero in all lanes.
+                 cycle of its access phase, or in the fourth, third or second when its setup phase is
+                 sampled on the first, second or third rising pclk edge after ``core_rst_n`` falls. The
+                 sample index restarts at zero in all lanes.
    adc_rst_n     ADC capture and the FIFOs' write sides. Onsets whose window is incomplete are dropped
                  and counted as lost, and complete ones are fitted and leave during the reset. The
                  hold-off is re-armed, idle lanes' watermarks become unbounded and the buffer drains.
