@@ -57,9 +57,9 @@ set scan_latch_reach 300.0
 # Placement
 set place_density 0.40
 # The strip and the west margin route within a few tracks of what detailed
-# routing can fill, so the placer swells cells until demand is 90% of the
+# routing can fill, so the placer swells cells until demand is 85% of the
 # routes' capacity rather than 100%.
-set place_options {-routability_driven -routability_target_rc_metric 0.9}
+set place_options {-routability_driven -routability_target_rc_metric 0.85}
 set max_fanout 8
 set setup_margin 0.0
 set repair_max_utilization 95
@@ -114,6 +114,7 @@ set feed_reach 700.0
 set trunk_reach 500.0
 
 # Global route
+set route_allow_congestion 1
 set layer_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10

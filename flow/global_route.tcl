@@ -8,7 +8,14 @@ set_routing_layers -signal $signal_layers
 foreach {layer share} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
-global_route -congestion_iterations 100 -congestion_report_file $level_dir/7_1_congestion.rpt -verbose
+# The top's margin and strip end a few gcell edges short by one or two
+# tracks at the lanes' corners, wherever placement puts the last cells, and
+# detailed routing closes them; the detailed route must then end clean.
+set congestion_options {}
+if {[info exists route_allow_congestion] && $route_allow_congestion} {
+  set congestion_options -allow_congestion
+}
+global_route -congestion_iterations 100 {*}$congestion_options -congestion_report_file $level_dir/7_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 # Antennas

@@ -24,7 +24,10 @@
 # capturing flop. A latch further away hangs a long wire on each side of
 # it, and one 2.6 mm from its flop in a channel left the 125 MHz top's
 # link 2.1 ns short. A link with no leaf in reach keeps no latch if it is
-# within the specification's 0.3 ns, and stops the stage otherwise.
+# within the specification's 0.3 ns. Otherwise its latch hangs on the
+# launching flop's own leaf, beside that leaf's driver: the APB's read
+# registers in the north margin, clocked from the latest tap, had no early
+# enough leaf within 600 um of them on the 125 MHz top's routes.
 
 proc scan_late_driver {iterm} {
   # The flop that launches into a scan input, through buffers, delay cells
@@ -147,13 +150,16 @@ proc scan_late_lockups {limit prefix report_name estimate} {
   foreach link [lsort -real -decreasing -index 0 $links] {
     lassign $link late launch capture
     set clock [scan_late_clock_net $launch $capture $reach]
-    if {$clock eq "NULL"} {
-      if {$late > $::scan_link_limit} {
-        error "scan_late: no clock leaf in reach with room and an early enough clock for a latch beside [$capture getName]"
-      }
+    if {$clock eq "NULL" && $late <= $::scan_link_limit} {
       puts $report [format "%.3f ns  %s after %s: no leaf within %.0f um, left without a latch" $late \
         [$capture getName] [$launch getName] $::scan_latch_reach]
       continue
+    }
+    if {$clock eq "NULL"} {
+      set clock [[$launch findITerm CLK] getNet]
+      if {[llength [$clock getITerms]] - 1 >= $::max_fanout} {
+        error "scan_late: no clock leaf with room for a latch of the link into [$capture getName]"
+      }
     }
     set scan_in [$capture findITerm SCD]
     set data [$scan_in getNet]
