@@ -28,11 +28,12 @@ REVISION_HIGH = CORE + "u_revision.high[0]"
 # Bit 11 of the read data register takes the read multiplexer's output
 # through the register's hold gate. A read of STATUS with the flag set holds
 # one input of the multiplexer's last gates at 0, one with slack to spare:
-#   g115: rdata[11]/D = (nand4 | other half) while loading, and the nand4's C
-#         input (+2.50 ns at the slow corner) held low sets the bit;
-#   g125: rdata[11]/D = (or2 of two halves) while loading, and one half
-#         is a nand4 whose C input (+2.09 ns at the slow corner) held low
-#         sets the bit.
+#   g115: rdata[11]/D = (OR of four nand4) while loading, and the nand4
+#         _16707_'s C input (+2.51 ns at the slow corner) held low sets the
+#         bit;
+#   g125: rdata[11]/D = (nand4 of four inverted halves) while loading, and
+#         one half is the nand4 _16990_, whose D input (+1.57 ns at the slow
+#         corner, the most that any such input has) held low sets the bit.
 # That input matters only in a cycle that loads the register, which for a
 # STATUS read is the cycle in state EXECUTE (state[1] low); a load in
 # TEMPLATE_WAIT (state[1] high) writes 0, so the condition carries state[1].
@@ -41,14 +42,23 @@ REVISION_HIGH = CORE + "u_revision.high[0]"
 # condition is a few gates in one group. Each is named by its driver's pin,
 # with what it reads (aN for command_addr[N]), and whether it is the term
 # itself (pos) or its complement (neg):
-#   g115: _15594_/Y = !(a2 & !a3 & !a4 & !a5), rebuffer14466/X =
-#         !(!a8 & !a9 & !a10 & !a11), rebuffer4069/X = !(!a6 & !a7);
-#   g125: remap13054/Y = !(!a4 & !a5 & ... & !a11), _15120_/Y = a2 & !a3.
-# Their slack in revision A is +1.2 to +4.5 ns at the slow corner, so the
-# load that the change adds costs no path its margin.
+#   g115: _15216_/Y = !a6 & !a7 & ... & !a11, _16261_/Y =
+#         !(a2 & !a3 & !a4 & !a5);
+#   g125: _16460_/Y = !(a2 & !a3 & !a4 & !a5), remap14833/Y =
+#         !(!a8 & !a9 & !a10 & !a11), rebuffer19024/Y = !a6 & !a7.
+# The names are those of the routed top. The release grade's change starts
+# from its hold ECO, which only adds hold buffers and resizes cells, so
+# they hold there too.
+# The nets above that read a2 to a7 only have +1.1 to +1.7 ns at the slow
+# corner, but every net of the multiplexer that reads a8 to a11 has less
+# than 0.8 ns at g115 (_15216_, +0.77 ns) and less than 0.35 ns at g125.
+# At g125 those bits come from the inv_4 remap14833 (+0.19 ns) rather
+# than an x1 NOR2: with the change's wires estimated from the placement,
+# its load costs that path 0.07 ns, where the NOR2 remap14855 (+0.34 ns)
+# would lose 0.47 ns.
 READ = {
-    "g115": {"input": "_16274_/C", "neg": ["_15594_/Y", "rebuffer14466/X", "rebuffer4069/X"], "pos": []},
-    "g125": {"input": "remap15456/C", "neg": ["remap13054/Y"], "pos": ["_15120_/Y"]},
+    "g115": {"input": "_16707_/C", "neg": ["_16261_/Y"], "pos": ["_15216_/Y"]},
+    "g125": {"input": "_16990_/D", "neg": ["_16460_/Y", "remap14833/Y"], "pos": ["rebuffer19024/Y"]},
 }
 
 
