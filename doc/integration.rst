@@ -604,24 +604,41 @@ groups of a layout, which spares are used and the worst distance from a cell to 
 Open items
 ==========
 
-Release 1.3 is the signed-off release: revision A of both grades (the release grade's top with its
-hold ECO) and revision B of both grades passed their whole sign-off runs with the release bars, and
-every own check, from a clean checkout (``make_signoff_10``, ``make_signoff_11``). One item stays in
-the project's pending list: revision B does not hold Metal5 and TopMetal1, since the router moves
-other nets' wires on those layers to make room for the change's (see `Revisions and spare cells`_).
-The weaknesses below hold on the release 1.3 layouts, although each one is within its limit.
+Release 1.3 (commit f49a9eb) is the last declared release. The RTL changes after it (the onset
+queue at an ADC reset and the APB port at presetn) were laid out again at both grades and run whole
+with ``--record`` (``make_signoff_12``, ``make_signoff_13``): every level passed sign-off but
+revision B at the release grade, which misses recovery by 0.055 ns. The figures of these notes that
+name earlier runs hold for release 1.3. The project's pending list holds five items: that recovery
+miss, revision B's upper masks (the router moves other nets' wires on Metal5 and TopMetal1 to make
+room for the change's, see `Revisions and spare cells`_), flat setup at the release grade
+(-0.009 ns), and at 125 MHz flat hold in mode shift (-0.044 ns) and the reach of a spare group
+(209.1 um). The weaknesses below hold on the new layouts.
 
 .. table:: Known weaknesses
 
    ============================== ======================= ============== =========================================
    item                           figure                  limit          effect for the chip
    ============================== ======================= ============== =========================================
-   lane mutants in control logic  14 of 20 caught (70%,   70%            None at the ports. The lane's testbench
-                                  both grades,                           leaves six control mutants alive, none of
-                                  ``bench_drift_1``)                     which changes what the ports show, so one
-                                                                         more survivor would fail the lane's
-                                                                         sign-off. The top's bench catches 15 of
-                                                                         20 at both grades.
+   APB commands held through      two                     none           A master that cuts three accesses in a
+   presetn                                                               row with presetn, faster than the
+                                                                         handshake completes them, loses the
+                                                                         third: its setup phase is sampled only
+                                                                         once the older cut access has been
+                                                                         acknowledged.
+   top's unit regions             16 cells held once the  none           The units' cells are placed by their
+                                  scan flops are swapped                 connections, not in the areas of the
+                                  (``layout_fixes_3``)                   floorplan; some link and APB registers
+                                                                         stand in the band, the west margin and
+                                                                         the north margin.
+   setup of the release grade's   +0.022 ns; flat -0.009   0 ns           A lane pin into ``u_strobes`` has the
+   top                            ns (open),                             least margin; timed flat with the lane
+                                  ``make_signoff_12``                    it misses by 0.009 ns (pending list).
+   control mutants                14 of 20 caught (70%,   70%            Unknown until each survivor is read. The
+                                  both levels and                        RTL changes drew new mutants; one more
+                                  grades,                                survivor would fail a level's sign-off,
+                                  ``make_signoff_12``)                   and the six survivors of each level have
+                                                                         not been read one by one
+                                                                         (*Borage-PPU testbench*, Mutants).
    phase-dependent mutants        caught at the default                  None for the chip. Four mutants of the
                                   seeds; missed at 10% to                crossings are caught only at some clock
                                   25% of other seeds                     alignments; the runs aimed at them catch
@@ -643,13 +660,18 @@ The weaknesses below hold on the release 1.3 layouts, although each one is withi
                                   8.696 ns                               ``test_clk``, and the edges around a
                                   (``scan_capture_2``)                   change must lie at least 16.0 ns apart
                                                                          (see `Capture`_).
-   ECO hold repair                ``top_eco_5``, on the                  The hold ECO is part of ``make signoff``
-                                  release 1.3 layout                     at the release grade; the 125 MHz grade
-                                                                         has no ECO.
-   revision B's upper masks       198 / 352 shapes        held           Revision B's mask set includes Metal5
+   ECO hold repair                ``make_signoff_12``,                   The hold ECO is part of ``make signoff``
+                                  369 cells added, 98                    at the release grade; the 125 MHz grade
+                                  resized                                has no ECO.
+   revision B's upper masks       1,180 / 1,575 shapes    held           Revision B's mask set includes Metal5
                                   removed / added on      (pending)      and TopMetal1 as well as Metal1 to
                                   Metal5 and TopMetal1                   Metal4 and the vias up to TopVia1;
-                                  (g115), 25 / 72 (g125)                 TopVia2 and TopMetal2 are held.
+                                  (g115), 336 / 515                      TopVia2 and TopMetal2 are held.
+                                  (g125)
+   flat hold and spare reach at   -0.044 ns in mode       0 ns and       Open (pending list). Input-port paths
+   125 MHz                        shift; 209.1 um         150 um         into the APB's second held command and
+                                  (``make_signoff_13``)                  the strobes, and a hold buffer in the
+                                                                         north margin beyond the spare grid.
    ============================== ======================= ============== =========================================
 
 What was not run

@@ -574,7 +574,8 @@ capturing flop, clocked from the nearest leaf of the same clock that has room un
 and is no later than the launching flop's clock plus 0.05 ns, once when the top's tree is built (placement
 wires) and again on the routed top's extraction before the last repairs, since the routes moved
 some links by 0.13 ns (``flow/scan_late.tcl``, listed in ``6_cts_lockups.txt`` and
-``7_3_lockups.txt``). These latches stay inside
+``7_3_lockups.txt``). The leaf's driver must lie within 300 um of the capturing flop. Where none
+does, the latch hangs on the launching flop's own leaf, beside that leaf's driver. These latches stay inside
 clk_core and are timed in every mode like any other register. No chain ends on a synchronizer stage, since
 the scan output would then read a synchronizer in functional mode. Clock gates are ``ppu_clock_gate``
 on sg13g2_slgcp_1, with ``scan_en`` on SCE. The SRAMs' BIST inputs are tied inactive, and their delay

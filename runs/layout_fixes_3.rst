@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================
 layout_fixes_3: both tops laid out again with the APB's second command
-=====================================================================
+======================================================================
 
 The APB change of b417522 adds a second held command to the top, about 50 flops and their
 multiplexers at the north end of the strip. Both grades' tops were laid out again from synthesis

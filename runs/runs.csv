@@ -64,3 +64,12 @@ make_signoff_8,borage_ppu,sign-off,0.274,0,0.094,0,0,463113,28141,993f5be,make_s
 make_signoff_9,borage_ppu-g125,sign-off,0.353,0,0.053,0,0,448052,26492,993f5be,make_signoff_10.rst
 make_signoff_10,borage_ppu,sign-off,0.274,0,0.094,0,0,463113,28141,f49a9eb,make_signoff_10.rst
 make_signoff_11,borage_ppu-g125,sign-off,0.353,0,0.053,0,0,448052,26492,f49a9eb,make_signoff_10.rst
+layout_fixes_3_g115,borage_ppu,global route,,,,11 edges,,,,b417522,layout_fixes_3.rst
+layout_fixes_3_g125,borage_ppu-g125,global route,,,,4 edges,,,,b417522,layout_fixes_3.rst
+make_signoff_12_lane,ppu_lane,sign-off,0.590,0,0.128,0,0,481500,26484,e047036,make_signoff_12.rst
+make_signoff_12,borage_ppu,sign-off,0.022,0,0.101,8 edges,0,473502,28422,e047036,make_signoff_12.rst
+make_signoff_12_eco,borage_ppu-eco,sign-off,0.013,0,0.153,0,0,477559,28791,e047036,make_signoff_12.rst
+make_signoff_13_lane,ppu_lane-g125,sign-off,0.686,0,0.137,0,0,485305,26995,e047036,make_signoff_12.rst
+make_signoff_13,borage_ppu-g125,sign-off,0.203,0,0.091,0,0,468556,28176,e047036,make_signoff_12.rst
+make_signoff_13_revb,borage_ppu-revb-g125,sign-off,0.200,0,0.091,0,0,468556,28176,e047036,make_signoff_12.rst
+make_signoff_12_revb,borage_ppu-revb,sign-off,-0.055,-0.254,0.152,0,0,477559,28791,e047036,make_signoff_12.rst
