@@ -226,7 +226,8 @@ Where requests meet
                                                     presetn during it is met as above
    APB access while two accesses that presetn cut   its setup phase is sampled only once the older of them has been
    are still held                                   acknowledged, so it waits in its access phase with
-                                                    ``apb_ready`` low; presetn before then leaves it undone
+                                                    ``apb_ready`` low; presetn before then leaves it undone (not
+                                                    with pclk at 25 MHz, see below)
    counter increment in the snapshot cycle          included in the snapshot; the new period starts from zero
    timestamp reset while the last one is crossing   merged into it and counted in MERGED_MARKS
    ``evt_ready`` low with the buffer full           the merge stops, the lanes' FIFOs and engines stop, onsets that
@@ -239,6 +240,13 @@ Where requests meet
    ``ctl_run`` falls with onsets pending            every accepted onset is fitted and leaves in order; no new onset
                                                     is accepted
    ================================================ ==================================================================
+
+The port holds two commands through presetn. With pclk at 25 MHz a cut access has left the port by
+the fifth rising pclk edge after the one that sampled its setup phase, at either clk_core grade, and
+each presetn, however short, costs at least three edges (two in the reset synchronizer and one that
+samples the next setup phase). A third access's setup phase is therefore sampled on the sixth edge at
+the earliest and finds a free held command. Only a faster pclk can make an access wait as the row
+on two held accesses describes.
 
 Resets
 ======
