@@ -176,7 +176,7 @@ $(BUILD)/$(1)/sums/global_route.sum: FORCE
 $(BUILD)/$(1)/sums/route.sum: FORCE
 	$$(call sums,,$$($(1)_COMMON) flow/detail_route.tcl,Routing,flow/$(1).tcl)
 $(BUILD)/$(1)/sums/route_repair.sum: FORCE
-	$$(call sums,,$$($(1)_COMMON) $$($(1)_MODE_SDCS) flow/route_repair.tcl flow/scan_late.tcl flow/report.tcl flow/parasitics.tcl,Routing Global route Scan,flow/$(1).tcl)
+	$$(call sums,,$$($(1)_COMMON) $$($(1)_MODE_SDCS) flow/route_repair.tcl flow/scan_late.tcl flow/report.tcl flow/parasitics.tcl,Routing Global route Scan Route repair,flow/$(1).tcl)
 $(BUILD)/$(1)/sums/finish.sum: FORCE
 	$$(call sums,,$$($(1)_COMMON) $$($(1)_MODE_SDCS) flow/finish.tcl flow/report.tcl flow/parasitics.tcl,Finish,flow/$(1).tcl)
 

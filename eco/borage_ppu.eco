@@ -1,10 +1,9 @@
 # Changes to the routed top, applied in order by flow/eco.tcl (doc/eco.rst)
 
-# Slew at the slow corner. One long net of the revision A layout into a
-# lane input buffer (net19420 into block_input20987) reads 3.09 ns in
-# sign-off's extraction against its limit of 2.51 ns, where the flow's own
-# extraction kept it under the repair's margin.
-repair design
+# Setup margin of 0.08 ns. Timed flat with the lanes, a lane pin into
+# u_strobes reads 0.02 ns worse than against the lane's model, where the
+# routed top keeps +0.022 ns.
+repair setup 0.08
 
 # Hold margin of 0.15 ns at the fast corner, where the event SRAMs' data
 # inputs have 0.120 ns. The first ECO (runs/top_eco_1.rst) also upsized a

@@ -133,6 +133,15 @@ set sram_input_buffer sg13g2_buf_4
 set block_input_slew 0.5
 set block_input_buffer sg13g2_buf_4
 
+# Route repair
+# Flat timing counts the shift budgets of these ports from the mean test_clk
+# arrival over the registers of both levels, and at 125 MHz the lanes' own
+# registers bring that mean 0.39 ns ahead of the top's at the slow corner.
+# The repair on the routes holds these ports against a mean earlier by the
+# lead. The release grade's one such path is delayed by its ECO.
+set shift_input_ports {ctl_* evt_ready apb_sel apb_enable apb_write apb_addr* apb_wdata*}
+set shift_input_lead [dict get {g115 0.0 g125 0.4} [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : "g115"}]]
+
 # Finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 

@@ -78,6 +78,14 @@ foreach pin $block_pins {
 }
 puts "block inputs: [llength $block_pins] pins buffered"
 
+# Shift budgets of the ports, timed flat (see the level's settings)
+if {[info exists shift_input_lead] && $shift_input_lead > 0.0 && "shift" in $modes} {
+  set_mode shift
+  set_input_delay {*}[at_mean_arrival test_clk] -min [expr {-$shift_input_lead}] [get_ports $shift_input_ports]
+  set_mode [lindex $modes 0]
+  puts "route repair: hold of [llength [get_ports $shift_input_ports]] inputs in mode shift against a mean $shift_input_lead ns earlier"
+}
+
 repair_timing -setup -setup_margin $route_setup_margin -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $route_hold_margin -max_utilization $repair_max_utilization
 detailed_placement
