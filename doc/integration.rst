@@ -619,9 +619,10 @@ room for the change's, see `Revisions and spare cells`_), flat setup at the rele
    ============================== ======================= ============== =========================================
    item                           figure                  limit          effect for the chip
    ============================== ======================= ============== =========================================
-   APB commands held through      two                     none           A master that cuts three accesses in a
-   presetn                                                               row with presetn, faster than the
-                                                                         handshake completes them, loses the
+   APB commands held through      two                     none           None at pclk 25 MHz. With a faster
+   presetn                                                               pclk, a master that cuts three
+                                                                         accesses in a row with presetn before
+                                                                         the handshake completes them loses the
                                                                          third: its setup phase is sampled only
                                                                          once the older cut access has been
                                                                          acknowledged.
