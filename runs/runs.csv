@@ -73,3 +73,12 @@ make_signoff_13_lane,ppu_lane-g125,sign-off,0.686,0,0.137,0,0,485305,26995,e0470
 make_signoff_13,borage_ppu-g125,sign-off,0.203,0,0.091,0,0,468556,28176,e047036,make_signoff_12.rst
 make_signoff_13_revb,borage_ppu-revb-g125,sign-off,0.200,0,0.091,0,0,468556,28176,e047036,make_signoff_12.rst
 make_signoff_12_revb,borage_ppu-revb,sign-off,-0.055,-0.254,0.152,0,0,477559,28791,e047036,make_signoff_12.rst
+layout_fixes_4_g125,borage_ppu-g125,sign-off slack,0.209,0,0.091,,,469843,28264,5df5e77,layout_fixes_4.rst
+layout_fixes_4_eco,borage_ppu-eco,sign-off slack,0.094,0,0.153,,,477445,28783,5df5e77,layout_fixes_4.rst
+make_signoff_14_lane,ppu_lane,sign-off,0.590,0,0.128,0,0,481500,26484,280817d,make_signoff_14.rst
+make_signoff_14,borage_ppu,sign-off,0.022,0,0.101,8 edges,0,473502,28422,280817d,make_signoff_14.rst
+make_signoff_14_eco,borage_ppu-eco,sign-off,0.094,0,0.153,0,0,477445,28783,280817d,make_signoff_14.rst
+make_signoff_14_revb,borage_ppu-revb,sign-off,0.113,0,0.154,0,0,477445,28783,280817d,make_signoff_14.rst
+make_signoff_15_lane,ppu_lane-g125,sign-off,0.686,0,0.137,0,0,485305,26995,ee36e3f,make_signoff_14.rst
+make_signoff_15,borage_ppu-g125,sign-off,0.209,0,0.091,0,0,469843,28264,ee36e3f,make_signoff_14.rst
+make_signoff_15_revb,borage_ppu-revb-g125,sign-off,0.202,0,0.091,0,0,469843,28264,ee36e3f,make_signoff_14.rst
