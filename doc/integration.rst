@@ -586,17 +586,18 @@ periodic snapshots. REVISION (0x01C) tells software which revision it runs on.
 
 Revision B changes the top's masks from Metal1 to TopMetal1 with their vias, and keeps the base
 layers, TopVia2 and TopMetal2 of revision A. Its new wires keep below Metal5, but the router moved
-other nets' shapes on Metal5 and TopMetal1 to make room: 198 removed and 352 added at 115 MHz, 25
-and 72 at 125 MHz, of about 140,000 (*Engineering changes*, Metal-only changes). The lane's layout and the block's pins are those of revision A. Software that must work on
+other nets' shapes on Metal5 and TopMetal1 to make room: 3,655 removed and 4,021 added of 174,809
+at 115 MHz, and 408 and 570 of 134,635 at 125 MHz (*Engineering changes*, Metal-only changes). The
+lane's layout and the block's pins are those of revision A. Software that must work on
 both reads REVISION first, and takes STATUS[11] as meaningful only when REVISION is 1 or more. On
 revision A, STATUS[11] reads 0. In revision B a drop sets STATUS[11] two clk_core cycles after the
 event buffer's register of DROPPED's increment takes it (one register for the drops, one for the
 flag).
 
 Every level keeps spare-cell groups for the next fix (*Borage-PPU specification*, Spare cells): 36 in
-each lane and 29 at the top. Revision B uses 26 spare gates and flops and two tie-high cells in 11
-groups at 115 MHz, and 29 and one in 14 groups at 125 MHz, all in the top's east strip and south
-band, and leaves 18 and 15 groups untouched; every lane group is free. Near the APB core and along
+each lane and 29 at the top. Revision B uses 29 spare cells (28 gates and flops and a tie-high
+cell) in 12 groups at 115 MHz, and 26 in 9 groups at 125 MHz, all in the top's east strip and south
+band, and leaves 17 and 20 groups untouched; every lane group is free. Near the APB core and along
 the east strip, where revision B took its cells, a next fix of the top finds fewer free cells, and
 may need a longer net to a whole group. ``make check-spares`` lists the
 groups of a layout, which spares are used and the worst distance from a cell to a whole group.
@@ -606,13 +607,12 @@ Open items
 
 Release 1.3 (commit f49a9eb) is the last declared release. The RTL changes after it (the onset
 queue at an ADC reset and the APB port at presetn) were laid out again at both grades and run whole
-with ``--record`` (``make_signoff_12``, ``make_signoff_13``): every level passed sign-off but
-revision B at the release grade, which misses recovery by 0.055 ns. The figures of these notes that
-name earlier runs hold for release 1.3. The project's pending list holds five items: that recovery
-miss, revision B's upper masks (the router moves other nets' wires on Metal5 and TopMetal1 to make
-room for the change's, see `Revisions and spare cells`_), flat setup at the release grade
-(-0.009 ns), and at 125 MHz flat hold in mode shift (-0.044 ns) and the reach of a spare group
-(209.1 um). The weaknesses below hold on the new layouts.
+with ``--record`` (``make_signoff_14``, ``make_signoff_15``, on the layouts of
+``runs/layout_fixes_4.rst``): every level of both grades passed sign-off, revisions A and B. The
+figures of these notes that name earlier runs hold for release 1.3. The project's pending list holds
+two items: revision B's upper masks (the router moves other nets' wires on Metal5 and TopMetal1 to
+make room for the change's, see `Revisions and spare cells`_) and, at 125 MHz, the reach of a spare
+group (209.1 um). The weaknesses below hold on the new layouts.
 
 .. table:: Known weaknesses
 
@@ -631,14 +631,13 @@ room for the change's, see `Revisions and spare cells`_), flat setup at the rele
                                   (``layout_fixes_3``)                   floorplan; some link and APB registers
                                                                          stand in the band, the west margin and
                                                                          the north margin.
-   setup of the release grade's   +0.022 ns; flat -0.009   0 ns           A lane pin into ``u_strobes`` has the
-   top                            ns (open),                             least margin; timed flat with the lane
-                                  ``make_signoff_12``                    it misses by 0.009 ns (pending list).
-   control mutants                14 of 20 caught (70%,   70%            Unknown until each survivor is read. The
-                                  both levels and                        RTL changes drew new mutants; one more
-                                  grades,                                survivor would fail a level's sign-off,
-                                  ``make_signoff_12``)                   and the six survivors of each level have
-                                                                         not been read one by one
+   setup of the release grade's   +0.022 ns; with the     0 ns           A lane pin into ``u_strobes`` has the
+   top                            ECO +0.094 ns, flat                    least margin. The ECO repairs setup to
+                                  +0.072 ns                              0.08 ns before its hold repair.
+                                  (``make_signoff_14``)
+   control mutants                lane 14 of 20 (70%),    70%            One more survivor would fail the lane's
+                                  top 15 of 20                           sign-off. Every survivor is listed with
+                                  (``make_signoff_14``)                  the reason no bench run sees it
                                                                          (*Borage-PPU testbench*, Mutants).
    phase-dependent mutants        caught at the default                  None for the chip. Four mutants of the
                                   seeds; missed at 10% to                crossings are caught only at some clock
@@ -661,18 +660,18 @@ room for the change's, see `Revisions and spare cells`_), flat setup at the rele
                                   8.696 ns                               ``test_clk``, and the edges around a
                                   (``scan_capture_2``)                   change must lie at least 16.0 ns apart
                                                                          (see `Capture`_).
-   ECO hold repair                ``make_signoff_12``,                   The hold ECO is part of ``make signoff``
-                                  369 cells added, 98                    at the release grade; the 125 MHz grade
+   ECO hold repair                ``make_signoff_14``,                   The hold ECO is part of ``make signoff``
+                                  361 cells added, 96                    at the release grade; the 125 MHz grade
                                   resized                                has no ECO.
-   revision B's upper masks       1,180 / 1,575 shapes    held           Revision B's mask set includes Metal5
+   revision B's upper masks       3,655 / 4,021 shapes    held           Revision B's mask set includes Metal5
                                   removed / added on      (pending)      and TopMetal1 as well as Metal1 to
                                   Metal5 and TopMetal1                   Metal4 and the vias up to TopVia1;
-                                  (g115), 336 / 515                      TopVia2 and TopMetal2 are held.
+                                  (g115), 408 / 570                      TopVia2 and TopMetal2 are held.
                                   (g125)
-   flat hold and spare reach at   -0.044 ns in mode       0 ns and       Open (pending list). Input-port paths
-   125 MHz                        shift; 209.1 um         150 um         into the APB's second held command and
-                                  (``make_signoff_13``)                  the strobes, and a hold buffer in the
-                                                                         north margin beyond the spare grid.
+   spare reach at 125 MHz         209.1 um                150 um         Open (pending list). A hold buffer at
+                                  (``make_signoff_15``)                  the strip's north-west corner lies
+                                                                         beyond the nearest group, whose cells
+                                                                         were spread over full rows.
    ============================== ======================= ============== =========================================
 
 What was not run
