@@ -185,26 +185,38 @@ set buffer_read_pointer_sync [get_pins {u_event_buffer.u_read_pointer_sync.stage
 set_max_delay $core_bound -ignore_clock_latency -from $buffer_read_pointer -to $buffer_read_pointer_sync
 set_false_path -hold -from $buffer_read_pointer -to $buffer_read_pointer_sync
 
-# APB handshake, pclk to clk_core and back
-# Request level into clk_core
-set apb_request [get_cells {u_apb.request*}]
-set apb_request_sync [get_pins {u_apb.u_core.u_request_sync.stage[0]*/D}]
-set_max_delay $core_bound -ignore_clock_latency -from $apb_request -to $apb_request_sync
-set_false_path -hold -from $apb_request -to $apb_request_sync
+# APB command queue, pclk to clk_core and back
+# Gray write pointer into clk_core
+set apb_write_pointer [get_cells {u_apb.write_gray*}]
+set apb_write_pointer_sync [get_pins {u_apb.u_core.u_write_pointer_sync.stage[0]*/D}]
+set_max_delay $core_bound -ignore_clock_latency -from $apb_write_pointer -to $apb_write_pointer_sync
+set_false_path -hold -from $apb_write_pointer -to $apb_write_pointer_sync
 
-# Held command, copied on the request edge
-set apb_command [get_cells {u_apb.hold_addr* u_apb.hold_write* u_apb.hold_wdata*}]
+# Clearing level into clk_core
+set apb_clearing [get_cells {u_apb.clearing*}]
+set apb_clearing_sync [get_pins {u_apb.u_core.u_clearing_sync.stage[0]*/D}]
+set_max_delay $core_bound -ignore_clock_latency -from $apb_clearing -to $apb_clearing_sync
+set_false_path -hold -from $apb_clearing -to $apb_clearing_sync
+
+# Clearing's echo back into pclk
+set apb_clearing_seen [get_cells {u_apb.u_core.clearing_seen*}]
+set apb_clearing_echo_sync [get_pins {u_apb.u_clearing_echo_sync.stage[0]*/D}]
+set_max_delay $core_bound -ignore_clock_latency -from $apb_clearing_seen -to $apb_clearing_echo_sync
+set_false_path -hold -from $apb_clearing_seen -to $apb_clearing_echo_sync
+
+# Queue entries, copied once the write pointer that publishes them arrives
+set apb_entries [get_cells {u_apb.entry_addr* u_apb.entry_write* u_apb.entry_wdata*}]
 set apb_command_copy [get_pins {u_apb.u_core.command_*/D}]
-set_max_delay $core_bound -ignore_clock_latency -from $apb_command -to $apb_command_copy
-set_false_path -hold -from $apb_command -to $apb_command_copy
+set_max_delay $core_bound -ignore_clock_latency -from $apb_entries -to $apb_command_copy
+set_false_path -hold -from $apb_entries -to $apb_command_copy
 
-# Acknowledge level back into pclk
-set apb_acknowledge [get_cells {u_apb.u_core.acknowledge*}]
-set apb_acknowledge_sync [get_pins {u_apb.u_acknowledge_sync.stage[0]*/D}]
-set_max_delay $core_bound -ignore_clock_latency -from $apb_acknowledge -to $apb_acknowledge_sync
-set_false_path -hold -from $apb_acknowledge -to $apb_acknowledge_sync
+# Gray read pointer back into pclk
+set apb_read_pointer [get_cells {u_apb.u_core.read_gray*}]
+set apb_read_pointer_sync [get_pins {u_apb.u_read_pointer_sync.stage[0]*/D}]
+set_max_delay $core_bound -ignore_clock_latency -from $apb_read_pointer -to $apb_read_pointer_sync
+set_false_path -hold -from $apb_read_pointer -to $apb_read_pointer_sync
 
-# Read data and error, taken on the acknowledge
+# Read data and error, taken once the read pointer has passed the command
 set apb_response [get_cells {u_apb.u_core.rdata* u_apb.u_core.slverr*}]
 set apb_response_capture [get_pins {u_apb.apb_rdata*/D u_apb.apb_slverr*/D}]
 set_max_delay $core_bound -ignore_clock_latency -from $apb_response -to $apb_response_capture

@@ -29,10 +29,10 @@ index 97d4646..68ae8c7 100644
      .period_write     (period_write),
      .period_wdata     (period_wdata),
 diff --git a/rtl/ppu_apb.sv b/rtl/ppu_apb.sv
-index 73579d2..e330cc4 100644
+index fdd7ce9..19e3258 100644
 --- a/rtl/ppu_apb.sv
 +++ b/rtl/ppu_apb.sv
-@@ -29,6 +29,7 @@ module ppu_apb (
+@@ -32,6 +32,7 @@ module ppu_apb (
    input  logic              ro_hold_n,
    input  logic              buffer_empty,
    input  logic              buffer_full,
@@ -40,7 +40,7 @@ index 73579d2..e330cc4 100644
    input  logic [31:0]       merged_marks,
  
    output logic              period_write,
-@@ -154,6 +155,7 @@ module ppu_apb (
+@@ -239,6 +240,7 @@ module ppu_apb (
      .ro_hold_n    (ro_hold_n),
      .buffer_empty (buffer_empty),
      .buffer_full  (buffer_full),
@@ -49,10 +49,10 @@ index 73579d2..e330cc4 100644
      .period_write (period_write),
      .period_wdata (period_wdata),
 diff --git a/rtl/ppu_apb_core.sv b/rtl/ppu_apb_core.sv
-index 94f530a..6dfc2af 100644
+index 12fb4fc..1ce140d 100644
 --- a/rtl/ppu_apb_core.sv
 +++ b/rtl/ppu_apb_core.sv
-@@ -24,6 +24,7 @@ module ppu_apb_core (
+@@ -29,6 +29,7 @@ module ppu_apb_core #(
    input  logic              ro_hold_n,
    input  logic              buffer_empty,
    input  logic              buffer_full,
@@ -60,7 +60,7 @@ index 94f530a..6dfc2af 100644
    input  logic [31:0]       merged_marks,
  
    // Counters
-@@ -173,7 +174,7 @@ module ppu_apb_core (
+@@ -199,7 +200,7 @@ module ppu_apb_core #(
      end else if (global_region) begin
        case (word)
          6'h00: read_value = IDENTIFICATION;

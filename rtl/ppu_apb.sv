@@ -1,11 +1,12 @@
 // APB3 slave on pclk. An access is captured on the edge that samples its
-// setup phase outside presetn and carried into clk_core by a four-phase
-// request and acknowledge, and apb_ready stays low until the acknowledge
-// returns. Two commands can be held: the one in the handshake and one
-// captured behind a command that presetn cut. Both, their flags and the
-// request survive presetn, so a cut access is still carried out once and
-// its answer dropped. An access that begins while the core is in reset ends
-// with an error as soon as the reset copy is current.
+// setup phase outside presetn and written into an eight-entry command queue
+// that clk_core reads through Gray pointers, and apb_ready stays low until
+// the core's read pointer has passed it. The queue, its pointers and the
+// flags beside them survive presetn, so an access that presetn cut is still
+// carried out once and only its answer is dropped, and several cut accesses
+// can be in flight at once. While the core is held in reset the queue
+// restarts from its first entry, and accesses that began in the reset are
+// refused as they age.
 module ppu_apb (
   input  logic              pclk,
   input  logic              rst_n,
@@ -50,126 +51,148 @@ module ppu_apb (
   input  logic [3:0][47:0]  tpl_rdata
 );
 
+  localparam int DEPTH = 8;
+  localparam int INDEX = $clog2(DEPTH);
+
+  typedef logic [INDEX:0] count_t;
+
   typedef enum logic [1:0] {
     IDLE,
-    QUEUED,
     WAITING,
     BUSY
   } state_t;
 
-  state_t      state;
-  logic [2:0]  settle;
-  logic        pending;
-  logic        request;
-  logic        acknowledge;
-  logic        acknowledge_sync;
-  logic [11:2] hold_addr;
-  logic        hold_write;
-  logic [31:0] hold_wdata;
-  logic        next_valid;
-  logic [11:2] next_addr;
-  logic        next_write;
-  logic [31:0] next_wdata;
-  logic [31:0] core_rdata;
-  logic        core_slverr;
-  logic        begin_access;
-  logic        command_free;
-  logic        hold_free;
-  logic        hold_leaving;
-  logic        advance;
-  logic        next_free;
-  logic        capture_hold;
-  logic        capture_next;
-  logic        capture;
-  logic        handshake_free;
-  logic        refuse;
-  logic        launch_pending;
-  logic        launch_captured;
-  logic        launch;
+  state_t              state;
+  logic [2:0]          settle;
+  logic [DEPTH-1:0][11:2] entry_addr;
+  logic [DEPTH-1:0]       entry_write;
+  logic [DEPTH-1:0][31:0] entry_wdata;
+  count_t              fill;
+  count_t              first;
+  count_t [2:0]        aged;
+  count_t              write_pointer;
+  count_t              write_pointer_next;
+  count_t              write_gray;
+  count_t              read_gray;
+  count_t              read_gray_sync;
+  count_t              read_pointer;
+  logic                clearing;
+  logic                clearing_seen;
+  logic                clearing_echo;
+  logic                quiet;
+  logic [31:0]         core_rdata;
+  logic                core_slverr;
+  logic                inert;
+  logic                empty_queue;
+  count_t              start_fill;
+  count_t              start_first;
+  count_t              first_next;
+  count_t              held;
+  logic                begin_access;
+  logic                capture;
+  logic                answered;
+  logic                refuse;
 
-  // The acknowledge synchronizer keeps running through presetn, so the pclk
-  // side never mistakes an acknowledge still in flight for a free handshake.
-  ppu_sync u_acknowledge_sync (
+  // Read pointer back from clk_core
+  // It runs through presetn, so a command that left the queue is never
+  // taken for one still held.
+  ppu_sync #(
+    .WIDTH (INDEX + 1)
+  ) u_read_pointer_sync (
     .clk   (pclk),
     .rst_n (1'b1),
-    .d     (acknowledge),
-    .q     (acknowledge_sync)
+    .d     (read_gray),
+    .q     (read_gray_sync)
   );
 
+  ppu_sync u_clearing_echo_sync (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (clearing_seen),
+    .q     (clearing_echo)
+  );
+
+  always_comb begin
+    for (int i = 0; i <= INDEX; i++) begin
+      read_pointer[i] = ^(read_gray_sync >> i);
+    end
+  end
+
+  // Core reset
+  // While the copy of the core hold is low, nothing is handed to clk_core.
+  // On its first edge the queue restarts at entry 0, and for as long as it
+  // sees clearing, the core side holds its read pointer at the published
+  // one. Commands captured meanwhile wait in the queue, and each is refused
+  // once the unstretched copy, four edges after its capture, still shows
+  // the core in reset. The read pointer counts again, and the published one
+  // steps on, only once clearing has come back from clk_core low.
+  assign inert       = !core_hold_apb_n;
+  assign quiet       = !clearing && !clearing_echo;
+  assign empty_queue = inert && (!clearing || refuse);
+  assign start_fill  = empty_queue ? '0 : fill;
+  assign start_first = empty_queue ? '0 : first;
+
+  always_comb begin
+    first_next = start_first;
+    if (inert && !core_reset_apb_n && !empty_queue) begin
+      first_next = aged[2];
+    end
+  end
+
   // An access is also taken up in its access phase, for one whose setup
-  // fell while presetn was still being released, or one that found both
-  // held commands taken.
+  // fell while presetn was still being released, or one that found the
+  // queue full.
   assign begin_access = rst_n && state == IDLE && apb_sel && !(apb_enable && apb_ready);
 
-  // Held commands
-  // The first feeds the handshake. The second takes an access that arrives
-  // while the first still holds a command that presetn cut, and moves up as
-  // soon as the first is free or its request falls.
-  assign command_free = !pending && !request;
-  assign hold_free    = command_free && !next_valid;
-  assign hold_leaving = request && (acknowledge_sync || !core_hold_apb_n);
-  assign advance      = next_valid && (command_free || hold_leaving) && !refuse;
-  assign next_free    = !next_valid || advance;
-
-  assign capture_hold = begin_access && hold_free;
-  assign capture_next = begin_access && !hold_free && next_free;
-  assign capture      = capture_hold || capture_next;
-
-  assign handshake_free = !request && !acknowledge_sync;
+  assign held    = inert || !quiet ? start_fill - start_first : fill - read_pointer;
+  assign capture = begin_access && held != count_t'(DEPTH);
 
   // The reset copy shows the core's state three cycles late, so a command
   // captured right after a core reset must not be refused before then.
   assign refuse = settle[2] && !core_reset_apb_n;
 
-  assign launch_pending  = pending && !refuse && handshake_free && core_hold_apb_n;
-  assign launch_captured = capture_hold && handshake_free && core_hold_apb_n;
-  assign launch          = launch_pending || launch_captured;
+  assign answered = quiet && read_pointer == fill;
 
-  // The first follows the bus while both are free, so it is loaded on the
-  // capture edge and then stays until the core has answered.
+  // Queue
   always_ff @(posedge pclk) begin
-    if (advance) begin
-      hold_addr  <= next_addr;
-      hold_write <= next_write;
-      hold_wdata <= next_wdata;
-    end else if (apb_sel && hold_free) begin
-      hold_addr  <= apb_addr;
-      hold_write <= apb_write;
-      hold_wdata <= apb_wdata;
+    if (capture) begin
+      entry_addr[start_fill[INDEX-1:0]]  <= apb_addr;
+      entry_write[start_fill[INDEX-1:0]] <= apb_write;
+      entry_wdata[start_fill[INDEX-1:0]] <= apb_wdata;
+    end
+  end
+
+  // Pointers and flags, not reset by presetn
+  // None of them has a reset. The age shifts in ones, and a core reset with
+  // no capture for four edges empties the queue, so all are known after
+  // power-up. Outside a core reset the published pointer steps one entry
+  // per edge up to the fill, so clk_core sees one bit of its Gray code
+  // change at a time.
+  always_comb begin
+    write_pointer_next = write_pointer;
+    if (inert) begin
+      write_pointer_next = first_next;
+    end else if (quiet && (write_pointer != fill || capture)) begin
+      write_pointer_next = write_pointer + 1'b1;
     end
   end
 
   always_ff @(posedge pclk) begin
-    if (apb_sel && next_free) begin
-      next_addr  <= apb_addr;
-      next_write <= apb_write;
-      next_wdata <= apb_wdata;
-    end
-  end
-
-  // Flags, age and request, not reset by presetn
-  // None of them has a reset, so the core reset at power-up clears them, the
-  // request through the held copy and the commands by refusing them. The
-  // age shifts in ones so that it is known without a reset.
-  always_ff @(posedge pclk) begin
-    pending    <= (capture_hold && !launch_captured) || advance || (pending && !launch_pending && !refuse);
-    next_valid <= capture_next || (next_valid && !advance && !refuse);
-    settle     <= capture ? 3'b000 : {settle[1:0], 1'b1};
-  end
-
-  always_ff @(posedge pclk) begin
-    if (!core_hold_apb_n) begin
-      request <= 1'b0;
-    end else if (request && acknowledge_sync) begin
-      request <= 1'b0;
-    end else if (launch) begin
-      request <= 1'b1;
-    end
+    clearing      <= inert;
+    fill          <= start_fill + capture;
+    first         <= first_next;
+    aged[0]       <= start_fill;
+    aged[1]       <= empty_queue ? '0 : aged[0];
+    aged[2]       <= empty_queue ? '0 : aged[1];
+    write_pointer <= write_pointer_next;
+    write_gray    <= write_pointer_next ^ (write_pointer_next >> 1);
+    settle        <= capture ? 3'b000 : {settle[1:0], 1'b1};
   end
 
   // Access sequence and response
-  // Only a command captured since presetn is answered, when it is the one
-  // that the acknowledge ends.
+  // Only a command captured since presetn is answered, once the read
+  // pointer has passed it. One that was handed over before the core reset
+  // and not carried out by then ends with an error.
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       state      <= IDLE;
@@ -178,35 +201,37 @@ module ppu_apb (
       apb_rdata  <= '0;
     end else begin
       apb_ready <= 1'b0;
-      if (state == BUSY && acknowledge_sync) begin
+      if (state == BUSY && answered) begin
         state      <= IDLE;
         apb_ready  <= 1'b1;
         apb_slverr <= core_slverr;
         apb_rdata  <= core_rdata;
-      end else if ((state == BUSY && !core_hold_apb_n) || ((state == WAITING || state == QUEUED) && refuse)) begin
+      end else if ((state == BUSY && inert) || (state == WAITING && inert && refuse)) begin
         state      <= IDLE;
         apb_ready  <= 1'b1;
         apb_slverr <= 1'b1;
         apb_rdata  <= '0;
-      end else if (launch_captured || (state == WAITING && launch_pending)) begin
+      end else if (capture) begin
+        state <= inert ? WAITING : BUSY;
+      end else if (state == WAITING && !inert) begin
         state <= BUSY;
-      end else if (capture_hold || (state == QUEUED && advance)) begin
-        state <= WAITING;
-      end else if (capture_next) begin
-        state <= QUEUED;
       end
     end
   end
 
-  ppu_apb_core u_core (
+  ppu_apb_core #(
+    .DEPTH (DEPTH)
+  ) u_core (
     .clk          (clk_core),
     .rst_n        (rst_core_n),
     .core_hold_n  (core_hold_n),
-    .request      (request),
-    .hold_addr    (hold_addr),
-    .hold_write   (hold_write),
-    .hold_wdata   (hold_wdata),
-    .acknowledge  (acknowledge),
+    .clearing     (clearing),
+    .clearing_seen (clearing_seen),
+    .write_gray   (write_gray),
+    .entry_addr   (entry_addr),
+    .entry_write  (entry_write),
+    .entry_wdata  (entry_wdata),
+    .read_gray    (read_gray),
     .rdata        (core_rdata),
     .slverr       (core_slverr),
     .lane_idle    (lane_idle),

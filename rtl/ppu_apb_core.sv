@@ -1,20 +1,25 @@
 // clk_core side of the APB port: the register file and the template load
-// port. An access starts on a rising edge of the synchronized request seen
-// after the stretched core reset, runs from copies of the held command, and
-// ends by raising the acknowledge with the read data and error already in
-// place. The acknowledge and its data are not reset, so an access that ended
-// just before a core reset is still answered.
-module ppu_apb_core (
+// port. A command starts when the synchronized write pointer of the pclk
+// side's queue is ahead of the read pointer, after the stretched core reset,
+// and runs from a copy of its entry. It ends by stepping the read pointer
+// with the read data and error already in place. Neither the pointer nor
+// the data is reset, so an access that ended just before a core reset is
+// still answered.
+module ppu_apb_core #(
+  parameter int DEPTH = 8
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              core_hold_n,
 
-  // Handshake with the pclk side
-  input  logic              request,
-  input  logic [11:2]       hold_addr,
-  input  logic              hold_write,
-  input  logic [31:0]       hold_wdata,
-  output logic              acknowledge,
+  // Command queue on the pclk side
+  input  logic              clearing,
+  output logic              clearing_seen,
+  input  logic [$clog2(DEPTH):0] write_gray,
+  input  logic [DEPTH-1:0][11:2] entry_addr,
+  input  logic [DEPTH-1:0]       entry_write,
+  input  logic [DEPTH-1:0][31:0] entry_wdata,
+  output logic [$clog2(DEPTH):0] read_gray,
   output logic [31:0]       rdata,
   output logic              slverr,
 
@@ -47,6 +52,9 @@ module ppu_apb_core (
 );
 
   localparam logic [31:0] IDENTIFICATION = 32'h4250_5055;
+  localparam int INDEX = $clog2(DEPTH);
+
+  typedef logic [INDEX:0] count_t;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -56,8 +64,10 @@ module ppu_apb_core (
   } state_t;
 
   state_t      state;
-  logic        request_sync;
-  logic        request_seen;
+  count_t      write_gray_sync;
+  count_t      write_pointer;
+  count_t      read_pointer;
+  logic        clearing_sync;
   logic        start;
   logic        finish;
 
@@ -93,35 +103,51 @@ module ppu_apb_core (
   logic [31:0] read_value;
   logic [7:0]  revision;
 
-  // Request edge
-  // The synchronizer and the edge register leave reset high, so a request
-  // that was already up during the reset is never taken.
+  // Queue pointers
+  // While the pclk side clears, the read pointer follows the published write
+  // pointer, which otherwise moves one entry at a time. The pclk side steps
+  // it on only after clearing_seen has fallen, one edge after the last copy.
   ppu_sync #(
-    .STAGES      (2),
-    .RESET_VALUE (1'b1)
-  ) u_request_sync (
+    .WIDTH (INDEX + 1)
+  ) u_write_pointer_sync (
     .clk   (clk),
-    .rst_n (rst_n),
-    .d     (request),
-    .q     (request_sync)
+    .rst_n (1'b1),
+    .d     (write_gray),
+    .q     (write_gray_sync)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      request_seen <= 1'b1;
-    end else begin
-      request_seen <= request_sync;
+  ppu_sync u_clearing_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (clearing),
+    .q     (clearing_sync)
+  );
+
+  always_comb begin
+    for (int i = 0; i <= INDEX; i++) begin
+      write_pointer[i] = ^(write_gray_sync >> i);
     end
   end
 
-  assign start = request_sync && !request_seen && core_hold_n && state == IDLE;
+  always_ff @(posedge clk) begin
+    clearing_seen <= clearing_sync;
+    if (clearing_sync) begin
+      read_pointer <= write_pointer;
+      read_gray    <= write_gray_sync;
+    end else if (finish) begin
+      read_pointer <= read_pointer + 1'b1;
+      read_gray    <= (read_pointer + 1'b1) ^ ((read_pointer + 1'b1) >> 1);
+    end
+  end
+
+  assign start = write_pointer != read_pointer && core_hold_n && !clearing_sync && state == IDLE;
 
   // Command copy
   always_ff @(posedge clk) begin
     if (start) begin
-      command_addr  <= hold_addr;
-      command_write <= hold_write;
-      command_wdata <= hold_wdata;
+      command_addr  <= entry_addr[read_pointer[INDEX-1:0]];
+      command_write <= entry_write[read_pointer[INDEX-1:0]];
+      command_wdata <= entry_wdata[read_pointer[INDEX-1:0]];
     end
   end
 
@@ -266,17 +292,8 @@ module ppu_apb_core (
     end
   end
 
-  // Acknowledge and its data
-  // No reset here: an access that finished just before a core reset keeps
-  // its acknowledge until the request falls.
-  always_ff @(posedge clk) begin
-    if (acknowledge) begin
-      acknowledge <= request_sync;
-    end else begin
-      acknowledge <= finish;
-    end
-  end
-
+  // Read data
+  // No reset here, as for the read pointer that admits it.
   always_ff @(posedge clk) begin
     if (state == EXECUTE && finish) begin
       rdata  <= (error || command_write) ? 32'd0 : read_value;

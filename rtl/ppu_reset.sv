@@ -145,9 +145,9 @@ module ppu_reset (
     .rst_out_n (rst_apb_n)
   );
 
-  // Three stages, one more than the acknowledge, so that an access the core
-  // finished just before its reset is still answered without an error. Both
-  // copies run through presetn, because the handshake does.
+  // Three stages, one more than the APB read pointer's, so that an access the
+  // core finished just before its reset is still answered without an error.
+  // Both copies run through presetn, because the command queue does.
   ppu_sync #(
     .STAGES      (3),
     .RESET_VALUE (1'b0)

@@ -21,7 +21,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones after the floorplan, and the chains are stitched by location after global placement"
 
-# The register-by-register comparison reads the next states of these registers of the APB handshake
+# The register-by-register comparison reads the next states of these registers of the APB port
 # as different from the RTL, or cannot pair them once the others are set aside. make signoff proves
 # each routed netlist of the top (revision A, the ECO's and revision B's) equal to its RTL at every
 # output (top-final-equiv, eco-equiv, revb-equiv).
@@ -30,12 +30,12 @@ registers = ["u_apb.apb_rdata", "u_apb.apb_ready", "u_apb.apb_slverr", "u_apb.st
 reason = "response registers and state of the pclk side, cleared by the synchronized presetn; the routed netlists' equivalence proofs in make signoff cover them"
 
 [[retimed]]
-registers = ["u_apb.pending", "u_apb.request", "u_apb.settle", "u_apb.hold_addr", "u_apb.hold_write", "u_apb.hold_wdata"]
-reason = "the captured command, its pending flag, age and request, which presetn does not clear but whose next state reads its synchronized copy; the routed netlists' equivalence proofs in make signoff cover them"
+registers = ["u_apb.entry_addr", "u_apb.entry_write", "u_apb.entry_wdata", "u_apb.fill", "u_apb.first", "u_apb.aged", "u_apb.write_pointer", "u_apb.write_gray", "u_apb.clearing", "u_apb.settle"]
+reason = "the command queue, its counts, pointers and age, which presetn does not clear but whose next states read its synchronized copy; the routed netlists' equivalence proofs in make signoff cover them"
 
 [[retimed]]
-registers = ["u_apb.u_acknowledge_sync.stage", "u_apb.u_core.u_request_sync.stage", "u_reset.u_core_reset_to_apb.stage"]
-reason = "the handshake's synchronizers, which run through presetn, and the core reset's copy into pclk; the routed netlists' equivalence proofs in make signoff cover them"
+registers = ["u_apb.u_read_pointer_sync.stage", "u_apb.u_clearing_echo_sync.stage", "u_apb.u_core.u_write_pointer_sync.stage", "u_apb.u_core.u_clearing_sync.stage", "u_apb.u_core.read_pointer", "u_apb.u_core.read_gray", "u_apb.u_core.clearing_seen", "u_reset.u_core_reset_to_apb.stage"]
+reason = "the queue's synchronizers and read pointer, which run through presetn, and the core reset's copy into pclk; the routed netlists' equivalence proofs in make signoff cover them"
 
 [[allow]]
 what = "latch"
@@ -77,18 +77,18 @@ reason = "Gray pointers of the event buffer, four stages each way between clk_co
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request", "u_apb.u_core.acknowledge"]
-reason = "four-phase APB request and acknowledge between pclk and clk_core"
+from = ["u_apb.write_gray", "u_apb.u_core.read_gray", "u_apb.clearing", "u_apb.u_core.clearing_seen"]
+reason = "Gray pointers of the APB command queue between pclk and clk_core, and the pclk side's clearing level after a core reset with its echo"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.hold_addr", "u_apb.hold_write", "u_apb.hold_wdata"]
-reason = "held APB command, copied into clk_core on the synchronized request edge"
+from = ["u_apb.entry_addr", "u_apb.entry_write", "u_apb.entry_wdata"]
+reason = "APB command queue entries, copied into clk_core once the synchronized write pointer has passed them"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.u_core.rdata", "u_apb.u_core.slverr"]
-reason = "APB response, taken into pclk when the synchronized acknowledge arrives"
+reason = "APB response, taken into pclk once the synchronized read pointer has passed the command"
 
 [[crossing]]
 scheme = "other"
