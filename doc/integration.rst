@@ -619,13 +619,14 @@ group (209.1 um). The weaknesses below hold on the new layouts.
    ============================== ======================= ============== =========================================
    item                           figure                  limit          effect for the chip
    ============================== ======================= ============== =========================================
-   APB commands held through      two                     none           None at pclk 25 MHz. With a faster
-   presetn                                                               pclk, a master that cuts three
-                                                                         accesses in a row with presetn before
-                                                                         the handshake completes them loses the
-                                                                         third: its setup phase is sampled only
-                                                                         once the older cut access has been
-                                                                         acknowledged.
+   APB commands held through      eight                   none           None with pclk up to half of
+   presetn                                                               clk_core. With a faster pclk, a master
+                                                                         that cuts nine or more accesses in a
+                                                                         row with presetn, most of them template
+                                                                         loads or stores, can find the queue
+                                                                         full. That access is taken only once an
+                                                                         entry frees, and presetn before then
+                                                                         leaves it undone.
    top's unit regions             16 cells held once the  none           The units' cells are placed by their
                                   scan flops are swapped                 connections, not in the areas of the
                                   (``layout_fixes_3``)                   floorplan; some link and APB registers

@@ -113,10 +113,11 @@ APB registers
 =============
 
 The APB port follows APB3. Every access takes at least four ``pclk`` cycles after the access phase
-starts, because it is carried into clk_core by a request and acknowledge, and ``apb_ready`` stays low
-until the acknowledge returns. The handshake makes no assumption about the ratio of the two clocks, so
-the port also works with a ``pclk`` faster than clk_core, although it is timed for 25 MHz. Address bits 1:0 are ignored. An unmapped address, or a write to a
-read-only register, ends with ``apb_slverr`` high, changes nothing and reads 0.
+starts, because it is carried into clk_core through a command queue with Gray pointers, and
+``apb_ready`` stays low until the clk_core side's read pointer has come back past it. The queue makes
+no assumption about the ratio of the two clocks, so the port also works with a ``pclk`` faster than
+clk_core, although it is timed for 25 MHz. Address bits 1:0 are ignored. An unmapped address, or a
+write to a read-only register, ends with ``apb_slverr`` high, changes nothing and reads 0.
 
 .. table:: Registers
 
@@ -221,13 +222,12 @@ Where requests meet
    APB access while ``presetn`` is asserted         not taken, changes nothing
    APB access in the first cycle after presetn      runs normally; one still driven on the bus when presetn is
                                                     released is taken as a new access
-   APB access while an access that presetn cut is   captured on the edge that samples its setup phase as the second
-   still being carried out                          held command, carried out after the cut access and answered;
-                                                    presetn during it is met as above
-   APB access while two accesses that presetn cut   its setup phase is sampled only once the older of them has been
-   are still held                                   acknowledged, so it waits in its access phase with
-                                                    ``apb_ready`` low; presetn before then leaves it undone (not
-                                                    with pclk at 25 MHz, see below)
+   APB access while accesses that presetn cut are   captured on the edge that samples its setup phase into the
+   still being carried out                          command queue, carried out after them and answered; presetn
+                                                    during it is met as above
+   APB access that finds eight accesses that        taken in its access phase once one of them has been carried out,
+   presetn cut still held                           with ``apb_ready`` low until then; presetn before then leaves it
+                                                    undone (only with pclk faster than half of clk_core, see below)
    counter increment in the snapshot cycle          included in the snapshot; the new period starts from zero
    timestamp reset while the last one is crossing   merged into it and counted in MERGED_MARKS
    ``evt_ready`` low with the buffer full           the merge stops, the lanes' FIFOs and engines stop, onsets that
@@ -241,12 +241,15 @@ Where requests meet
                                                     is accepted
    ================================================ ==================================================================
 
-The port holds two commands through presetn. With pclk at 25 MHz a cut access has left the port by
-the fifth rising pclk edge after the one that sampled its setup phase, at either clk_core grade, and
-each presetn, however short, costs at least three edges (two in the reset synchronizer and one that
-samples the next setup phase). A third access's setup phase is therefore sampled on the sixth edge at
-the earliest and finds a free held command. Only a faster pclk can make an access wait as the row
-on two held accesses describes.
+The port holds up to eight accesses through presetn, in a queue that the clk_core side works through
+in order. It takes two clk_core cycles for a register access, four for a template store and six for
+a template load. Each presetn, however short, costs at least three pclk edges (two in the reset
+synchronizer and one that samples the next setup phase), so a master can cut at most one access
+every three pclk cycles. With pclk no faster than half of clk_core (57.5 MHz at 115 MHz, 62.5 MHz at
+125 MHz), the queue is worked off faster than presetn can fill it, and no chain of cut accesses finds
+it full. With a faster pclk, a chain of at least nine accesses cut by presetn in a row, most of them
+template loads or stores, can find eight still held. The access that does so waits in its access
+phase, and if presetn cuts it before an entry frees, it is lost.
 
 Resets
 ======

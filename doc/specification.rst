@@ -56,7 +56,7 @@ top's east strip and down to the event buffer in the south band.
    ``ppu_event_buffer``   core to ro_clk   512 x 64 FIFO in two 512 x 32 two-port SRAMs
    ``ppu_stream_out``     ro_clk           two-entry output register stage
    ``ppu_counters``       clk_core         rate and live-time counters with snapshots
-   ``ppu_apb``            pclk to core     APB3 slave, request and acknowledge, register file
+   ``ppu_apb``            pclk to core     APB3 slave, eight-entry command queue, register file
    ====================== ================ ========================================================
 
 Sample path
@@ -358,7 +358,7 @@ Uncertainty is given as setup / hold in ns. Mode ``func`` has ``test_mode`` and 
 mode ``shift`` has both at 1. In shift, ``test_mode`` selects ``test_clk`` at every clock root through a
 clock mux wrapper at each level, and holds the synchronized resets inactive. The clocks are asynchronous
 to each other. The only crossings are the sample FIFOs, the timestamp mark, the event buffer pointers,
-the APB handshake and the resets, each with a synchronizer wrapper and a bounded delay.
+the APB command queue and the resets, each with a synchronizer wrapper and a bounded delay.
 
 Each side of a crossing FIFO is reset by its own domain's reset or by a synchronized copy of the other
 side's, so both sides restart empty. The copy is stretched, synchronized on both edges and blocks reads
@@ -387,9 +387,10 @@ before a cleared pointer can arrive and no stale word is read.
                  the readout is in reset are counted as dropped.
    presetn       The pclk side of ``ppu_apb``. An access whose setup phase was sampled before presetn
                  fell is carried out once by the clk_core side and its answer dropped, and no access is
-                 taken while presetn is asserted. Two commands can be held, the one in the handshake
-                 and one captured behind a command that presetn cut. Both, their flags and the request
-                 are not reset, so each completed access is one that the master issued.
+                 taken while presetn is asserted. Captured accesses wait in an eight-entry command
+                 queue that the clk_core side reads through Gray pointers. The queue, its pointers and
+                 counts are not reset, so several accesses that presetn cut can be in flight at once,
+                 and each completed access is one that the master issued.
    ============= ========================================================================================
 
 Floorplan
@@ -727,4 +728,8 @@ reason. Coverage of the frozen RTL is part of CI.
             by presetn, takes an access that arrives while setup phase was sampled while an access
             a command that presetn cut is still held       that an earlier presetn cut was still
                                                            being carried out (``resets_port``)
+   ec3ed49  ``ppu_apb``: an eight-entry command queue      Failing test: presetn lost the fifth and
+            that clk_core reads through Gray pointers,      later writes of a chain of writes each
+            not reset by presetn, replaces the two held     cut by presetn at pclk 25 MHz
+            commands and the four-phase handshake           (``resets_port``)
    ======== ============================================== ==========================================
