@@ -92,12 +92,14 @@ set_false_path -hold -from [get_ports scan_in*]
 set_max_delay $core_bound -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
 
-# Scan steps between lanes
-# A lane's chains leave through clk_core latches, and its chain 0 starts on adc_clk flops, so that
-# one step into the next lane is a crossing. The other steps stay within clk_core and are timed.
+# Scan steps out of the lanes
+# A lane's chains leave through clk_core latches. A step into the next lane's chain 0 starts on
+# adc_clk flops, and the stitching by location can lead a step to a pclk or ro_clk flop of the top,
+# so those steps are crossings. The steps within clk_core are timed.
 set lane_scan_out [get_pins {u_lane*/scan_out*}]
-set_max_delay $core_bound -ignore_clock_latency -through $lane_scan_out -to [get_clocks adc_clk]
-set_false_path -hold -through $lane_scan_out -to [get_clocks adc_clk]
+set other_clocks [get_clocks {adc_clk ro_clk pclk}]
+set_max_delay $core_bound -ignore_clock_latency -through $lane_scan_out -to $other_clocks
+set_false_path -hold -through $lane_scan_out -to $other_clocks
 
 # Resets
 # Each raw reset is asynchronous and enters only its own reset synchronizers, where it clears every
