@@ -83,7 +83,10 @@ module ppu_apb (
   logic [31:0]         core_rdata;
   logic                core_slverr;
   logic                inert;
+  logic                inert_seen;
+  logic                restart;
   logic                empty_queue;
+  logic                cleared;
   count_t              start_fill;
   count_t              start_first;
   count_t              first_next;
@@ -119,16 +122,19 @@ module ppu_apb (
   end
 
   // Core reset
-  // While the copy of the core hold is low, nothing is handed to clk_core.
-  // On its first edge the queue restarts at entry 0, and for as long as it
-  // sees clearing, the core side holds its read pointer at the published
-  // one. Commands captured meanwhile wait in the queue, and each is refused
-  // once the unstretched copy, four edges after its capture, still shows
-  // the core in reset. The read pointer counts again, and the published one
-  // steps on, only once clearing has come back from clk_core low.
+  // On the first edge of the core hold's copy the queue restarts at entry 0,
+  // and while the pclk side raises clearing, the core side holds its read
+  // pointer at the published one. Commands captured in the hold wait in the
+  // queue, and each is refused once the unstretched copy, four edges after
+  // its capture, still shows the core in reset. Clearing ends once the core
+  // is out of reset and its read pointer has come back equal to the
+  // published one, and the published pointer steps on only when clearing
+  // has come back low, so the core never follows a pointer that moves
+  // ahead. The core runs what it was handed as soon as its hold ends.
   assign inert       = !core_hold_apb_n;
+  assign restart     = inert && !inert_seen;
   assign quiet       = !clearing && !clearing_echo;
-  assign empty_queue = inert && (!clearing || refuse);
+  assign empty_queue = restart || (inert && refuse);
   assign start_fill  = empty_queue ? '0 : fill;
   assign start_first = empty_queue ? '0 : first;
 
@@ -144,7 +150,7 @@ module ppu_apb (
   // queue full.
   assign begin_access = rst_n && state == IDLE && apb_sel && !(apb_enable && apb_ready);
 
-  assign held    = inert || !quiet ? start_fill - start_first : fill - read_pointer;
+  assign held    = empty_queue ? '0 : quiet ? fill - read_pointer : fill - first;
   assign capture = begin_access && held != count_t'(DEPTH);
 
   // The reset copy shows the core's state three cycles late, so a command
@@ -165,12 +171,14 @@ module ppu_apb (
   // Pointers and flags, not reset by presetn
   // None of them has a reset. The age shifts in ones, and a core reset with
   // no capture for four edges empties the queue, so all are known after
-  // power-up. Outside a core reset the published pointer steps one entry
-  // per edge up to the fill, so clk_core sees one bit of its Gray code
-  // change at a time.
+  // power-up. Outside clearing the published pointer steps one entry per
+  // edge up to the fill, so clk_core sees one bit of its Gray code change at
+  // a time.
+  assign cleared = core_reset_apb_n && clearing_echo && read_pointer == write_pointer;
+
   always_comb begin
     write_pointer_next = write_pointer;
-    if (inert) begin
+    if (empty_queue || clearing) begin
       write_pointer_next = first_next;
     end else if (quiet && (write_pointer != fill || capture)) begin
       write_pointer_next = write_pointer + 1'b1;
@@ -178,7 +186,8 @@ module ppu_apb (
   end
 
   always_ff @(posedge pclk) begin
-    clearing      <= inert;
+    inert_seen    <= inert;
+    clearing      <= (inert && !core_reset_apb_n) || restart || (clearing && !cleared);
     fill          <= start_fill + capture;
     first         <= first_next;
     aged[0]       <= start_fill;
@@ -201,7 +210,7 @@ module ppu_apb (
       apb_rdata  <= '0;
     end else begin
       apb_ready <= 1'b0;
-      if (state == BUSY && answered) begin
+      if ((state == BUSY || state == WAITING) && answered) begin
         state      <= IDLE;
         apb_ready  <= 1'b1;
         apb_slverr <= core_slverr;
