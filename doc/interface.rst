@@ -212,7 +212,8 @@ Where requests meet
                                                     or in the fourth, third or second when its setup phase is
                                                     sampled on the first, second or third rising pclk edge after
                                                     ``core_rst_n`` falls; changes nothing, reads 0
-   APB access in the first cycle after core reset   runs normally
+   APB access in the first cycle after core reset   runs normally (with pclk no faster than 0.8 times clk_core, see
+                                                    below)
    core reset during an APB write                   the write either completed before the reset or did not happen;
                                                     the master sees PSLVERR only when it did not happen
    presetn during an access whose setup phase was   the access completes once on the clk_core side with the address
@@ -227,7 +228,7 @@ Where requests meet
                                                     during it is met as above
    APB access that finds eight accesses that        taken in its access phase once one of them has been carried out,
    presetn cut still held                           with ``apb_ready`` low until then; presetn before then leaves it
-                                                    undone (only with pclk faster than half of clk_core, see below)
+                                                    undone (only with pclk faster than 50 MHz, see below)
    counter increment in the snapshot cycle          included in the snapshot; the new period starts from zero
    timestamp reset while the last one is crossing   merged into it and counted in MERGED_MARKS
    ``evt_ready`` low with the buffer full           the merge stops, the lanes' FIFOs and engines stop, onsets that
@@ -245,11 +246,18 @@ The port holds up to eight accesses through presetn, in a queue that the clk_cor
 in order. It takes two clk_core cycles for a register access, four for a template store and six for
 a template load. Each presetn, however short, costs at least three pclk edges (two in the reset
 synchronizer and one that samples the next setup phase), so a master can cut at most one access
-every three pclk cycles. With pclk no faster than half of clk_core (57.5 MHz at 115 MHz, 62.5 MHz at
-125 MHz), the queue is worked off faster than presetn can fill it, and no chain of cut accesses finds
-it full. With a faster pclk, a chain of at least nine accesses cut by presetn in a row, most of them
-template loads or stores, can find eight still held. The access that does so waits in its access
-phase, and if presetn cuts it before an entry frees, it is lost.
+every three pclk cycles, and with pclk no faster than half of clk_core the queue is worked off faster
+than presetn can fill it. After a core reset the queue is worked off only once the core's hold has
+ended, some 35 clk_core cycles after ``core_rst_n`` rises, and with pclk at 50 MHz or slower fewer than
+eight accesses can be cut before the first of them has been carried out. With pclk at 50 MHz or
+slower, therefore, no chain of cut accesses finds the queue full, at either grade. With a faster pclk, a chain of at least nine accesses
+cut by presetn in a row can find eight still held, most easily right after a core reset or with
+template loads and stores. The access that does so waits in its access phase, and if presetn cuts
+it before an entry frees, it is lost.
+
+An access whose setup phase is sampled after ``core_rst_n`` rises runs normally as long as pclk is
+no faster than 0.8 times clk_core. With a faster pclk, an access sampled less than 2.5 clk_core
+periods less two pclk periods after the release can still be refused as one that began in the reset.
 
 Resets
 ======
