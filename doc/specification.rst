@@ -732,4 +732,8 @@ reason. Coverage of the frozen RTL is part of CI.
             that clk_core reads through Gray pointers,      later writes of a chain of writes each
             not reset by presetn, replaces the two held     cut by presetn at pclk 25 MHz
             commands and the four-phase handshake           (``resets_port``)
+   1ca6999  ``ppu_apb``: after a core reset the queue      Failing test: a chain of twelve writes
+            hands commands over once clearing is done,      cut by presetn right after a core reset
+            while the core is still held                    at pclk 50 MHz lost its ninth
+                                                            (``resets_core``)
    ======== ============================================== ==========================================
