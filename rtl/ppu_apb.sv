@@ -1,5 +1,5 @@
 // APB3 slave on pclk. An access is captured on the edge that samples its
-// setup phase outside presetn and written into an eight-entry command queue
+// setup phase outside presetn and written into a four-entry command queue
 // that clk_core reads through Gray pointers, and apb_ready stays low until
 // the core's read pointer has passed it. The queue, its pointers and the
 // flags beside them survive presetn, so an access that presetn cut is still
@@ -51,7 +51,7 @@ module ppu_apb (
   input  logic [3:0][47:0]  tpl_rdata
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 4;
   localparam int INDEX = $clog2(DEPTH);
 
   typedef logic [INDEX:0] count_t;

@@ -6,7 +6,7 @@
 // the data is reset, so an access that ended just before a core reset is
 // still answered.
 module ppu_apb_core #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = 4
 ) (
   input  logic              clk,
   input  logic              rst_n,
