@@ -619,13 +619,13 @@ group (209.1 um). The weaknesses below hold on the new layouts.
    ============================== ======================= ============== =========================================
    item                           figure                  limit          effect for the chip
    ============================== ======================= ============== =========================================
-   APB commands held through      eight                   none           None with pclk up to 50 MHz. With a
-   presetn                                                               faster pclk, a master that cuts nine or
-                                                                         more accesses in a row with presetn,
-                                                                         most easily right after a core reset,
-                                                                         can find the queue full. That access is
-                                                                         taken only once an entry frees, and
-                                                                         presetn before then leaves it undone.
+   APB commands held through      four                    none           None with pclk up to 30 MHz. With a
+   presetn                                                               faster pclk, a master that cuts five or
+                                                                         more accesses in a row with presetn
+                                                                         right after a core reset can find the
+                                                                         queue full. That access is taken only
+                                                                         once an entry frees, and presetn before
+                                                                         then leaves it undone.
    top's unit regions             16 cells held once the  none           The units' cells are placed by their
                                   scan flops are swapped                 connections, not in the areas of the
                                   (``layout_fixes_3``)                   floorplan; some link and APB registers

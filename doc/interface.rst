@@ -226,9 +226,9 @@ Where requests meet
    APB access while accesses that presetn cut are   captured on the edge that samples its setup phase into the
    still being carried out                          command queue, carried out after them and answered; presetn
                                                     during it is met as above
-   APB access that finds eight accesses that        taken in its access phase once one of them has been carried out,
+   APB access that finds four accesses that         taken in its access phase once one of them has been carried out,
    presetn cut still held                           with ``apb_ready`` low until then; presetn before then leaves it
-                                                    undone (only with pclk faster than 50 MHz, see below)
+                                                    undone (only with pclk faster than 30 MHz, see below)
    counter increment in the snapshot cycle          included in the snapshot; the new period starts from zero
    timestamp reset while the last one is crossing   merged into it and counted in MERGED_MARKS
    ``evt_ready`` low with the buffer full           the merge stops, the lanes' FIFOs and engines stop, onsets that
@@ -242,18 +242,19 @@ Where requests meet
                                                     is accepted
    ================================================ ==================================================================
 
-The port holds up to eight accesses through presetn, in a queue that the clk_core side works through
+The port holds up to four accesses through presetn, in a queue that the clk_core side works through
 in order. It takes two clk_core cycles for a register access, four for a template store and six for
 a template load. Each presetn, however short, costs at least three pclk edges (two in the reset
 synchronizer and one that samples the next setup phase), so a master can cut at most one access
 every three pclk cycles, and with pclk no faster than half of clk_core the queue is worked off faster
-than presetn can fill it. After a core reset the queue is worked off only once the core's hold has
-ended, some 35 clk_core cycles after ``core_rst_n`` rises, and with pclk at 50 MHz or slower fewer than
-eight accesses can be cut before the first of them has been carried out. With pclk at 50 MHz or
-slower, therefore, no chain of cut accesses finds the queue full, at either grade. With a faster pclk, a chain of at least nine accesses
-cut by presetn in a row can find eight still held, most easily right after a core reset or with
-template loads and stores. The access that does so waits in its access phase, and if presetn cuts
-it before an entry frees, it is lost.
+than presetn can fill it. After a core reset, though, the queue is worked off only once the core's
+hold has ended, some 35 clk_core cycles after ``core_rst_n`` rises, and accesses cut meanwhile wait
+in it. With pclk at 30 MHz or slower fewer than four accesses can be cut before the first of them
+has been carried out, so no chain of cut accesses finds the queue full, at either grade. With a
+faster pclk, a chain of five or more accesses cut by presetn in a row right after a core reset can
+find four still held, and with pclk faster than half of clk_core a long enough chain can at any
+time. The access that does so waits in its access phase, and if presetn cuts it before an entry
+frees, it is lost.
 
 An access whose setup phase is sampled after ``core_rst_n`` rises runs normally as long as pclk is
 no faster than 0.8 times clk_core. With a faster pclk, an access sampled less than 2.5 clk_core

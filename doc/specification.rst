@@ -56,7 +56,7 @@ top's east strip and down to the event buffer in the south band.
    ``ppu_event_buffer``   core to ro_clk   512 x 64 FIFO in two 512 x 32 two-port SRAMs
    ``ppu_stream_out``     ro_clk           two-entry output register stage
    ``ppu_counters``       clk_core         rate and live-time counters with snapshots
-   ``ppu_apb``            pclk to core     APB3 slave, eight-entry command queue, register file
+   ``ppu_apb``            pclk to core     APB3 slave, four-entry command queue, register file
    ====================== ================ ========================================================
 
 Sample path
@@ -387,7 +387,7 @@ before a cleared pointer can arrive and no stale word is read.
                  the readout is in reset are counted as dropped.
    presetn       The pclk side of ``ppu_apb``. An access whose setup phase was sampled before presetn
                  fell is carried out once by the clk_core side and its answer dropped, and no access is
-                 taken while presetn is asserted. Captured accesses wait in an eight-entry command
+                 taken while presetn is asserted. Captured accesses wait in a four-entry command
                  queue that the clk_core side reads through Gray pointers. The queue, its pointers and
                  counts are not reset, so several accesses that presetn cut can be in flight at once,
                  and each completed access is one that the master issued.
@@ -736,4 +736,11 @@ reason. Coverage of the frozen RTL is part of CI.
             hands commands over once clearing is done,      cut by presetn right after a core reset
             while the core is still held                    at pclk 50 MHz lost its ninth
                                                             (``resets_core``)
+   27c98fa  ``ppu_apb``: the queue holds four commands     Layout: with eight, global route asked
+            instead of eight                                for up to 178% of the tracks at the
+                                                            strip's north end and both routed tops
+                                                            missed setup or recovery
+                                                            (``runs/queue_layout_1.rst``); chains of
+                                                            cut writes after a core reset still pass
+                                                            at pclk 25 and 30 MHz (``resets_core``)
    ======== ============================================== ==========================================
