@@ -84,3 +84,17 @@ cd $(call equiv_dir,$(1),,$(3)) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1
 @tail -1 $(call equiv_dir,$(1),,$(3))/eqcheck.log
 endef
 comma := ,
+
+# Revision B's tap nets in a routed top (the ECO's at the release grade once
+# it exists, else the routed top): each candidate with its proof, then the
+# slow-corner setup slack through it. flow/revision_b.py's READ table is
+# chosen from these lists.
+TAPS = $(BUILD)/revision_b_taps
+TAPS_START ?= $(if $(wildcard $(REVB_START).odb),$(REVB_START),$(TOP)/final)
+.PHONY: revision-b-taps
+revision-b-taps:
+	@mkdir -p $(TAPS)
+	python3 scripts/revision_b_taps.py $(TAPS_START).v --pins $(abspath $(TAPS))/pins.txt > $(TAPS)/taps.txt
+	$(call stage,borage_ppu,scripts/revision_b_slack.tcl,$(TAPS_START).odb,revision_b_slack,SPEF=$(TAPS_START).spef \
+	  PINS=$(abspath $(TAPS))/pins.txt OUTPUT_DIR=$(abspath $(TAPS)))
+	@grep '^SLACK' $(TOP)/revision_b_slack.log
