@@ -25,9 +25,11 @@
 # it, and one 2.6 mm from its flop in a channel left the 125 MHz top's
 # link 2.1 ns short. A link with no leaf in reach keeps no latch if it is
 # within the specification's 0.3 ns. Otherwise its latch hangs on the
-# launching flop's own leaf, beside that leaf's driver: the APB's read
-# registers in the north margin, clocked from the latest tap, had no early
-# enough leaf within 600 um of them on the 125 MHz top's routes.
+# launching flop's own leaf, beside that leaf's driver, as one sink over the
+# fanout limit if need be: the APB's read registers in the north margin,
+# clocked from the latest tap, had no early enough leaf within 600 um of
+# them on the 125 MHz top's routes, and the leaf of the release grade's
+# command copy already drove eight.
 
 proc scan_late_driver {iterm} {
   # The flop that launches into a scan input, through buffers, delay cells
@@ -157,7 +159,7 @@ proc scan_late_lockups {limit prefix report_name estimate} {
     }
     if {$clock eq "NULL"} {
       set clock [[$launch findITerm CLK] getNet]
-      if {[llength [$clock getITerms]] - 1 >= $::max_fanout} {
+      if {[llength [$clock getITerms]] - 1 > $::max_fanout} {
         error "scan_late: no clock leaf with room for a latch of the link into [$capture getName]"
       }
     }
