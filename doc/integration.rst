@@ -605,10 +605,13 @@ groups of a layout, which spares are used and the worst distance from a cell to 
 Open items
 ==========
 
-Release 1.3 (commit f49a9eb) is the last declared release. The RTL changes after it (the onset
-queue at an ADC reset and the APB port at presetn) were laid out again at both grades and run whole
-with ``--record`` (``make_signoff_14``, ``make_signoff_15``, on the layouts of
+Release 1.3 (commit f49a9eb) is the last declared release. The RTL changes after it up to commit
+2e5195a (the onset queue at an ADC reset and the APB port at presetn) were laid out again at both
+grades and run whole with ``--record`` (``make_signoff_14``, ``make_signoff_15``, on the layouts of
 ``runs/layout_fixes_4.rst``): every level of both grades passed sign-off, revisions A and B. The
+APB command queue that followed (commits ec3ed49 to 27c98fa) is not laid out: its trial layouts
+missed timing at both grades for lack of room at the strip's north end
+(``runs/queue_layout_1.rst``), and no sign-off was run on it. The
 figures of these notes that name earlier runs hold for release 1.3. The project's pending list holds
 two items: revision B's upper masks (the router moves other nets' wires on Metal5 and TopMetal1 to
 make room for the change's, see `Revisions and spare cells`_) and, at 125 MHz, the reach of a spare

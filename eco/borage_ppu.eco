@@ -10,8 +10,3 @@ repair setup 0.08
 # scan link repeater of the earlier layout, which the release layout no
 # longer has.
 repair hold 0.15
-
-# Hold in mode shift, timed flat. apb_wdata[23] reaches its holding register
-# 0.011 ns early at the slow corner against the mean arrival of test_clk,
-# which only the flat timing of both levels sees.
-buffer sg13g2_dlygate4sd1_1 eco_hold_wdata23 u_apb.hold_wdata[23]$_DFFE_PP_/D

@@ -82,3 +82,7 @@ make_signoff_14_revb,borage_ppu-revb,sign-off,0.113,0,0.154,0,0,477445,28783,280
 make_signoff_15_lane,ppu_lane-g125,sign-off,0.686,0,0.137,0,0,485305,26995,ee36e3f,make_signoff_14.rst
 make_signoff_15,borage_ppu-g125,sign-off,0.209,0,0.091,0,0,469843,28264,ee36e3f,make_signoff_14.rst
 make_signoff_15_revb,borage_ppu-revb-g125,sign-off,0.202,0,0.091,0,0,469843,28264,ee36e3f,make_signoff_14.rst
+queue_layout_1_eight,borage_ppu,final,-12.232,-22665.668,0.057,11,0,502765,30273,1ca6999,queue_layout_1.rst
+queue_layout_1_eight_g125,borage_ppu-g125,route repair,-1.130,-309.197,0.108,153,0,517772,31267,1ca6999,queue_layout_1.rst
+queue_layout_1_four,borage_ppu,global route,0.255,0,0.108,15,,482590,28072,27c98fa,queue_layout_1.rst
+queue_layout_1_four_g125,borage_ppu-g125,final,-1.770,-20.994,0.055,228,0,501480,29472,27c98fa,queue_layout_1.rst

@@ -1,0 +1,17 @@
+# Changes to the routed top, applied in order by flow/eco.tcl (doc/eco.rst)
+
+# Setup margin of 0.08 ns. Timed flat with the lanes, a lane pin into
+# u_strobes reads 0.02 ns worse than against the lane's model, where the
+# routed top keeps +0.022 ns.
+repair setup 0.08
+
+# Hold margin of 0.15 ns at the fast corner, where the event SRAMs' data
+# inputs have 0.120 ns. The first ECO (runs/top_eco_1.rst) also upsized a
+# scan link repeater of the earlier layout, which the release layout no
+# longer has.
+repair hold 0.15
+
+# Hold in mode shift, timed flat. apb_wdata[23] reaches its holding register
+# 0.011 ns early at the slow corner against the mean arrival of test_clk,
+# which only the flat timing of both levels sees.
+buffer sg13g2_dlygate4sd1_1 eco_hold_wdata23 u_apb.hold_wdata[23]$_DFFE_PP_/D
