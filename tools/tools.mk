@@ -85,12 +85,13 @@ cd $(call equiv_dir,$(1),,$(3)) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1
 endef
 comma := ,
 
-# Revision B's tap nets in a routed top (the ECO's at the release grade once
-# it exists, else the routed top): each candidate with its proof, then the
+# Revision B's tap nets in the layout that it starts from (at the release
+# grade the ECO's, so build that from the current routed top first, or set
+# TAPS_START=$(TOP)/final): each candidate with its proof, then the
 # slow-corner setup slack through it. flow/revision_b.py's READ table is
 # chosen from these lists.
 TAPS = $(BUILD)/revision_b_taps
-TAPS_START ?= $(if $(wildcard $(REVB_START).odb),$(REVB_START),$(TOP)/final)
+TAPS_START ?= $(REVB_START)
 .PHONY: revision-b-taps
 revision-b-taps:
 	@mkdir -p $(TAPS)
