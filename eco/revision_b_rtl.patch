@@ -29,7 +29,7 @@ index 97d4646..68ae8c7 100644
      .period_write     (period_write),
      .period_wdata     (period_wdata),
 diff --git a/rtl/ppu_apb.sv b/rtl/ppu_apb.sv
-index fdd7ce9..19e3258 100644
+index 77abef5..f9914a7 100644
 --- a/rtl/ppu_apb.sv
 +++ b/rtl/ppu_apb.sv
 @@ -32,6 +32,7 @@ module ppu_apb (
@@ -40,7 +40,7 @@ index fdd7ce9..19e3258 100644
    input  logic [31:0]       merged_marks,
  
    output logic              period_write,
-@@ -239,6 +240,7 @@ module ppu_apb (
+@@ -248,6 +249,7 @@ module ppu_apb (
      .ro_hold_n    (ro_hold_n),
      .buffer_empty (buffer_empty),
      .buffer_full  (buffer_full),
@@ -49,7 +49,7 @@ index fdd7ce9..19e3258 100644
      .period_write (period_write),
      .period_wdata (period_wdata),
 diff --git a/rtl/ppu_apb_core.sv b/rtl/ppu_apb_core.sv
-index 12fb4fc..1ce140d 100644
+index 630ffb0..528d739 100644
 --- a/rtl/ppu_apb_core.sv
 +++ b/rtl/ppu_apb_core.sv
 @@ -29,6 +29,7 @@ module ppu_apb_core #(
