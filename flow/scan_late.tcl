@@ -25,11 +25,11 @@
 # it, and one 2.6 mm from its flop in a channel left the 125 MHz top's
 # link 2.1 ns short. A link with no leaf in reach keeps no latch if it is
 # within the specification's 0.3 ns. Otherwise its latch hangs on the
-# launching flop's own leaf, beside that leaf's driver, as one sink over the
-# fanout limit if need be: the APB's read registers in the north margin,
-# clocked from the latest tap, had no early enough leaf within 600 um of
-# them on the 125 MHz top's routes, and the leaf of the release grade's
-# command copy already drove eight.
+# launching flop's own leaf, beside that leaf's driver: the APB's read
+# registers in the north margin, clocked from the latest tap, had no early
+# enough leaf within 600 um of them on the 125 MHz top's routes. Where that
+# leaf already drives the fanout limit, as the release grade's command copy
+# did, a twin of its buffer on the same branch clocks the latch alone.
 
 proc scan_late_driver {iterm} {
   # The flop that launches into a scan input, through buffers, delay cells
@@ -55,6 +55,31 @@ proc scan_late_driver {iterm} {
     return ""
   }
   return ""
+}
+
+proc scan_late_split_leaf {leaf name} {
+  # A copy of the leaf's buffer beside it, on the same input, with a net of
+  # its own for the latch
+  global max_fanout
+  set block [ord::get_db_block]
+  set driver [[$leaf getFirstOutput] getInst]
+  set input [[$driver findITerm A] getNet]
+  if {[llength [$input getITerms]] - 1 >= $max_fanout} {
+    error "scan_late: no room for a latch's clock buffer under [$input getName]"
+  }
+  set twin [odb::dbInst_create $block [$driver getMaster] $name]
+  set box [$driver getBBox]
+  $twin setLocation [$box xMin] [$box yMin]
+  $twin setPlacementStatus PLACED
+  [$twin findITerm A] connect $input
+  set net [odb::dbNet_create $block ${name}_x]
+  $net setSigType CLOCK
+  set rule [$leaf getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    $net setNonDefaultRule $rule
+  }
+  [$twin findITerm X] connect $net
+  return $net
 }
 
 proc scan_late_clock_net {launch capture reach} {
@@ -159,8 +184,8 @@ proc scan_late_lockups {limit prefix report_name estimate} {
     }
     if {$clock eq "NULL"} {
       set clock [[$launch findITerm CLK] getNet]
-      if {[llength [$clock getITerms]] - 1 > $::max_fanout} {
-        error "scan_late: no clock leaf with room for a latch of the link into [$capture getName]"
+      if {[llength [$clock getITerms]] - 1 >= $::max_fanout} {
+        set clock [scan_late_split_leaf $clock "${prefix}_clock_$count"]
       }
     }
     set scan_in [$capture findITerm SCD]
