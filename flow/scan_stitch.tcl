@@ -186,6 +186,14 @@ if {[synchronizer_stage $last]} {
   }
 }
 
+# A chain also ends in the last domain of the order, against which func mode
+# times the scan outputs. Where the cut falls among the other domains' flops,
+# the next flop of that domain moves up to end the chain.
+proc last_domain {inst} {
+  global class ordered_domains
+  return [expr {[lindex $class($inst) 0] eq [lindex $ordered_domains end]}]
+}
+
 set chains {}
 set start 0
 set total [llength $sequence]
@@ -193,6 +201,16 @@ for {set k 0} {$k < $scan_chains} {incr k} {
   set end [expr {$k == $scan_chains - 1 ? $total - 1 : int(round(($k + 1) * double($total) / $scan_chains)) - 1}]
   while {$end < $total - 1 && [synchronizer_stage [lindex $sequence $end]]} {
     incr end
+  }
+  if {![last_domain [lindex $sequence $end]]} {
+    for {set i [expr {$end + 1}]} {$i < $total} {incr i} {
+      set inst [lindex $sequence $i]
+      if {[last_domain $inst] && ![synchronizer_stage $inst]} {
+        set sequence [linsert [lreplace $sequence $i $i] [expr {$end + 1}] $inst]
+        incr end
+        break
+      }
+    }
   }
   lappend chains [lrange $sequence $start $end]
   set start [expr {$end + 1}]
