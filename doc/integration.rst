@@ -609,9 +609,11 @@ Release 1.3 (commit f49a9eb) is the last declared release. The RTL changes after
 2e5195a (the onset queue at an ADC reset and the APB port at presetn) were laid out again at both
 grades and run whole with ``--record`` (``make_signoff_14``, ``make_signoff_15``, on the layouts of
 ``runs/layout_fixes_4.rst``): every level of both grades passed sign-off, revisions A and B. The
-APB command queue that followed (commits ec3ed49 to 27c98fa) is not laid out: its trial layouts
-missed timing at both grades for lack of room at the strip's north end
-(``runs/queue_layout_1.rst``), and no sign-off was run on it. The
+APB command queue that followed (commits ec3ed49 to 27c98fa) is not signed off. At the release
+grade its top meets timing with the flow of commit 0c8cee9 and its lane passed sign-off, but the
+top's sign-off failed on clock slew and on the gate-level runs (``runs/queue_signoff_1.rst``); at
+125 MHz it met timing once in a trial (``runs/queue_layout_1.rst``). No ECO or revision B was built
+on it. The
 figures of these notes that name earlier runs hold for release 1.3. The project's pending list holds
 two items: revision B's upper masks (the router moves other nets' wires on Metal5 and TopMetal1 to
 make room for the change's, see `Revisions and spare cells`_) and, at 125 MHz, the reach of a spare

@@ -86,3 +86,6 @@ queue_layout_1_eight,borage_ppu,final,-12.232,-22665.668,0.057,11,0,502765,30273
 queue_layout_1_eight_g125,borage_ppu-g125,route repair,-1.130,-309.197,0.108,153,0,517772,31267,1ca6999,queue_layout_1.rst
 queue_layout_1_four,borage_ppu,global route,0.255,0,0.108,15,,482590,28072,27c98fa,queue_layout_1.rst
 queue_layout_1_four_g125,borage_ppu-g125,final,-1.770,-20.994,0.055,228,0,501480,29472,27c98fa,queue_layout_1.rst
+queue_signoff_1_lane,ppu_lane,sign-off,0.590,0,0.128,0,0,481500,26484,c11d541,queue_signoff_1.rst
+queue_signoff_1,borage_ppu,sign-off failed,0.212,0,0.090,,0,486667,29201,abe0339,queue_signoff_1.rst
+queue_layout_1_four_g125_trial,borage_ppu-g125,final,0.476,0,0.127,,0,485073,29232,0c8cee9,queue_layout_1.rst

@@ -1,19 +1,19 @@
 name,figure,value
 borage_ppu,bench_loss_pct,34.99
 borage_ppu,bench_pulse_rate_kps,4422
-borage_ppu,cell_area_um2,473502
+borage_ppu,cell_area_um2,486667
 borage_ppu,core_area_um2,6.72989e+06
 borage_ppu,die_area_um2,6.77201e+06
-borage_ppu,excepted_endpoints,304
-borage_ppu,exceptions,48
-borage_ppu,hold_slack_ns,0.100947
+borage_ppu,excepted_endpoints,322
+borage_ppu,exceptions,52
+borage_ppu,hold_slack_ns,0.090004
 borage_ppu,max_delays_ns,28
 borage_ppu,period_ns,8.696
-borage_ppu,power_mw,104.146
-borage_ppu,setup_slack_ns,0.021815
-borage_ppu,synth_cells,17188
-borage_ppu,timed_endpoints,18289
-borage_ppu,wire_length_um,5.2532e+06
+borage_ppu,power_mw,104.063
+borage_ppu,setup_slack_ns,0.212318
+borage_ppu,synth_cells,18002
+borage_ppu,timed_endpoints,18781
+borage_ppu,wire_length_um,4.74631e+06
 borage_ppu-eco,bench_loss_pct,34.99
 borage_ppu-eco,bench_pulse_rate_kps,4422
 borage_ppu-eco,cell_area_um2,477445
@@ -84,7 +84,7 @@ ppu_lane,exceptions,19
 ppu_lane,hold_slack_ns,0.127894
 ppu_lane,max_delays_ns,8
 ppu_lane,period_ns,8.696
-ppu_lane,power_mw,18.8535
+ppu_lane,power_mw,18.855
 ppu_lane,setup_slack_ns,0.589584
 ppu_lane,synth_cells,21040
 ppu_lane,timed_endpoints,19232
