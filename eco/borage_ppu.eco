@@ -1,8 +1,7 @@
 # Changes to the routed top, applied in order by flow/eco.tcl (doc/eco.rst)
 
 # Setup margin of 0.08 ns. Timed flat with the lanes, a lane pin into
-# u_strobes reads 0.02 ns worse than against the lane's model, where the
-# routed top keeps +0.022 ns.
+# u_strobes read 0.02 ns worse than against the lane's model.
 repair setup 0.08
 
 # Hold margin of 0.15 ns at the fast corner, where the event SRAMs' data
