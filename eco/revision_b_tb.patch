@@ -1,8 +1,8 @@
 diff --git a/tb/borage_ppu_tb.sv b/tb/borage_ppu_tb.sv
-index f3abfd6..7d830f2 100644
+index e65570c..8311db0 100644
 --- a/tb/borage_ppu_tb.sv
 +++ b/tb/borage_ppu_tb.sv
-@@ -141,6 +141,25 @@ module borage_ppu_tb;
+@@ -143,6 +143,25 @@ module borage_ppu_tb;
    longint   current_offset = 0;
    bit       current_known = 0;
  
@@ -28,7 +28,7 @@ index f3abfd6..7d830f2 100644
    // Reference event shapes of each pulse group kind, learnt from its first clean instance
    logic [63:0] kind_shape [int][$];
    longint      kind_spacing [int][$];
-@@ -444,6 +463,8 @@ module borage_ppu_tb;
+@@ -450,6 +469,8 @@ module borage_ppu_tb;
  
      task write_register(logic [11:0] address, logic [31:0] data);
        u_apb.write_expect(address, data, 0);
@@ -37,7 +37,7 @@ index f3abfd6..7d830f2 100644
      endtask
  
      task read_register(logic [11:0] address, output logic [31:0] data);
-@@ -457,11 +478,24 @@ module borage_ppu_tb;
+@@ -463,11 +484,24 @@ module borage_ppu_tb;
        u_apb.read_expect(address, value, mask, 0);
      endtask
  
@@ -65,7 +65,7 @@ index f3abfd6..7d830f2 100644
      endtask
  
      // Start-up
-@@ -2408,6 +2442,41 @@ module borage_ppu_tb;
+@@ -2453,6 +2487,41 @@ module borage_ppu_tb;
        wait_quiet(200);
        match_pulses("resets_port APB reset");
  
@@ -107,7 +107,7 @@ index f3abfd6..7d830f2 100644
        // presetn once the setup phase of a write was sampled, and a write driven through presetn,
        // with the lanes idle so that template stores are taken
        set_run(0);
-@@ -2483,6 +2552,25 @@ module borage_ppu_tb;
+@@ -2528,6 +2597,25 @@ module borage_ppu_tb;
        set_residual(2, lane_residual[2]);
      endtask
  
