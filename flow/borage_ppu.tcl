@@ -90,8 +90,10 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 80
 set cts_buffer_distance 200
-# Spare flops join a leaf of this clock's tree once it is built.
+# Spare flops join a leaf of this clock's tree once it is built, one whose
+# driver lies within the reach, or else a leaf buffer of their own.
 set spare_clock clk_core
+set spare_clock_reach 250.0
 set clock_port_names {clk_core adc_clk ro_clk pclk test_clk}
 set port_clock_buffer sg13g2_buf_8
 set sram_clock_pins {A_CLK B_CLK}

@@ -55,7 +55,10 @@ foreach port $clock_port_names {
 # They take no part in the tree, since a branch of their own would run to
 # each group. Each joins the nearest ungated leaf of the registers' clock
 # that is under the fanout limit, so that a fix that uses one finds it
-# clocked like the registers around it.
+# clocked like the registers around it. Where that leaf's driver is further
+# than the reach, the flop gets a copy of the nearest leaf's buffer beside
+# it, on the net that drives that leaf, because a leaf that ran 900 um to
+# a spare flop in the strip left every register on it with 300 ps of slew.
 proc register_clock_root {port} {
   global block
   set net [[$block findBTerm $port] getNet]
@@ -89,6 +92,21 @@ proc under_root {net root} {
   return 0
 }
 
+proc nearest_leaf {leaves x y room} {
+  global max_fanout
+  set best -1
+  set best_distance 1e18
+  for {set k 0} {$k < [llength $leaves]} {incr k} {
+    lassign [lindex $leaves $k] net leaf_x leaf_y sinks
+    set distance [expr {abs(double($leaf_x) - $x) + abs(double($leaf_y) - $y)}]
+    if {(!$room || $sinks < $max_fanout) && $distance < $best_distance} {
+      set best $k
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
 set spare_flops {}
 foreach inst [$block getInsts] {
   if {[string match spare_g*_flop_* [$inst getName]]} {
@@ -111,30 +129,50 @@ if {[llength $spare_flops]} {
         incr clocks
       }
     }
-    if {$clocks > 0 && $sinks < $max_fanout && [under_root $net $root]} {
+    if {$clocks > 0 && [under_root $net $root]} {
       lassign [[$driver getInst] getLocation] x y
       lappend leaves [list $net $x $y $sinks]
     }
   }
+  set reach [expr {$spare_clock_reach * $dbu}]
   foreach flop $spare_flops {
     lassign [$flop getLocation] fx fy
-    set best -1
-    set best_distance 1e18
-    for {set k 0} {$k < [llength $leaves]} {incr k} {
-      lassign [lindex $leaves $k] net x y sinks
-      set distance [expr {abs(double($x) - $fx) + abs(double($y) - $fy)}]
-      if {$sinks < $max_fanout && $distance < $best_distance} {
-        set best $k
-        set best_distance $distance
+    lassign [nearest_leaf $leaves $fx $fy 1] best best_distance
+    if {$best >= 0 && $best_distance <= $reach} {
+      lassign [lindex $leaves $best] net x y sinks
+      [$flop findITerm CLK] connect $net
+      lset leaves $best 3 [expr {$sinks + 1}]
+      puts [format "spare flop %s on %s, %.0f um from its driver" [$flop getName] [$net getName] [expr {$best_distance / $dbu}]]
+      continue
+    }
+
+    # A leaf buffer of its own, on the net above the nearest leaf with room there
+    set candidates $leaves
+    set parent NULL
+    while {[llength $candidates]} {
+      lassign [nearest_leaf $candidates $fx $fy 0] k distance
+      set leaf_driver [[lindex $candidates $k 0] getFirstOutput]
+      set above [[[$leaf_driver getInst] findITerm A] getNet]
+      if {[llength [$above getITerms]] - 1 < $max_fanout && [under_root $above $root]} {
+        set parent $above
+        set master [[$leaf_driver getInst] getMaster]
+        break
       }
+      set candidates [lreplace $candidates $k $k]
     }
-    if {$best < 0} {
-      error "no leaf of [$root getName] has room for [$flop getName]"
+    if {$parent eq "NULL"} {
+      error "no net of [$root getName]'s tree has room for a buffer to [$flop getName]"
     }
-    lassign [lindex $leaves $best] net x y sinks
+    set buffer [odb::dbInst_create $block $master [$flop getName]_clock]
+    $buffer setLocation $fx $fy
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    set net [odb::dbNet_create $block [$flop getName]_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
     [$flop findITerm CLK] connect $net
-    lset leaves $best 3 [expr {$sinks + 1}]
-    puts [format "spare flop %s on %s, %.0f um from its driver" [$flop getName] [$net getName] [expr {$best_distance / $dbu}]]
+    puts [format "spare flop %s on a %s of its own below %s, %.0f um from the nearest leaf" \
+      [$flop getName] [$master getName] [$parent getName] [expr {$distance / $dbu}]]
   }
 }
 
