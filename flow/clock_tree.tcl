@@ -167,7 +167,7 @@ if {[llength $spare_flops]} {
     $buffer setLocation $fx $fy
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $parent
-    set net [odb::dbNet_create $block [$flop getName]_clock]
+    set net [odb::dbNet_create $block [$flop getName]_clock_x]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     [$flop findITerm CLK] connect $net
