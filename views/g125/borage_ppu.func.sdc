@@ -136,187 +136,187 @@ set_input_delay 9.0000 -clock [get_clocks {adc_clk}] -max -add_delay [get_ports 
 set_input_delay 1.5000 -clock [get_clocks {adc_clk}] -min -add_delay [get_ports {adc_data3[9]}]
 set_input_delay 9.0000 -clock [get_clocks {adc_clk}] -max -add_delay [get_ports {adc_data3[9]}]
 set_input_delay 0.0000 -clock [get_clocks {adc_clk}] -add_delay [get_ports {adc_rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_addr[0]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_addr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_addr[10]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_addr[10]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_addr[11]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_addr[11]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_addr[1]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_addr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_addr[2]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_addr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_addr[3]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_addr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_addr[4]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_addr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_addr[5]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_addr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_addr[6]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_addr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_addr[7]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_addr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_addr[8]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_addr[8]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_addr[9]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_addr[9]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_enable}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_enable}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_sel}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_sel}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[0]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[10]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[11]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[12]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[13]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[14]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[15]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[16]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[17]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[18]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[19]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[1]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[20]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[21]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[22]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[23]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[24]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[25]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[26]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[27]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[28]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[29]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[2]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[30]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[31]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[3]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[4]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[5]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[6]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[7]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[8]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[9]}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_wdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_write}]
-set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_write}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_link1.wm_key[33]$_DFF_PP0_/CLK}] [get_ports {core_rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_link1.wm_key[33]$_DFF_PP0_/CLK}] [get_ports {ctl_run}]
-set_input_delay 3.9000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_link1.wm_key[33]$_DFF_PP0_/CLK}] [get_ports {ctl_run}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_link1.wm_key[33]$_DFF_PP0_/CLK}] [get_ports {ctl_ts_reset}]
-set_input_delay 3.9000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_link1.wm_key[33]$_DFF_PP0_/CLK}] [get_ports {ctl_ts_reset}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_link1.wm_key[33]$_DFF_PP0_/CLK}] [get_ports {ctl_veto}]
-set_input_delay 3.9000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_link1.wm_key[33]$_DFF_PP0_/CLK}] [get_ports {ctl_veto}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_addr[0]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_addr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_addr[10]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_addr[10]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_addr[11]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_addr[11]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_addr[1]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_addr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_addr[2]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_addr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_addr[3]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_addr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_addr[4]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_addr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_addr[5]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_addr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_addr[6]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_addr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_addr[7]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_addr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_addr[8]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_addr[8]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_addr[9]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_addr[9]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_enable}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_enable}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_sel}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_sel}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[0]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[10]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[11]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[12]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[13]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[14]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[15]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[16]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[17]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[18]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[19]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[1]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[20]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[21]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[22]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[23]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[24]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[25]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[26]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[27]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[28]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[29]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[2]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[30]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[31]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[3]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[4]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[5]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[6]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[7]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[8]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[9]}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_wdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_write}]
+set_input_delay 16.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_write}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_event_buffer.store_data[39]$_DFFE_PP_/CLK}] [get_ports {core_rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_event_buffer.store_data[39]$_DFFE_PP_/CLK}] [get_ports {ctl_run}]
+set_input_delay 3.9000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_event_buffer.store_data[39]$_DFFE_PP_/CLK}] [get_ports {ctl_run}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_event_buffer.store_data[39]$_DFFE_PP_/CLK}] [get_ports {ctl_ts_reset}]
+set_input_delay 3.9000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_event_buffer.store_data[39]$_DFFE_PP_/CLK}] [get_ports {ctl_ts_reset}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_event_buffer.store_data[39]$_DFFE_PP_/CLK}] [get_ports {ctl_veto}]
+set_input_delay 3.9000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_event_buffer.store_data[39]$_DFFE_PP_/CLK}] [get_ports {ctl_veto}]
 set_input_delay 0.0000 -clock [get_clocks {ro_clk}] -min -add_delay [get_ports {evt_ready}]
 set_input_delay 6.4000 -clock [get_clocks {ro_clk}] -max -add_delay [get_ports {evt_ready}]
-set_input_delay 0.0000 -clock [get_clocks {pclk}] -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {presetn}]
+set_input_delay 0.0000 -clock [get_clocks {pclk}] -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {presetn}]
 set_input_delay 0.0000 -clock [get_clocks {ro_clk}] -add_delay [get_ports {ro_rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_link1.wm_key[33]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_link1.wm_key[33]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_link1.wm_key[33]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_link1.wm_key[33]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_link1.wm_key[33]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_link1.wm_key[33]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_link1.wm_key[33]$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_link1.wm_key[33]$_DFF_PP0_/CLK}] [get_ports {scan_in[7]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[0]}]
-set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[10]}]
-set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[11]}]
-set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[12]}]
-set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[13]}]
-set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[14]}]
-set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[15]}]
-set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[16]}]
-set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[17]}]
-set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[18]}]
-set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[19]}]
-set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[1]}]
-set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[20]}]
-set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[21]}]
-set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[22]}]
-set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[23]}]
-set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[24]}]
-set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[25]}]
-set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[26]}]
-set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[27]}]
-set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[28]}]
-set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[29]}]
-set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[2]}]
-set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[30]}]
-set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[31]}]
-set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[3]}]
-set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[4]}]
-set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[5]}]
-set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[6]}]
-set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[7]}]
-set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[8]}]
-set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[9]}]
-set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_ready}]
-set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_ready}]
-set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_slverr}]
-set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.hold_addr[3]$_DFFE_PP_/CLK}] [get_ports {apb_slverr}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_event_buffer.store_data[39]$_DFFE_PP_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_event_buffer.store_data[39]$_DFFE_PP_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_event_buffer.store_data[39]$_DFFE_PP_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_event_buffer.store_data[39]$_DFFE_PP_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_event_buffer.store_data[39]$_DFFE_PP_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_event_buffer.store_data[39]$_DFFE_PP_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_event_buffer.store_data[39]$_DFFE_PP_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_event_buffer.store_data[39]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[0]}]
+set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[10]}]
+set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[11]}]
+set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[12]}]
+set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[13]}]
+set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[14]}]
+set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[15]}]
+set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[16]}]
+set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[17]}]
+set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[18]}]
+set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[19]}]
+set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[1]}]
+set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[20]}]
+set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[21]}]
+set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[22]}]
+set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[23]}]
+set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[24]}]
+set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[25]}]
+set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[26]}]
+set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[27]}]
+set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[28]}]
+set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[29]}]
+set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[2]}]
+set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[30]}]
+set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[31]}]
+set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[3]}]
+set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[4]}]
+set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[5]}]
+set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[6]}]
+set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[7]}]
+set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[8]}]
+set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[9]}]
+set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_rdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_ready}]
+set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_ready}]
+set_output_delay 0.0000 -clock [get_clocks {pclk}] -min -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_slverr}]
+set_output_delay 20.0000 -clock [get_clocks {pclk}] -max -add_delay -reference_pin [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/CLK}] [get_ports {apb_slverr}]
 set_output_delay 0.0000 -clock [get_clocks {ro_clk}] -min -add_delay [get_ports {evt_data[0]}]
 set_output_delay 7.0000 -clock [get_clocks {ro_clk}] -max -add_delay [get_ports {evt_data[0]}]
 set_output_delay 0.0000 -clock [get_clocks {ro_clk}] -min -add_delay [get_ports {evt_data[10]}]
@@ -447,58 +447,190 @@ set_output_delay 0.0000 -clock [get_clocks {ro_clk}] -min -add_delay [get_ports 
 set_output_delay 7.0000 -clock [get_clocks {ro_clk}] -max -add_delay [get_ports {evt_data[9]}]
 set_output_delay 0.0000 -clock [get_clocks {ro_clk}] -min -add_delay [get_ports {evt_valid}]
 set_output_delay 7.0000 -clock [get_clocks {ro_clk}] -max -add_delay [get_ports {evt_valid}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_link1.wm_key[33]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_link1.wm_key[33]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_link1.wm_key[33]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_link1.wm_key[33]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_link1.wm_key[33]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_link1.wm_key[33]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_link1.wm_key[33]$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_link1.wm_key[33]$_DFF_PP0_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_event_buffer.store_data[39]$_DFFE_PP_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_event_buffer.store_data[39]$_DFFE_PP_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_event_buffer.store_data[39]$_DFFE_PP_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_event_buffer.store_data[39]$_DFFE_PP_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_event_buffer.store_data[39]$_DFFE_PP_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_event_buffer.store_data[39]$_DFFE_PP_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_event_buffer.store_data[39]$_DFFE_PP_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_event_buffer.store_data[39]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
 set_max_delay -ignore_clock_latency\
-    -from [list [get_cells {u_apb.hold_addr[10]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_addr[11]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_addr[2]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_addr[3]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_addr[4]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_addr[5]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_addr[6]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_addr[7]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_addr[8]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_addr[9]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[0]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[10]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[11]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[12]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[13]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[14]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[15]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[16]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[17]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[18]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[19]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[1]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[20]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[21]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[22]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[23]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[24]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[25]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[26]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[27]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[28]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[29]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[2]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[30]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[31]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[3]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[4]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[5]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[6]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[7]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[8]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[9]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_write$_DFFE_PP_}]]\
+    -from [get_cells {u_apb.clearing$_DFF_P_}]\
+    -to [get_pins {u_apb.u_core.u_clearing_sync.stage[0]$_DFF_P_/D}] 7.5000
+set_max_delay -ignore_clock_latency\
+    -from [list [get_cells {u_apb.entry_addr[0]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[10]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[11]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[12]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[13]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[14]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[15]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[16]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[17]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[18]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[19]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[1]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[20]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[21]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[22]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[23]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[24]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[25]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[26]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[27]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[28]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[29]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[2]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[30]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[31]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[32]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[33]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[34]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[35]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[36]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[37]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[38]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[39]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[3]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[4]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[5]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[6]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[7]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[8]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[9]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[0]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[100]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[101]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[102]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[103]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[104]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[105]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[106]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[107]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[108]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[109]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[10]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[110]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[111]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[112]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[113]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[114]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[115]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[116]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[117]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[118]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[119]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[11]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[120]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[121]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[122]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[123]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[124]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[125]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[126]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[127]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[12]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[13]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[14]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[15]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[16]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[17]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[18]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[19]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[1]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[20]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[21]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[22]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[23]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[24]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[25]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[26]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[27]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[28]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[29]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[2]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[30]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[31]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[32]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[33]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[34]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[35]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[36]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[37]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[38]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[39]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[3]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[40]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[41]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[42]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[43]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[44]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[45]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[46]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[47]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[48]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[49]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[4]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[50]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[51]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[52]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[53]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[54]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[55]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[56]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[57]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[58]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[59]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[5]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[60]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[61]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[62]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[63]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[64]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[65]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[66]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[67]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[68]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[69]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[6]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[70]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[71]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[72]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[73]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[74]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[75]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[76]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[77]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[78]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[79]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[7]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[80]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[81]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[82]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[83]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[84]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[85]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[86]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[87]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[88]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[89]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[8]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[90]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[91]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[92]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[93]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[94]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[95]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[96]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[97]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[98]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[99]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[9]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_write[0]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_write[1]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_write[2]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_write[3]$_DFFE_PP_}]]\
     -to [list [get_pins {u_apb.u_core.command_addr[10]$_DFFE_PP_/D}]\
            [get_pins {u_apb.u_core.command_addr[11]$_DFFE_PP_/D}]\
            [get_pins {u_apb.u_core.command_addr[2]$_DFFE_PP_/D}]\
@@ -543,11 +675,8 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_apb.u_core.command_wdata[9]$_DFFE_PP_/D}]\
            [get_pins {u_apb.u_core.command_write$_DFFE_PP_/D}]] 7.5000
 set_max_delay -ignore_clock_latency\
-    -from [get_cells {u_apb.request$_DFFE_PP_}]\
-    -to [get_pins {u_apb.u_core.u_request_sync.stage[0]$_DFF_PP1_/D}] 7.5000
-set_max_delay -ignore_clock_latency\
-    -from [get_cells {u_apb.u_core.acknowledge$_DFF_P_}]\
-    -to [get_pins {u_apb.u_acknowledge_sync.stage[0]$_DFF_P_/D}] 7.5000
+    -from [get_cells {u_apb.u_core.clearing_seen$_DFF_P_}]\
+    -to [get_pins {u_apb.u_clearing_echo_sync.stage[0]$_DFF_P_/D}] 7.5000
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_apb.u_core.rdata[0]$_DFFE_PP_}]\
            [get_cells {u_apb.u_core.rdata[10]$_DFFE_PP_}]\
@@ -615,6 +744,20 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_apb.apb_rdata[8]$_DFFE_PP0P_/D}]\
            [get_pins {u_apb.apb_rdata[9]$_DFFE_PP0P_/D}]\
            [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/D}]] 7.5000
+set_max_delay -ignore_clock_latency\
+    -from [list [get_cells {u_apb.u_core.read_gray[0]$_DFFE_PP_}]\
+           [get_cells {u_apb.u_core.read_gray[1]$_DFFE_PP_}]\
+           [get_cells {u_apb.u_core.read_gray[2]$_DFFE_PP_}]]\
+    -to [list [get_pins {u_apb.u_read_pointer_sync.stage[0][0]$_DFF_P_/D}]\
+           [get_pins {u_apb.u_read_pointer_sync.stage[0][1]$_DFF_P_/D}]\
+           [get_pins {u_apb.u_read_pointer_sync.stage[0][2]$_DFF_P_/D}]] 7.5000
+set_max_delay -ignore_clock_latency\
+    -from [list [get_cells {u_apb.write_gray[0]$_DFF_P_}]\
+           [get_cells {u_apb.write_gray[1]$_DFF_P_}]\
+           [get_cells {u_apb.write_gray[2]$_DFF_P_}]]\
+    -to [list [get_pins {u_apb.u_core.u_write_pointer_sync.stage[0][0]$_DFF_P_/D}]\
+           [get_pins {u_apb.u_core.u_write_pointer_sync.stage[0][1]$_DFF_P_/D}]\
+           [get_pins {u_apb.u_core.u_write_pointer_sync.stage[0][2]$_DFF_P_/D}]] 7.5000
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_event_buffer.read_gray[0]$_DFF_P_}]\
            [get_cells {u_event_buffer.read_gray[1]$_DFF_P_}]\
@@ -707,16 +850,18 @@ set_max_delay -ignore_clock_latency\
            [get_cells {scan_lockup_0_1}]\
            [get_cells {scan_lockup_0_2}]\
            [get_cells {scan_lockup_1_3}]\
-           [get_cells {scan_lockup_2_4}]\
-           [get_cells {scan_lockup_4_5}]\
-           [get_cells {scan_lockup_6_6}]\
+           [get_cells {scan_lockup_1_4}]\
+           [get_cells {scan_lockup_2_5}]\
+           [get_cells {scan_lockup_4_6}]\
+           [get_cells {scan_lockup_5_7}]\
            [get_cells {scan_lockup_tie_0_0}]\
            [get_cells {scan_lockup_tie_0_1}]\
            [get_cells {scan_lockup_tie_0_2}]\
            [get_cells {scan_lockup_tie_1_3}]\
-           [get_cells {scan_lockup_tie_2_4}]\
-           [get_cells {scan_lockup_tie_4_5}]\
-           [get_cells {scan_lockup_tie_6_6}]] 7.5000
+           [get_cells {scan_lockup_tie_1_4}]\
+           [get_cells {scan_lockup_tie_2_5}]\
+           [get_cells {scan_lockup_tie_4_6}]\
+           [get_cells {scan_lockup_tie_5_7}]] 7.5000
 set_max_delay -ignore_clock_latency\
     -to [list [get_ports {scan_out[0]}]\
            [get_ports {scan_out[1]}]\
@@ -759,51 +904,185 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_lane3/scan_out[5]}]\
            [get_pins {u_lane3/scan_out[6]}]\
            [get_pins {u_lane3/scan_out[7]}]]\
-    -to [get_clocks {adc_clk}] 7.5000
+    -to [list [get_clocks {adc_clk}]\
+           [get_clocks {pclk}]\
+           [get_clocks {ro_clk}]] 7.5000
 set_false_path -hold\
-    -from [list [get_cells {u_apb.hold_addr[10]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_addr[11]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_addr[2]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_addr[3]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_addr[4]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_addr[5]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_addr[6]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_addr[7]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_addr[8]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_addr[9]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[0]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[10]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[11]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[12]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[13]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[14]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[15]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[16]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[17]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[18]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[19]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[1]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[20]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[21]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[22]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[23]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[24]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[25]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[26]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[27]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[28]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[29]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[2]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[30]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[31]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[3]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[4]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[5]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[6]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[7]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[8]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_wdata[9]$_DFFE_PP_}]\
-           [get_cells {u_apb.hold_write$_DFFE_PP_}]]\
+    -from [get_cells {u_apb.clearing$_DFF_P_}]\
+    -to [get_pins {u_apb.u_core.u_clearing_sync.stage[0]$_DFF_P_/D}]
+set_false_path -hold\
+    -from [list [get_cells {u_apb.entry_addr[0]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[10]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[11]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[12]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[13]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[14]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[15]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[16]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[17]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[18]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[19]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[1]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[20]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[21]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[22]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[23]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[24]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[25]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[26]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[27]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[28]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[29]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[2]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[30]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[31]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[32]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[33]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[34]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[35]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[36]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[37]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[38]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[39]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[3]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[4]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[5]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[6]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[7]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[8]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_addr[9]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[0]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[100]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[101]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[102]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[103]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[104]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[105]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[106]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[107]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[108]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[109]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[10]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[110]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[111]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[112]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[113]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[114]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[115]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[116]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[117]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[118]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[119]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[11]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[120]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[121]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[122]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[123]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[124]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[125]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[126]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[127]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[12]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[13]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[14]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[15]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[16]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[17]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[18]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[19]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[1]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[20]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[21]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[22]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[23]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[24]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[25]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[26]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[27]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[28]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[29]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[2]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[30]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[31]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[32]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[33]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[34]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[35]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[36]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[37]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[38]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[39]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[3]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[40]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[41]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[42]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[43]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[44]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[45]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[46]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[47]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[48]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[49]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[4]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[50]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[51]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[52]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[53]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[54]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[55]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[56]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[57]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[58]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[59]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[5]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[60]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[61]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[62]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[63]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[64]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[65]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[66]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[67]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[68]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[69]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[6]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[70]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[71]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[72]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[73]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[74]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[75]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[76]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[77]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[78]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[79]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[7]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[80]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[81]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[82]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[83]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[84]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[85]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[86]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[87]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[88]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[89]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[8]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[90]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[91]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[92]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[93]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[94]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[95]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[96]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[97]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[98]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[99]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_wdata[9]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_write[0]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_write[1]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_write[2]$_DFFE_PP_}]\
+           [get_cells {u_apb.entry_write[3]$_DFFE_PP_}]]\
     -to [list [get_pins {u_apb.u_core.command_addr[10]$_DFFE_PP_/D}]\
            [get_pins {u_apb.u_core.command_addr[11]$_DFFE_PP_/D}]\
            [get_pins {u_apb.u_core.command_addr[2]$_DFFE_PP_/D}]\
@@ -848,11 +1127,8 @@ set_false_path -hold\
            [get_pins {u_apb.u_core.command_wdata[9]$_DFFE_PP_/D}]\
            [get_pins {u_apb.u_core.command_write$_DFFE_PP_/D}]]
 set_false_path -hold\
-    -from [get_cells {u_apb.request$_DFFE_PP_}]\
-    -to [get_pins {u_apb.u_core.u_request_sync.stage[0]$_DFF_PP1_/D}]
-set_false_path -hold\
-    -from [get_cells {u_apb.u_core.acknowledge$_DFF_P_}]\
-    -to [get_pins {u_apb.u_acknowledge_sync.stage[0]$_DFF_P_/D}]
+    -from [get_cells {u_apb.u_core.clearing_seen$_DFF_P_}]\
+    -to [get_pins {u_apb.u_clearing_echo_sync.stage[0]$_DFF_P_/D}]
 set_false_path -hold\
     -from [list [get_cells {u_apb.u_core.rdata[0]$_DFFE_PP_}]\
            [get_cells {u_apb.u_core.rdata[10]$_DFFE_PP_}]\
@@ -920,6 +1196,20 @@ set_false_path -hold\
            [get_pins {u_apb.apb_rdata[8]$_DFFE_PP0P_/D}]\
            [get_pins {u_apb.apb_rdata[9]$_DFFE_PP0P_/D}]\
            [get_pins {u_apb.apb_slverr$_DFFE_PP0P_/D}]]
+set_false_path -hold\
+    -from [list [get_cells {u_apb.u_core.read_gray[0]$_DFFE_PP_}]\
+           [get_cells {u_apb.u_core.read_gray[1]$_DFFE_PP_}]\
+           [get_cells {u_apb.u_core.read_gray[2]$_DFFE_PP_}]]\
+    -to [list [get_pins {u_apb.u_read_pointer_sync.stage[0][0]$_DFF_P_/D}]\
+           [get_pins {u_apb.u_read_pointer_sync.stage[0][1]$_DFF_P_/D}]\
+           [get_pins {u_apb.u_read_pointer_sync.stage[0][2]$_DFF_P_/D}]]
+set_false_path -hold\
+    -from [list [get_cells {u_apb.write_gray[0]$_DFF_P_}]\
+           [get_cells {u_apb.write_gray[1]$_DFF_P_}]\
+           [get_cells {u_apb.write_gray[2]$_DFF_P_}]]\
+    -to [list [get_pins {u_apb.u_core.u_write_pointer_sync.stage[0][0]$_DFF_P_/D}]\
+           [get_pins {u_apb.u_core.u_write_pointer_sync.stage[0][1]$_DFF_P_/D}]\
+           [get_pins {u_apb.u_core.u_write_pointer_sync.stage[0][2]$_DFF_P_/D}]]
 set_false_path -hold\
     -from [list [get_cells {u_event_buffer.read_gray[0]$_DFF_P_}]\
            [get_cells {u_event_buffer.read_gray[1]$_DFF_P_}]\
@@ -1012,16 +1302,18 @@ set_false_path -hold\
            [get_cells {scan_lockup_0_1}]\
            [get_cells {scan_lockup_0_2}]\
            [get_cells {scan_lockup_1_3}]\
-           [get_cells {scan_lockup_2_4}]\
-           [get_cells {scan_lockup_4_5}]\
-           [get_cells {scan_lockup_6_6}]\
+           [get_cells {scan_lockup_1_4}]\
+           [get_cells {scan_lockup_2_5}]\
+           [get_cells {scan_lockup_4_6}]\
+           [get_cells {scan_lockup_5_7}]\
            [get_cells {scan_lockup_tie_0_0}]\
            [get_cells {scan_lockup_tie_0_1}]\
            [get_cells {scan_lockup_tie_0_2}]\
            [get_cells {scan_lockup_tie_1_3}]\
-           [get_cells {scan_lockup_tie_2_4}]\
-           [get_cells {scan_lockup_tie_4_5}]\
-           [get_cells {scan_lockup_tie_6_6}]]
+           [get_cells {scan_lockup_tie_1_4}]\
+           [get_cells {scan_lockup_tie_2_5}]\
+           [get_cells {scan_lockup_tie_4_6}]\
+           [get_cells {scan_lockup_tie_5_7}]]
 set_false_path -hold\
     -to [list [get_ports {scan_out[0]}]\
            [get_ports {scan_out[1]}]\
@@ -1064,7 +1356,9 @@ set_false_path -hold\
            [get_pins {u_lane3/scan_out[5]}]\
            [get_pins {u_lane3/scan_out[6]}]\
            [get_pins {u_lane3/scan_out[7]}]]\
-    -to [get_clocks {adc_clk}]
+    -to [list [get_clocks {adc_clk}]\
+           [get_clocks {pclk}]\
+           [get_clocks {ro_clk}]]
 ###############################################################################
 # Environment
 ###############################################################################
