@@ -167,9 +167,11 @@ a copy with wires on Metal5 or above only where it is 100 um nearer than any oth
 
 The fix has three parts:
 
-* **Drops.** DROPPED's ten increment bits are ORed where copies of each pair of bits come nearest
-  (at the counters' adders or at the registers), registered in a spare flop, and carried up the east
-  strip through the groups' buffers, no more than 550 um apart, to the flag. A spare gate whose load
+* **Drops.** DROPPED's ten increment bits are ORed in pairs where copies of the two come nearest,
+  with half of that point's distance from the counters' adders added, since every bit's copies meet
+  there. The OR then stays in one or two groups even where the placer has moved some of the
+  increment registers nearly 2 mm from the rest. It is registered in a spare flop and carried
+  along the east strip through the groups' buffers, no more than 550 um apart, to the flag. A spare gate whose load
   lies more than 450 um away reaches it through the groups' buffers as well, the first beside the
   gate: an x1 NOR2 over 617 um gave a 2.97 ns edge at the slow corner, against 2.51 ns.
 * **Flag.** A spare flop beside the PERIOD write strobe holds the flag: set by a registered drop,
@@ -177,11 +179,13 @@ The fix has three parts:
 * **Read.** Bit 11 of the read data register loads the read multiplexer's output through the
   register's hold gate. During a STATUS read with the flag set, one input of the multiplexer's last
   gates is held at 0 by a spare MUX2 whose other input is its own tie-low, which sets the bit. The
-  input is one with slack to spare (+2.50 ns at g115, +2.09 ns at g125 in revision A), named for each
-  grade's netlist in the script, since the two grades' netlists differ; the condition (address word
+  input is one with slack to spare (+3.47 ns at g115, +2.91 ns at g125 in revision A), named for each
+  grade's netlist in the script, since the two grades' netlists differ. The condition (address word
   0x01 of the global region, no write, ``state[1]`` low, flag set) is an AND of decoder nets that
-  the multiplexer already has, five or six gates in one group near the APB core, and reaches the
-  MUX2 through buffers. Holding the input low matters only in a cycle that loads the register, and
+  the multiplexer already has, five gates in one or two groups near the APB core, and reaches the
+  MUX2 through buffers. The term for address bits 8 to 11 comes from a strong inverter, because the
+  multiplexer's nets that read them have only about 0.5 ns to spare, and the change's load on an
+  x1 gate among them slowed every read path through it by 0.6 ns. Holding the input low matters only in a cycle that loads the register, and
   for a STATUS read that is the cycle in state EXECUTE, which ``state[1]`` low tells from the
   load in TEMPLATE_WAIT.
 

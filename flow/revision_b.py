@@ -28,37 +28,33 @@ REVISION_HIGH = CORE + "u_revision.high[0]"
 # Bit 11 of the read data register takes the read multiplexer's output
 # through the register's hold gate. A read of STATUS with the flag set holds
 # one input of the multiplexer's last gates at 0, one with slack to spare:
-#   g115: rdata[11]/D = (OR of four nand4) while loading, and the nand4
-#         _16707_'s C input (+2.51 ns at the slow corner) held low sets the
-#         bit;
-#   g125: rdata[11]/D = (nand4 of four inverted halves) while loading, and
-#         one half is the nand4 _16990_, whose D input (+1.57 ns at the slow
-#         corner, the most that any such input has) held low sets the bit.
-# That input matters only in a cycle that loads the register, which for a
-# STATUS read is the cycle in state EXECUTE (state[1] low); a load in
-# TEMPLATE_WAIT (state[1] high) writes 0, so the condition carries state[1].
+#   g115: rdata[11]/D takes the nand4 _17728_ five gates back, whose D
+#         input (+3.47 ns at the slow corner, the most that any such input
+#         has) held low sets the bit;
+#   g125: rdata[11]/D takes the nand4 _17642_ six gates back, whose D
+#         input (+2.91 ns, the most that any such input has) held low sets
+#         the bit.
 # The address word 0x01 of the global region (command_addr[11:2] = 1) is
 # taken from decoder nets that the read multiplexer already has, so that the
 # condition is a few gates in one group. Each is named by its driver's pin,
 # with what it reads (aN for command_addr[N]), and whether it is the term
 # itself (pos) or its complement (neg):
-#   g115: _15216_/Y = !a6 & !a7 & ... & !a11, _16261_/Y =
-#         !(a2 & !a3 & !a4 & !a5);
-#   g125: _16460_/Y = !(a2 & !a3 & !a4 & !a5), remap14833/Y =
-#         !(!a8 & !a9 & !a10 & !a11), rebuffer19024/Y = !a6 & !a7.
+#   g115: _17117_/Y = !(a2 & !a3 & !a4 & !a5) (neg), rebuffer18937/Y =
+#         !a6 & !a7 (pos), rebuffer16127/Y = !a8 & !a9 & !a10 & !a11 (pos);
+#   g125: _16959_/Y = !(a2 & !a3 & !a4 & !a5) (neg), rebuffer23684/Y =
+#         !a6 & !a7 (pos), rebuffer23590/Y = !a8 & !a9 & !a10 & !a11 (pos).
 # The names are those of the routed top. The release grade's change starts
 # from its hold ECO, which only adds hold buffers and resizes cells, so
 # they hold there too.
-# The nets above that read a2 to a7 only have +1.1 to +1.7 ns at the slow
-# corner, but every net of the multiplexer that reads a8 to a11 has less
-# than 0.8 ns at g115 (_15216_, +0.77 ns) and less than 0.35 ns at g125.
-# At g125 those bits come from the inv_4 remap14833 (+0.19 ns) rather
-# than an x1 NOR2: with the change's wires estimated from the placement,
-# its load costs that path 0.07 ns, where the NOR2 remap14855 (+0.34 ns)
-# would lose 0.47 ns.
+# The multiplexer's nets that read a8 to a11 have only +0.5 to +0.7 ns at
+# the slow corner, and the change's wire and gate input on a weak one slow
+# every read path through it: at g115 the nand2_1 remap15371, which
+# alone gives a6 to a11, lost 0.6 ns and left rdata[12] +0.04 ns. So the
+# term for a8 to a11 comes from an inv_4 (g115, +0.51 ns) or inv_8 (g125,
+# +0.57 ns), and the other two from x1 and x2 gates with over 1.2 ns.
 READ = {
-    "g115": {"input": "_16707_/C", "neg": ["_16261_/Y"], "pos": ["_15216_/Y"]},
-    "g125": {"input": "_16990_/D", "neg": ["_16460_/Y", "remap14833/Y"], "pos": ["rebuffer19024/Y"]},
+    "g115": {"input": "_17728_/D", "neg": ["_17117_/Y"], "pos": ["rebuffer18937/Y", "rebuffer16127/Y"]},
+    "g125": {"input": "_17642_/D", "neg": ["_16959_/Y"], "pos": ["rebuffer23684/Y", "rebuffer23590/Y"]},
 }
 
 
@@ -127,6 +123,13 @@ MAX_FANOUT = 8
 # A copy with wires on the upper masks is taken only where it is this much
 # nearer (um) than one without
 HELD_DETOUR = 100.0
+# A pair gate's point counts this share of its distance from the drop bits'
+# loads (the counters), so that the drops are combined where every bit's
+# copies meet. Pairs taken where the two registers stand put two of them at
+# the band and two 2 mm away at the north end, when the placer had moved
+# two of the ten registers there, and the tree's path into its flop ran
+# 9.8 ns.
+DROP_PULL = 0.5
 
 
 def read_def(path):
@@ -297,7 +300,8 @@ def main():
 
     def nearest_pair(signals):
         """The middle of the nearest two pins on copies of two signals, a copy
-        with wires on the upper masks counting HELD_DETOUR further."""
+        with wires on the upper masks counting HELD_DETOUR further, and the
+        middle's distance from the drops' anchor counting DROP_PULL of it."""
         options = []
         for signal in signals:
             points = []
@@ -309,8 +313,11 @@ def main():
             if not points:
                 sys.exit("revision_b: no copy of %s with room" % signal[4:])
             options.append(points)
-        (a, extra_a), (b, extra_b) = min(((p, q) for p in options[0] for q in options[1]),
-                                        key=lambda pair: math.dist(pair[0][0], pair[1][0]) + pair[0][1] + pair[1][1])
+        def cost(pair):
+            (a, extra_a), (b, extra_b) = pair
+            middle = ((a[0] + b[0]) / 2, (a[1] + b[1]) / 2)
+            return math.dist(a, b) + extra_a + extra_b + DROP_PULL * math.dist(middle, anchors["drops"])
+        (a, extra_a), (b, extra_b) = min(((p, q) for p in options[0] for q in options[1]), key=cost)
         return ((a[0] + b[0]) / 2, (a[1] + b[1]) / 2)
 
     taken = set()
