@@ -647,8 +647,11 @@ builder refuses a dont_touch sink, and no repair reaches it since its D is const
 Each spare flop takes no part in the tree builder's work, since a branch of its own would run to
 every group. Once the tree is built, the flop joins the nearest ungated leaf of the registers'
 clk_core tree that drives fewer than eight sinks, so a fix that uses one finds it clocked like the
-registers around it, with no change of the clock tree. In shift mode it takes test_clk through the
-clock mux like every register. The spare flops
+registers around it, with no change of the clock tree. Where no such leaf's driver lies within
+250 um, as in the top's east strip beside the lanes, the flop gets a buffer of its own beside it, of
+the nearest leaf's size and driven from the net above that leaf. It then has as many stages as the
+registers, and no leaf runs far enough to slow the edges of the registers on it. In shift mode it
+takes test_clk through the clock mux like every register. The spare flops
 are not scan flops and stand in no chain, since they are placed after the chains are stitched. A fix
 that uses one therefore adds a register that scan can neither load nor observe, and the logic around
 it is tested only by functional patterns. The chains, their lengths and the scan flush are unchanged
