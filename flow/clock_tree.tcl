@@ -163,11 +163,11 @@ if {[llength $spare_flops]} {
     if {$parent eq "NULL"} {
       error "no net of [$root getName]'s tree has room for a buffer to [$flop getName]"
     }
-    set buffer [odb::dbInst_create $block $master [$flop getName]_clock]
+    set buffer [odb::dbInst_create $block $master clkbuf_[$flop getName]]
     $buffer setLocation $fx $fy
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $parent
-    set net [odb::dbNet_create $block [$flop getName]_clock_x]
+    set net [odb::dbNet_create $block clknet_[$flop getName]]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     [$flop findITerm CLK] connect $net
