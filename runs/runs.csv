@@ -89,3 +89,10 @@ queue_layout_1_four_g125,borage_ppu-g125,final,-1.770,-20.994,0.055,228,0,501480
 queue_signoff_1_lane,ppu_lane,sign-off,0.590,0,0.128,0,0,481500,26484,c11d541,queue_signoff_1.rst
 queue_signoff_1,borage_ppu,sign-off failed,0.212,0,0.090,,0,486667,29201,abe0339,queue_signoff_1.rst
 queue_layout_1_four_g125_trial,borage_ppu-g125,final,0.476,0,0.127,,0,485073,29232,0c8cee9,queue_layout_1.rst
+make_signoff_18_lane,ppu_lane,sign-off,0.590,0,0.128,0,0,481500,26484,8ee2438,make_signoff_16.rst
+make_signoff_18,borage_ppu,sign-off,0.414,0,0.103,7 edges,0,468039,27771,8ee2438,make_signoff_16.rst
+make_signoff_18_eco,borage_ppu-eco,sign-off,0.386,0,0.147,0,0,472504,28187,8ee2438,make_signoff_16.rst
+make_signoff_18_revb,borage_ppu-revb,sign-off,0.389,0,0.145,0,0,472504,28187,8ee2438,make_signoff_16.rst
+make_signoff_19_lane,ppu_lane-g125,sign-off,0.563,0,0.136,0,0,485018,26994,8ee2438,make_signoff_16.rst
+make_signoff_19,borage_ppu-g125,sign-off,0.508,0,0.083,33 edges,0,491641,29504,8ee2438,make_signoff_16.rst
+make_signoff_19_revb,borage_ppu-revb-g125,sign-off,0.499,0,0.083,0,0,491641,29504,8ee2438,make_signoff_16.rst
