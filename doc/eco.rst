@@ -223,8 +223,10 @@ violations around the spare cells' pins, whose clean-up in the whole layout move
 to 2,000 shapes. Routed in place with those nets routed first and giving way last, it moved the
 fewest: 509 shapes removed and 670 added at g115, 332 and 412 at g125, of about 140,000, with the
 first version of the change; with the change of ``revision_b_2``, which taps fewer and nearer nets,
-198 and 352 at g115 and, on the 125 MHz top's new layout, 25 and 72. The router has no way to hold
-a net's wires fixed while it routes beside them. The item stands in the pending list.
+198 and 352 at g115 and, on the 125 MHz top's new layout, 25 and 72. On the layouts with the
+command queue the figures are 134 and 314 at g115 and 7,420 and 8,419 at g125, where the change's
+drops and condition stand in seven groups along the strip. The router has no way to hold a net's
+wires fixed while it routes beside them. The item stands in the pending list.
 
 Revision B signed off
 ---------------------
@@ -234,14 +236,14 @@ Revision B signed off
    ===================================== ============================== ==============================
    figure                                g115 (on the ECO layout)       g125 (on the routed top)
    ===================================== ============================== ==============================
-   spare cells used                      26 gates and flops, 2          29 gates and flops, 1
-                                         tie-high cells, 11 groups      tie-high cell, 14 groups
-   spare groups left whole               18 of 29                       15 of 29
-   nets rerouted (sign-off's count)      617                            454
-   upper shapes removed / added          198 / 352                      25 / 72
-   setup / hold, whole top               +0.264 / +0.166 ns             +0.351 / +0.053 ns
-   into ``rdata[11]`` through the MUX2   +1.591 ns (flow, slow)         +1.389 ns (flow, slow)
-   whole run with ``--record``           ``top_revb_2``                 ``top_revb_g125_3``
+   gates of the change, groups           22 in 4 groups                 24 in 7 groups
+   spare cells used (spare report)       25                             27
+   spare groups left whole               25 of 29                       22 of 29
+   edits, nets routed by the stage       136, 57                        144, 63
+   nets rerouted (sign-off's count)      229                            1,734
+   upper shapes removed / added          134 / 314 of 131,803           7,420 / 8,419 of 150,416
+   setup / hold, whole top               +0.389 / +0.145 ns             +0.499 / +0.083 ns
+   whole run with ``--record``           ``make_signoff_18``            ``make_signoff_19``
    ===================================== ============================== ==============================
 
 Both whole runs said SIGNOFF PASS, with ``frozen`` on ``base_layers``, ``equiv`` against the patched

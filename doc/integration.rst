@@ -586,8 +586,8 @@ periodic snapshots. REVISION (0x01C) tells software which revision it runs on.
 
 Revision B changes the top's masks from Metal1 to TopMetal1 with their vias, and keeps the base
 layers, TopVia2 and TopMetal2 of revision A. Its new wires keep below Metal5, but the router moved
-other nets' shapes on Metal5 and TopMetal1 to make room: 3,655 removed and 4,021 added of 174,809
-at 115 MHz, and 408 and 570 of 134,635 at 125 MHz (*Engineering changes*, Metal-only changes). The
+other nets' shapes on Metal5 and TopMetal1 to make room: 134 removed and 314 added of 131,803
+at 115 MHz, and 7,420 and 8,419 of 150,416 at 125 MHz (*Engineering changes*, Metal-only changes). The
 lane's layout and the block's pins are those of revision A. Software that must work on
 both reads REVISION first, and takes STATUS[11] as meaningful only when REVISION is 1 or more. On
 revision A, STATUS[11] reads 0. In revision B a drop sets STATUS[11] two clk_core cycles after the
@@ -595,9 +595,10 @@ event buffer's register of DROPPED's increment takes it (one register for the dr
 flag).
 
 Every level keeps spare-cell groups for the next fix (*Borage-PPU specification*, Spare cells): 36 in
-each lane and 29 at the top. Revision B uses 29 spare cells (28 gates and flops and a tie-high
-cell) in 12 groups at 115 MHz, and 26 in 9 groups at 125 MHz, all in the top's east strip and south
-band, and leaves 17 and 20 groups untouched; every lane group is free. Near the APB core and along
+each lane and 29 at the top. Revision B uses 25 spare cells at 115 MHz, its 22 gates and
+flops and the tie-high cells of the three OAI21s that serve as NOR2s, in 4 groups, and 27 in 7
+groups at 125 MHz, all in the top's east strip. It leaves 25 and 22 groups untouched; every lane
+group is free. Near the APB core and along
 the east strip, where revision B took its cells, a next fix of the top finds fewer free cells, and
 may need a longer net to a whole group. ``make check-spares`` lists the
 groups of a layout, which spares are used and the worst distance from a cell to a whole group.
@@ -605,19 +606,14 @@ groups of a layout, which spares are used and the worst distance from a cell to 
 Open items
 ==========
 
-Release 1.3 (commit f49a9eb) is the last declared release. The RTL changes after it up to commit
-2e5195a (the onset queue at an ADC reset and the APB port at presetn) were laid out again at both
-grades and run whole with ``--record`` (``make_signoff_14``, ``make_signoff_15``, on the layouts of
-``runs/layout_fixes_4.rst``): every level of both grades passed sign-off, revisions A and B. The
-APB command queue that followed (commits ec3ed49 to 27c98fa) is not signed off. At the release
-grade its top meets timing with the flow of commit 0c8cee9 and its lane passed sign-off, but the
-top's sign-off failed on clock slew and on the gate-level runs (``runs/queue_signoff_1.rst``); at
-125 MHz it met timing once in a trial (``runs/queue_layout_1.rst``). No ECO or revision B was built
-on it. The
-figures of these notes that name earlier runs hold for release 1.3. The project's pending list holds
-two items: revision B's upper masks (the router moves other nets' wires on Metal5 and TopMetal1 to
-make room for the change's, see `Revisions and spare cells`_) and, at 125 MHz, the reach of a spare
-group (209.1 um). The weaknesses below hold on the new layouts.
+Release 1.3 (commit f49a9eb) is the last declared release. The RTL changes after it, up to the
+APB command queue (commits ec3ed49 to 27c98fa), were laid out again at both grades and run whole
+with ``--record`` (``make_signoff_18``, ``make_signoff_19``, ``runs/make_signoff_16.rst``): every
+level of both grades passed sign-off, revisions A and B, and every routed netlist of the top was
+proved equal to its RTL. The figures of these notes that name earlier runs hold for release 1.3.
+The project's pending list holds three items: revision B's upper masks (the router moves other
+nets' wires on Metal5 and TopMetal1 to make room for the change's, see `Revisions and spare
+cells`_) and the reach of a spare group at each grade's top (325.1 um and 314.3 um).
 
 .. table:: Known weaknesses
 
@@ -636,13 +632,12 @@ group (209.1 um). The weaknesses below hold on the new layouts.
                                   (``layout_fixes_3``)                   floorplan; some link and APB registers
                                                                          stand in the band, the west margin and
                                                                          the north margin.
-   setup of the release grade's   +0.022 ns; with the     0 ns           A lane pin into ``u_strobes`` has the
-   top                            ECO +0.094 ns, flat                    least margin. The ECO repairs setup to
-                                  +0.072 ns                              0.08 ns before its hold repair.
-                                  (``make_signoff_14``)
+   setup of the release grade's   +0.414 ns; with the     0 ns           The ECO repairs setup to 0.08 ns before
+   top                            ECO +0.386 ns                          its hold repair.
+                                  (``make_signoff_18``)
    control mutants                lane 14 of 20 (70%),    70%            One more survivor would fail the lane's
                                   top 15 of 20                           sign-off. Every survivor is listed with
-                                  (``make_signoff_14``)                  the reason no bench run sees it
+                                  (``make_signoff_18``)                  the reason no bench run sees it
                                                                          (*Borage-PPU testbench*, Mutants).
    phase-dependent mutants        caught at the default                  None for the chip. Four mutants of the
                                   seeds; missed at 10% to                crossings are caught only at some clock
@@ -665,18 +660,18 @@ group (209.1 um). The weaknesses below hold on the new layouts.
                                   8.696 ns                               ``test_clk``, and the edges around a
                                   (``scan_capture_2``)                   change must lie at least 16.0 ns apart
                                                                          (see `Capture`_).
-   ECO hold repair                ``make_signoff_14``,                   The hold ECO is part of ``make signoff``
-                                  361 cells added, 96                    at the release grade; the 125 MHz grade
+   ECO hold repair                ``make_signoff_18``,                   The hold ECO is part of ``make signoff``
+                                  416 cells added, 92                    at the release grade; the 125 MHz grade
                                   resized                                has no ECO.
-   revision B's upper masks       3,655 / 4,021 shapes    held           Revision B's mask set includes Metal5
+   revision B's upper masks       134 / 314 shapes        held           Revision B's mask set includes Metal5
                                   removed / added on      (pending)      and TopMetal1 as well as Metal1 to
                                   Metal5 and TopMetal1                   Metal4 and the vias up to TopVia1;
-                                  (g115), 408 / 570                      TopVia2 and TopMetal2 are held.
+                                  (g115), 7,420 / 8,419                  TopVia2 and TopMetal2 are held.
                                   (g125)
-   spare reach at 125 MHz         209.1 um                150 um         Open (pending list). A hold buffer at
-                                  (``make_signoff_15``)                  the strip's north-west corner lies
-                                                                         beyond the nearest group, whose cells
-                                                                         were spread over full rows.
+   spare reach                    325.1 um (g115),        150 um         Open (pending list). A buffer at the
+                                  314.3 um (g125)                        strip's north-west corner lies beyond
+                                  (``make_signoff_18``,                  the nearest group, whose cells were
+                                  ``make_signoff_19``)                   spread over full rows.
    ============================== ======================= ============== =========================================
 
 What was not run
