@@ -96,3 +96,4 @@ make_signoff_18_revb,borage_ppu-revb,sign-off,0.389,0,0.145,0,0,472504,28187,8ee
 make_signoff_19_lane,ppu_lane-g125,sign-off,0.563,0,0.136,0,0,485018,26994,8ee2438,make_signoff_16.rst
 make_signoff_19,borage_ppu-g125,sign-off,0.508,0,0.083,33 edges,0,491641,29504,8ee2438,make_signoff_16.rst
 make_signoff_19_revb,borage_ppu-revb-g125,sign-off,0.499,0,0.083,0,0,491641,29504,8ee2438,make_signoff_16.rst
+queue_bound_1,borage_ppu,rtl simulation,,,,,,,,338691a,queue_bound_1.rst
