@@ -620,13 +620,19 @@ cells`_) and the reach of a spare group at each grade's top (325.1 um and 314.3 
    ============================== ======================= ============== =========================================
    item                           figure                  limit          effect for the chip
    ============================== ======================= ============== =========================================
-   APB commands held through      four                    none           None with pclk up to 30 MHz. With a
-   presetn                                                               faster pclk, a master that cuts five or
-                                                                         more accesses in a row with presetn
-                                                                         right after a core reset can find the
-                                                                         queue full. That access is taken only
-                                                                         once an entry frees, and presetn before
-                                                                         then leaves it undone.
+   APB commands held through      four                    none           A master that cuts five or more accesses
+   presetn                                                               in a row with presetn around a core reset
+                                                                         can find the queue full if its pclk
+                                                                         period is under 35.871, 38.045 or
+                                                                         40.219 ns at 115 MHz, or 33.0, 35.0 or
+                                                                         37.0 ns at 125 MHz, when the first access
+                                                                         kept is a register access, a template
+                                                                         store or a template load (*Borage-PPU
+                                                                         interface*, Where requests meet). At the
+                                                                         specified 25 MHz only a chain that starts
+                                                                         with a template load at 115 MHz can. That
+                                                                         access is taken only once an entry frees,
+                                                                         and presetn before then leaves it undone.
    top's unit regions             16 cells held once the  none           The units' cells are placed by their
                                   scan flops are swapped                 connections, not in the areas of the
                                   (``layout_fixes_3``)                   floorplan; some link and APB registers

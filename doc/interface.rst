@@ -228,7 +228,9 @@ Where requests meet
                                                     during it is met as above
    APB access that finds four accesses that         taken in its access phase once one of them has been carried out,
    presetn cut still held                           with ``apb_ready`` low until then; presetn before then leaves it
-                                                    undone (only with pclk faster than 30 MHz, see below)
+                                                    undone (around a core reset only with a pclk period under
+                                                    35.871 to 40.219 ns at 115 MHz or 33.0 to 37.0 ns at 125 MHz,
+                                                    by the kind of access kept first, see below)
    counter increment in the snapshot cycle          included in the snapshot; the new period starts from zero
    timestamp reset while the last one is crossing   merged into it and counted in MERGED_MARKS
    ``evt_ready`` low with the buffer full           the merge stops, the lanes' FIFOs and engines stop, onsets that
@@ -247,14 +249,43 @@ in order. It takes two clk_core cycles for a register access, four for a templat
 a template load. Each presetn, however short, costs at least three pclk edges (two in the reset
 synchronizer and one that samples the next setup phase), so a master can cut at most one access
 every three pclk cycles, and with pclk no faster than half of clk_core the queue is worked off faster
-than presetn can fill it. After a core reset, though, the queue is worked off only once the core's
-hold has ended, some 35 clk_core cycles after ``core_rst_n`` rises, and accesses cut meanwhile wait
-in it. With pclk at 30 MHz or slower fewer than four accesses can be cut before the first of them
-has been carried out, so no chain of cut accesses finds the queue full, at either grade. With a
-faster pclk, a chain of five or more accesses cut by presetn in a row right after a core reset can
-find four still held, and with pclk faster than half of clk_core a long enough chain can at any
-time. The access that does so waits in its access phase, and if presetn cuts it before an entry
-frees, it is lost.
+than presetn can fill it.
+
+After a core reset, though, the queue is worked off only once the core's hold has ended, and
+accesses cut meanwhile wait in it. Counting the first clk_core edge after ``core_rst_n`` rises as
+edge 0, the hold ends on edge 33, the first command starts on edge 34 and is carried out on edge 35
+(a register access), 37 (a template store, a write of TPL_WDATA_HI) or 39 (a template load, a write
+of TPL_READ). The pclk side can take a new access on the third pclk edge after that. An access whose
+setup phase is sampled in the last pclk cycle or two before ``core_rst_n`` rises is kept and waits
+in the queue too. It is refused only if the unstretched reset copy in pclk still shows the core in
+reset after the third pclk edge that follows the capture, and that copy is released on the second
+pclk edge after edge 2. The earliest access that is kept is therefore sampled two pclk periods
+before the first pclk edge after edge 2, and the fifth access of a chain is sampled twelve pclk
+periods after it. That access finds the queue full when eight pclk periods, plus the time from
+edge 2 to the next pclk edge, are no longer than 33, 35 or 37 clk_core periods, by the kind of the
+first access kept. Because that time can be close to zero, a chain of cut accesses can fill the
+queue only with a pclk period shorter than the bound below.
+
+.. table:: pclk periods below which a chain of cut accesses around a core reset can fill the queue
+
+   ========================= ===================== ========================= =========================
+   first access kept         bound                 115 MHz (8.696 ns)        125 MHz (8.0 ns)
+   ========================= ===================== ========================= =========================
+   register access           33/8 clk_core periods 35.871 ns (27.88 MHz)     33.000 ns (30.30 MHz)
+   template store            35/8 clk_core periods 38.045 ns (26.28 MHz)     35.000 ns (28.57 MHz)
+   template load             37/8 clk_core periods 40.219 ns (24.86 MHz)     37.000 ns (27.03 MHz)
+   ========================= ===================== ========================= =========================
+
+At the rated 25 MHz (40 ns) no chain fills the queue at 125 MHz. At 115 MHz a chain can, if its
+first access kept is a template load and the first pclk edge after edge 2 follows that edge by 1.75
+ns or less. A chain whose first access kept is a register access or a template store cannot, and the
+bound is then 10% and 5% shorter than the rated pclk period. These are the RTL's figures. In the
+chip, the delay of the read pointer's crossing less that of the reset copy's, each held under 8.0 ns
+at 115 MHz and 7.5 ns at 125 MHz by the constraints, lengthens every bound by an eighth of that
+difference, by 1.0 ns at most. With a faster pclk, a chain of five or more accesses cut by presetn
+in a row around a core reset can find four still held, and with pclk faster than half of clk_core a
+long enough chain can at any time. The access that does so waits in its access phase, and if presetn
+cuts it before an entry frees, it is lost.
 
 An access whose setup phase is sampled after ``core_rst_n`` rises runs normally as long as pclk is
 no faster than 0.8 times clk_core. With a faster pclk, an access sampled less than 2.5 clk_core

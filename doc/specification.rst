@@ -743,7 +743,13 @@ reason. Coverage of the frozen RTL is part of CI.
             instead of eight                                for up to 178% of the tracks at the
                                                             strip's north end and both routed tops
                                                             missed setup or recovery
-                                                            (``runs/queue_layout_1.rst``); chains of
-                                                            cut writes after a core reset still pass
-                                                            at pclk 25 and 30 MHz (``resets_core``)
+                                                            (``runs/queue_layout_1.rst``); the
+                                                            bench's chains of cut register writes
+                                                            that start at the release of a core reset
+                                                            pass with four at pclk 25 and 30 MHz
+                                                            (``resets_core``), and four entries fill
+                                                            at 25 MHz only in a chain that starts with
+                                                            a template load kept from before the
+                                                            release, at 115 MHz (*Borage-PPU
+                                                            interface*, Where requests meet)
    ======== ============================================== ==========================================
